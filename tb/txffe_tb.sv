@@ -158,7 +158,7 @@ module txffe_tb;
   bit [63:0] unsure_new [LANES];
 
   // tile tables and accumulators
-  bit [111:0] corr_table [LANES];
+  table_t corr_table [LANES];
   int accumulator [LANES][ENTRIES];
   bit acc_unknown [LANES][ENTRIES];
   bit adapt_register;
@@ -171,7 +171,7 @@ module txffe_tb;
   typedef struct packed {
     int slot;
     bit [2:0] lane;
-    bit [3:0] entry;
+    bit [4:0] entry;
     bit [6:0] value;
   } writeback_t;
   writeback_t writebacks [$];
@@ -187,7 +187,7 @@ module txffe_tb;
     bit [1:0] kind;
     taps_t taps;
     bit [1:0] control;
-    bit [3:0] entry;
+    bit [4:0] entry;
     bit [6:0] value;
     int first_word;
     int last_word;
@@ -263,7 +263,7 @@ module txffe_tb;
   timed_update_t bc_timed [$];
   int bc_mode;
   bit [7:0] bc_lane_mask;
-  bit [15:0] bc_entry_mask;
+  bit [ENTRY_SLOTS-1:0] bc_entry_mask;
   int bc_out_of_range_percent;
   bit [16:0] bc_script [$];
   bit [15:0] bc_uniform_data;
@@ -359,18 +359,18 @@ module txffe_tb;
   endfunction
 
   // TABLE ACCESS
-  function automatic bit [6:0] table_entry(bit [111:0] table_bits, int entry);
+  function automatic bit [6:0] table_entry(table_t table_bits, int entry);
     return table_bits[7*entry +: 7];
   endfunction
 
-  function automatic bit [111:0] table_with(bit [111:0] table_bits, int entry, bit [6:0] value);
-    bit [111:0] result;
+  function automatic table_t table_with(table_t table_bits, int entry, bit [6:0] value);
+    table_t result;
     result = table_bits;
     result[7*entry +: 7] = value;
     return result;
   endfunction
 
-  function automatic bit [111:0] hypothesis_table(int lane, hypothesis_t h);
+  function automatic table_t hypothesis_table(int lane, hypothesis_t h);
     if (h.corr_override) return table_with(corr_table[lane], lane_change[lane].entry, lane_change[lane].value);
     return corr_table[lane];
   endfunction
@@ -747,9 +747,9 @@ module txffe_tb;
     if (drop_count < 65535) drop_count++;
   endfunction
 
-  function automatic int pick_bit(int stream, bit [15:0] mask, int width);
+  function automatic int pick_bit(int stream, bit [ENTRY_SLOTS-1:0] mask, int width);
     int choice;
-    if (mask == 16'd0) return 0;
+    if (mask == '0) return 0;
     do choice = random_below(stream, width); while (!mask[choice]);
     return choice;
   endfunction
@@ -762,8 +762,9 @@ module txffe_tb;
     bit toward;
     bit sign;
     bit [6:0] step;
-    lane = pick_bit(STREAM_BC, {8'd0, bc_lane_mask}, LANES);
-    if (random_below(STREAM_BC, 100) < bc_out_of_range_percent) entry = ENTRIES + random_below(STREAM_BC, ENTRY_SLOTS - ENTRIES);
+    lane = pick_bit(STREAM_BC, ENTRY_SLOTS'(bc_lane_mask), LANES);
+    if (ENTRIES < ENTRY_SLOTS && random_below(STREAM_BC, 100) < bc_out_of_range_percent)
+      entry = ENTRIES + random_below(STREAM_BC, ENTRY_SLOTS - ENTRIES);
     else entry = pick_bit(STREAM_BC, bc_entry_mask, ENTRIES);
     step = 7'(random_below(STREAM_BC, 128));
     sign = random_below(STREAM_BC, 2) != 0;
@@ -785,11 +786,11 @@ module txffe_tb;
       drop_slack++;
       return;
     end
-    if (cyc < tx_release + 128) begin
+    if (cyc < tx_release + SWEEP_CYCLES) begin
       count_drop();
       return;
     end
-    if (cyc < tx_release + 200) begin
+    if (cyc < tx_release + SETTLE_CYCLES) begin
       bench_fault("an update was sent while the end of the sweep is uncertain");
       return;
     end
@@ -798,7 +799,7 @@ module txffe_tb;
       return;
     end
     accumulator[lane][entry] = lms_update(accumulator[lane][entry], data[7], data[6:0]);
-    writebacks.push_back('{slot: cyc + 3, lane: 3'(lane), entry: 4'(entry),
+    writebacks.push_back('{slot: cyc + 3, lane: 3'(lane), entry: 5'(entry),
                            value: correction_of(accumulator[lane][entry])});
   endfunction
 
@@ -902,7 +903,7 @@ module txffe_tb;
     tx_in_reset = 1'b0;
     midscale_until = cyc;
     /*verilator unroll_disable*/
-    for (int lane = 0; lane < LANES; lane++) check_from[lane] = cyc + 200;
+    for (int lane = 0; lane < LANES; lane++) check_from[lane] = cyc + SETTLE_CYCLES;
   endfunction
 
   task automatic schedule_tx_reset(int at, int length);
@@ -912,7 +913,7 @@ module txffe_tb;
 
   // after a tx reset, until the sweep has surely ended and a held access has been answered
   task automatic wait_tx_ready();
-    while (cyc < tx_release + 205 || rcyc <= planned_rise_by + hs_max + 1) @(negedge tx_clk);
+    while (cyc < tx_release + SETTLE_CYCLES + 5 || rcyc <= planned_rise_by + hs_max + 1) @(negedge tx_clk);
   endtask
 
   task automatic set_tx_reset(int at, int length);
@@ -930,8 +931,8 @@ module txffe_tb;
     // The reset reaches tx_ready within five tx cycles, and two ring flops follow.
     assert_ring = ring_of_tx(at) - 1;
     fall = ring_of_tx(at) + 4 + int'($ceil(5.0 * tx_period / RING_PERIOD));
-    rise_from = ring_of_tx(at + length + 128) - 1;
-    rise_by = ring_of_tx(at + length + 200) + 4;
+    rise_from = ring_of_tx(at + length + SWEEP_CYCLES) - 1;
+    rise_by = ring_of_tx(at + length + SETTLE_CYCLES) + 4;
     ready_segments.push_back('{start_cycle: assert_ring, end_cycle: fall, value: 1'b0, force_unsure: 1'b0});
     ready_segments.push_back('{start_cycle: rise_from, end_cycle: rise_by, value: 1'b1, force_unsure: 1'b0});
     seen_segments.push_back('{start_cycle: assert_ring, end_cycle: fall, value: 1'b1, force_unsure: 1'b0});
@@ -1383,7 +1384,7 @@ module txffe_tb;
         correction = correction_of(accumulator[lane][entry]);
         if (correction != latest_correction(lane, entry)) begin
           change.kind = CHANGE_CORR;
-          change.entry = 4'(entry);
+          change.entry = 5'(entry);
           change.value = correction;
           register_change(lane, change);
         end
@@ -1841,7 +1842,7 @@ module txffe_tb;
     plan_ring_reset(0, ring_length);
     wait_tx_reset_done();
     wait_ring_reset_done();
-    while (cyc < tx_release + 200 + 8) @(negedge tx_clk);
+    while (cyc < tx_release + SETTLE_CYCLES + 8) @(negedge tx_clk);
     wait_ring(8);
     ring_read(ADDR_ID, value);
     ring_read(ADDR_STATUS, value);
@@ -1857,7 +1858,7 @@ module txffe_tb;
   taps_t case_taps [MAX_CASES];
   bit case_precode [MAX_CASES];
   bit [1:0] case_state [MAX_CASES];
-  bit [111:0] case_table [MAX_CASES];
+  table_t case_table [MAX_CASES];
   int case_words [MAX_CASES];
   bit [63:0] case_word [MAX_CASES][MAX_CASE_WORDS];
   bit [255:0] case_code [MAX_CASES][MAX_CASE_WORDS];
@@ -2128,7 +2129,7 @@ module txffe_tb;
 
     // sustained traffic with an update every cycle
     bc_lane_mask = 8'hFF;
-    bc_entry_mask = 16'hFFFF;
+    bc_entry_mask = '1;
     bc_out_of_range_percent = 3;
     bc_mode = BC_RANDOM;
     measure_from = cyc + 2;
@@ -2479,6 +2480,10 @@ module txffe_tb;
     uniform_open = 1'b0;
   endtask
 
+  function automatic int access_drops(int entry);
+    return (entry < ENTRIES) ? 1 : 0;
+  endfunction
+
   task automatic test_adapt();
     string groups [$];
     string group;
@@ -2533,7 +2538,8 @@ module txffe_tb;
       entry_x = random_below(STREAM_TEST, ENTRIES);
       entry_y = (entry_x + 1 + random_below(STREAM_TEST, ENTRIES - 1)) % ENTRIES;
       bc_lane_mask = 8'(1 << lane_x);
-      bc_entry_mask = (round == 1) ? 16'(1 << entry_x) : 16'((1 << entry_x) | (1 << entry_y));
+      bc_entry_mask = ENTRY_SLOTS'(1) << entry_x;
+      if (round != 1) bc_entry_mask[entry_y] = 1'b1;
       bc_out_of_range_percent = 0;
       bc_mode = BC_RANDOM;
       wait_tx(300);
@@ -2543,7 +2549,7 @@ module txffe_tb;
       ring_capture(acc_address(lane_x, entry_y), value);
     end
 
-    // out-of-range entries are dropped and counted
+    // entries 16 to 31, dropped and counted when they lie beyond the table
     /*verilator unroll_disable*/
     for (int i = 0; i < 24; i++) begin
       if (i % 3 == 0) bc_script.push_back({1'b1, update_word(random_below(STREAM_TEST, LANES),
@@ -2589,16 +2595,18 @@ module txffe_tb;
     uniform_window(6, 2, CMD_CAPTURE, acc_address(6, 2), 32'd0, applied, dropped);
     if (dropped != 1) mismatch($sformatf("a capture of the updated accumulator dropped %0d updates, expected 1", dropped));
 
-    // an access to an entry beyond the table stays out of the pipeline
+    // an access to entry 20 or 27 takes the pipeline only when the entry lies inside the table
     uniform_window(7, 11, CMD_WRITE, acc_address(4, 20), random_word32(), applied, dropped);
-    if (dropped != 0) mismatch($sformatf("a set of entry 20 dropped %0d updates, expected none", dropped));
+    if (dropped != access_drops(20))
+      mismatch($sformatf("a set of entry 20 dropped %0d updates, expected %0d", dropped, access_drops(20)));
     uniform_window(2, 5, CMD_CAPTURE, acc_address(1, 27), 32'd0, applied, dropped);
-    if (dropped != 0) mismatch($sformatf("a capture of entry 27 dropped %0d updates, expected none", dropped));
+    if (dropped != access_drops(27))
+      mismatch($sformatf("a capture of entry 27 dropped %0d updates, expected %0d", dropped, access_drops(27)));
     wait_settled();
 
     // adaptation with random traffic, then a whole lane read back
     bc_lane_mask = 8'hFF;
-    bc_entry_mask = 16'hFFFF;
+    bc_entry_mask = '1;
     bc_out_of_range_percent = 5;
     bc_mode = BC_RANDOM;
     wait_tx(600);
@@ -3004,7 +3012,7 @@ module txffe_tb;
       configure_traffic();
       read_back_configuration(6);
       bc_lane_mask = 8'hFF;
-      bc_entry_mask = 16'hFFFF;
+      bc_entry_mask = '1;
       bc_out_of_range_percent = 5;
       bc_random_until = NEVER;
       bc_mode = BC_RANDOM;
@@ -3057,7 +3065,7 @@ module txffe_tb;
     change = '0;
     change.optional = 1'b1;
     change.kind = CHANGE_CORR;
-    change.entry = 4'(entry);
+    change.entry = 5'(entry);
     change.value = correction_of(set_value);
     change.first_word = tx_of_ring(start);
     change.last_word = NEVER;
@@ -3109,7 +3117,7 @@ module txffe_tb;
       resolve_acceptance(status);
       if (status == STATUS_ACCEPTED) begin
         lane_change[lane] = '{active: 1'b1, optional: 1'b1, both_at_start: 1'b1, kind: CHANGE_CORR,
-                              taps: DEFAULT_TAPS, control: 2'd0, entry: 4'(entry), value: correction_of(set_value),
+                              taps: DEFAULT_TAPS, control: 2'd0, entry: 5'(entry), value: correction_of(set_value),
                               first_word: 0, last_word: NEVER};
         acc_unknown[lane][entry] = 1'b1;
       end
@@ -3196,7 +3204,7 @@ module txffe_tb;
     start_up(random_range(STREAM_TEST, 8, 24), random_range(STREAM_TEST, 8, 12));
     configure_traffic();
     bc_lane_mask = 8'hFF;
-    bc_entry_mask = 16'hFFFF;
+    bc_entry_mask = '1;
     bc_out_of_range_percent = 5;
     bc_random_until = NEVER;
     bc_mode = BC_RANDOM;
@@ -3286,7 +3294,7 @@ module txffe_tb;
     for (int round = 0; round < 3; round++) begin
       configure_traffic();
       bc_lane_mask = 8'hFF;
-      bc_entry_mask = 16'hFFFF;
+      bc_entry_mask = '1;
       bc_out_of_range_percent = 5;
       bc_random_until = NEVER;
       bc_mode = BC_RANDOM;
@@ -3383,7 +3391,7 @@ module txffe_tb;
 
     bc_mode = BC_IDLE;
     bc_lane_mask = 8'hFF;
-    bc_entry_mask = 16'hFFFF;
+    bc_entry_mask = '1;
     bc_out_of_range_percent = 0;
     bc_script.delete();
     bc_timed.delete();

@@ -4,9 +4,17 @@ package txffe_tb_pkg;
   // SIZES
   localparam int LANES = 8;
   localparam int SYMBOLS = 32;
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = 32;
   localparam int ENTRY_SLOTS = 32;
   localparam int PATTERN_WORDS = 256;
+  localparam int TABLE_BITS = 7 * ENTRIES;
+
+  // The sweep writes one entry of one lane a cycle. The codes follow the model with a zero table
+  // from SETTLE_CYCLES after the release of tx_rst_n.
+  localparam int SWEEP_CYCLES = LANES * ENTRIES;
+  localparam int SETTLE_CYCLES = SWEEP_CYCLES + 72;
+
+  typedef bit [TABLE_BITS-1:0] table_t;
 
   // RING COMMANDS AND STATUS
   localparam bit [7:0] CMD_READ = 8'h01;
@@ -123,13 +131,20 @@ package txffe_tb_pkg;
     return 8'(rounded + 128);
   endfunction
 
+  // At 32 entries the last bit is index[n+1][1], set when L[n+1] is positive.
+  function automatic int correction_entry(bit [1:0] previous, bit [1:0] current, bit [1:0] following);
+    if (ENTRIES == 4) return int'(current);
+    if (ENTRIES == 16) return int'({previous, current});
+    return int'({previous, current, following[1]});
+  endfunction
+
   // Words are level indices, two bits a symbol. The table holds entry e in bits 7e+6:7e.
-  function automatic bit [255:0] word_codes(taps_t taps, bit [111:0] table_bits, bit [63:0] previous,
+  function automatic bit [255:0] word_codes(taps_t taps, table_t table_bits, bit [63:0] previous,
                                             bit [63:0] current, bit [63:0] next);
     bit [1:0] stream [35];
     bit [255:0] codes;
     int sum;
-    bit [3:0] entry;
+    int entry;
     stream[0] = previous[63:62];
     /*verilator unroll_disable*/
     for (int n = 0; n < SYMBOLS; n++) stream[n+1] = current[2*n +: 2];
@@ -137,7 +152,7 @@ package txffe_tb_pkg;
     stream[34] = next[3:2];
     /*verilator unroll_disable*/
     for (int n = 0; n < SYMBOLS; n++) begin
-      entry = {stream[n], stream[n+1]};
+      entry = correction_entry(stream[n], stream[n+1], stream[n+2]);
       sum = signed7(taps.pre2) * level(stream[n+3])
           + signed7(taps.pre1) * level(stream[n+2])
           + signed7(taps.main) * level(stream[n+1])
