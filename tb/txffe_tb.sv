@@ -1444,9 +1444,15 @@ module txffe_tb;
       bench_fault($sformatf("the bridge may refuse the modelled frame at ring cycle %0d (ready %0d, busy %0d, idle after %0d)",
                             start, segment_value(ready_segments, ready_initial, start + 2, start + 7),
                             segment_value(busy_segments, busy_initial, start + 2, start + 7), accept_idle_after));
+    // A frame that may meet a reset is counted once, when its caller resolves the answer.
     if (decision == REFUSE) begin
       status = STATUS_BUSY;
-      count_busy();
+      if ((flags & FLAG_ANY_STATUS) != 0) begin
+        busy_unresolved++;
+        busy_count_known = 1'b0;
+      end else begin
+        count_busy();
+      end
       return;
     end
     if (decision == EITHER) begin
