@@ -8,6 +8,7 @@ import txffe_model as model  # noqa: E402
 
 COMMAND = "python3 model/make_vectors.py"
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
+ENTRIES = 32
 
 PLUS3 = 0xAAAA_AAAA_AAAA_AAAA  # Gray 10 on every symbol
 PLUS1 = 0xFFFF_FFFF_FFFF_FFFF  # Gray 11
@@ -17,12 +18,19 @@ RAMP = 0xB4B4_B4B4_B4B4_B4B4  # indices 0, 1, 2, 3 repeated
 ALTERNATE_3 = 0x8888_8888_8888_8888  # -3, +3 repeated
 ALTERNATE_1 = 0xDDDD_DDDD_DDDD_DDDD  # -1, +1 repeated
 
-# Every {previous, current} pair once, cyclically, so two copies fill a word.
-ALL_PAIRS = [0, 0, 1, 0, 2, 0, 3, 1, 1, 2, 1, 3, 2, 2, 3, 3]
+# Level indices of one word that, repeated word after word, select every one of the 32
+# entries exactly once, so each {previous, current} pair is met once before a negative and once
+# before a positive level.
+ALL_ENTRIES = [0, 0, 0, 2, 0, 1, 0, 1, 2, 0, 2, 2, 1, 0, 3, 0,
+               3, 2, 1, 2, 2, 3, 1, 1, 1, 3, 1, 3, 2, 3, 3, 3]
+
+
+def entry(previous, current, following):
+    return model.correction_entry(previous, current, following, ENTRIES)
 
 
 def zeros():
-    return [0] * 16
+    return [0] * ENTRIES
 
 
 def with_entries(values):
@@ -36,10 +44,12 @@ def random_word(rng):
     return rng.getrandbits(64)
 
 
-def random_taps(rng, typical):
-    if typical:
+def random_taps(rng, kind):
+    if kind == "typical":
         return (rng.randint(-8, 4), rng.randint(-24, 2), rng.randint(16, 63),
                 rng.randint(-24, 2))
+    if kind == "strong":
+        return tuple(rng.choice((-1, 1)) * rng.randint(40, 63) for _ in range(4))
     return tuple(rng.randint(-64, 63) for _ in range(4))
 
 
@@ -54,11 +64,11 @@ def block(name, taps, corr, words, precode=None):
         lines.append(f"precode {int(precode_en)} {state}")
     lines.append("corr " + " ".join(str(value) for value in corr))
     if precode is None:
-        codes = model.equalize(words, taps, corr)
+        codes = model.equalize(words, taps, corr, ENTRIES)
     else:
         sent, _ = model.feed(words, precode_en, state)
         before = model.indices_word([state] * model.SYMBOLS)
-        codes = model.equalize([before] + sent, taps, corr)[1:]
+        codes = model.equalize([before] + sent, taps, corr, ENTRIES)[1:]
     for word, code in zip(words, codes):
         lines.append(f"word {word:016x} " + ("-" if code is None else f"{code:064x}"))
     lines.append("end")
@@ -69,14 +79,15 @@ BLOCK_FORMAT = [
     "Each case is one block:",
     "  case NAME",
     "  taps PRE2 PRE1 MAIN POST1     signed decimal",
-    "  corr C0 C1 ... C15            signed decimal, CORR_ENTRIES = 16",
+    f"  corr C0 C1 ... C{ENTRIES - 1}            signed decimal, CORR_ENTRIES = {ENTRIES}",
     "  word WORD_HEX CODE_HEX        one line per word, words in consecutive cycles",
     "  end",
     "WORD_HEX is the Gray-coded 64-bit lane word in 16 hex digits, symbol n in",
     "bits 2n+1:2n. CODE_HEX is the lane's 256-bit dac_code for that word in 64 hex",
     "digits with bit 255 first, symbol n in bits 8n+7:8n.",
-    "Correction entry e is 4 * index[n-1] + index[n], with level indices 0 to 3",
-    "for Gray codes 00, 01, 11, 10.",
+    "Correction entry e is 8 * index[n-1] + 2 * index[n] + index[n+1][1], with level",
+    "indices 0 to 3 for Gray codes 00, 01, 11, 10. The last term is 1 when L[n+1] is",
+    "positive, and symbol 0 of the next word follows symbol 31.",
 ]
 
 
@@ -96,22 +107,37 @@ def fir_hand_cases():
     yield "round_sums_10_30", (0, 0, 10, 0), zeros(), [RAMP] * 3
     yield "round_sums_1_3", (0, 0, 1, 0), zeros(), [RAMP] * 3
     yield "round_sums_3_9", (0, 0, 3, 0), zeros(), [RAMP] * 3
-    rounding = [-10, -7, -6, -5, -3, -2, -1, 0, 1, 2, 3, 5, 6, 7, 10, -64]
-    yield "round_by_correction", (0, 0, 0, 0), rounding, [model.indices_word(ALL_PAIRS * 2)] * 3
+    rounding = [-10, -7, -6, -5, -3, -2, -1, 0, 1, 2, 3, 5, 6, 7, 10, -64,
+                -11, -9, -8, -4, 4, 8, 9, 11, -15, -14, -13, 13, 14, 15, 62, 63]
+    all_entries = model.indices_word(ALL_ENTRIES)
+    yield "round_by_correction", (0, 0, 0, 0), rounding, [all_entries] * 3
 
+    top = entry(3, 3, 3)
+    bottom = entry(0, 0, 0)
     strong = (63, 63, 63, 63)
-    yield "saturate_positive", strong, with_entries({15: 63}), [PLUS3] * 3
-    yield "saturate_negative", strong, with_entries({0: -64}), [MINUS3] * 3
+    yield "saturate_positive", strong, with_entries({top: 63}), [PLUS3] * 3
+    yield "saturate_negative", strong, with_entries({bottom: -64}), [MINUS3] * 3
     edge = (42, 63, 63, 0)
-    yield "saturate_edge_505", edge, with_entries({15: 1}), [PLUS3] * 3
-    yield "saturate_edge_506", edge, with_entries({15: 2}), [PLUS3] * 3
-    yield "saturate_edge_510", edge, with_entries({15: 6}), [PLUS3] * 3
-    yield "saturate_edge_minus510", edge, with_entries({0: -6}), [MINUS3] * 3
-    yield "saturate_edge_minus512", edge, with_entries({0: -8}), [MINUS3] * 3
-    yield "saturate_edge_minus515", edge, with_entries({0: -11}), [MINUS3] * 3
+    yield "saturate_edge_505", edge, with_entries({top: 1}), [PLUS3] * 3
+    yield "saturate_edge_506", edge, with_entries({top: 2}), [PLUS3] * 3
+    yield "saturate_edge_510", edge, with_entries({top: 6}), [PLUS3] * 3
+    yield "saturate_edge_minus510", edge, with_entries({bottom: -6}), [MINUS3] * 3
+    yield "saturate_edge_minus512", edge, with_entries({bottom: -8}), [MINUS3] * 3
+    yield "saturate_edge_minus515", edge, with_entries({bottom: -11}), [MINUS3] * 3
 
-    by_entry = [4 * entry - 32 for entry in range(16)]
-    yield "correction_by_entry", (0, 0, 0, 0), by_entry, [model.indices_word(ALL_PAIRS * 2)] * 3
+    by_entry = [4 * entry - 64 for entry in range(ENTRIES)]
+    yield "correction_by_entry", (0, 0, 0, 0), by_entry, [all_entries] * 3
+
+    # Twin entries differ only in the sign of L[n+1] and get opposite corrections.
+    split = with_entries({entry(2, 2, 2): 40, entry(2, 2, 1): -40})
+    yield "next_sign_positive", (0, 0, 0, 0), split, [PLUS1] * 3
+    yield "next_sign_negative", (0, 0, 0, 0), split, [model.indices_word([2, 2, 1, 1] * 8)] * 3
+    by_sign = [20 if value & 1 else -20 for value in range(ENTRIES)]
+    yield "next_sign_all_entries", (0, 0, 16, 0), by_sign, [all_entries, RAMP, ALTERNATE_1,
+                                                              0x0123_4567_89AB_CDEF, all_entries]
+    across = with_entries({entry(0, 0, 3): 40, entry(0, 0, 0): -40})
+    yield "next_sign_from_next_word", (0, 0, 0, 0), across, [MINUS3, MINUS3, 0x2]
+    yield "next_sign_from_next_word_low", (0, 0, 0, 0), across, [MINUS3, MINUS3, 0x1]
 
     yield "post1_previous_word", (0, 0, 0, 16), zeros(), [0x8000_0000_0000_0000, MINUS3, MINUS3]
     yield "pre1_next_word", (0, 16, 0, 0), zeros(), [MINUS3, MINUS3, 0x2]
@@ -120,8 +146,8 @@ def fir_hand_cases():
 
 def fir_random_cases(rng, count=40, words=6):
     for number in range(count):
-        taps = random_taps(rng, typical=number % 2 == 1)
-        corr = [rng.randint(-64, 63) for _ in range(16)]
+        taps = random_taps(rng, ("full", "typical", "full", "typical", "strong")[number % 5])
+        corr = [rng.randint(-64, 63) for _ in range(ENTRIES)]
         yield f"random_{number:02d}", taps, corr, [random_word(rng) for _ in range(words)]
 
 
@@ -246,9 +272,9 @@ def top_pin_cases():
     yield "precode_minus3_state1", default, (True, 1), zeros(), [MINUS3] * 3
     yield "precode_ramp_state0", default, (True, 0), zeros(), [RAMP] * 3
     yield "precode_ramp_state2", default, (True, 2), zeros(), [RAMP] * 4
-    yield "precode_pairs_with_correction", (-4, -12, 48, -10), (True, 3), \
-        [4 * entry - 32 for entry in range(16)], \
-        [model.indices_word(ALL_PAIRS * 2), RAMP, ALTERNATE_1, 0x0123_4567_89AB_CDEF]
+    yield "precode_entries_with_correction", (-4, -12, 48, -10), (True, 3), \
+        [4 * entry - 64 for entry in range(ENTRIES)], \
+        [model.indices_word(ALL_ENTRIES), RAMP, ALTERNATE_1, 0x0123_4567_89AB_CDEF]
 
     rng = random.Random(20254)
     pattern = closed_pattern([RAMP, ALTERNATE_3, random_word(rng), random_word(rng)], 0)

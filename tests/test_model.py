@@ -24,7 +24,10 @@ def word_of(pattern):
     return repeated(pattern, 16)
 
 
-def middle_code(words, taps, corr=None, entries=16):
+ENTRIES = make_vectors.ENTRIES
+
+
+def middle_code(words, taps, corr=None, entries=ENTRIES):
     return model.equalize(words, taps, corr, entries)[1]
 
 
@@ -73,8 +76,8 @@ class EqualizerSum(unittest.TestCase):
             self.assertEqual(model.round_saturate(total), code, f"sum {total}")
 
     def test_sum_range(self):
-        self.assertEqual(middle_code([PLUS3] * 3, (-64, -64, -64, -64), [-64] * 16), 0)
-        self.assertEqual(middle_code([MINUS3] * 3, (-64, -64, -64, -64), [63] * 16),
+        self.assertEqual(middle_code([PLUS3] * 3, (-64, -64, -64, -64), [-64] * ENTRIES), 0)
+        self.assertEqual(middle_code([MINUS3] * 3, (-64, -64, -64, -64), [63] * ENTRIES),
                          repeated("ff"))
         with self.assertRaises(ValueError):
             model.round_saturate(1024)
@@ -113,14 +116,25 @@ class EqualizerSum(unittest.TestCase):
         with self.assertRaises(ValueError):
             model.correction_entry(0, 0, 0, 8)
 
-    def test_every_pair_selects_its_entry(self):
-        word = model.indices_word(make_vectors.ALL_PAIRS * 2)
+    def test_every_entry_selected_once(self):
+        sequence = make_vectors.ALL_ENTRIES
+        word = model.indices_word(sequence)
         codes = model.unpack_codes(middle_code([word] * 3, (0, 0, 0, 0),
-                                               [4 * entry - 32 for entry in range(16)]))
-        sequence = [3] + make_vectors.ALL_PAIRS * 2
+                                               [4 * entry - 64 for entry in range(32)], 32))
         for n in range(32):
-            self.assertEqual(codes[n], 0x78 + 4 * sequence[n] + sequence[n + 1], f"symbol {n}")
-        self.assertEqual(sorted(set(codes)), list(range(0x78, 0x88)))
+            previous, current, following = sequence[n - 1], sequence[n], sequence[(n + 1) % 32]
+            entry = 8 * previous + 2 * current + following // 2
+            self.assertEqual(codes[n], 0x70 + entry, f"symbol {n}")
+        self.assertEqual(sorted(codes), list(range(0x70, 0x90)))
+
+    def test_next_sign_from_next_word(self):
+        wide = [0] * 32
+        wide[1] = 40
+        wide[0] = -40
+        for following, last in [(0x2, 0x8A), (0x3, 0x8A), (0x1, 0x76), (0x0, 0x76)]:
+            codes = model.unpack_codes(middle_code([MINUS3, MINUS3, following], (0, 0, 0, 0), wide, 32))
+            self.assertEqual(codes[:31], [0x76] * 31)
+            self.assertEqual(codes[31], last, f"next word {following:x}")
 
     def test_four_and_thirty_two_entries(self):
         four = [0, 0, 8, 0]
@@ -180,7 +194,7 @@ class Stream(unittest.TestCase):
 
     def test_write_back_timing(self):
         words = [PLUS1] * 8
-        expected = model.dac_stream(words, (0, 0, 0, 0), writes=[(2, 10, 40), (3, 16, 63)])
+        expected = model.dac_stream(words, (0, 0, 0, 0), entries=32, writes=[(2, 21, 40), (3, 20, 63)])
         self.assertEqual(expected[7 + 4], repeated("80"))
         self.assertEqual(expected[7 + 5], repeated("8a"))
         self.assertEqual(expected[7 + 6], repeated("8a"))
@@ -327,14 +341,14 @@ class VectorFiles(unittest.TestCase):
             for case in cases:
                 with self.subTest(file=name, case=case["name"]):
                     self.assertEqual(len(case["taps"]), 4)
-                    self.assertEqual(len(case["corr"]), 16)
+                    self.assertEqual(len(case["corr"]), ENTRIES)
                     self.assertEqual("precode" in case, extra)
                     precode_en, state = case.get("precode", (0, 0))
                     words = [word for word, _ in case["words"]]
                     sent, _ = model.feed(words, bool(precode_en), state)
                     if extra:
                         sent = [model.indices_word([state] * 32)] + sent
-                    codes = model.equalize(sent, case["taps"], case["corr"])[int(extra):]
+                    codes = model.equalize(sent, case["taps"], case["corr"], ENTRIES)[int(extra):]
                     self.assertEqual([code for _, code in case["words"]], codes)
 
     def test_fir_file_contents(self):
