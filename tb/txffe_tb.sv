@@ -2092,13 +2092,24 @@ module txffe_tb;
     return vector_count;
   endfunction
 
-  // Sets a lane to a case's taps and corrections, through the accumulators.
-  task automatic prepare_case(int lane, int c);
-    if (case_taps[c] != loaded_taps[lane]) set_taps(lane, case_taps[c]);
+  // Sets each lane to the taps and corrections of its case (or none, -1), through the accumulators.
+  // The sets go round the lanes entry by entry, because a set waits until the lane's previous
+  // change has settled.
+  task automatic prepare_cases(int lane_case [LANES]);
+    int c;
     /*verilator unroll_disable*/
-    for (int e = 0; e < ENTRIES; e++)
-      if (latest_correction(lane, e) != case_table[c][7*e +: 7])
-        set_accumulator(lane, e, signed7(case_table[c][7*e +: 7]) * 131072);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_case[lane] >= 0 && case_taps[lane_case[lane]] != loaded_taps[lane])
+        set_taps(lane, case_taps[lane_case[lane]]);
+    /*verilator unroll_disable*/
+    for (int e = 0; e < ENTRIES; e++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        c = lane_case[lane];
+        if (c >= 0 && latest_correction(lane, e) != case_table[c][7*e +: 7])
+          set_accumulator(lane, e, signed7(case_table[c][7*e +: 7]) * 131072);
+      end
+    end
   endtask
 
   task automatic drive_case(int lane, int c);
@@ -2237,6 +2248,7 @@ module txffe_tb;
   task automatic test_vectors();
     int chosen [$];
     int pin_cases [$];
+    int lane_case [LANES];
     int c;
     int lane;
     int base;
@@ -2251,7 +2263,9 @@ module txffe_tb;
     /*verilator unroll_disable*/
     for (int first = 0; first < chosen.size(); first += LANES) begin
       /*verilator unroll_disable*/
-      for (lane = 0; lane < LANES && first + lane < chosen.size(); lane++) prepare_case(lane, chosen[first + lane]);
+      for (lane = 0; lane < LANES; lane++)
+        lane_case[lane] = (first + lane < chosen.size()) ? chosen[first + lane] : -1;
+      prepare_cases(lane_case);
       wait_settled();
       /*verilator unroll_disable*/
       for (lane = 0; lane < LANES && first + lane < chosen.size(); lane++) drive_case(lane, chosen[first + lane]);
@@ -2268,12 +2282,17 @@ module txffe_tb;
     /*verilator unroll_disable*/
     for (int first = 0; first < pin_cases.size(); first += LANES) begin
       /*verilator unroll_disable*/
-      for (lane = 0; lane < LANES && first + lane < pin_cases.size(); lane++) begin
-        c = pin_cases[first + lane];
-        lane_hold_word[lane] = constant_word(case_state[c]);
+      for (lane = 0; lane < LANES; lane++) begin
+        lane_case[lane] = (first + lane < pin_cases.size()) ? pin_cases[first + lane] : -1;
+        if (lane_case[lane] < 0) continue;
+        lane_hold_word[lane] = constant_word(case_state[lane_case[lane]]);
         lane_hold[lane] = 1'b1;
-        prepare_case(lane, c);
-        if (lane_control[lane][0] != case_precode[c]) set_control(lane, {1'b0, case_precode[c]});
+      end
+      prepare_cases(lane_case);
+      /*verilator unroll_disable*/
+      for (lane = 0; lane < LANES; lane++) begin
+        c = lane_case[lane];
+        if (c >= 0 && lane_control[lane][0] != case_precode[c]) set_control(lane, {1'b0, case_precode[c]});
       end
       wait_settled();
       /*verilator unroll_disable*/
@@ -2296,7 +2315,9 @@ module txffe_tb;
     for (int w = 0; w < case_words[c]; w++) write_pattern(lane, (base + w) % 256, case_word[c][w]);
     ring_post(CMD_WRITE, lane_address(lane, REG_PB_START), base);
     ring_post(CMD_WRITE, lane_address(lane, REG_PB_END), (base + case_words[c] - 1) % 256);
-    prepare_case(lane, c);
+    /*verilator unroll_disable*/
+    for (int other = 0; other < LANES; other++) lane_case[other] = (other == lane) ? c : -1;
+    prepare_cases(lane_case);
     lane_hold_word[lane] = constant_word(case_state[c]);
     lane_hold[lane] = 1'b1;
     if (case_precode[c]) set_control(lane, 2'b01);
