@@ -256,6 +256,7 @@ module txffe_tb;
   localparam int BC_RANDOM = 1;
   localparam int BC_SCRIPT = 2;
   localparam int BC_UNIFORM = 3;
+  localparam int BC_STEADY = 4;          // random words every cycle, quiet windows ignored
   typedef struct packed {
     int at;
     bit [15:0] data;
@@ -744,7 +745,7 @@ module txffe_tb;
   endfunction
 
   function automatic void count_drop();
-    if (drop_count < 65535) drop_count++;
+    if (drop_count < COUNT_MAX) drop_count++;
   endfunction
 
   function automatic int pick_bit(int stream, bit [ENTRY_SLOTS-1:0] mask, int width);
@@ -838,6 +839,11 @@ module txffe_tb;
           uniform = 1'b1;
           data = bc_uniform_data;
           bc_uniform_sent++;
+        end
+        // Only for adaptation off, where every word is dropped and no capture can see it early.
+        BC_STEADY: begin
+          valid = 1'b1;
+          if (adapt_register) bench_fault("a steady back-channel stream runs with adaptation on");
         end
         default: ;
       endcase
@@ -1224,7 +1230,7 @@ module txffe_tb;
   endfunction
 
   function automatic void count_busy();
-    if (busy_count < 16'hFFFF) busy_count++;
+    if (busy_count < 16'(COUNT_MAX)) busy_count++;
   endfunction
 
   // an accepted tx-bound frame holds the bridge
@@ -2256,6 +2262,9 @@ module txffe_tb;
     start_up(random_range(STREAM_TEST, 8, 24), random_range(STREAM_TEST, 8, 12));
     check_vector_files();
 
+    // Adaptation stays off, so a word every cycle takes BC_DROP_COUNT to its limit during the run.
+    bc_mode = BC_STEADY;
+
     // FIR cases: the hand-worked ones and the first eight random ones
     /*verilator unroll_disable*/
     for (int i = 0; i < fir_cases; i++)
@@ -2271,6 +2280,13 @@ module txffe_tb;
       for (lane = 0; lane < LANES && first + lane < chosen.size(); lane++) drive_case(lane, chosen[first + lane]);
       wait_scripts();
     end
+
+    // the drop count on its way, read with the stream paused
+    bc_mode = BC_IDLE;
+    wait_tx(8);
+    $display("vectors: BC_DROP_COUNT expected at %0d after %0d updates", drop_count, bc_sent);
+    capture_check(ADDR_BC_DROP_COUNT, 32'(drop_count));
+    bc_mode = BC_STEADY;
 
     // top-pin cases, each after a run of words at its precoder state
     pattern_case = -1;
@@ -2336,6 +2352,14 @@ module txffe_tb;
     wait_tx(20);
     $display("vectors: %0d lane words compared with the files", vector_checked);
     if (vector_checked == 0) mismatch("no lane word was compared with a vector file");
+
+    // BC_DROP_COUNT holds at its limit
+    while (bc_sent < COUNT_MAX + 16) @(negedge tx_clk);
+    bc_mode = BC_IDLE;
+    wait_tx(8);
+    if (drop_count != COUNT_MAX) bench_fault($sformatf("the drop count model stands at %0d", drop_count));
+    $display("vectors: %0d updates dropped while adaptation was off", bc_sent);
+    capture_check(ADDR_BC_DROP_COUNT, 32'(COUNT_MAX));
   endtask
 
   // TEST: FEEDER

@@ -7,6 +7,7 @@ package txffe_tb_pkg;
   localparam int ENTRIES = 32;
   localparam int ENTRY_SLOTS = 32;
   localparam int PATTERN_WORDS = 256;
+  localparam int COUNT_MAX = 65535;       // BUSY_COUNT and BC_DROP_COUNT saturate here
   localparam int TABLE_BITS = 7 * ENTRIES;
 
   // The sweep writes one entry of one lane a cycle. The codes follow the model with a zero table
