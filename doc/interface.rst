@@ -4,7 +4,7 @@ Interface specification
 Acklins-TXFFE takes eight lanes of Gray-coded PAM4 symbols, 32 symbols per lane per
 ``tx_clk`` cycle, and drives eight groups of 32 eight-bit DAC codes to the serializer.
 Each code is the sum of a four-tap feed-forward equalizer and a correction looked up from
-the current and previous symbol. The corrections are adapted from sign-error updates that
+the previous and current symbol and the sign of the next. The corrections are adapted from sign-error updates that
 arrive on the back channel. A byte-wide register ring on ``ring_clk`` configures the block.
 
 This document states what is seen at the ports and in the registers. It is the reference
@@ -129,7 +129,9 @@ boundaries, the tile computes for every symbol::
   ``{index[n-1], index[n], index[n+1][1]}``, where the last bit is set when L[n+1] is
   positive.
 
-The table size is ``CORR_ENTRIES`` in ``txffe_pkg``. This design is built at 16 entries.
+The table size is ``CORR_ENTRIES`` in ``txffe_pkg``. This design is built at 32 entries,
+where every value of the 5-bit entry field names a real entry, so the rules below for an
+entry at or above ``CORR_ENTRIES`` apply only to a build at 4 or 16 entries.
 
 DAC pins and order
 ~~~~~~~~~~~~~~~~~~
@@ -287,7 +289,7 @@ table entry, one entry a cycle, 8 x ``CORR_ENTRIES`` cycles in all. The tx domai
 *ready* from the end of the sweep. Until then back-channel updates are dropped and
 counted, and the bridge refuses and does not acknowledge ring requests. The codes equal
 the model with a zero table for every word driven 8 x ``CORR_ENTRIES`` + 72 cycles or more
-after the release of ``tx_rst_n`` (200 cycles at 16 entries).
+after the release of ``tx_rst_n`` (328 cycles at 32 entries).
 
 Ring access to accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

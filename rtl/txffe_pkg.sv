@@ -2,7 +2,7 @@
 package txffe_pkg;
 
   // CORRECTION TABLE
-  parameter int CORR_ENTRIES = 16;  // 4, 16 or 32
+  parameter int CORR_ENTRIES = 32;  // 4, 16 or 32
   localparam int CORR_INDEX_BITS = $clog2(CORR_ENTRIES);
   localparam int CORR_BITS = 7;
   localparam int CORR_ENTRY_PORT_BITS = 5;
