@@ -3,7 +3,7 @@
 module xprop_tb;
 
   localparam int RESET_CYCLES = 8;          // minimum length of either reset
-  localparam int SWEEP_CYCLES = 200;        // codes follow the model from here, at 16 entries
+  localparam int SWEEP_CYCLES = 328;        // codes follow the model from here, at 32 entries
   localparam int RUN_CYCLES = 400;
   localparam int FRAME_BYTES = 8;
   localparam int SHOWN_FAILURES = 10;

@@ -163,7 +163,7 @@ the ring after its reset. We hold to this:
 * ``dac_code`` is known at the end of the minimum tx reset, when it is 128 per symbol.
 * ``ring_out_valid``, ``ring_out_data`` and ``scan_out`` are known in every ``tx_clk`` cycle
   from the end of both resets, for 400 cycles.
-* ``dac_code`` is known in every cycle from 200 cycles after the tx reset, the point from
+* ``dac_code`` is known in every cycle from 328 cycles after the tx reset, the point from
   which the codes follow the model with a zero table. Before that the correction tables
   are still unknown, because only the sweep clears them.
 * The ring answers with 8 bytes, so its output path is exercised.

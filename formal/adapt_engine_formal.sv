@@ -99,8 +99,8 @@ module adapt_engine_formal #(
   logic signed [ACC_BITS:0] stepped;
 
   always_comb begin
-    acc_hit = cfg_valid_q & ready & (cfg_addr_q[15:8] == 8'h20) & (cfg_addr_q[4:0] < 5'(ENTRIES));
-    bc_accept = bc_valid_q & adapt_en & ready & ~acc_hit & (bc_data_q[12:8] < 5'(ENTRIES));
+    acc_hit = cfg_valid_q & ready & (cfg_addr_q[15:8] == 8'h20) & ({1'b0, cfg_addr_q[4:0]} < 6'(ENTRIES));
+    bc_accept = bc_valid_q & adapt_en & ready & ~acc_hit & ({1'b0, bc_data_q[12:8]} < 6'(ENTRIES));
     op_write = 1'b0;
     op_capture = 1'b0;
     op_address = {bc_data_q[15:13], bc_data_q[ENTRY_BITS+7:8]};
