@@ -80,3 +80,14 @@ proc flow::corner_figures {corners} {
   }
   return $figures
 }
+
+# The worst hold slack over the corners in a figure dictionary.
+proc flow::worst_hold {figures} {
+  set worst ""
+  dict for {name value} $figures {
+    if {[regexp {^hold_wns_.*_ps$} $name] && ($worst eq "" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}

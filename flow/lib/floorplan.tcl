@@ -164,6 +164,31 @@ proc flow::set_halo {inst halo} {
   odb::dbBox_create $inst $side $side $side $side
 }
 
+# The lowest y at or above y (um) at which the master's pins on the layer sit on that layer's
+# tracks, so that the router can reach them.
+proc flow::on_track_y {master layer y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set center ""
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$center eq "" && [$box getTechLayer] eq $tech_layer} {
+          set center [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  if {$center eq ""} {
+    flow::fail "[$master getName] has no pin on $layer"
+  }
+  lassign [[$block findTrackGrid $tech_layer] getGridPatternY 0] origin count step
+  set low [expr {round($y * $dbu) + $center - $origin}]
+  set lines [expr {($low + $step - 1) / $step}]
+  return [expr {double($lines * $step + $origin - $center) / $dbu}]
+}
+
 # Every macro is fixed inside the core, on the placement grid, upright, and clear of every
 # other macro's outline and halo.
 proc flow::check_macros {grid orients} {

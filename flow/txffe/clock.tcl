@@ -58,6 +58,11 @@ flow::connect_supplies
 foreach buffer $port_buffer_cells {
   set_dont_touch [get_cells [$buffer getName]]
 }
+
+# Each DAC port abuts the tile pin that drives it, and a repair buffer there would add its
+# delay to one pin of the serializer's sampled group. The nets stay as they are, and a hold
+# miss on them shows in the reports.
+set_dont_touch [get_nets -of_objects [get_ports dac_code*]]
 puts "port buffers: $port_buffers ports get a buffer at their pin"
 
 # TX_CLK SINKS
@@ -289,6 +294,23 @@ foreach sram $sram_insts {
   puts "SRAM clock [flow::plain_name $sram] on [$parent getName]"
 }
 flow::connect_supplies
+
+# TILE CLOCK OFFSET
+# At FF a tile's DAC outputs change up to 12 ps before the band's mean clock arrival, from
+# which the hold of the DAC ports is counted, and a repair buffer on those nets is barred.
+# Buffers at each tile's clock pin, added once the tree is balanced, set the tiles'
+# registers that much behind the band's, which still leaves every flop in one window.
+foreach tile $tiles {
+  set pin [$tile findITerm tx_clk]
+  set x [flow::iterm_x $pin]
+  for {set stage 0} {$stage < $level::tile_clock_delay_stages} {incr stage} {
+    set buffer [insert_buffer -load_pins [list [sta_pin $pin]] -buffer_cell $level::tile_clock_delay_cell \
+                  -location [list $x [expr {$tree_y + 2 * $flow::row_height}]] \
+                  -buffer_name tile_clock_delay -net_name tile_clock_delay]
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+}
+flow::connect_supplies
 detailed_placement
 
 # PROPAGATED CLOCKS AND PORT BUDGETS
@@ -312,7 +334,7 @@ puts [format "clock tree: registers %.1f to %.1f ps, mean %.1f; tile clock pins 
         [dict get $tile_figures min] [dict get $tile_figures max]]
 
 # REPAIR
-# Setup at SS and hold at FF in one session, with margins kept for routing.
+# Setup at SS and hold at every corner in one session, with margins kept for routing.
 detailed_placement
 estimate_parasitics -placement
 flow::hook repair
@@ -337,7 +359,7 @@ flow::save_stage
 set tree_figures [flow::arrival_stats $tx_clock_pins rise]
 set tile_figures [flow::arrival_stats $tile_clock_pins rise]
 set mix [flow::cell_mix hold*]
-set figures [flow::corner_figures {slow fast}]
+set figures [flow::corner_figures {slow typical fast}]
 dict set figures register_clock_ps [format "%.1f to %.1f, mean %.1f" [dict get $tree_figures min] \
                                       [dict get $tree_figures max] [dict get $tree_figures mean]]
 dict set figures tile_clock_pin_ps [format "%.1f to %.1f" [dict get $tile_figures min] [dict get $tile_figures max]]

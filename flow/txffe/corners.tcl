@@ -1,4 +1,5 @@
-# Both timing corners in one session, each with the tile's own view of that corner. The
+# The three timing corners in one session, each with the tile's own view of that corner.
+# Sign-off judges hold at the typical corner as well, so the repairs see it too. The
 # tile's final views carry its routed insertion, which the top's tree balances against. The
 # SRAMs have a typical view only, so it is read into both corners.
 proc level::read_corners {} {
@@ -10,9 +11,9 @@ proc level::read_corners {} {
     lappend lefs [level::macro_lef $macro]
   }
   flow::read_lefs $lefs
-  define_corners slow fast
+  define_corners slow typical fast
   suppress_message STA 1212
-  foreach {name corner} {slow SS fast FF} {
+  foreach {name corner} {slow SS typical TT fast FF} {
     foreach lib [flow::liberty_files $corner] {
       read_liberty -corner $name $lib
     }

@@ -13,7 +13,7 @@ flow::set_wire_values
 set_wire_rc -clock -layer M6
 set_dont_use [flow::kit_dont_use]
 set_routing_layers -signal [join $level::signal_layers -] -clock [join $level::clock_layers -]
-set corners {slow fast}
+set corners {slow typical fast}
 set spef [flow::stage_file eco spef]
 
 # EXTRACTED TIMING
@@ -30,7 +30,7 @@ puts "routed, extracted: $before, $limits_before nets over a slew, load or fanou
 set rounds 0
 set changed_nets 0
 while {$rounds < 3 && ([dict get $before setup_wns_slow_ps] < $setup_aim
-                       || [dict get $before hold_wns_fast_ps] < $hold_aim || $limits_before > 0)} {
+                       || [flow::worst_hold $before] < $hold_aim || $limits_before > 0)} {
   incr rounds
   set placed [flow::placement_snapshot]
   global_route -start_incremental
@@ -40,7 +40,7 @@ while {$rounds < 3 && ([dict get $before setup_wns_slow_ps] < $setup_aim
   if {[dict get $before setup_wns_slow_ps] < $setup_aim} {
     repair_timing -setup -setup_margin 5
   }
-  if {[dict get $before hold_wns_fast_ps] < $hold_aim} {
+  if {[flow::worst_hold $before] < $hold_aim} {
     unset_dont_use $level::delay_cells
     repair_timing -hold -hold_margin $level::hold_margin \
       {*}[flow::tool_options repair_timing $level::hold_options]

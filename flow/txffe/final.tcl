@@ -32,7 +32,7 @@ foreach net {VDD VSS} {
 flow::save_stage -verilog
 
 # EXTRACTED TIMING
-set corners {slow fast}
+set corners {slow typical fast}
 flow::extract_for_timing [flow::stage_file final spef] $corners
 flow::check_constrained
 flow::report_worst_paths 20

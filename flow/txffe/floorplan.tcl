@@ -74,6 +74,8 @@ foreach tile $tiles {
 # lanes 4 to 7 at the east end. This leaves the middle of the band to the engine and its
 # accumulator SRAM, whose pins face west into the engine.
 set band_y [expr {$bottom + $tile_height + $level::channel_height}]
+# Each SRAM is raised from the halo's edge to the first height at which its M4 pins meet the
+# M4 tracks.
 set sram_y [expr {$band_y + $level::macro_halo}]
 set half [expr {[llength $tiles] / 2}]
 foreach sram $pattern_srams {
@@ -87,14 +89,29 @@ foreach sram $pattern_srams {
     set x [expr {floor(($tile_x + $tile_width - $width - $left) / $grid) * $grid + $left}]
     set orient R0
   }
-  place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation $orient -exact
+  set y [flow::on_track_y [$sram getMaster] $level::pin_layer_horizontal $sram_y]
+  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient -exact
   flow::set_halo $sram $level::macro_halo
 }
+# At 32 entries the two accumulator SRAMs face each other across the center, so that the
+# engine's read mux and forward mux sit between their pin columns.
 set center [expr {$left + $core_width / 2}]
 foreach sram $accumulator_srams {
+  regexp $level::accumulator_sram_pattern [flow::plain_name $sram] -> bank
   set width [expr {double([[$sram getMaster] getWidth]) / $dbu}]
-  set x [expr {round(($center - $width / 2 - $left) / $grid) * $grid + $left}]
-  place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation R0 -exact
+  if {[llength $accumulator_srams] == 1} {
+    set x [expr {$center - $width / 2}]
+    set orient R0
+  } elseif {$bank == 0} {
+    set x [expr {$center - $level::accumulator_gap / 2 - $width}]
+    set orient MY
+  } else {
+    set x [expr {$center + $level::accumulator_gap / 2}]
+    set orient R0
+  }
+  set x [expr {round(($x - $left) / $grid) * $grid + $left}]
+  set y [flow::on_track_y [$sram getMaster] $level::pin_layer_horizontal $sram_y]
+  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient -exact
   flow::set_halo $sram $level::macro_halo
 }
 flow::check_macros $grid {R0 MY}
@@ -128,13 +145,17 @@ foreach tile $tiles {
   }
   flow::make_region feeder_$lane [list $x $band_y $x_end $core_top] [list [format $level::feeder_pattern $lane]]
 }
+# The lowest rows of the channel belong to the clock trunk and the H-tree, whose quarter nodes
+# stand under the configuration stages. The legalizer keeps other cells out of a region, so
+# the regions start above those rows.
+set cfg_y [expr {$channel_y + $level::tree_rows * $flow::row_height}]
 set groups [llength $level::cfg_stage_patterns]
 foreach pattern $level::cfg_stage_patterns {
   set stage [lsearch -exact $level::cfg_stage_patterns $pattern]
   set middle [expr {$left + $core_width * (2 * $stage + 1) / (2.0 * $groups)}]
   set half [expr {$level::cfg_region_width / 2}]
   flow::make_region cfg_stage_$stage \
-    [list [expr {$middle - $half}] $channel_y [expr {$middle + $half}] $band_y] [list $pattern]
+    [list [expr {$middle - $half}] $cfg_y [expr {$middle + $half}] $band_y] [list $pattern]
 }
 
 # SOUTH PINS
@@ -249,10 +270,10 @@ foreach layer {M7 M8 M9} {
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
   }
 }
-add_pdn_connect -grid core -layers [list $level::rail_layer M7]
+# The default cut pitches break the via spacing rules on V6 and V8, in the rails' via stacks
+# as much as at the macros.
+add_pdn_connect -grid core -layers [list $level::rail_layer M7] -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
-
-# The default cut pitches break the via spacing rules on V6 and V8.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $level::tile
@@ -260,7 +281,9 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $level::macro_lefs \
   -halo [list $level::macro_halo $level::macro_halo $level::macro_halo $level::macro_halo]
-foreach layer {M5 M6} {
+# The core's M7 straps, 10.8 um apart, cross a register file only once or twice, so the
+# SRAM grid carries its own M7 straps up to the M8 mesh.
+foreach layer {M5 M6 M7} {
   dict with level::sram_strap_[string tolower $layer] {
     add_pdn_stripe -grid srams -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
   }
@@ -268,6 +291,7 @@ foreach layer {M5 M6} {
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid srams -layers {M7 M8}
 pdngen
 flow::connect_supplies
 

@@ -26,7 +26,7 @@ file delete $congestion
 global_route -congestion_report_file $congestion -verbose
 set overflow [flow::congestion_edges $congestion]
 estimate_parasitics -global_routing
-set before [flow::corner_figures {slow fast}]
+set before [flow::corner_figures {slow typical fast}]
 puts "global route, before repair: $before, $overflow edges over capacity"
 
 # REPAIR ON GLOBAL ROUTES
@@ -37,7 +37,7 @@ global_route -start_incremental
 if {[dict get $before setup_wns_slow_ps] < $level::route_setup_margin} {
   repair_timing -setup -setup_margin $level::route_setup_margin
 }
-if {[dict get $before hold_wns_fast_ps] < 0} {
+if {[flow::worst_hold $before] < 0} {
   unset_dont_use $level::delay_cells
   repair_timing -hold -hold_margin $level::hold_margin \
   {*}[flow::tool_options repair_timing $level::hold_options]
@@ -53,13 +53,13 @@ estimate_parasitics -global_routing
 check_placement -verbose
 
 # Detailed routing starts only from a global route with no edge over its capacity, and from
-# a design that nearly meets timing: setup within 2% of the period at SS and hold met at FF.
-set after [flow::corner_figures {slow fast}]
+# a design that nearly meets timing: setup within 2% of the period at SS and hold met at every corner.
+set after [flow::corner_figures {slow typical fast}]
 puts "global route, after repair: $after, $overflow edges over capacity"
 if {$overflow} {
   flow::fail "$overflow gcell edges over capacity at global route, listed in [flow::stage_file route congestion.rpt]"
 }
-if {[dict get $after setup_wns_slow_ps] < -20 || [dict get $after hold_wns_fast_ps] < 0} {
+if {[dict get $after setup_wns_slow_ps] < -20 || [flow::worst_hold $after] < 0} {
   flow::report_worst_paths 20
   flow::fail "timing at global route is too far off to route in detail: $after"
 }
@@ -83,7 +83,7 @@ flow::save_stage
 estimate_parasitics -global_routing
 flow::report_worst_paths 20
 set mix [flow::cell_mix hold*]
-set figures [flow::corner_figures {slow fast}]
+set figures [flow::corner_figures {slow typical fast}]
 dict set figures overflow $overflow
 dict set figures router_violations $violations
 dict set figures antenna_nets $antenna_nets

@@ -54,6 +54,7 @@ namespace eval level {
   variable ring_region_width 40.0
   variable cfg_stage_patterns {{g_cfg\[0\].*} {g_cfg\[1\].*}}
   variable cfg_region_width 40.0
+  variable tree_rows 4              ;# channel rows under the configuration regions kept for the tree
 
   # Each lane's feeder stays in the band over its own tile, and the engine in the band's
   # middle around its SRAM. Regions must not overlap, because the legalizer cannot place a
@@ -62,6 +63,10 @@ namespace eval level {
   variable feeder_pattern {g_lane\[%d\].u_feeder.*}
   variable engine_patterns {u_engine.* u_bridge_tx.*}
   variable engine_region_width 100.0
+  # The gap between the two accumulator SRAMs at 32 entries holds the engine's read and
+  # forward muxes. At 24.2 um the inner halo edges stand clear of the core grid's M7 straps
+  # of both nets, which feed the rows between the SRAMs from each end.
+  variable accumulator_gap 24.2
   variable pin_layer_vertical M5
   variable pin_layer_horizontal M4
   variable pin_spacing 4
@@ -84,10 +89,13 @@ namespace eval level {
   # POWER GRID
   variable rail_layer M1
   variable strap_m7 {width 0.544 spacing 0.448 pitch 10.8 offset 3.0}
-  variable strap_m8 {width 1.6 spacing 1.6 pitch 24.0 offset 6.0}
-  variable strap_m9 {width 1.6 spacing 1.6 pitch 48.0 offset 12.0}
+  # M8 and M9 carry no signals, so their mesh is dense: twice the straps of the first grid,
+  # which dropped 4.2% at the top against its share of 1.5%.
+  variable strap_m8 {width 1.6 spacing 1.6 pitch 12.0 offset 3.0}
+  variable strap_m9 {width 1.6 spacing 1.6 pitch 24.0 offset 6.0}
   variable sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
   variable sram_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.0}
+  variable sram_strap_m7 {width 0.544 spacing 0.448 pitch 5.4 offset 0.5}
   variable supply_pin_layer M9
 
   # SCAN
@@ -110,6 +118,8 @@ namespace eval level {
   # with a repeater at most every 150 um. The tree builder only adds the branches below the
   # eight leaf buffers.
   variable clock_buffer BUFx16f_ASAP7_75t_L
+  variable tile_clock_delay_cell BUFx4f_ASAP7_75t_L
+  variable tile_clock_delay_stages 1
   variable trunk_cell INVx13_ASAP7_75t_L
   variable clock_segment 150.0
   variable trunk_layers M6:M7

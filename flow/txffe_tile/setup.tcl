@@ -13,7 +13,9 @@ namespace eval level {
 
   # FLOORPLAN
   variable utilization 58           ;# percent, cells, taps and macros over the core once routed
-  variable routed_growth 1.15       ;# routed cell area over the scan netlist's
+  # Routing grew the scan netlist's cell area by 10.4% in the first routed tile, where 15% had
+  # been allowed, and left the core at 55.4%.
+  variable routed_growth 1.10       ;# routed cell area over the scan netlist's
   variable stage_share {floorplan 0.870 place 0.933}
   variable utilization_tolerance 1.5
   variable slices 32
