@@ -155,8 +155,12 @@ handoff-tile: gds-tile views-final-tile
 	  constraints/common.sdc $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
+# SIGNOFF_RECORD=--record writes a run's figures to runs/signoff.csv, once a change to the
+# design has moved them.
+SIGNOFF_RECORD ?=
+
 signoff-tile: gds-tile
-	signoff run signoff/txffe_tile.toml -j 4 --out build/signoff/txffe_tile
+	signoff run signoff/txffe_tile.toml -j 4 --out build/signoff/txffe_tile $(SIGNOFF_RECORD)
 
 picture-routed-tile: final-tile
 	PICTURE_LEFS= PICTURE_DEF=$(TILE_DIR)/final.def PICTURE_PNG=doc/images/txffe_tile_routed.png \
@@ -223,7 +227,7 @@ handoff-top: gds-top views-final-top
 
 # The top's own run reads the tile's passed run, so the tile signs off first.
 signoff-top: gds-top signoff-tile
-	signoff run signoff/txffe.toml -j 4 --out build/signoff/txffe
+	signoff run signoff/txffe.toml -j 4 --out build/signoff/txffe $(SIGNOFF_RECORD)
 
 picture-routed-top: final-top
 	PICTURE_LEFS="$(HANDOFF_DIR)/txffe_tile.lef $(SRAM_LEFS)" PICTURE_DEF=$(TOP_DIR)/final.def \
