@@ -160,7 +160,8 @@ handoff: $(HANDOFF_TARGETS)
 	@test -n '$(HANDOFF_TARGETS)' || { echo 'handoff: no layout fragment (flow/flow.mk) in this checkout' >&2; exit 1; }
 # SIGN-OFF GROUPS FOR CI
 # Each run gets its own folder, because a run empties the folder that it writes to.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+# Coverage joins the checks from RTL freeze on.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_EARLY_TILE := build/pnr/txffe_tile/place.def
 SIGNOFF_EARLY_TOP := build/synth/txffe/txffe.v
 
