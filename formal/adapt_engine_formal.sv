@@ -223,8 +223,13 @@ module adapt_engine_formal #(
   // induction closes in two steps. They are proved along with the output checks.
   logic [ACC_BITS-1:0] stored [ADDRESSES];
 
+  // At 32 entries the second register file holds lanes 4 to 7, the upper 128 words.
   for (genvar address = 0; address < ADDRESSES; address++) begin : g_word
-    assign stored[address] = u_engine.g_bank[0].u_sram.u_macro.memory[address][ACC_BITS-1:0];
+    if (address < 128) begin : g_lower
+      assign stored[address] = u_engine.g_bank[0].u_sram.u_macro.memory[address][ACC_BITS-1:0];
+    end else begin : g_upper
+      assign stored[address] = u_engine.g_bank[1].u_sram.u_macro.memory[address-128][ACC_BITS-1:0];
+    end
   end
 
   always_comb begin
