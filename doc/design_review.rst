@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. Each finding below is a failing case worked through the plan, with the fix that the
 plan and the interface specification now carry and the test or run that covers it. A second
-reading of the plan added cases S1 to S4.
+reading of the plan added cases S1 to S4, and the change of the table size to 32 entries
+was read the same way and added S5 and S6.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,23 @@ reading of the plan added cases S1 to S4.
        cycle after release is still parsed.
      - Bench run ``test=reset_ring``, which releases the reset inside a frame whose data
        would decode as a command, passing.
+   * - S5
+     - At 32 entries the eight lanes hold 256 accumulators, and the one 128-word register
+       file of the plan holds half of them. Updates to lanes 4 to 7 would overwrite lanes 0
+       to 3.
+     - serious
+     - A second register file holds lanes 4 to 7, selected by the top bit of the
+       {lane, entry} address. The forward mux takes the read data of the bank that A1
+       addressed. The top carries ten SRAMs where the plan counted nine.
+     - Bench runs ``test=adapt`` and ``test=vectors`` at 32 entries, passing. The proof of
+       the pipeline at 32 entries (``make formal``).
+   * - S6
+     - The clearing sweep takes 8 x 32 = 256 cycles at 32 entries, so ``tx_ready`` rises
+       128 cycles later than at 16. A check that expects known codes 200 cycles after the
+       reset fails, and a ring access retried at the old time is refused.
+     - minor
+     - The specification gives the sweep as 8 x ``CORR_ENTRIES`` cycles and known codes
+       from 328 cycles after the release. The testbench and the four-state check wait that
+       long.
+     - Bench runs ``test=reset_tx``, ``test=reset_both`` and ``test=ring_slow``, and the
+       four-state check, passing at 32 entries.

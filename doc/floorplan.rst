@@ -4,7 +4,7 @@ Floorplan and placement
 The lane tile is a strip as wide as its 256 DAC pins and as tall as its counted area needs.
 The top stands eight tiles in one row on its south edge, a channel above them, and a band
 of SRAMs and feeders above the channel. Both levels are sized by the layout scripts from the
-synthesized netlist, so the figures below follow the netlist of the 16-entry table and move
+synthesized netlist, so the figures below follow the netlist of the 32-entry table and move
 with it.
 
 Utilization is counted as sign-off counts it: cells, taps and macros over the core. The
@@ -23,12 +23,13 @@ tracks), so a slice is 3.456 um wide (64 sites) and 32 slices give a core of 110
 
 The height comes from the area:
 
-* The netlist has 9,305 cells and 1,540 flops in 1,211.8 um2.
+* The netlist has 11,750 cells and 1,652 flops in 1,473.7 um2.
 * The scan swap replaces each DFFHQNx1 (0.2916 um2) by SDFHx1 (0.3645 um2), which adds
-  1,540 x 0.0729 = 112.3 um2, so the scan netlist is 1,324.1 um2.
-* The clock tree, repair and hold buffers are taken as 15% more, 1,522.7 um2 once routed.
+  1,652 x 0.0729 = 120.4 um2, so the scan netlist is 1,594.1 um2.
+* The clock tree, repair and hold buffers are taken as 10% more, 1,753.5 um2 once routed.
+  The first routed tile grew by 10.4% from its scan netlist, where 15% had been allowed.
 * One row (110.592 x 0.27 um) holds 17.32 um2 at 58%, less 0.146 um2 for its two end caps
-  and three taps, so 17.17 um2. That gives 89 rows, a core height of 24.03 um.
+  and three taps, so 17.17 um2. That gives 103 rows, a core height of 27.81 um.
 
 .. list-table::
    :header-rows: 1
@@ -36,16 +37,16 @@ The height comes from the area:
    * - Item
      - Value
    * - Core
-     - 110.592 x 24.030 um (2,048 sites, 89 rows)
+     - 110.592 x 27.810 um (2,048 sites, 103 rows)
    * - Margins
      - 1.08 um south and north, 0.54 um west and east
    * - Die
-     - 111.672 x 26.190 um
+     - 111.672 x 29.970 um
    * - Planned utilization
-     - 50.4% at the floorplan (58% / 1.15), 54.1% after placement (58% x 0.933)
+     - 52.7% at the floorplan (58% / 1.10), 54.1% after placement (58% x 0.933)
 
 The plan's first estimate was 112 x 62 um. The tile came out less than half as tall because
-the synthesized netlist has a third of the cells that the estimate assumed.
+the synthesized netlist has under half the cells that the estimate assumed.
 
 Pins
 ~~~~
@@ -142,28 +143,28 @@ Eight tiles then span 952.344 um, and the core is 952.56 um wide.
 
 The height is the tile, the channel and the band:
 
-* The tile is 26.19 um.
+* The tile is 29.97 um.
 * The channel is 20.25 um (75 rows). It carries the clock tree, the write-back bus and the
   configuration bus on M2, M4 and M6. M7 is vertical and only crosses it.
 * The band is the SRAM height (42 um) and two halos of 2.16 um, 46.32 um, rounded up to 172
   rows, 46.44 um.
 
-That is a core of 952.56 x 92.88 um and a die of 956.88 x 95.04 um.
+That is a core of 952.56 x 96.66 um and a die of 956.88 x 98.82 um.
 
 The counted area does not fill this core:
 
-* The top's own netlist has 13,978 cells in 1,950.6 um2 and 3,715 flops, so 2,221.1 um2 with
-  scan and 2,554.3 um2 once routed.
-* The 17 macros are 29,296.3 um2: eight tiles of 2,924.7 um2, eight SRAMs of 702.2 um2 and the
-  accumulator SRAM of 280.9 um2.
-* At 52% these 31,851 um2 would need a core 64.3 um tall, less than the tile, the channel and
-  the band stacked (92.88 um).
+* The top's own netlist has 14,014 cells in 1,956.1 um2 and 3,724 flops, so 2,227.3 um2 with
+  scan and 2,561.4 um2 once routed.
+* The 18 macros are 32,954.2 um2: eight tiles of 3,346.8 um2, eight SRAMs of 702.2 um2 and two
+  accumulator SRAMs of 280.9 um2.
+* At 52% these 35,516 um2 would need a core 71.7 um tall, less than the tile, the channel and
+  the band stacked (96.66 um).
 
-The top therefore places at 36.9% and cannot reach 52% with this floorplan. Note that a
+The top therefore places at 39.4% and cannot reach 52% with this floorplan. Note that a
 count which takes the core from the rows, as a DEF alone gives it, reads about 52% here,
 because the rows are cut under the tiles and the band's SRAMs. The plan's
 1,000 x 128 um at 52% assumed tiles of 62 um. Even with no channel at all the core would be
-72.6 um tall, 46.0%. The target stays in the settings, and the floorplan check reports the
+76.4 um tall, 48.9%. The target stays in the settings, and the floorplan check reports the
 miss.
 
 Macros
@@ -180,16 +181,24 @@ Macros
      - (2.16 + 120.096 k, 1.08), flush with the south core edge
    * - pattern SRAM of lanes 0 to 3
      - MY
-     - (the west edge of its tile, 49.68)
+     - (the west edge of its tile, 53.472)
    * - pattern SRAM of lanes 4 to 7
      - R0
-     - (the east edge of its tile, on the 0.432 um step, 49.68)
-   * - accumulator SRAM, ``u_engine.g_bank[0]``
+     - (the east edge of its tile, on the 0.432 um step, 53.472)
+   * - accumulator SRAM of lanes 0 to 3, ``u_engine.g_bank[0]``
+     - MY
+     - (457.920, 53.472), west of the core's center
+   * - accumulator SRAM of lanes 4 to 7, ``u_engine.g_bank[1]``
      - R0
-     - (474.336, 49.68), at the core's center
+     - (490.752, 53.472), east of the core's center
 
-The SRAM pins lie on one side. Each pattern SRAM stands at the outer end of its lane with its
-pins facing into the lane, and the accumulator SRAM faces west into the engine. Every macro
+The SRAM pins lie on one side, on M4. Each pattern SRAM stands at the outer end of its lane
+with its pins facing into the lane. The two accumulator SRAMs face each other across the
+center, 24.2 um apart, with the engine's read mux and forward mux between their pin columns.
+The gap puts the inner halo edges clear of the core grid's M7 straps of both nets, so the
+rows between the SRAMs are fed from both ends. Each SRAM is raised from the halo's edge
+(53.46 um) to the first height at which its M4 pins meet the M4 tracks, or the router finds
+no access to them. Every macro
 has a halo of 2.16 um on every side, and rows are cut there. Row pieces under 14 um are
 dropped, because they would get no tap. That removes the rows of the channels between
 tiles, which carry only wires.
@@ -215,10 +224,15 @@ them.
      - the band over tile k, less the ring and engine regions
    * - configuration stage 0 and 1
      - one stage of the configuration bus each
-     - 40 um of the channel at a quarter and three quarters of the width
+     - 40 um of the channel at a quarter and three quarters of the width, above its four
+       lowest rows
 
 The regions do not overlap, because the legalizer cannot place a cell that two regions
-claim. The bridge's tx half sits with the engine, where the configuration bus leaves, so
+claim. The legalizer also keeps every other cell out of a region, so the configuration
+regions leave the channel's four lowest rows to the clock trunk and the H-tree, whose quarter
+nodes stand right under them. Drawn down to the channel's foot, they had pushed two H-tree
+inverters and a trunk repeater 18 um up into the band, which cost about 30 ps of insertion
+and dropped 4.2% of VDD at the row end where they landed. The bridge's tx half sits with the engine, where the configuration bus leaves, so
 that only the bounded crossings run the 450 um to the ring half.
 
 Pins
@@ -270,23 +284,30 @@ Power grid
    * - M1
      - cell rails
      - 0.018 um, every row
-   * - M5, M6
+   * - M5, M6, M7
      - straps over each SRAM only
-     - 0.12 um at 2.16 um, 0.288 um at 5.4 um
+     - 0.12 um at 2.16 um, 0.288 um at 5.4 um, 0.544 um at 5.4 um
    * - M7
-     - vertical straps over the whole core
+     - vertical straps over the rest of the core
      - 0.544 um, 10.8 um
    * - M8
      - horizontal mesh
-     - 1.6 um, 24 um
+     - 1.6 um, 12 um
    * - M9
      - vertical mesh, the block's supply pins
-     - 1.6 um, 48 um
+     - 1.6 um, 24 um
 
 M5 and M7 both run vertically, so the cell rails meet M7 through via stacks, and each SRAM's
-M4 rails reach M7 through its own M5 and M6 straps. The tiles' M6 pins meet the M7 straps
-that cross them. The V6 cuts stand 0.34 by 0.08 um apart and the V8 cuts 0.114 um, because
-the default pitches break the kit's via spacing. The platform gives M8 and M9 no resistance,
+M4 rails reach the M8 mesh through its own M5, M6 and M7 straps. The core's M7 straps cross
+a register file only once or twice, which left one of them 11.8% of VSS below its supply.
+The tiles' M6 pins meet the M7 straps that cross them. Every V6 cut, in the rails' via
+stacks as much as at the macros, stands 0.34 by 0.08 um apart, and the V8 cuts 0.114 um,
+because the default pitches break the kit's via spacing.
+
+M8 and M9 carry no signals, so they are a dense mesh. With half the straps on each, the
+first routed top dropped 4.2% on VDD against its 1.5% share. Denser M7 straps (5.4 um) were
+tried as well and left setup at -39.9 ps at global route against +42 ps, because their via stacks block M2 to
+M6 in every row, so M7 keeps 10.8 um. The platform gives M8 and M9 no resistance,
 so the flow sets the extraction rules' 8.4e-3 and 8.9e-3.
 
 Scan
@@ -295,7 +316,7 @@ Scan
 The tiles' chains pass straight through to ``scan_in`` and ``scan_out`` 0 to 31. The top's
 flops are swapped as in the tile, except the four flops of the two reset synchronizers, which
 stay plain and off the chains. The flops of each clock are cut into that clock's chains by
-location: three on ``tx_clk`` of 1,168 or 1,169 flops, and one on ``ring_clk`` of 205. Each
+location: three on ``tx_clk`` of 1,171 or 1,172 flops, and one on ``ring_clk`` of 205. Each
 tx_clk chain takes one third of the width, under its own ports. No chain ends on the first
 stage of a synchronizer.
 
@@ -323,12 +344,17 @@ from the positions of the tiles, and the tree builder adds only the branches bel
 * Each SRAM's clock pins (25 fF each) get a buffer of their own. A pattern SRAM is clocked from
   its lane's leaf, about 100 ps ahead of its registers, so its inputs need no hold buffer
   against its 50 ps hold time, while its read data still comes 196 ps after its clock at the
-  earliest. The register file is clocked with the engine's registers.
+  earliest. The register files are clocked with the engine's registers.
+* Once the tree is balanced, one BUFx4f is added at each tile's clock pin. It sets the
+  tiles' registers 10 to 15 ps behind the band's, because at FF the DAC outputs otherwise
+  changed up to 12 ps before the band's mean clock arrival, from which the DAC ports' hold
+  is counted. The DAC nets themselves keep no repair buffer, since one would move a single
+  pin of the serializer's group.
 
-``ring_clk`` gets a small tree of the builder's at the west end. On the routed top the tile
-clock pins see 418 to 450 ps at SS and the top's registers 542 to 587 ps, so the tiles'
-registers, at 127 to 137 ps behind their pins, land between 545 and 587 ps, under the 595 ps
-limit.
+``ring_clk`` gets a small tree of the builder's at the west end. On the routed top of run
+r25 the tile clock pins see 418 to 435 ps at SS and the top's registers 526 to 561 ps, so
+the tiles' registers, at 140 to 148 ps behind their pins, land between 558 and 583 ps, under
+the 595 ps limit.
 
 Placement results
 -----------------
@@ -354,33 +380,33 @@ before the clock tree and is not repaired at this stage.
      -
      -
      -
-     - 9,305
-     - 1,324.1
-     - 50.22%
+     - 11,750
+     - 1,594.1
+     - 52.23%
    * - ``txffe_tile``
      - place
-     - 56.5
+     - 77.6
      - 0
-     - -8.9
-     - 10,156
-     - 1,413.2
-     - 53.57%
+     - -9.0
+     - 12,985
+     - 1,764.4
+     - 57.76%
    * - ``txffe``
      - floorplan
      -
      -
      -
-     - 13,978
-     - 2,221.1
-     - 35.83%
+     - 14,014
+     - 2,227.3
+     - 38.41%
    * - ``txffe``
      - place
-     - -18.2
-     - -18.2
-     - -4.3
-     - 23,694
-     - 3,136.6
-     - 36.86%
+     - 2.4
+     - 0
+     - -3.1
+     - 24,192
+     - 3,167.2
+     - 39.43%
 
 The tile's worst paths run from the symbol window (``window_q``) into the T3 partial sums,
 through the product select and three rows of full adders. The top first placed at -177.7 ps,
@@ -388,10 +414,10 @@ on the bridge's held address into its tx-side registers and on the configuration
 outer lanes' pattern data registers. The bus is now registered in each feeder before its
 decode, and the bridge's tx-side registers load through a clock gate, so both long runs end
 on plain register-to-register hops. The worst path left is the bounded crossing of the capture
-data back to the ring half, one path at -18.2 ps, which the placer's own buffering leaves to
-the repair after the clock tree. Setup repair is not part of the placement stage.
+data back to the ring half. At 16 entries it placed at -18.2 ps (run r09), and at 32 entries
+at +2.4 ps (run r25). Setup repair is not part of the placement stage.
 
-The top's scan enable tree has 452 buffers in 22 levels, because it runs the length of the
+The top's scan enable tree has 471 buffers in 23 levels, because it runs the length of the
 die to every tile and band register. It is timed only in shift mode, at 100 MHz.
 
 Not checked at this stage: the drop and the DRC of the via stacks, routing congestion, the

@@ -28,7 +28,7 @@ Levels and names
    * - Modes
      - ``func``, ``shift`` (both clocks at 100 MHz, ``scan_en`` = 1)
    * - Table size
-     - ``CORR_ENTRIES`` in ``txffe_pkg``, 16 as built, 32 chosen (see Size)
+     - ``CORR_ENTRIES`` in ``txffe_pkg``, 32 (see Size)
 
 Datapath
 --------
@@ -116,12 +116,11 @@ The whole block comes to about 69,000 cells at 4 entries, 88,000 at 16 and 108,0
 tile three times larger than the products-in-registers structure gives, and no logic is
 added to reach a size.
 
-Of the three sizes, 32 entries comes nearest the planned cell count, so 32 is the chosen
-table size. It adds the sign of the next symbol to the correction index and a second
-128x64 register file for lanes 4 to 7. The design is still built and verified at 16
-entries while the testbench and the vectors gain the 32-entry index, and the change of
-``CORR_ENTRIES`` stays open until then. Placed at 16 entries, a tile holds 10,156 cells
-(run r02) and the top 24,115 (run r07).
+Of the three sizes, 32 entries comes nearest the planned cell count, so the design is built
+at 32. It adds the sign of the next symbol to the correction index and a second 128x64
+register file, which holds lanes 4 to 7, so the top carries ten SRAMs where the plan
+counted nine. Placed at 32 entries, a tile holds 12,985 cells and the top 26,140 once
+routed (runs r24 and r25).
 
 Floorplan
 ---------
@@ -134,8 +133,9 @@ Tile
 * The north edge holds ``tx_clk`` at its center and every other input.
 * Each slice's 8 FIR registers and 8 output registers are placed by script within 3 um of
   their pins' column, next to the south edge, with the rest of the logic placed around them.
-* The height follows from the counted area at 58% utilization. At 16 entries the tile is
-  111.7 x 26.2 um (run r02).
+* The height follows from the counted area at 58% utilization, with 10% of growth from the
+  scan netlist to the routed design as the first routed tile measured. At 32 entries the
+  tile is 111.7 x 30.0 um, with a core of 110.6 x 27.8 um (run r24).
 * Routing uses M1 to M6.
 
 Top
@@ -148,9 +148,12 @@ Top
   the engine at the center, and the ring node at the west end. SRAMs stand upright (R0 or
   MY) with their pins toward their logic and a halo on every side, so the band is at least
   the SRAM height (42 um) plus two halos.
-* The core is 952.6 x 92.9 um, about 10:1, set by the tile row and by the stack of tile,
-  channel and SRAM band. At the counted area this gives 36.8% utilization, and the 52%
-  target cannot be met with this stack (run r07, listed as open).
+* The two accumulator register files face each other across the center, 24.2 um apart,
+  with the engine's read and forward muxes between their pin columns.
+* The core is 952.6 x 96.7 um, about 10:1, set by the tile row and by the stack of tile,
+  channel and SRAM band. At the counted area this gives 38.4% utilization at the
+  floorplan, and the 52% target, which would need a core 71.7 um high, cannot be met with
+  this stack (run r25, listed as open).
 * Lane data enters on the north edge above each tile, the back channel at the north center,
   the ring on the west edge and leaves on the east, and ``tx_clk`` at the southwest corner.
 
@@ -185,16 +188,52 @@ registers hang on one balanced branch along the south edge, which holds the pin 
 
 Port budgets count from the mean clock arrival at each port's registers. The 350 ps DAC
 budget therefore assumes that the serializer samples on a clock aligned to the output
-registers' mean arrival (integration notes).
+registers' mean arrival (integration notes). One buffer at each tile's clock pin, added once
+the top's tree is balanced, sets the tiles' registers 10 to 15 ps behind the band's, so that
+the DAC ports also hold at FF against that mean.
 
 Power
 -----
 
 The tile grid has M1 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7
-straps and an M8 and M9 mesh. The SRAMs connect from their M4 pins through M5 straps. The
+straps every 10.8 um and an M8 and M9 mesh at 12 and 24 um. Its supply pins are the M9
+straps, which the chip's bump layer feeds along their whole length, so the block states no
+bump positions of its own. The SRAMs connect from their M4 pins through M5, M6 and M7 straps
+of their own. The
 static IR-drop limit of 2.5% is split as 1.0% in the tile and 1.5% at the top, because the
-two levels' drops add. The top's analysis counts 3 mW for each 256x64 SRAM and 2 mW for the
-128x64 register file.
+two levels' drops add. The top's analysis counts 3 mW for each 256x64 SRAM and 2 mW for each
+128x64 register file, on top of their Liberty power, and each tile at its own signed-off
+power (5.73 mW).
+
+RTL freeze
+----------
+
+The RTL is frozen at 32 correction entries from commit 518d88a on. Later RTL changes need a
+reason from a report, a review or a failing test, and coverage runs in CI from here on. The
+counted cell area and the outlines that the targets give are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area with scan (um2)
+     - Routed estimate (um2)
+     - Core at the target
+     - Core as built
+   * - ``txffe_tile``
+     - 11,750
+     - 1,594.1
+     - 1,753.5 (10%)
+     - 110.6 x 27.8 um at 58%
+     - 110.6 x 27.8 um
+   * - ``txffe``
+     - 14,014
+     - 2,227.3, and 32,954.2 of macros
+     - 2,561.4 (15%), and the macros
+     - 952.6 x 71.7 um at 52%
+     - 952.6 x 96.7 um, set by the tile, channel and band
+
 
 Implementation
 --------------

@@ -273,3 +273,25 @@ SRAMs' typical-only views, so they are estimates.
      - 3,500.3
      - 37.3%
      - 6b5ca43
+   * - r24
+     - tile
+     - full sign-off at 32 entries, SIGNOFF PASS
+     - +126.7
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 1,806.5
+     - 59.1%
+     - fb3644d
+   * - r25
+     - top
+     - routed at 32 entries, grid, tree and hold reworked
+     - +18.5
+     - 0
+     - +0.6 (FF), +7.9 (TT)
+     - 0
+     - not run
+     - 3,561.1
+     - 39.9%
+     - fb3644d
