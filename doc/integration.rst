@@ -36,8 +36,8 @@ Resets
 * ``tx_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each must be held for at
   least 8 cycles of its own clock, with the clock running.
 * Either may be asserted alone. The other domain keeps running.
-* After ``tx_rst_n`` is released the block clears its adaptation state for 8 x 16 cycles.
-  Tx-bound ring frames are refused with Busy during that time.
+* After ``tx_rst_n`` is released the block clears its adaptation state for 8 x 32 = 256
+  cycles. Tx-bound ring frames are refused with Busy during that time.
 
 Scan
 ----
@@ -48,8 +48,10 @@ map is in the interface specification.
 Power
 -----
 
-The supply pins are on M8 and M9 at the top level. The tile drop budget is 1.0% and the top
-drop budget 1.5% of the supply, so the block's grid must be fed to keep its own share.
+The supply pins are the M9 straps, 1.6 um wide and 24 um apart (VDD and VSS 3.2 um apart),
+over the whole height of the block. The chip's grid must feed them along their length, as
+the block's own drop analysis assumes. The tile drop budget is 1.0% and the top drop budget
+1.5% of the supply, and what the chip's grid drops above M9 comes on top of both.
 
 Hand-off views
 --------------
