@@ -43,7 +43,7 @@ The height comes from the area:
    * - Die
      - 111.672 x 29.970 um
    * - Planned utilization
-     - 52.7% at the floorplan (58% / 1.10), 54.1% after placement (58% x 0.933)
+     - 52.7% at the floorplan (58% / 1.10), 56.6% after placement (58% x 0.975)
 
 The plan's first estimate was 112 x 62 um. The tile came out less than half as tall because
 the synthesized netlist has under half the cells that the estimate assumed.

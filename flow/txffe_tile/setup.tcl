@@ -16,7 +16,9 @@ namespace eval level {
   # Routing grew the scan netlist's cell area by 10.4% in the first routed tile, where 15% had
   # been allowed, and left the core at 55.4%.
   variable routed_growth 1.10       ;# routed cell area over the scan netlist's
-  variable stage_share {floorplan 0.870 place 0.933}
+  # Shares of the routed area at each stage, as the tile at 32 entries measured them: the
+  # repair at placement adds most of the growth, and the tree and routing little more.
+  variable stage_share {floorplan 0.909 place 0.975}
   variable utilization_tolerance 1.5
   variable slices 32
   variable slice_pins 8
