@@ -267,7 +267,7 @@ proc flow::iterm_x {iterm} {
 
 # REGIONS
 # An inclusive region holds the cells whose plain names match one of the patterns inside its
-# box. Other cells may still be placed there, and macros are placed on their own.
+# box. The legalizer keeps every other cell out of it, and macros are placed on their own.
 proc flow::make_region {name box patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -288,4 +288,57 @@ proc flow::make_region {name box patterns} {
     fail "region $name matches no instance"
   }
   puts [format "region %s: %d instances in (%.2f %.2f) (%.2f %.2f)" $name $members $x1 $y1 $x2 $y2]
+}
+
+# Cells that the placer or a repair put inside a region without belonging to one join that
+# region, so that the legalizer leaves them near their loads instead of moving them out to
+# the nearest row that no region claims.
+proc flow::join_regions {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL" && $region ne ""} {
+      foreach box [$region getBoundaries] {
+        lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {($group ne "NULL" && $group ne "") || [[$inst getMaster] isBlock]
+        || [$inst getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach entry $regions {
+      lassign $entry group x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "regions: $joined cells joined the region they were placed in"
+}
+
+# Once placed, the logic stays near where the regions put it, so the regions are dropped
+# before the clock tree. The tree's buffers and the repairs' cells may then stand next to
+# their loads in the band, where the regions had pushed them into the row below it.
+proc flow::drop_regions {} {
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL" && $region ne ""} {
+      odb::dbRegion_destroy $region
+      incr dropped
+    }
+  }
+  puts "regions: $dropped dropped after placement"
 }

@@ -6,6 +6,7 @@ source [file join $flow::level_dir corners.tcl]
 # DATABASE AND CONSTRAINTS
 level::read_corners
 flow::load_stage place
+flow::drop_regions
 flow::read_constraints $level::sdc
 flow::set_wire_values
 set_dont_use [flow::kit_dont_use]
@@ -288,6 +289,10 @@ foreach sram $sram_insts {
   foreach iterm $pins {
     $iterm connect $parent
   }
+  # The buffer stands back from the SRAM's halo, toward its logic, because the row ends at
+  # the halo are fed from one side only and a clock buffer there dropped 3.4% of the supply.
+  lassign [flow::inst_center $sram] sram_x sram_y
+  set x [expr {$x > $sram_x ? $x + $level::sram_clock_setback : $x - $level::sram_clock_setback}]
   set buffer [insert_buffer -load_pins [lmap iterm $pins {sta_pin $iterm}] \
                 -buffer_cell [lindex $level::clock_buffers 0] -location [list $x $y] \
                 -buffer_name sram_clock -net_name sram_clock]

@@ -66,6 +66,7 @@ estimate_parasitics -placement
 flow::hook repair
 repair_design
 flow::connect_supplies
+flow::join_regions
 detailed_placement
 check_placement -verbose
 flow::check_macros $level::placement_grid {R0 MY}

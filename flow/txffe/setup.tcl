@@ -118,8 +118,9 @@ namespace eval level {
   # with a repeater at most every 150 um. The tree builder only adds the branches below the
   # eight leaf buffers.
   variable clock_buffer BUFx16f_ASAP7_75t_L
-  variable tile_clock_delay_cell BUFx4f_ASAP7_75t_L
+  variable tile_clock_delay_cell BUFx2_ASAP7_75t_L
   variable tile_clock_delay_stages 1
+  variable sram_clock_setback 8.0   ;# um from an SRAM's clock pins to its clock buffer
   variable trunk_cell INVx13_ASAP7_75t_L
   variable clock_segment 150.0
   variable trunk_layers M6:M7
