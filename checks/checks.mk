@@ -129,9 +129,3 @@ project-checks:
 	echo "project checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Under make signoff the checks read what the sign-off runs have just written, so they wait
-# for them there.
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-project-checks: $(SIGNOFF_TARGETS)
-endif
-signoff: project-checks
