@@ -295,3 +295,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,561.1
      - 39.9%
      - fb3644d
+   * - r26
+     - top
+     - full sign-off at 32 entries, SIGNOFF FAIL
+     - +22.0
+     - 0
+     - -33.9 (FF), -22.4 (TT)
+     - 0
+     - 9
+     - 3,561.1
+     - 39.9%
+     - fb3644d
