@@ -139,6 +139,7 @@ namespace eval level {
   # clock arrival.
   variable setup_margin 20
   variable hold_margin 0.5
+  variable input_hold_margin 35     ;# ps, tx_clk inputs, at the tree stage's hold repair
   variable hold_options {hold_missed_only 1}
 
   # The delay cells are freed for hold repair alone, which the kit's bar on thin cells leaves
