@@ -302,6 +302,13 @@ scan-input checks, on the same clock paths and with the same hold uncertainty. H
 functional mode therefore covers them, and an unconstrained-endpoint check in the layout
 flow belongs to functional mode only.
 
+The top's flow repairs hold on its ``tx_clk`` inputs (lane data, back channel and the
+``tx_clk`` scan inputs) against a minimum input delay of -35 ps in place of 0, and then
+reads the constraints again. Sign-off's extraction put the band's input registers about
+30 ps later against the mean arrival than the flow's did, and those inputs missed hold at
+FF by 34 ps (run r26). The margin lives in the flow only, and the committed constraints
+keep 0.
+
 Sign-off configuration
 ----------------------
 

@@ -232,7 +232,12 @@ claim. The legalizer also keeps every other cell out of a region, so the configu
 regions leave the channel's four lowest rows to the clock trunk and the H-tree, whose quarter
 nodes stand right under them. Drawn down to the channel's foot, they had pushed two H-tree
 inverters and a trunk repeater 18 um up into the band, which cost about 30 ps of insertion
-and dropped 4.2% of VDD at the row end where they landed. The bridge's tx half sits with the engine, where the configuration bus leaves, so
+and dropped 4.2% of VDD at the row end where they landed. For the same reason the regions
+hold the logic only through placement: the cells that placement's repair puts inside a
+region join it, and the regions are dropped before the clock tree, so that the tree's
+buffers and later repairs stand beside their loads in the band. While the regions stayed,
+those buffers were all pushed into the row under the band, whose rail carried 2.18 mW, 60
+times the median row, and dropped 3.3% of the supply (run r26). The bridge's tx half sits with the engine, where the configuration bus leaves, so
 that only the bounded crossings run the 450 um to the ring half.
 
 Pins
@@ -345,7 +350,9 @@ from the positions of the tiles, and the tree builder adds only the branches bel
   its lane's leaf, about 100 ps ahead of its registers, so its inputs need no hold buffer
   against its 50 ps hold time, while its read data still comes 196 ps after its clock at the
   earliest. The register files are clocked with the engine's registers.
-* Once the tree is balanced, one BUFx4f is added at each tile's clock pin. It sets the
+* Each SRAM's clock buffer stands 8 um back from its clock pins, toward its logic, because
+  the row ends at the halos are fed from one side only.
+* Once the tree is balanced, one BUFx2 is added at each tile's clock pin. It sets the
   tiles' registers 10 to 15 ps behind the band's, because at FF the DAC outputs otherwise
   changed up to 12 ps before the band's mean clock arrival, from which the DAC ports' hold
   is counted. The DAC nets themselves keep no repair buffer, since one would move a single
