@@ -306,3 +306,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,561.1
      - 39.9%
      - fb3644d
+   * - r27
+     - both
+     - make signoff from a clean checkout; tile PASS, top OPEN
+     - +58.6
+     - 0
+     - -28.6 (FF), -15.1 (TT)
+     - 0
+     - 9
+     - 3,515.6
+     - 39.8%
+     - 1b70de4
