@@ -189,7 +189,7 @@ eqcheck-placed-tile: place-tile
 	$(MAKE) eqcheck LEVEL=txffe_tile NETLIST=build/pnr/txffe_tile/place.v
 
 # PROOF
-# The accumulator pipeline at 4 entries, then at the built size (about 20 minutes), outside CI.
+# The accumulator pipeline at 4 entries, then at the built size (about 80 minutes at 32 entries), outside CI.
 .PHONY: formal
 formal:
 	sby -f -d build/formal/prove formal/adapt_engine.sby prove

@@ -25,7 +25,7 @@ was read the same way and added S5 and S6.
        takes A2 first, then A3, then the SRAM, and both matches are computed in A1.
      - Bench run ``test=adapt`` (X X X, X Y X, X idle X, random same-entry streams),
        passing. Proof of the pipeline against one-at-a-time updates by k-induction, passing
-       at 4 and 16 entries (``make formal``).
+       at 4, 16 and 32 entries (``make formal``).
    * - R2
      - A ring set in flight across a minimum-length tx reset lands after release and is
        then wiped by the clearing sweep. It also fights the sweep for the write port.
@@ -146,8 +146,9 @@ was read the same way and added S5 and S6.
      - A second register file holds lanes 4 to 7, selected by the top bit of the
        {lane, entry} address. The forward mux takes the read data of the bank that A1
        addressed. The top carries ten SRAMs where the plan counted nine.
-     - Bench runs ``test=adapt`` and ``test=vectors`` at 32 entries, passing. The proof of
-       the pipeline at 32 entries (``make formal``).
+     - Bench runs ``test=adapt`` and ``test=vectors`` at 32 entries, passing. Proof of the
+       pipeline by k-induction at 32 entries, with both register files (``make formal``,
+       about 80 minutes), passing.
    * - S6
      - The clearing sweep takes 8 x 32 = 256 cycles at 32 entries, so ``tx_ready`` rises
        128 cycles later than at 16. A check that expects known codes 200 cycles after the
