@@ -317,3 +317,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,515.6
      - 39.8%
      - 1b70de4
+   * - r28
+     - top
+     - sign-off with the input hold margin, levels failed
+     - -1.7
+     - -2.2
+     - -20.8 (FF), -6.7 (TT)
+     - 0
+     - 11
+     - 3,551.6
+     - 39.9%
+     - 66181dc
