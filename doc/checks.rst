@@ -171,10 +171,8 @@ the ring after its reset. We hold to this:
 Results
 -------
 
-Figures of the current layouts, the routed tile and the placed top. The top is not yet
-routed, so its checks
-fail with ``missing input`` until its final DEF, netlist and SPEF exist. Its figures in the
-last column come from runs on its placed DEF and netlist, given to the same scripts by hand.
+Figures of the routed layouts at 32 entries from ``make signoff`` on a clean checkout of
+commit 1b70de4 (run r27). The tile's figures equal those of its own run r24.
 
 .. list-table::
    :header-rows: 1
@@ -183,57 +181,53 @@ last column come from runs on its placed DEF and netlist, given to the same scri
      - Tile
      - Top
    * - Flat timing, func, SS
-     - setup +123.9 ps, hold +37.4 ps
-     - missing input
+     - setup +126.7 ps, hold +36.3 ps
+     - setup +49.5 ps, hold +13.9 ps
    * - Flat timing, func, FF
-     - setup +449.8 ps, hold +12.3 ps
-     - missing input
+     - setup +457.3 ps, hold +13.4 ps
+     - setup +252.4 ps, **hold -20.2 ps, missed**
    * - Flat timing, shift, SS and FF
-     - setup +5,384.9 and +5,549.8 ps, hold +37.4 and +12.3 ps
-     - missing input
+     - setup +5,446.0 and +5,557.3 ps, hold +36.3 and +13.4 ps
+     - setup +147.6 and +592.2 ps, **hold +13.9 and -20.2 ps, missed at FF**
    * - Insertion, SS and FF
-     - 136.6 and 82.9 ps (tile alone)
-     - missing input
+     - 148.4 and 88.3 ps (tile alone)
+     - **634.6 ps, missed**, and 449.9 ps
    * - Skew, SS and FF
-     - 9.3 and 11.8 ps (tile alone)
-     - missing input
+     - 8.9 and 12.2 ps (tile alone)
+     - 49.9 and 37.2 ps
    * - DAC arrival spread, SS and FF
-     - 13.9 and 6.4 ps
-     - missing input
+     - 24.2 and 11.1 ps
+     - 23.9 and 11.0 ps in each tile
    * - Slice window
      - 1.35 um, 256 of 256 pairs found, pins in order
      - not a top check
    * - Utilization
-     - **55.38%, missed**
-     - missing input (36.86% placed)
+     - 59.13%
+     - **39.81%, missed**
    * - Channels
      -
-     - missing input (8.424 um placed)
+     - 8.424 um
    * - SLVT, hold buffers
-     - 0.03%, 1.53%
-     - missing input (0.70%, 0% placed)
+     - 0.03%, 1.18%
+     - 0.69%, 2.30%
    * - Clock-path slew
      - no limit set, pass
-     - missing input
+     - no limit set, pass
    * - Scan chains
-     - 4 chains of 385 flops, 1,540 in all
-     - missing input (placed: 32 tile chains of 385, top chains of 1,168, 1,169, 1,169
-       and 205)
+     - 4 chains of 413 flops, 1,652 in all
+     - 36 chains, each flushed whole: 32 tile chains of 413 and the top's own, 3,720 flops
    * - Four-state start-up
      - not a tile check
-     - pass, codes known from 140 cycles after the tx reset
+     - pass, codes known from 268 cycles after the tx reset
 
 The tile's insertion and skew are its own share. The limits hold for the flat design from
-the top's ``tx_clk`` pin, which only the top's run can show.
-
-The tile's utilization is the one miss, and it stands in ``signoff/pending``. The floorplan
-sized the core for 58% from a planned growth of 15% between the scan netlist and the routed
-layout, and routing grew the cell area by 10.4% (1,324.1 to 1,461.3 um2), so 55.38% of the
-core is used.
+the top's ``tx_clk`` pin. The top's flat hold misses are the lane-data inputs that
+sign-off's slack check lists too. The insertion is counted with the port's driver and the
+5% derate, which add about 50 ps to the flow's own figure, and the tiles' flops come last.
+The misses stand in ``signoff/pending``.
 
 Flat timing of the tile alone repeats the tile's sign-off timing, and agrees with it to
-within 0.5 ps, except FF setup, which reads 7 ps lower here. Both read the same Liberty
-releases, so the two timers' delay calculation differs there.
+within 0.5 ps.
 
 How each check was seen to fail
 -------------------------------
@@ -292,8 +286,6 @@ tile's own slack (+123.87 ps at SS) with no net left unjoined.
 Not run
 -------
 
-* No check has yet run on a routed top, because none exists. The top's flat timing,
-  insertion, skew and DAC spread across tiles are therefore unmeasured.
 * The clock-path slew measurement has run only on the failure copies above, since the
   constraints set no limit.
 * The scan check does not tell which clock a chain shifts on, because both clocks come from
