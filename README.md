@@ -19,14 +19,13 @@ the top (`txffe`), with the feeders and SRAMs in the band above them. The RTL is
 
 Figures come from the runs named, recorded in `runs/index.rst`, on the commit given. The
 tile's sign-off figures are from run r24 and the top's from run r27, a `make signoff` of a
-clean checkout of commit 1b70de4.
-Sign-off is the installed `signoff` command, and only SIGNOFF PASS counts. Figures that
+clean checkout of commit 1b70de4. Sign-off is the installed `signoff` command, and only SIGNOFF PASS counts. Figures that
 involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput | 32 symbols per lane per cycle | 32 | bench workload, r24 and r27 |
-| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload, r24 and r27 |
+| Throughput | 32 symbols per lane per cycle | 32 | bench workload, r24 (fb3644d) and r27 (1b70de4) |
+| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload, r24 (fb3644d) and r27 (1b70de4) |
 | Tile setup and hold slack, routed | at least 0 | +126.7 ps, +13.4 ps | r24, fb3644d |
 | Tile DRC, LVS, routing, IR drop | clean, 1.0% | clean, 0.83% | r24, fb3644d |
 | Tile utilization | 58% | 59.1% | r24, fb3644d |
@@ -58,7 +57,7 @@ Closed:
   passes bench, gate simulation, coverage, mutants, equivalence, LVS, power, routing,
   crossings, clocks, grid, placement, macros and levels.
 - `make signoff` rebuilds both levels from a clean checkout, signs off the tile and then the
-  top, and runs the project checks.
+  top, and runs the project checks (run r27, about 67 minutes).
 
 Open (each listed with its figure in `signoff/pending`):
 
@@ -70,9 +69,10 @@ Open (each listed with its figure in `signoff/pending`):
   2.4% against 1.5%), at row ends beside the pattern SRAMs' pins, and has 9 V1.S.3 markers
   of signal vias beside the grid's cuts.
 - The top's insertion, counted flat from the `tx_clk` port with its driver and the 5% derate,
-  is 629.8 ps against 595 ps.
+  is 634.6 ps against 595 ps (run r27). The flow's own figure, without driver and derate,
+  is about 585 ps.
 - The top's 52% utilization cannot be met with the planned stack of tile row, channel and
-  SRAM band at the counted area (39.9%).
+  SRAM band at the counted area (39.8%).
 - One sign-off item stands as a fault of the command (`tool:` row): at the top, the
   port-buffer check meets the tile macro at the 2,048 `dac_code` ports, which abut the tile
   pins, and cannot see the inverter that drives each pin inside the tile. The tile's own run
