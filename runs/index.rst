@@ -328,3 +328,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,551.6
      - 39.9%
      - 66181dc
+   * - r29
+     - top
+     - full sign-off with the input hold margin, SIGNOFF OPEN
+     - -1.7
+     - -2.2
+     - -20.8 (FF), -6.7 (TT)
+     - 0
+     - 11
+     - 3,551.6
+     - 39.9%
+     - 66181dc

@@ -64,7 +64,7 @@ Open (each listed with its figure in `signoff/pending`):
 - `txffe` is not signed off (SIGNOFF OPEN in run r27). It misses hold on the lane-data
   inputs at FF and TT, where sign-off's extraction counts the band's input registers about
   30 ps later against the mean arrival than the flow's; since commit 66181dc the flow holds
-  those inputs to a 35 ps margin, which took the miss to -20.8 ps on 95 endpoints (run r28)
+  those inputs to a 35 ps margin, which took the miss to -20.8 ps on 95 endpoints (run r29, SIGNOFF OPEN, recorded in `runs/signoff.csv`)
   at a cost of -1.7 ps of setup on three of them. It also misses the static drop (2.0% and
   2.4% against 1.5%), at row ends beside the pattern SRAMs' pins, and has 9 V1.S.3 markers
   of signal vias beside the grid's cuts.
