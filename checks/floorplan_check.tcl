@@ -86,6 +86,8 @@ if {[dict exists $level::stage_share $stage]} {
 }
 
 # MACROS
+# Each macro's halo is at least the planned one on every side: the tile's own where the
+# settings give it (west, south, east, north), else the common one.
 set halo [expr {[info exists level::macro_halo] ? $level::macro_halo : 0}]
 set bad_orient {}
 set bad_halo {}
@@ -93,16 +95,26 @@ foreach inst $macros {
   if {[$inst getOrient] ni {R0 MY}} {
     lappend bad_orient "[$inst getName] [$inst getOrient]"
   }
+  set planned [lrepeat 4 $halo]
+  if {[info exists level::tile_halo] && [[$inst getMaster] getName] eq $level::tile} {
+    set planned $level::tile_halo
+  }
   set box [$inst getHalo]
-  if {$box eq "NULL" || [microns [$box xMin]] < $halo || [microns [$box yMin]] < $halo
-      || [microns [$box xMax]] < $halo || [microns [$box yMax]] < $halo} {
+  if {$box eq "NULL"} {
     lappend bad_halo [$inst getName]
+    continue
+  }
+  foreach side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] least $planned {
+    if {[microns $side] < $least - 1e-6} {
+      lappend bad_halo [$inst getName]
+      break
+    }
   }
 }
 verdict [expr {[llength $bad_orient] == 0}] orientation \
   "[llength $macros] macros, [llength $bad_orient] not R0 or MY [lrange $bad_orient 0 4]"
 verdict [expr {[llength $bad_halo] == 0}] keep-outs \
-  "[llength $macros] macros, [llength $bad_halo] without a halo of $halo um on every side [lrange $bad_halo 0 4]"
+  "[llength $macros] macros, [llength $bad_halo] short of their planned halo [lrange $bad_halo 0 4]"
 
 # PIN SIDES
 set wrong {}

@@ -157,11 +157,68 @@ proc flow::insert_taps {halo} {
     -halo_width_x $halo -halo_width_y $halo
 }
 
+# ROWS AND FREE SITES
+proc flow::row_spans {rows} {
+  set block [ord::get_db_block]
+  set spans [dict create]
+  foreach row $rows {
+    dict set spans [$row getName] {}
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach row $rows {
+      set row_box [$row getBBox]
+      if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+        dict lappend spans [$row getName] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return $spans
+}
+
+# The free site nearest an ideal x in one row, or nothing within the window.
+proc flow::free_site {row spans ideal width window} {
+  set row_box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set origin [$row_box xMin]
+  set first [expr {round(double($ideal - $origin) / $site)}]
+  set reach [expr {int($window / $site)}]
+  for {set step 0} {$step <= $reach} {incr step} {
+    foreach index [list [expr {$first - $step}] [expr {$first + $step}]] {
+      set x [expr {$origin + $index * $site}]
+      if {$x < $origin || $x + $width > [$row_box xMax]} {
+        continue
+      }
+      set clash 0
+      foreach span $spans {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set clash 1
+          break
+        }
+      }
+      if {!$clash} {
+        return $x
+      }
+    }
+  }
+  return ""
+}
+
 # MACROS
+# A halo is one width for every side, or four: west, south, east and north.
 proc flow::set_halo {inst halo} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set side [expr {round($halo * $dbu)}]
-  odb::dbBox_create $inst $side $side $side $side
+  if {[llength $halo] == 1} {
+    set halo [lrepeat 4 $halo]
+  }
+  set sides {}
+  foreach side $halo {
+    lappend sides [expr {round($side * $dbu)}]
+  }
+  odb::dbBox_create $inst {*}$sides
 }
 
 # The lowest y at or above y (um) at which the master's pins on the layer sit on that layer's

@@ -60,10 +60,13 @@ foreach buffer $port_buffer_cells {
   set_dont_touch [get_cells [$buffer getName]]
 }
 
-# Each DAC port abuts the tile pin that drives it, and a repair buffer there would add its
-# delay to one pin of the serializer's sampled group. The nets stay as they are, and a hold
-# miss on them shows in the reports.
-set_dont_touch [get_nets -of_objects [get_ports dac_code*]]
+# Each DAC port is driven by its own buffer in the strip, straight below the tile pin, and a
+# repair buffer on either side would add its delay to one pin of the serializer's sampled
+# group. Those nets and buffers stay as they are, and a hold miss on them shows in the reports.
+set dac_buffers [get_cells -of_objects [get_nets -of_objects [get_ports dac_code*]] -filter "ref_name == $level::dac_buffer"]
+set_dont_touch $dac_buffers
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $dac_buffers]]
+puts "DAC strip: [llength $dac_buffers] port buffers and their nets kept as placed"
 puts "port buffers: $port_buffers ports get a buffer at their pin"
 
 # TX_CLK SINKS
@@ -79,7 +82,7 @@ set tile_top [expr {double([[[lindex $tiles 0] getBBox] yMax]) / $dbu}]
 # The trunk and the H-tree stand in the lowest rows of the channel. Their wires then run in
 # the strip of tile halo below, which has no rows and so none of the grid's via stacks, which
 # block M2 to M6 at every M7 strap in the rows.
-set tree_y [expr {$tile_top + $level::macro_halo + $flow::row_height / 2}]
+set tree_y [expr {$tile_top + [lindex $level::tile_halo 3] + $flow::row_height / 2}]
 
 set clock_net [[$block findBTerm tx_clk] getNet]
 set lane_pins [dict create]

@@ -14,8 +14,8 @@ link_design $level::design
 flow::read_constraints $level::sdc
 
 # CORE SIZE
-# The width is the row of tiles and the height is the tile, the channel and the band. The
-# core that the counted area would need at the target is printed beside it.
+# The width is the row of tiles. The height is what the counted area needs at the target, and
+# at least the DAC strip, the tile, the least channel and the SRAM band stacked.
 set db [ord::get_db]
 set tiles [flow::numbered_insts $level::tile_pattern]
 set pattern_srams [flow::numbered_insts $level::pattern_sram_pattern]
@@ -33,21 +33,23 @@ set grid $level::placement_grid
 set tile_pitch [expr {ceil(($tile_width + $level::tile_channel) / $grid) * $grid}]
 set core_width [expr {([llength $tiles] - 1) * $tile_pitch + $tile_width}]
 set core_width [expr {ceil($core_width / $grid) * $grid}]
-set band_height [expr {ceil(($sram_height + 2 * $level::macro_halo) / $flow::row_height) * $flow::row_height}]
-set core_height [expr {$tile_height + $level::channel_height + $band_height}]
+set strip_height [expr {$level::dac_strip_rows * $flow::row_height}]
+set stack_height [expr {$strip_height + $level::dac_strip_gap + $tile_height + [lindex $level::tile_halo 3] + $level::least_channel
+                        + 2 * $level::macro_halo + $sram_height}]
 
 set counts [flow::count_area]
-set placed_area [expr {[dict get $counts cell_area] + [dict get $counts scan_growth] + [dict get $counts macro_area]}]
-set routed_area [expr {([dict get $counts cell_area] + [dict get $counts scan_growth]) * $level::routed_growth + [dict get $counts macro_area]}]
+set dac_ports [llength [flow::bus_ports dac_code]]
+set dac_buffer_area [expr {$dac_ports * [flow::master_area [$db findMaster $level::dac_buffer]]}]
+set cell_area [expr {[dict get $counts cell_area] + [dict get $counts scan_growth]}]
+set routed_area [expr {$cell_area * $level::routed_growth + $dac_buffer_area + [dict get $counts macro_area]}]
 set target_height [expr {$routed_area / ($level::utilization / 100.0) / $core_width}]
-puts [format "core: %d cells %.1f um2, %d macros %.1f um2, %.1f um2 routed estimate" \
+set core_height [expr {ceil(max($target_height, $stack_height) / $flow::row_height) * $flow::row_height}]
+puts [format "core: %d cells %.1f um2, %d macros %.1f um2, %d DAC buffers %.1f um2, %.1f um2 routed estimate" \
         [dict get $counts cells] [dict get $counts cell_area] [dict get $counts macros] \
-        [dict get $counts macro_area] $routed_area]
-puts [format "core: %.3f x %.3f um (tile %.3f + channel %.3f + band %.3f), %.1f um high at %d%%" \
-        $core_width $core_height $tile_height $level::channel_height $band_height $target_height $level::utilization]
-if {$target_height > $core_height} {
-  set core_height [expr {ceil($target_height / $flow::row_height) * $flow::row_height}]
-}
+        [dict get $counts macro_area] $dac_ports $dac_buffer_area $routed_area]
+puts [format "core: %.3f x %.3f um, %.2f um at %d%%, %.2f um stacked (strip %.2f, tile %.3f, SRAM %.3f)" \
+        $core_width $core_height $target_height $level::utilization $stack_height $strip_height \
+        $tile_height $sram_height]
 
 lassign $level::core_margin bottom top left right
 set die_width [expr {$left + $core_width + $right}]
@@ -59,25 +61,32 @@ flow::make_kit_tracks
 set_routing_layers -signal [join $level::signal_layers -] -clock [join $level::clock_layers -]
 
 # TILES
-# One row flush with the south core edge, lane 0 at the west end.
-set tile_y $bottom
+# One row on the DAC strip, lane 0 at the west end.
+set strip_top [expr {$bottom + $strip_height}]
+set tile_y [expr {$strip_top + $level::dac_strip_gap}]
 foreach tile $tiles {
   regexp $level::tile_pattern [flow::plain_name $tile] -> lane
   set x [expr {$left + $lane * $tile_pitch}]
   place_macro -macro_name [$tile getName] -location [list $x $tile_y] -orientation R0 -exact
-  flow::set_halo $tile $level::macro_halo
+  flow::set_halo $tile $level::tile_halo
 }
+set tile_top [expr {$tile_y + $tile_height}]
 
 # SRAMS
-# Each pattern SRAM stands in the band over its own tile, at the end of the lane away from
-# the center, with its pins facing into the lane: lanes 0 to 3 at the west end mirrored,
-# lanes 4 to 7 at the east end. This leaves the middle of the band to the engine and its
-# accumulator SRAM, whose pins face west into the engine.
-set band_y [expr {$bottom + $tile_height + $level::channel_height}]
-# Each SRAM is raised from the halo's edge to the first height at which its M4 pins meet the
-# M4 tracks.
-set sram_y [expr {$band_y + $level::macro_halo}]
+# The SRAMs stand in one band along the north edge. Each pattern SRAM is over its own tile,
+# at the end of the lane away from the center, with its pins facing into the lane: lanes 0 to
+# 3 at the west end mirrored, lanes 4 to 7 at the east end. This leaves the middle of the band
+# to the engine and its accumulator SRAMs. Each SRAM is lowered from the halo's edge to the
+# first height at which its M4 pins meet the M4 tracks, since the router cannot reach them
+# off the tracks.
+set core_top [expr {$bottom + $core_height}]
+set sram_top [expr {$core_top - $level::macro_halo - $sram_height}]
+set band_y [expr {$sram_top - $level::macro_halo}]
 set half [expr {[llength $tiles] / 2}]
+proc sram_y {sram top} {
+  set master [$sram getMaster]
+  return [flow::on_track_y $master $level::pin_layer_horizontal [expr {$top - 0.048}]]
+}
 foreach sram $pattern_srams {
   regexp $level::pattern_sram_pattern [flow::plain_name $sram] -> lane
   set width [expr {double([[$sram getMaster] getWidth]) / $dbu}]
@@ -89,8 +98,7 @@ foreach sram $pattern_srams {
     set x [expr {floor(($tile_x + $tile_width - $width - $left) / $grid) * $grid + $left}]
     set orient R0
   }
-  set y [flow::on_track_y [$sram getMaster] $level::pin_layer_horizontal $sram_y]
-  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$sram getName] -location [list $x [sram_y $sram $sram_top]] -orientation $orient -exact
   flow::set_halo $sram $level::macro_halo
 }
 # At 32 entries the two accumulator SRAMs face each other across the center, so that the
@@ -110,8 +118,7 @@ foreach sram $accumulator_srams {
     set orient R0
   }
   set x [expr {round(($x - $left) / $grid) * $grid + $left}]
-  set y [flow::on_track_y [$sram getMaster] $level::pin_layer_horizontal $sram_y]
-  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$sram getName] -location [list $x [sram_y $sram $sram_top]] -orientation $orient -exact
   flow::set_halo $sram $level::macro_halo
 }
 flow::check_macros $grid {R0 MY}
@@ -123,28 +130,12 @@ foreach sram $pattern_srams {
 }
 
 # REGIONS
-set core_top [expr {$bottom + $core_height}]
 flow::make_region ring [list $sram_end $band_y [expr {$sram_end + $level::ring_region_width}] $core_top] \
   $level::ring_patterns
-set channel_y [expr {$bottom + $tile_height + $level::macro_halo}]
+set channel_y [expr {$tile_top + [lindex $level::tile_halo 3]}]
 set engine_west [expr {$center - $level::engine_region_width / 2}]
 set engine_east [expr {$center + $level::engine_region_width / 2}]
 flow::make_region engine [list $engine_west $band_y $engine_east $core_top] $level::engine_patterns
-foreach tile $tiles {
-  regexp $level::tile_pattern [flow::plain_name $tile] -> lane
-  set x [expr {$left + $lane * $tile_pitch}]
-  set x_end [expr {$x + $tile_width}]
-  if {$lane == 0} {
-    set x [expr {$sram_end + $level::ring_region_width}]
-  }
-  if {$x < $engine_west && $x_end > $engine_west} {
-    set x_end $engine_west
-  }
-  if {$x < $engine_east && $x_end > $engine_east} {
-    set x $engine_east
-  }
-  flow::make_region feeder_$lane [list $x $band_y $x_end $core_top] [list [format $level::feeder_pattern $lane]]
-}
 # The lowest rows of the channel belong to the clock trunk and the H-tree, whose quarter nodes
 # stand under the configuration stages. The legalizer keeps other cells out of a region, so
 # the regions start above those rows.
@@ -231,7 +222,7 @@ flow::place_edge_pins $requests $level::pin_spacing
 # tx_clk enters at the southwest corner, level with the channel, where the trunk turns east.
 # tx_rst_n follows above it, then the ring's inputs beside the ring node.
 set step [expr {$level::pin_spacing * 0.048}]
-set y [expr {$bottom + $tile_height + 0.5}]
+set y [expr {$tile_top + 0.5}]
 set requests {}
 foreach bus $level::pins_west {
   foreach port [flow::bus_ports $bus] {
@@ -252,10 +243,75 @@ foreach bus $level::pins_east {
 flow::place_edge_pins $requests $level::pin_spacing
 
 # TAPS
-# Row pieces under 14 um, as in the channels between tiles, are dropped, because they would
-# get no tap.
+# Rows are cut at the macros' sides, and pieces under 14 um, as in the channels between tiles,
+# are dropped because they would get no tap. The rows under the tiles stay for the DAC strip,
+# less the gap row, and the rows of the tiles' north halo go, so that the trunk runs there
+# clear of the rails' via stacks.
+cut_rows -halo_width_x $level::macro_halo -halo_width_y 0 -row_min_width 14
+set block [ord::get_db_block]
+set halo_top [expr {round(($tile_top + [lindex $level::tile_halo 3]) * $dbu)}]
+set halo_bottom [expr {round($tile_top * $dbu)}]
+set gap_bottom [expr {round($strip_top * $dbu)}]
+set gap_top [expr {round($tile_y * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {([$box yMin] >= $halo_bottom && [$box yMax] <= $halo_top)
+      || ([$box yMin] >= $gap_bottom && [$box yMax] <= $gap_top)} {
+    odb::dbRow_destroy $row
+  }
+}
 tapcell -distance $flow::tap_distance -tapcell_master $flow::tap_master -endcap_master $flow::tap_master \
-  -halo_width_x $level::macro_halo -halo_width_y $level::macro_halo -row_min_width 14
+  -halo_width_x 0 -halo_width_y 0 -row_min_width 14
+
+# DAC PORT BUFFERS
+set strip_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= round($tile_y * $dbu)} {
+    lappend strip_rows $row
+  }
+}
+set strip_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $strip_rows]
+if {[llength $strip_rows] != $level::dac_strip_rows} {
+  flow::fail "[llength $strip_rows] rows under the tiles, planned $level::dac_strip_rows"
+}
+set spans [flow::row_spans $strip_rows]
+set buffer_master [$db findMaster $level::dac_buffer]
+set buffer_width [$buffer_master getWidth]
+set window [expr {round($level::placement_grid * $dbu)}]
+set dac_buffers 0
+foreach port [flow::bus_ports dac_code] {
+  set net [[$block findBTerm $port] getNet]
+  set tile_pin ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $tile_master} {
+      set tile_pin $iterm
+    }
+  }
+  if {$tile_pin eq ""} {
+    flow::fail "$port reaches no tile pin"
+  }
+  set pin_x [expr {round([flow::iterm_x $tile_pin] * $dbu)}]
+  regexp {\[([0-9]+)\]} [[$tile_pin getMTerm] getName] -> index
+  set row [lindex $strip_rows [expr {$index % $level::dac_strip_rows}]]
+  set x [flow::free_site $row [dict get $spans [$row getName]] [expr {$pin_x - $buffer_width / 2}] $buffer_width $window]
+  if {$x eq ""} {
+    flow::fail "no site in the DAC strip for $port within $level::placement_grid um of its tile pin"
+  }
+  dict lappend spans [$row getName] [list $x [expr {$x + $buffer_width}]]
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $level::dac_buffer \
+                -buffer_name dac_buffer -net_name dac_net]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x [[$row getBBox] yMin]
+  $buffer setPlacementStatus FIRM
+  incr dac_buffers
+}
+puts "DAC strip: $dac_buffers port buffers in [llength $strip_rows] rows under the tiles"
+# The strip's rows are the only free rows under the tiles, and the placer would fill them with
+# band logic, 40 um from its loads. A soft blockage keeps the placer out of them, and the
+# legalizer checks that the fixed buffers, taps and end caps stay.
+set core [$block getCoreArea]
+set strip_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [expr {round($tile_y * $dbu)}]]
+$strip_blockage setSoft
 
 # POWER GRID
 # M7 runs the same way as M5, so the cell rails meet the M7 straps through via stacks, and

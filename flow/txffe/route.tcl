@@ -68,7 +68,7 @@ if {[dict get $after setup_wns_slow_ps] < -20 || [flow::worst_hold $after] < 0} 
 # The grid's V1 cuts under the M7 straps have no end cap, as in the tile, so they are kept
 # clear of signal vias while the router runs.
 flow::hook detailed_route
-set keepouts [flow::supply_via_keepouts V1 0.012]
+set keepouts [flow::supply_via_keepouts V1 0.030]
 detailed_route -output_drc [flow::stage_file route drc.rpt] \
   -bottom_routing_layer [lindex $level::signal_layers 0] -top_routing_layer [lindex $level::signal_layers end] \
   -verbose 1

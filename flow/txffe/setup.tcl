@@ -31,10 +31,10 @@ namespace eval level {
   }
 
   # FLOORPLAN
-  # The core is set by the row of tiles and by the band's height. The utilization target is
-  # counted on the routed design and is not reachable with this geometry (Floorplan, Top).
+  # The core is as wide as the row of tiles and as tall as the counted area needs at the target,
+  # but never shorter than the DAC strip, the tiles, the channel and the SRAMs stacked.
   variable utilization 52           ;# percent, cells, taps and macros over the core once routed
-  variable routed_growth 1.15
+  variable routed_growth 1.50
   variable stage_share {floorplan 0.870 place 0.933}
   variable utilization_tolerance 1.5
   variable tile_pattern {g_lane\[([0-9]+)\]\.u_tile}
@@ -42,9 +42,21 @@ namespace eval level {
   variable accumulator_sram_pattern {u_engine\.g_bank\[([0-9]+)\]\.u_sram\.u_macro}
   variable tile_channel 8.0         ;# least gap between tiles, rounded up to the site and M5 grid
   variable placement_grid 0.432     ;# common step of the sites (0.054) and the M5 tracks (0.048)
-  variable channel_height 20.25     ;# 75 rows for the clock tree and the buses above the tiles
-  variable macro_halo 2.16          ;# every side of every tile and SRAM
+  variable least_channel 2.7        ;# rows between the tiles' and the SRAMs' halos
+  variable macro_halo 2.16          ;# every side of every SRAM
+  # The tiles' south side faces the DAC strip, whose buffers stand up to their pins.
+  variable tile_halo {2.16 0.0 2.16 2.16}   ;# west south east north
   variable core_margin {1.08 1.08 2.16 2.16}   ;# bottom top left right
+
+  # DAC PORT BUFFERS
+  # Every dac_code port is driven by a buffer of its own, in a strip of rows between the tiles
+  # and the south edge. Pin i of a tile has its buffer in strip row i mod 4, centered on the
+  # pin's column, so that each buffer sits straight between its tile pin and its port.
+  variable dac_buffer BUFx2_ASAP7_75t_R
+  variable dac_strip_rows 4
+  # One empty row between the strip and the tiles keeps the strip's top rail off the tiles'
+  # M1 obstruction, which covers their whole outline.
+  variable dac_strip_gap 0.27
 
   # The ring node and the bridge's ring half sit at the band's west end, beside the ring pins.
   # The bridge's tx half sits with the engine at the band's center, which the configuration
@@ -56,11 +68,9 @@ namespace eval level {
   variable cfg_region_width 40.0
   variable tree_rows 4              ;# channel rows under the configuration regions kept for the tree
 
-  # Each lane's feeder stays in the band over its own tile, and the engine in the band's
-  # middle around its SRAM. Regions must not overlap, because the legalizer cannot place a
-  # cell that two regions claim, so the feeders' regions stop at the ring node's and the
-  # engine's.
-  variable feeder_pattern {g_lane\[%d\].u_feeder.*}
+  # The engine stays in the band's middle around its SRAMs. The feeders get no region: their
+  # precoding gates carry no module name, and with the registers fenced in the band those
+  # gates spread into the channel and missed setup by 88 ps at placement (9.6 ps without).
   variable engine_patterns {u_engine.* u_bridge_tx.*}
   variable engine_region_width 100.0
   # The gap between the two accumulator SRAMs at 32 entries holds the engine's read and

@@ -35,7 +35,7 @@ set_routing_layers -signal [join $level::signal_layers -] -clock [join $level::c
 
 # DAC PINS
 # dac_code[8n+b] belongs to symbol n and bit b. Symbol 0 is at the west end and bit 0 is the
-# westernmost pin of its symbol, each pin in the middle of its own nine tracks.
+# westernmost pin of its symbol, each pin in the middle of its own seven tracks.
 set requests {}
 foreach port [flow::bus_ports dac_code] {
   regexp {\[([0-9]+)\]} $port -> index

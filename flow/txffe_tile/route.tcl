@@ -60,7 +60,7 @@ if {[dict get $after setup_wns_slow_ps] < -20 || [dict get $after hold_wns_fast_
 
 # DETAILED ROUTE
 flow::hook detailed_route
-set keepouts [flow::supply_via_keepouts V1 0.012]
+set keepouts [flow::supply_via_keepouts V1 0.030]
 detailed_route -output_drc [flow::stage_file route drc.rpt] \
   -bottom_routing_layer [lindex $level::signal_layers 0] -top_routing_layer [lindex $level::signal_layers end] \
   -verbose 1

@@ -13,16 +13,15 @@ namespace eval level {
 
   # FLOORPLAN
   variable utilization 58           ;# percent, cells, taps and macros over the core once routed
-  # Routing grew the scan netlist's cell area by 10.4% in the first routed tile, where 15% had
-  # been allowed, and left the core at 55.4%.
-  variable routed_growth 1.10       ;# routed cell area over the scan netlist's
-  # Shares of the routed area at each stage, as the tile at 32 entries measured them: the
-  # repair at placement adds most of the growth, and the tree and routing little more.
-  variable stage_share {floorplan 0.909 place 0.975}
+  # Routing grew the scan netlist's cell area by 14% in the tile of 32 slices at seven tracks,
+  # where the wider tile of nine tracks had grown by 10%. Most of it comes from the repair at
+  # placement, and the tree and routing add little more.
+  variable routed_growth 1.13       ;# routed cell area over the scan netlist's
+  variable stage_share {floorplan 0.881 place 0.972}
   variable utilization_tolerance 1.5
   variable slices 32
   variable slice_pins 8
-  variable pin_pitch 0.432          ;# nine M5 tracks
+  variable pin_pitch 0.336          ;# seven M5 tracks
   variable core_margin {1.08 1.08 0.54 0.54}   ;# bottom top left right
   variable pin_layer M5
   variable pin_spacing 4            ;# tracks between neighbouring north pins
@@ -43,9 +42,10 @@ namespace eval level {
   variable clock_layers {M4 M6}
 
   # POWER GRID
-  # The M5 straps repeat every two slices, so each pair lands on the same pin columns.
+  # The M5 straps repeat every two slices, VDD and VSS in neighbouring gaps between DAC pin
+  # columns, so that every pin's own track stays free from the south edge to its register.
   variable rail_layer M1
-  variable strap_m5 {width 0.12 spacing 0.072 pitch 6.912 offset 1.632}
+  variable strap_m5 {width 0.12 spacing 0.216 pitch 5.376 offset 0.588}
   variable strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
   variable supply_pin_layer M6
 
