@@ -122,8 +122,16 @@ route-tile: cts-tile
 eco-tile: route-tile
 	$(call run_stage,txffe_tile,eco,route,$(LATE_INPUTS) flow/txffe_tile/eco.tcl,$(TILE_NETLIST),$(TILE_SDC))
 
-final-tile: eco-tile
-	$(call run_stage,txffe_tile,final,eco,$(LATE_INPUTS) flow/txffe_tile/final.tcl,$(TILE_NETLIST),$(TILE_SDC))
+# The V1 cuts that the kit's cells draw beside their rails, which the final stage keeps the
+# grid's own rail cuts clear of.
+CELL_CUTS := $(PNR_DIR)/cell_cuts.tcl
+$(CELL_CUTS): flow/lib/cell_cuts.py
+	@mkdir -p $(@D)
+	$(GDS_PYTHON) flow/lib/cell_cuts.py --out $@ \
+	  $(foreach vt,R L SL,--gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+final-tile: eco-tile $(CELL_CUTS)
+	$(call run_stage,txffe_tile,final,eco,$(LATE_INPUTS) flow/txffe_tile/final.tcl $(CELL_CUTS),$(TILE_NETLIST),$(TILE_SDC))
 
 # The cells' own layouts replace their abstracts, and each pin shape is copied onto its drawn
 # layer, because the KLayout deck reads drawn metal alone.
@@ -189,8 +197,8 @@ route-top: cts-top
 eco-top: route-top
 	$(call run_stage,txffe,eco,route,$(TOP_LATE_INPUTS),$(TOP_NETLIST),$(TOP_SDC))
 
-final-top: eco-top
-	$(call run_stage,txffe,final,eco,$(TOP_LATE_INPUTS),$(TOP_NETLIST),$(TOP_SDC))
+final-top: eco-top $(CELL_CUTS)
+	$(call run_stage,txffe,final,eco,$(TOP_LATE_INPUTS) $(CELL_CUTS),$(TOP_NETLIST),$(TOP_SDC))
 
 # The tiles come in as their own final GDS. The kit ships no layout for its SRAM views, so
 # those cells stand empty in the GDS, as the kit's own flow allows for them. The LEF paths are

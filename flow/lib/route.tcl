@@ -42,8 +42,15 @@ proc flow::wire_length {} {
 # The timer takes the extracted wires through a SPEF, read once for each corner. The kit has
 # one set of extraction rules, so both corners read the same file. A session of one corner
 # passes no corner names.
+# The extraction rules and the technology LEF carry no via resistance, so the cut layers get
+# the platform's estimate values first. Without them the band's clock paths read about 15%
+# faster at FF than sign-off's extraction, which sets the same values (run r31).
 proc flow::extract_for_timing {spef corners} {
   variable platform_dir
+  variable cut_resistance
+  foreach {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
   write_spef $spef
   if {![llength $corners]} {
@@ -230,4 +237,128 @@ proc flow::remove_keepouts {keepouts} {
   foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
   }
+}
+
+# RAIL CUTS BESIDE CELL CUTS
+# Many cells draw V1 cuts of their own 27 nm from the rail, and a grid cut on the rail beside
+# one breaks the deck's 30 nm corner spacing (V1.S.3). The router never sees those cuts, as the
+# cells' abstracts leave V1 out. Each grid via on the rails is rebuilt from single cuts, less
+# every cut that stands too close to a cell's cut, so the rail keeps its other cuts to the strap.
+proc flow::trim_rail_cuts {table spacing} {
+  variable cell_rail_cuts
+  source $table
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($spacing * $dbu)}]
+  set v1 [[ord::get_db_tech] findLayer V1]
+
+  # Cell cuts by row, in database units
+  set cuts_by_row [dict create]
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $cell_rail_cuts $name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set width [$box dx]
+    set height [$box dy]
+    set orient [$inst getOrient]
+    foreach cut [dict get $cell_rail_cuts $name] {
+      lassign [lmap value $cut {expr {round($value * $dbu)}}] x1 y1 x2 y2
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      dict lappend cuts_by_row $y0 [list [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
+    }
+  }
+  set row_height [expr {round(0.27 * $dbu)}]
+
+  set single_vias [dict create]
+  set removed 0
+  set rebuilt 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || $via eq ""} {
+          continue
+        }
+        set grid_cuts {}
+        foreach shape [$sbox getViaBoxes] {
+          if {[$shape getTechLayer] eq $v1} {
+            lappend grid_cuts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+        if {[llength $grid_cuts] < 2} {
+          continue
+        }
+        set keep {}
+        foreach grid_cut $grid_cuts {
+          lassign $grid_cut gx1 gy1 gx2 gy2
+          set rail [expr {($gy1 + $gy2) / 2}]
+          set clash 0
+          foreach row_y [list $rail [expr {$rail - $row_height}]] {
+            if {![dict exists $cuts_by_row $row_y]} {
+              continue
+            }
+            foreach cell_cut [dict get $cuts_by_row $row_y] {
+              lassign $cell_cut cx1 cy1 cx2 cy2
+              set dx [expr {max(0, max($cx1 - $gx2, $gx1 - $cx2))}]
+              set dy [expr {max(0, max($cy1 - $gy2, $gy1 - $cy2))}]
+              if {$dx * $dx + $dy * $dy < $reach * $reach} {
+                set clash 1
+                break
+              }
+            }
+            if {$clash} {
+              break
+            }
+          }
+          if {$clash} {
+            incr removed
+          } else {
+            lappend keep $grid_cut
+          }
+        }
+        if {[llength $keep] == [llength $grid_cuts]} {
+          continue
+        }
+        if {![llength $keep]} {
+          fail "every cut of the rail via at ([$sbox xMin] [$sbox yMin]) stands beside a cell's cut"
+        }
+        # One cut of the same generated via, at each cut that stays.
+        set name [$via getName]
+        if {![dict exists $single_vias $name]} {
+          set params [$via getViaParams]
+          $params setNumCutCols 1
+          $params setNumCutRows 1
+          set single [odb::dbVia_create $block ${name}_single]
+          $single setViaGenerateRule [$via getViaGenerateRule]
+          $single setViaParams $params
+          dict set single_vias $name $single
+        }
+        set single [dict get $single_vias $name]
+        set shape_type [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        foreach cut $keep {
+          lassign $cut x1 y1 x2 y2
+          odb::dbSBox_create $swire $single [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $shape_type
+        }
+        incr rebuilt
+      }
+    }
+  }
+  puts "rail cuts: $removed grid cuts beside cell cuts removed, $rebuilt vias rebuilt from single cuts"
+  return $removed
 }

@@ -21,6 +21,9 @@ flow::connect_supplies
 check_placement -verbose
 flow::check_rows_filled
 
+# RAIL CUTS
+flow::trim_rail_cuts [file join $flow::out_dir .. cell_cuts.tcl] 0.030
+
 # CHECKS
 set violations [flow::drc_markers [flow::stage_file final drc.rpt]]
 set antenna_nets [check_antennas -report_file [flow::stage_file final antenna.rpt]]

@@ -35,7 +35,7 @@ namespace eval level {
   # but never shorter than the DAC strip, the tiles, the channel and the SRAMs stacked.
   variable utilization 52           ;# percent, cells, taps and macros over the core once routed
   variable routed_growth 1.50
-  variable stage_share {floorplan 0.870 place 0.933}
+  variable stage_share {floorplan 0.974 place 0.993}
   variable utilization_tolerance 1.5
   variable tile_pattern {g_lane\[([0-9]+)\]\.u_tile}
   variable pattern_sram_pattern {g_lane\[([0-9]+)\]\.u_feeder\.u_pattern_sram\.u_macro}
