@@ -34,6 +34,7 @@ place_and_route = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -l
 simulate = poppy sim --threads $(SIMULATOR_THREADS) $(1)
 
 # EQUIVALENCE
+EQUIVALENCE_SCRIPTS := $(wildcard tools/eqcheck/*.tcl)
 EQUIVALENCE_BUDGET_S := 3600
 
 # $(call write_reference,TOP,FILE,RTL FILES,BLACK BOXES,PORTS TO DROP)
