@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-.PHONY: all ci layout signoff handoff lint synth-tile synth-top synth-tile-trial eqcheck eqcheck-tile eqcheck-top FORCE
+.PHONY: all ci layout signoff handoff lint synth-tile synth-top synth-tile-trial equivalence equivalence-tile equivalence-top FORCE
 
 # Layout, sign-off and hand-off come from the layout fragment, which adds its own targets to
 # these lists.
@@ -12,7 +12,7 @@ SIGNOFF_TARGETS :=
 HANDOFF_TARGETS :=
 CI_TARGETS :=
 
-all: lint synth-tile synth-top eqcheck-tile eqcheck-top layout
+all: lint synth-tile synth-top equivalence-tile equivalence-top layout
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -120,22 +120,22 @@ synth-tile-trial:
 	$(call synthesis_summary,$(TRIAL_DIR))
 
 # EQUIVALENCE
-# make eqcheck LEVEL=txffe_tile NETLIST=FILE checks any netlist of a level against its RTL, and
+# make equivalence LEVEL=txffe_tile NETLIST=FILE checks any netlist of a level against its RTL, and
 # the synthesized netlist is the default.
 LEVEL ?= txffe_tile
 NETLIST ?= build/synth/$(LEVEL)/$(LEVEL).v
 SYNTH_NETLIST := build/synth/$(LEVEL)/$(LEVEL).v
-EQUIVALENCE_DIR := build/eqcheck/$(LEVEL)/$(if $(filter $(SYNTH_NETLIST),$(NETLIST)),synth,$(subst /,-,$(patsubst build/%,%,$(basename $(NETLIST)))))
+EQUIVALENCE_DIR := build/equivalence/$(LEVEL)/$(if $(filter $(SYNTH_NETLIST),$(NETLIST)),synth,$(subst /,-,$(patsubst build/%,%,$(basename $(NETLIST)))))
 
-eqcheck-tile: synth-tile
-	$(MAKE) eqcheck LEVEL=txffe_tile
-eqcheck-top: synth-top
-	$(MAKE) eqcheck LEVEL=txffe
+equivalence-tile: synth-tile
+	$(MAKE) equivalence LEVEL=txffe_tile
+equivalence-top: synth-top
+	$(MAKE) equivalence LEVEL=txffe
 
-eqcheck: $(EQUIVALENCE_DIR)/pass
+equivalence: $(EQUIVALENCE_DIR)/pass
 
 $(EQUIVALENCE_DIR)/inputs.sha256: $(NETLIST) $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SYNTH_NETLIST) $(RTL.$(LEVEL)) $(wildcard tools/eqcheck/*.tcl) tools/tools.mk,$(EQUIVALENCE_SETTINGS) $(LEVEL) $(CLOCKS.$(LEVEL)) $(BLACKBOXES.$(LEVEL)) $(SCAN_FLOP_PATTERN) $(SCAN_OUTPUTS))
+	$(call stamp,$(NETLIST) $(SYNTH_NETLIST) $(RTL.$(LEVEL)) $(EQUIVALENCE_SCRIPTS) tools/tools.mk,$(EQUIVALENCE_SETTINGS) $(LEVEL) $(CLOCKS.$(LEVEL)) $(BLACKBOXES.$(LEVEL)) $(SCAN_FLOP_PATTERN) $(SCAN_OUTPUTS))
 
 $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha256
 	rm -f $@
@@ -168,7 +168,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_EARLY_TILE := build/pnr/txffe_tile/place.def
 SIGNOFF_EARLY_TOP := build/synth/txffe/txffe.v
 
-.PHONY: model-tests signoff-function-tile signoff-function-top signoff-early-tile signoff-early-top eqcheck-placed-tile
+.PHONY: model-tests signoff-function-tile signoff-function-top signoff-early-tile signoff-early-top equivalence-placed-tile
 
 model-tests:
 	python3 -m unittest discover -s tests -p 'test_*.py'
@@ -185,8 +185,8 @@ signoff-early-tile: place-tile
 signoff-early-top: synth-top
 	signoff run signoff/txffe.toml --early $(SIGNOFF_EARLY_TOP) --out build/signoff/ci-early-txffe
 
-eqcheck-placed-tile: place-tile
-	$(MAKE) eqcheck LEVEL=txffe_tile NETLIST=build/pnr/txffe_tile/place.v
+equivalence-placed-tile: place-tile
+	$(MAKE) equivalence LEVEL=txffe_tile NETLIST=build/pnr/txffe_tile/place.v
 
 # PROOF
 # The accumulator pipeline at 4 entries, then at the built size (about 80 minutes at 32 entries), outside CI.
@@ -197,8 +197,8 @@ formal:
 	sby -f -d build/formal/cover formal/adapt_engine.sby cover
 
 # Every step runs, so one failure does not hide the others, and the closing line counts them.
-CI_STEPS := model-tests lint signoff-function-top signoff-function-tile synth-tile synth-top eqcheck-tile eqcheck-top \
-  $(CI_TARGETS) eqcheck-placed-tile signoff-early-tile signoff-early-top
+CI_STEPS := model-tests lint signoff-function-top signoff-function-tile synth-tile synth-top equivalence-tile equivalence-top \
+  $(CI_TARGETS) equivalence-placed-tile signoff-early-tile signoff-early-top
 
 ci:
 	@passed=0; failed=0; \

@@ -86,5 +86,5 @@ and 3,715 flops (r07: 13,670 and 3,465), and the top still proves equal to its R
 
 Checks run on the r09 RTL: the unit bench of the top (ring frames, bridge round trip of 6 ring
 cycles at 1.0 GHz and at 1.2 ns, resets, precoding, playback, latency of 7 cycles), ``make
-lint`` and ``make eqcheck-top`` (equivalent). The committed testbench was not run, because it
+lint`` and ``make equivalence-top`` (equivalent). The committed testbench was not run, because it
 is not finished.
