@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had only the requireme
 plan. Each finding below is a failing case worked through the plan, with the fix that the
 plan and the interface specification now carry and the test or run that covers it. A second
 reading of the plan added cases S1 to S4, and the change of the table size to 32 entries
-was read the same way and added S5 and S6.
+was read the same way and added S5 and S6. The change of the tile to a seven-track DAC pin
+pitch and the new outline of the top, made to reach both utilization targets, was read by a
+reviewer with only the requirements, the architecture and the floorplan plan, which added
+F1 to F3.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +162,28 @@ was read the same way and added S5 and S6.
        long.
      - Bench runs ``test=reset_tx``, ``test=reset_both`` and ``test=ring_slow``, and the
        four-state check, passing at 32 entries.
+   * - F1
+     - The top's flow reported the tile flops at 491 to 513 ps and the tile clock pins at 390
+       to 400 ps, 101 to 113 ps apart, while the tile's own run gives 137 to 149 ps of
+       insertion behind its pin. Counted with the tile's figure the flops spread from 448 to
+       549 ps, over the 100 ps skew limit, and the FF hold of the band-to-tile paths rests
+       on the smaller figure.
+     - serious
+     - Open. The cause of the 36 ps between the tile's own figure and its view at the top is
+       not settled. Sign-off's clocks check, which reads the layout flat at every corner, and
+       the flat project check decide.
+     - Partial sign-off run r31 on the new outline: clocks passes (16 of 16). The flat
+       project check has not run on the new outline.
+   * - F2
+     - ``tx_clk`` enters the west edge at 41.5 um of 95.3 um, level with the channel above
+       the tiles, not at the southwest corner where the requirements place it. The riser
+       from the corner, about 40 um, would add about 20 ps of insertion.
+     - minor
+     - Open. The pin stays level with the trunk, and the insertion is judged from that pin.
+     - None yet.
+   * - F3
+     - The plan gave the accumulator register files' gap as 24.2 um, and their coordinates
+       give 24.54 um once snapped to the 0.432 um grid.
+     - minor
+     - The floorplan document gives the placed coordinates.
+     - Floorplan of run r31.
