@@ -339,3 +339,25 @@ SRAMs' typical-only views, so they are estimates.
      - 3,551.6
      - 39.9%
      - 66181dc
+   * - r30
+     - tile
+     - seven-track tile, full sign-off, SIGNOFF FAIL (drc, record)
+     - +119.9
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 8
+     - 1,811.2
+     - 58.2%
+     - 607c1a5
+   * - r31
+     - top
+     - new outline, partial sign-off (slack, electrical, clocks, ir, sdc)
+     - +36.0
+     - 0
+     - -12.5 (FF)
+     - 0
+     - not run
+     - 3,337.1
+     - 51.9%
+     - 607c1a5
