@@ -2,8 +2,8 @@ Floorplan and placement
 =======================
 
 The lane tile is a strip as wide as its 256 DAC pins and as tall as its counted area needs.
-The top stands eight tiles in one row on its south edge, a channel above them, and a band
-of SRAMs and feeders above the channel. Both levels are sized by the layout scripts from the
+The top stands eight tiles in one row on a strip of DAC port buffers along its south edge, a
+channel above them, and a band of SRAMs and feeders along its north edge. Both levels are sized by the layout scripts from the
 synthesized netlist, so the figures below follow the netlist of the 32-entry table and move
 with it.
 
@@ -18,18 +18,20 @@ Tile
 Size
 ~~~~
 
-The width comes from the DAC pins. Each symbol slice has eight pins at 0.432 um (nine M5
-tracks), so a slice is 3.456 um wide (64 sites) and 32 slices give a core of 110.592 um.
+The width comes from the DAC pins. Each symbol slice has eight pins at 0.336 um (seven M5
+tracks), so a slice is 2.688 um wide and 32 slices give a core of 86.016 um. Seven tracks is
+the pitch at which the row of eight tiles lets the top reach its 52% (see Top). At nine tracks
+the row fixed the top's core at 952.6 um, and the stack above it could not shrink enough.
 
 The height comes from the area:
 
 * The netlist has 11,750 cells and 1,652 flops in 1,473.7 um2.
 * The scan swap replaces each DFFHQNx1 (0.2916 um2) by SDFHx1 (0.3645 um2), which adds
-  1,652 x 0.0729 = 120.4 um2, so the scan netlist is 1,594.1 um2.
-* The clock tree, repair and hold buffers are taken as 10% more, 1,753.5 um2 once routed.
-  The first routed tile grew by 10.4% from its scan netlist, where 15% had been allowed.
-* One row (110.592 x 0.27 um) holds 17.32 um2 at 58%, less 0.146 um2 for its two end caps
-  and three taps, so 17.17 um2. That gives 103 rows, a core height of 27.81 um.
+  120.4 um2, so the scan netlist is 1,594.1 um2.
+* The clock tree, repair and hold buffers are taken as 13% more, 1,801 um2 once routed. The
+  seven-track tile grew by 14% from its scan netlist (run r30), the nine-track one by 10%.
+* One row (86.016 x 0.27 um) holds 13.47 um2 at 58%, less its taps and end caps. That gives
+  135 rows, a core height of 36.45 um.
 
 .. list-table::
    :header-rows: 1
@@ -37,16 +39,13 @@ The height comes from the area:
    * - Item
      - Value
    * - Core
-     - 110.592 x 27.810 um (2,048 sites, 103 rows)
+     - 86.016 x 36.450 um (135 rows)
    * - Margins
      - 1.08 um south and north, 0.54 um west and east
    * - Die
-     - 111.672 x 29.970 um
-   * - Planned utilization
-     - 52.7% at the floorplan (58% / 1.10), 56.6% after placement (58% x 0.975)
-
-The plan's first estimate was 112 x 62 um. The tile came out less than half as tall because
-the synthesized netlist has under half the cells that the estimate assumed.
+     - 87.096 x 38.610 um, 3,362.8 um2
+   * - Utilization
+     - 51.3% at the floorplan, 56.6% after placement, 58.2% routed (run r30)
 
 Pins
 ~~~~
@@ -62,7 +61,7 @@ their edge.
      - Position
    * - ``dac_code[8n+b]``
      - south
-     - x = 0.732 + 0.432 (8n + b) um, symbol 0 at the west end and bit 0 westernmost
+     - x = 0.684 + 0.336 (8n + b) um, symbol 0 at the west end and bit 0 westernmost
    * - ``sym_in[2n+1:2n]``
      - north
      - over the quarter points of slice n
@@ -94,14 +93,17 @@ Power grid
      - cell rails
      - 0.018 um, every row
    * - M5
-     - vertical straps, VDD and VSS 0.072 um apart
-     - 0.12 um, 6.912 um (two slices)
+     - vertical straps, VDD and VSS in neighbouring gaps between pin columns
+     - 0.12 um, 5.376 um (two slices)
    * - M6
      - horizontal straps, the block's supply pins
      - 0.288 um, 5.4 um
 
 The rails meet the M5 straps through via stacks, and M5 meets M6 at every crossing. The M5
-pitch is two slices, so each strap pair falls on the same pin columns in every second slice.
+pitch is two slices, and each strap stands centred between two pin columns, so every pin's own
+M5 track is free from the south edge to its registers. Some cells draw V1 cuts of their own
+27 nm from the rail, which the router cannot see, so the final stage rebuilds each rail via
+from single cuts and leaves out any cut within the deck's 30 nm of such a cell cut.
 The top joins the M6 pins from its M7 straps. Taps (``TAPCELL_ASAP7_75t_R``) are placed at the
 kit's 25 um distance, and every row ends in one.
 
@@ -113,12 +115,12 @@ inverters. Its FIR register is the one register in its fan-in whose whole fan-ou
 output register. Both are found in the netlist this way, not by name, and 256 pairs must be
 found.
 
-Before global placement the 512 registers are fixed in the eight rows next to the south edge.
-In each slice, bits 0 to 3 stand flush with the slice's west side and bits 4 to 7 with its
-east side. The output registers take rows 0 to 3 and each FIR register stands four rows above
-its own output register. A register that would cover a tap moves to the nearest free site.
-After detailed placement the script checks that every one of them is still fixed and within
-3 um of its pin's column. The largest distance is 1.35 um.
+Before global placement the 512 registers are fixed in the sixteen rows next to the south
+edge. A slice (2.688 um) is narrower than two scan flops (1.35 um each), so a row holds one
+register of each slice. The output register of bit b stands in row b and its FIR register in
+row 8 + b, each centred on its pin's column. A register that would cover a tap moves to the
+nearest free site. After detailed placement the script checks that every one of them is still
+fixed and within 3 um of its pin's column. The largest distance is 0.72 um (run r30).
 
 Scan
 ~~~~
@@ -137,35 +139,49 @@ Top
 Size
 ~~~~
 
-The width is the row of tiles. A tile pitch of 111.672 + 8 um, rounded up to the common step
-of the sites and the M5 tracks (0.432 um), is 120.096 um, which leaves channels of 8.424 um.
-Eight tiles then span 952.344 um, and the core is 952.56 um wide.
+The width is the row of tiles. A tile pitch of 87.096 + 8 um, rounded up to the common step
+of the sites and the M5 tracks (0.432 um), is 95.472 um, which leaves channels of 8.376 um.
+Eight tiles then span 755.4 um, and the core is 755.568 um wide. The east tile's far edge is
+then about 0.75 mm from the clock pin.
 
-The height is the tile, the channel and the band:
+The height comes from the counted area at 52%:
 
-* The tile is 29.97 um.
-* The channel is 20.25 um (75 rows). It carries the clock tree, the write-back bus and the
-  configuration bus on M2, M4 and M6. M7 is vertical and only crosses it.
-* The band is the SRAM height (42 um) and two halos of 2.16 um, 46.32 um, rounded up to 172
-  rows, 46.44 um.
-
-That is a core of 952.56 x 96.66 um and a die of 956.88 x 98.82 um.
-
-The counted area does not fill this core:
-
-* The top's own netlist has 14,014 cells in 1,956.1 um2 and 3,724 flops, so 2,227.3 um2 with
-  scan and 2,561.4 um2 once routed.
-* The 18 macros are 32,954.2 um2: eight tiles of 3,346.8 um2, eight SRAMs of 702.2 um2 and two
+* The top's own netlist has 14,014 cells in 1,956.1 um2, and 2,227 um2 with scan. Routing
+  grew the old top's cells by about 60% with taps and 1,400 to 1,500 hold buffers, so 1.50
+  times is planned, 3,341 um2.
+* The 2,048 DAC port buffers (BUFx2) are 149.3 um2.
+* The 18 macros are 33,081.9 um2: eight tiles of 3,362.8 um2, eight SRAMs of 702.2 um2 and two
   accumulator SRAMs of 280.9 um2.
-* At 52% these 35,516 um2 would need a core 71.7 um tall, less than the tile, the channel and
-  the band stacked (96.66 um).
+* At 52% these 36,572 um2 need a core 93.08 um tall, 345 rows (93.15 um).
 
-The top therefore places at 39.4% and cannot reach 52% with this floorplan. Note that a
-count which takes the core from the rows, as a DEF alone gives it, reads about 52% here,
-because the rows are cut under the tiles and the band's SRAMs. The plan's
-1,000 x 128 um at 52% assumed tiles of 62 um. Even with no channel at all the core would be
-76.4 um tall, 48.9%. The target stays in the settings, and the floorplan check reports the
-miss.
+The stack from the south edge is the DAC strip (four rows, 1.08 um), one empty row, the tiles
+(38.61 um), the tiles' north halo (2.16 um, no rows, where the trunk runs), a channel of 17
+rows and the SRAM band along the north edge (2.16 um halo, 42 um SRAMs, 2.16 um halo). That
+is 91.14 um stacked, so the area sets the height and the channel takes the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 755.568 x 93.150 um (345 rows)
+   * - Margins
+     - 1.08 um south and north, 2.16 um west and east
+   * - Die
+     - 759.888 x 95.310 um, 72,425 um2, 8.0 to 1
+   * - Utilization
+     - 50.6% at the floorplan, 51.6% after placement, 51.9% routed (run r31)
+
+DAC strip
+~~~~~~~~~
+
+Every ``dac_code`` port is driven by a BUFx2 of its own. The buffer of tile pin i stands in
+strip row i mod 4, centred on that pin's column, and the port stands on M5 at the south edge
+straight below. The buffers are fixed at the floorplan and a soft blockage over the strip
+keeps the placer's other cells out. The buffers and both of their nets are kept from repair,
+so that no pin of a serializer group gets an extra stage. The strip's top rail is one empty
+row below the tiles, because the tiles' M1 obstruction covers their whole outline.
 
 Macros
 ~~~~~~
@@ -178,34 +194,34 @@ Macros
      - Lower left (um)
    * - tile k, ``g_lane[k].u_tile``
      - R0
-     - (2.16 + 120.096 k, 1.08), flush with the south core edge
+     - (2.16 + 95.472 k, 2.43), on the DAC strip
    * - pattern SRAM of lanes 0 to 3
      - MY
-     - (the west edge of its tile, 53.472)
+     - (the west edge of its tile, 50.064)
    * - pattern SRAM of lanes 4 to 7
      - R0
-     - (the east edge of its tile, on the 0.432 um step, 53.472)
+     - (the east edge of its tile, on the 0.432 um step, 50.064)
    * - accumulator SRAM of lanes 0 to 3, ``u_engine.g_bank[0]``
      - MY
-     - (457.920, 53.472), west of the core's center
+     - (359.424, 50.064), west of the core's center
    * - accumulator SRAM of lanes 4 to 7, ``u_engine.g_bank[1]``
      - R0
-     - (490.752, 53.472), east of the core's center
+     - (392.256, 50.064), east of the core's center
 
 The SRAM pins lie on one side, on M4. Each pattern SRAM stands at the outer end of its lane
 with its pins facing into the lane. The two accumulator SRAMs face each other across the
-center, 24.2 um apart, with the engine's read mux and forward mux between their pin columns.
-The gap puts the inner halo edges clear of the core grid's M7 straps of both nets, so the
-rows between the SRAMs are fed from both ends. Each SRAM is raised from the halo's edge
-(53.46 um) to the first height at which its M4 pins meet the M4 tracks, or the router finds
-no access to them. Every macro
-has a halo of 2.16 um on every side, and rows are cut there. Row pieces under 14 um are
+center, 24.47 um apart once snapped to the 0.432 um step, with the engine's read mux and
+forward mux between their pin columns. Each SRAM is lowered from 2.16 um under the core's
+north edge to the first height at which its M4 pins meet the M4 tracks, or the router finds
+no access to them. Every SRAM has a halo of 2.16 um on every side, and each tile one on its
+west, east and north sides; rows are cut at the sides. Row pieces under 14 um are
 dropped, because they would get no tap. That removes the rows of the channels between
 tiles, which carry only wires.
 
-Inclusive regions hold the registers where the plan puts them. Synthesis flattens the
-logic, so only registers keep their module's name, and the placer draws the logic between
-them.
+Inclusive regions hold the ring node's and the engine's registers where the plan puts them.
+Synthesis flattens the logic, so only registers keep their module's name, and the placer
+draws the logic between them. The feeders have no region: with their registers fenced in the
+band, their gates spread into the channel and missed setup by 88 ps at placement (run r31).
 
 .. list-table::
    :header-rows: 1
@@ -218,10 +234,7 @@ them.
      - x 21.04 to 61.04, the band, east of lane 0's SRAM
    * - engine
      - adaptation engine, the bridge's tx half
-     - x 428.44 to 528.44, the band, around the accumulator SRAM
-   * - feeder k
-     - lane k's feeder
-     - the band over tile k, less the ring and engine regions
+     - x 329.94 to 429.94, the band, around the accumulator SRAMs
    * - configuration stage 0 and 1
      - one stage of the configuration bus each
      - 40 um of the channel at a quarter and three quarters of the width, above its four
