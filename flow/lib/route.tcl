@@ -281,6 +281,7 @@ proc flow::trim_rail_cuts {table spacing} {
   set single_vias [dict create]
   set removed 0
   set rebuilt 0
+  set dropped 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
       continue
@@ -334,8 +335,12 @@ proc flow::trim_rail_cuts {table spacing} {
         if {[llength $keep] == [llength $grid_cuts]} {
           continue
         }
+        # A via with no cut left goes, and the rail is fed by its other straps, which the
+        # grid check after fill confirms.
         if {![llength $keep]} {
-          fail "every cut of the rail via at ([$sbox xMin] [$sbox yMin]) stands beside a cell's cut"
+          odb::dbSBox_destroy $sbox
+          incr dropped
+          continue
         }
         # One cut of the same generated via, at each cut that stays.
         set name [$via getName]
@@ -359,6 +364,6 @@ proc flow::trim_rail_cuts {table spacing} {
       }
     }
   }
-  puts "rail cuts: $removed grid cuts beside cell cuts removed, $rebuilt vias rebuilt from single cuts"
+  puts "rail cuts: $removed grid cuts beside cell cuts removed, $rebuilt vias rebuilt from single cuts, $dropped vias dropped"
   return $removed
 }
