@@ -361,3 +361,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,337.1
      - 51.9%
      - 607c1a5
+   * - r32
+     - tile
+     - seven-track tile with trimmed rail cuts, full sign-off, SIGNOFF PASS
+     - +120.3
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 1,811.2
+     - 58.2%
+     - 104c858

@@ -93,3 +93,18 @@ on V8 and V9), which are the values sign-off sets.
 
 Not run on the new outline: sign-off's drc, lvs and the rest of the full run at the top, the
 project checks at both levels, and the top after the extraction change.
+
+Tile, run r32
+-------------
+
+The tile rebuilt with the trimmed rail cuts and the flow's new extraction signed off:
+
+::
+
+  PASS  drc          3 of 3 items passed, 903 s
+  PASS  slack        30 of 30 items passed, 197 s
+  PASS  ir           2 of 2 items passed, 654 s
+  SIGNOFF PASS txffe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +120.3 ps, hold +13.0 ps, static drop 0.60% on VDD and 0.59% on VSS, 5.73 mW. Its
+figures are written to runs/signoff.csv. The project checks were not run on it.

@@ -22,15 +22,15 @@ txffe_tile,bench_lane_symbols_per_cycle,32
 txffe_tile,bench_latency_cycles,7
 txffe_tile,bench_workload_from_ns,6751
 txffe_tile,bench_workload_to_ns,9751
-txffe_tile,cell_area_um2,1806.53
-txffe_tile,core_area_um2,3075.56
-txffe_tile,die_area_um2,3346.81
+txffe_tile,cell_area_um2,1811.22
+txffe_tile,core_area_um2,3133.53
+txffe_tile,die_area_um2,3362.78
 txffe_tile,excepted_endpoints,0
 txffe_tile,exceptions,2
-txffe_tile,hold_slack_ns,0.013445
+txffe_tile,hold_slack_ns,0.012961
 txffe_tile,period_ns,1
-txffe_tile,power_mw,5.72718
-txffe_tile,setup_slack_ns,0.12667
+txffe_tile,power_mw,5.73105
+txffe_tile,setup_slack_ns,0.120245
 txffe_tile,synth_cells,11750
 txffe_tile,timed_endpoints,7196
-txffe_tile,wire_length_um,88076
+txffe_tile,wire_length_um,81439.3

@@ -11,77 +11,82 @@ engine with two 128x64 two-port accumulator SRAMs, and a byte-wide register ring
 
 ![Routed top level](doc/images/txffe_routed.png)
 
-The eight lane tiles (`txffe_tile`, hardened once) stand in a row along the south edge of
-the top (`txffe`), with the feeders and SRAMs in the band above them. The RTL is frozen at
-32 entries (commit 518d88a).
+The eight lane tiles (`txffe_tile`, hardened once, 87.1 x 38.6 um) stand in a row along the
+south edge of the top (`txffe`, 759.9 x 95.3 um), on a strip of 2,048 DAC port buffers, with
+the feeders, the engine and the SRAMs in the band above them. The RTL is frozen at 32
+entries (commit 518d88a).
+
+**`txffe` is not signed off.** The tile and the top were laid out again on a new outline to
+reach both utilization targets (runs r30 to r32), and the top's full sign-off run on it has
+not been made yet. The figures below name the run and commit each comes from.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/index.rst`, on the commit given. The
-tile's sign-off figures are from run r24 and the top's from run r27, a `make signoff` of a
-clean checkout of commit 1b70de4. Sign-off is the installed `signoff` command, and only SIGNOFF PASS counts. Figures that
-involve the SRAMs rest on their typical-only views and are estimates.
+Figures come from the runs named, recorded in `runs/index.rst`. The tile's sign-off figures
+are from run r32 (the tile of commit 104c858) and the top's from the partial sign-off run r31 on
+the layout of commit 607c1a5, where the table says so; the rest of the top's are the layout
+flow's own figures of r31. Sign-off is the installed `signoff` command, and only SIGNOFF PASS
+counts. Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput | 32 symbols per lane per cycle | 32 | bench workload, r24 (fb3644d) and r27 (1b70de4) |
-| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload, r24 (fb3644d) and r27 (1b70de4) |
-| Tile setup and hold slack, routed | at least 0 | +126.7 ps, +13.4 ps | r24, fb3644d |
-| Tile DRC, LVS, routing, IR drop | clean, 1.0% | clean, 0.83% | r24, fb3644d |
-| Tile utilization | 58% | 59.1% | r24, fb3644d |
-| Tile DAC arrival spread | 40 ps | 24.2 ps at SS | r24, fb3644d |
-| Top setup slack, routed | at least 0 | +58.6 ps at SS | r27, 1b70de4 |
-| Top hold slack, routed | at least 0 | -28.6 ps at FF, -15.1 ps at TT (open) | r27, 1b70de4 |
-| Top static IR drop | 1.5% | 2.01% VDD, 2.38% VSS (open) | r27, 1b70de4 |
-| Top DRC | no class beyond a stock block's | 9 V1.S.3 markers (open) | r27, 1b70de4 |
-| Clock insertion, pin to any flop, flat | 595 ps | 634.6 ps with driver and derate (open) | r27, 1b70de4 |
-| Clock skew across tiles and top, flat | 100 ps | 49.9 ps at SS, 37.2 ps at FF | r27, 1b70de4 |
-| DAC arrival spread per tile, top pins | 40 ps | 23.9 ps at SS | r27, 1b70de4 |
-| Top utilization | 52% | 39.8% (open) | r27, 1b70de4 |
-| SLVT share, hold-buffer area | 35%, 8% | tile 0.03%, 1.2%; top 0.7%, 2.3% | r24; r27, 1b70de4 |
-| Cells | about 232,000 planned | 107,968 at both levels | r27, 1b70de4 |
+| Throughput | 32 symbols per lane per cycle | 32 | bench workload, r32 |
+| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload, r32 |
+| Tile die area | at most 3,400 um2 | 3,362.8 um2 | r32, 104c858 |
+| Tile setup and hold slack, routed | at least 0 | +120.3 ps, +13.0 ps | r32, 104c858 |
+| Tile DRC, LVS, routing, IR drop | clean, 1.0% | clean, 0.60% | r32, 104c858 |
+| Tile power, sustained workload | | 5.73 mW at TT | r32, 104c858 |
+| Tile utilization | 58% | 58.2% (flow) | r30, 607c1a5 |
+| Tile DAC arrival spread | 40 ps | 11.5 ps at SS (flow) | r30, 607c1a5 |
+| Top die area | at most 72,500 um2 | 72,425 um2 | r31, 607c1a5 |
+| Top setup slack, routed | at least 0 | +36.0 ps at SS (sign-off) | r31, 607c1a5 |
+| Top hold slack, routed | at least 0 | -12.5 ps at FF (sign-off, open) | r31, 607c1a5 |
+| Top static IR drop | 1.5% | 1.80% VDD, 1.81% VSS (sign-off, open) | r31, 607c1a5 |
+| Top DRC | no class beyond a stock block's | not run on this outline | |
+| Top port buffers, electrical | a buffer at every port | passes (sign-off) | r31, 607c1a5 |
+| Clock insertion, pin to any tile flop | 595 ps | 491 to 513 ps at SS (flow, no driver or derate) | r31, 607c1a5 |
+| Clock skew and port-register spread | 100 ps | sign-off clocks check passes | r31, 607c1a5 |
+| DAC arrival spread per tile, top pins | 40 ps | 21.4 ps at SS (flow) | r31, 607c1a5 |
+| Top utilization | 52% | 51.9% (flow) | r31, 607c1a5 |
+| SLVT share, hold-buffer area | 35%, 8% | tile 0.2%, 1.5%; top 0.2%, 3.7% (flow) | r30, r31 |
+| Cells | about 232,000 planned | 107,968 at both levels (synthesis) | r27 |
 
 ## What is closed and what is open
 
 Closed:
 
-- The tile `txffe_tile` signs off at 32 entries: SIGNOFF PASS in both modes (26 checks), and
-  every project check on it passes (flat timing, insertion and skew, DAC spread, slices,
-  utilization, cell mix, clock-path slew, scan flush).
-- Specification, bit-exact reference model, design review table (R1 to R11, S1 to S6),
-  full-size RTL of both levels at 32 entries, frozen, and a self-checking testbench of eleven
-  runs (about 30 s in all in Verilator) with mutants caught and full line and branch coverage.
+- Specification, bit-exact reference model, design review table (R1 to R11, S1 to S6, and
+  F1 to F3 for the new outline), full-size RTL of both levels at 32 entries, frozen, and a
+  self-checking testbench of eleven runs (about 30 s in all in Verilator) with mutants
+  caught and full line and branch coverage.
 - A formal proof of the accumulator pipeline against one-at-a-time updates (k-induction),
   passing at 4 entries and at the built 32 entries with both register files.
-- Both levels synthesized, proved equal to the RTL, and routed to GDS. At the top, sign-off
-  passes bench, gate simulation, coverage, mutants, equivalence, LVS, power, routing,
-  crossings, clocks, grid, placement, macros and levels.
-- `make signoff` rebuilds both levels from a clean checkout, signs off the tile and then the
-  top, and runs the project checks (run r27, about 67 minutes).
+- Both levels synthesized, proved equal to the RTL, and routed to GDS with no router
+  violations on the new outline, whose die areas meet both goals.
+- The tile `txffe_tile` signs off on the new outline: SIGNOFF PASS in both modes (27
+  checks, run r32). The project checks have not run on it yet.
+- The V1.S.3 markers of earlier runs are understood and mended: they were grid cuts on a
+  rail beside V1 cuts drawn inside cells, and the final stage now keeps the rail cuts clear.
+- The flow's extraction now counts via resistance as sign-off's does; with sign-off's own
+  parasitics loaded, the flow's timing equals sign-off's to 0.1 ps (run r31).
+- The DAC port-buffer item passes at the top with the strip of buffers.
 
 Open (each listed with its figure in `signoff/pending`):
 
-- `txffe` is not signed off (SIGNOFF OPEN in run r27). It misses hold on the lane-data
-  inputs at FF and TT, where sign-off's extraction counts the band's input registers about
-  30 ps later against the mean arrival than the flow's; since commit 66181dc the flow holds
-  those inputs to a 35 ps margin, which took the miss to -20.8 ps on 95 endpoints (run r29, SIGNOFF OPEN, recorded in `runs/signoff.csv`)
-  at a cost of -1.7 ps of setup on three of them. It also misses the static drop (2.0% and
-  2.4% against 1.5%), at row ends beside the pattern SRAMs' pins, and has 9 V1.S.3 markers
-  of signal vias beside the grid's cuts.
-- The top's insertion, counted flat from the `tx_clk` port with its driver and the 5% derate,
-  is 634.6 ps against 595 ps (run r27). The flow's own figure, without driver and derate,
-  is about 585 ps.
-- The top's 52% utilization cannot be met with the planned stack of tile row, channel and
-  SRAM band at the counted area (39.8%).
-- One sign-off item stands as a fault of the command (`tool:` row): at the top, the
-  port-buffer check meets the tile macro at the 2,048 `dac_code` ports, which abut the tile
-  pins, and cannot see the inverter that drives each pin inside the tile. The tile's own run
-  passes that check, and it stands in.
+- `txffe` is not signed off. Its full sign-off and the project checks have not run on the new
+  outline. The partial run r31 leaves hold at FF (-12.5 ps on 21 endpoints, the second
+  accumulator register file's write data across two branches of the H-tree) and the static
+  drop (1.80% against 1.5%, at rows beside the SRAM halos fed from one side). The flow has
+  since been given sign-off's via resistance and M7 straps 5.4 um apart (1.22% in a probe of
+  the same layout), and the top has not been rebuilt and signed off with them yet.
+- The top's `tx_clk` pin stands on the west edge level with the trunk, 41.5 um up, not at the
+  southwest corner (design review F2).
 - Mutants that survive and that no port can show: the bridge's replay-note clear term
   (`!acknowledge_q`, which the replay window's term covers in every state the specification
   allows), the second register file's read enable stuck at 1 (its data is selected only when
   it was addressed), and two terms of the tiles' product clock-gate enable, which only reload
   the same products.
+- The route, ECO and final scripts of the two levels still repeat each other in part.
 
 ## Layout of the repository
 
