@@ -128,32 +128,34 @@ Floorplan
 Tile
 ~~~~
 
-* The 256 DAC pins lie on the south edge on M5 at 0.432 um (nine tracks), 32 symbol slices
-  of 3.456 um, so the tile is about 112 um wide.
+* The 256 DAC pins lie on the south edge on M5 at 0.336 um (seven tracks), 32 symbol slices
+  of 2.688 um, so the tile core is 86.0 um wide. Seven tracks is the widest pitch at which
+  the row of eight tiles lets the top reach 52% within its die-area goal.
 * The north edge holds ``tx_clk`` at its center and every other input.
 * Each slice's 8 FIR registers and 8 output registers are placed by script within 3 um of
-  their pins' column, next to the south edge, with the rest of the logic placed around them.
-* The height follows from the counted area at 58% utilization, with 10% of growth from the
-  scan netlist to the routed design as the first routed tile measured. At 32 entries the
-  tile is 111.7 x 30.0 um, with a core of 110.6 x 27.8 um (run r24).
+  their pins' column, one bit a row in the sixteen rows next to the south edge, with the rest
+  of the logic placed around them.
+* The height follows from the counted area at 58% utilization, with 13% of growth from the
+  scan netlist to the routed design. The tile is 87.1 x 38.6 um (3,362.8 um2, against the
+  goal of 3,400 um2), with a core of 86.0 x 36.5 um (run r32).
 * Routing uses M1 to M6.
 
 Top
 ~~~
 
-* The tiles stand in one row with 8 um channels, flush with the south core edge.
-* A channel of about 20 um above them carries the clock tree, the write-back bus and the
-  configuration bus on M2, M4 and M6. M7 is vertical and only crosses.
-* The north band holds each lane's SRAM and feeder over its tile, the accumulator SRAM and
-  the engine at the center, and the ring node at the west end. SRAMs stand upright (R0 or
-  MY) with their pins toward their logic and a halo on every side, so the band is at least
-  the SRAM height (42 um) plus two halos.
-* The two accumulator register files face each other across the center, 24.2 um apart,
-  with the engine's read and forward muxes between their pin columns.
-* The core is 952.6 x 96.7 um, about 10:1, set by the tile row and by the stack of tile,
-  channel and SRAM band. At the counted area this gives 38.4% utilization at the
-  floorplan, and the 52% target, which would need a core 71.7 um high, cannot be met with
-  this stack (run r25, listed as open).
+* The tiles stand in one row with 8.4 um channels, on a strip of four rows along the south
+  core edge that holds one buffer for each of the 2,048 DAC ports, straight under its tile
+  pin.
+* The north band holds each lane's SRAM at the lane's outer end, the two accumulator
+  register files facing each other across the center with the engine between them, and
+  the ring node at the west end. SRAMs stand upright (R0 or MY) along the north edge with
+  their pins toward their logic and a halo on every side.
+* Between the tiles and the SRAMs, the tiles' north halo carries the clock trunk and the
+  H-tree, and a channel of 17 rows and the band's rows hold the feeders, the write-back and
+  configuration stages and the engine.
+* The core is 755.6 x 93.2 um, 8.0 to 1, as tall as the counted area needs at 52% (345
+  rows). The die is 759.9 x 95.3 um, 72,425 um2, against the goal of 72,500 um2, and the
+  routed top stands at 51.9% (run r31).
 * Lane data enters on the north edge above each tile, the back channel at the north center,
   the ring on the west edge and leaves on the east, and ``tx_clk`` at the southwest corner.
 
@@ -224,15 +226,15 @@ counted cell area and the outlines that the targets give are:
    * - ``txffe_tile``
      - 11,750
      - 1,594.1
-     - 1,753.5 (10%)
-     - 110.6 x 27.8 um at 58%
-     - 110.6 x 27.8 um
+     - 1,801 (13%)
+     - 86.0 x 36.5 um at 58%
+     - 86.0 x 36.5 um
    * - ``txffe``
      - 14,014
-     - 2,227.3, and 32,954.2 of macros
-     - 2,561.4 (15%), and the macros
-     - 952.6 x 71.7 um at 52%
-     - 952.6 x 96.7 um, set by the tile, channel and band
+     - 2,227.3, and 33,081.9 of macros
+     - 3,341 (50%), 149.3 of DAC port buffers, and the macros
+     - 755.6 x 93.1 um at 52%
+     - 755.6 x 93.2 um
 
 
 Implementation
