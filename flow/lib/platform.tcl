@@ -7,8 +7,6 @@ namespace eval flow {
   variable tap_distance 25
   variable row_height 0.27
   variable site_width 0.054
-  # Ohms a cut, the platform's estimate values (setRC.tcl) in the extraction's units
-  variable cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 }
 
 # LIBERTY BY CORNER

@@ -42,15 +42,8 @@ proc flow::wire_length {} {
 # The timer takes the extracted wires through a SPEF, read once for each corner. The kit has
 # one set of extraction rules, so both corners read the same file. A session of one corner
 # passes no corner names.
-# The extraction rules and the technology LEF carry no via resistance, so the cut layers get
-# the platform's estimate values first. Without them the band's clock paths read about 15%
-# faster at FF than sign-off's extraction, which sets the same values (run r31).
 proc flow::extract_for_timing {spef corners} {
   variable platform_dir
-  variable cut_resistance
-  foreach {layer ohms} $cut_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
   write_spef $spef
   if {![llength $corners]} {

@@ -98,10 +98,7 @@ namespace eval level {
 
   # POWER GRID
   variable rail_layer M1
-  # The rails beside each SRAM's halo end there and are fed from one side only, so the M7
-  # straps stand 5.4 um apart: at 10.8 um the drop there was 1.80%, at 5.4 um 1.22% (run r31's
-  # instance powers on its routed layout).
-  variable strap_m7 {width 0.544 spacing 0.448 pitch 5.4 offset 3.0}
+  variable strap_m7 {width 0.544 spacing 0.448 pitch 10.8 offset 3.0}
   # M8 and M9 carry no signals, so their mesh is dense: twice the straps of the first grid,
   # which dropped 4.2% at the top against its share of 1.5%.
   variable strap_m8 {width 1.6 spacing 1.6 pitch 12.0 offset 3.0}
