@@ -61,10 +61,16 @@ second register file's write data, launched from registers on lane 3's branch of
 and captured on lane 4's. Loading sign-off's own SPEF files into the flow's timing session
 reproduced sign-off's slack on that path (-12.6 ps against -12.5 ps), so the whole difference
 from the flow's +1.2 ps lay in the parasitics. Sign-off's extraction sets a resistance on
-every cut layer first, and the flow's did not, so its FF clock paths read about 15% fast
-(264 ps against 304 ps to the launching register). The flow's extraction now sets the
-platform's cut resistances (17.2 ohms on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3
-on V8 and V9), which are the values sign-off sets.
+every cut layer first (17.2 ohms on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8
+and V9), and the flow's did not, so its FF clock paths read about 15% fast (264 ps against
+304 ps to the launching register). Setting the same values on the cut layers before the
+router's extraction changed none of the flow's figures (the path read +1.2 ps again), so
+that setting was taken out and the difference stays open.
+
+A probe of the static drop on r31's routed layout, with sign-off's instance powers, read
+1.80% with the M7 straps 10.8 um apart, as sign-off did, and 1.22% at 5.4 um. Built at 5.4 um,
+the top stopped at global route with 512 DAC outputs missing hold at FF by up to 7.1 ps, so
+the grid went back to 10.8 um.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +97,8 @@ on V8 and V9), which are the values sign-off sets.
      - about 585 ps
      - 491 to 513 ps
 
-Not run on the new outline: sign-off's drc, lvs and the rest of the full run at the top, the
-project checks at both levels, and the top after the extraction change.
+Not run on the new outline: sign-off's drc, lvs and the rest of the full run at the top, and
+the project checks at both levels.
 
 Tile, run r32
 -------------

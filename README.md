@@ -67,8 +67,6 @@ Closed:
   checks, run r32). The project checks have not run on it yet.
 - The V1.S.3 markers of earlier runs are understood and mended: they were grid cuts on a
   rail beside V1 cuts drawn inside cells, and the final stage now keeps the rail cuts clear.
-- The flow's extraction now counts via resistance as sign-off's does; with sign-off's own
-  parasitics loaded, the flow's timing equals sign-off's to 0.1 ps (run r31).
 - The DAC port-buffer item passes at the top with the strip of buffers.
 
 Open (each listed with its figure in `signoff/pending`):
@@ -76,9 +74,14 @@ Open (each listed with its figure in `signoff/pending`):
 - `txffe` is not signed off. Its full sign-off and the project checks have not run on the new
   outline. The partial run r31 leaves hold at FF (-12.5 ps on 21 endpoints, the second
   accumulator register file's write data across two branches of the H-tree) and the static
-  drop (1.80% against 1.5%, at rows beside the SRAM halos fed from one side). The flow has
-  since been given sign-off's via resistance and M7 straps 5.4 um apart (1.22% in a probe of
-  the same layout), and the top has not been rebuilt and signed off with them yet.
+  drop (1.80% against 1.5%, at rows beside the SRAM halos fed from one side). M7 straps 5.4 um
+  apart read 1.22% in a probe of the same layout, but made 512 DAC outputs miss hold at FF by
+  up to 7.1 ps at global route, so the grid stays at 10.8 um for now.
+- The flow's own extraction reads the band's FF clock paths about 15% faster than sign-off's
+  (264 ps against 304 ps to one engine register), because sign-off's extraction sets a
+  resistance on every cut layer. With sign-off's parasitics loaded the flow's timing equals
+  sign-off's to 0.1 ps, but setting the same cut resistances before the router's extraction
+  changed none of its figures, so the flow's repairs still aim at the smaller delays.
 - The top's `tx_clk` pin stands on the west edge level with the trunk, 41.5 um up, not at the
   southwest corner (design review F2).
 - Mutants that survive and that no port can show: the bridge's replay-note clear term
