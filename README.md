@@ -65,8 +65,9 @@ Closed:
   violations on the new outline, whose die areas meet both goals.
 - The tile `txffe_tile` signs off on the new outline: SIGNOFF PASS in both modes (27
   checks, run r32). The project checks have not run on it yet.
-- The V1.S.3 markers of earlier runs are understood and mended: they were grid cuts on a
-  rail beside V1 cuts drawn inside cells, and the final stage now keeps the rail cuts clear.
+- The V1.S.3 markers of earlier runs were grid cuts on a rail beside V1 cuts drawn inside
+  cells. The final stage now keeps the rail cuts clear, and the tile's DRC passes with it
+  (run r32); the top has not been through sign-off's DRC since.
 - The DAC port-buffer item passes at the top with the strip of buffers.
 
 Open (each listed with its figure in `signoff/pending`):
