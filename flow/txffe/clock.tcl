@@ -70,8 +70,12 @@ puts "DAC strip: [llength $dac_buffers] port buffers and their nets kept as plac
 puts "port buffers: $port_buffers ports get a buffer at their pin"
 
 # TX_CLK SINKS
-# The tiles, the band's registers and the clock gates are cut into the eight lanes by x. The
-# SRAMs' clock pins leave the tree while it is built and are hung on the register tree next to
+# The tiles, the band's registers and the clock gates are cut into the eight lanes by x, but
+# the engine's all hang on lane 3's leaf, so that both register files and the registers that
+# write them share their clock down to the branches. Split at the center, the second file's
+# write data left lane 3's branch and met its clock on lane 4's, and missed hold by 12.5 ps
+# at FF (run r31).
+# The SRAMs' clock pins leave the tree while it is built and are hung on the register tree next to
 # them afterwards, because the tree builder puts macros on a branch of their own that clocks
 # them far ahead of their registers.
 set tiles [flow::numbered_insts $level::tile_pattern]
@@ -102,6 +106,8 @@ foreach iterm [$clock_net getITerms] {
   if {$master eq $tile_master} {
     regexp $level::tile_pattern [flow::plain_name $inst] -> lane
     dict set tile_pins $lane $iterm
+  } elseif {[flow::matches_any [flow::plain_name $inst] $level::engine_patterns]} {
+    set lane [expr {[llength $tiles] / 2 - 1}]
   } else {
     set lane [expr {int(floor(($x - $core_left + $level::tile_channel / 2) / $tile_pitch))}]
     set lane [expr {min(max($lane, 0), [llength $tiles] - 1)}]
