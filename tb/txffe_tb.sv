@@ -3382,6 +3382,187 @@ module txffe_tb;
     end
   endtask
 
+  // TEST: BUSY_COUNT SATURATION
+  task automatic check_busy_count(int expected);
+    bit [31:0] value;
+    ring_read(ADDR_BUSY_COUNT, value);
+    if (value !== 32'(expected)) mismatch($sformatf("BUSY_COUNT is %0d, expected %0d", value, expected));
+  endtask
+
+  task automatic post_refused_frame();
+    int lane;
+    lane = random_below(STREAM_TEST, LANES);
+    case (random_below(STREAM_TEST, 4))
+      0: ring_post(CMD_WRITE, lane_address(lane, random_below(STREAM_TEST, 32)), random_word32());
+      1: ring_post(CMD_CAPTURE, lane_address(lane, random_below(STREAM_TEST, 32)), random_word32());
+      2: ring_post(CMD_WRITE, acc_address(lane, random_below(STREAM_TEST, ENTRY_SLOTS)), random_word32());
+      default: ring_post(CMD_CAPTURE, ADDR_ADAPT_CTRL + 16'(random_below(STREAM_TEST, 2)), random_word32());
+    endcase
+  endtask
+
+  // ring accesses, errors, runts and frames for another node
+  task automatic post_uncounted_frame();
+    byte_queue_t bytes;
+    int start;
+    int lane;
+    lane = random_below(STREAM_TEST, LANES);
+    case (random_below(STREAM_TEST, 7))
+      0: bytes = request(7'd0, CMD_READ, ADDR_BUSY_COUNT, random_word32());
+      1: bytes = request(7'd0, CMD_WRITE, ADDR_ID, random_word32());
+      2: bytes = request(7'd0, CMD_CAPTURE, ADDR_STATUS, random_word32());
+      3: bytes = request(7'd0, CMD_READ, lane_address(lane, REG_TAP_MAIN), random_word32());
+      4: bytes = request(7'd0, 8'h04, acc_address(lane, 0), random_word32());
+      5: begin
+        bytes = request(7'd0, CMD_WRITE, lane_address(lane, REG_TAP_PRE1), random_word32());
+        while (bytes.size() > 1 + random_below(STREAM_TEST, 7)) void'(bytes.pop_back());
+      end
+      default: bytes = request(7'(random_range(STREAM_TEST, 1, 127)), CMD_WRITE, acc_address(lane, 1), random_word32());
+    endcase
+    ring_burst(bytes, 1, 0, start);
+  endtask
+
+  // The tx domain is held in reset while the frames pass, so that every tx-bound one is refused.
+  task automatic refuse_while_not_ready(int count);
+    int hold;
+    wait_ring_idle();
+    hold = int'($ceil(real'(9 * (count + count / 8) + 200) * RING_PERIOD / tx_period)) + 8;
+    set_tx_reset(cyc + 2, hold);
+    while (rcyc < tx_low_from) @(negedge ring_clk);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < count; i++) begin
+      post_refused_frame();
+      if (i % 8 == 7) post_uncounted_frame();
+    end
+    wait_ring_idle();
+    if (cyc >= tx_reset_at + tx_reset_length) bench_fault("the refused frames outlasted the tx reset");
+    wait_tx_reset_done();
+    wait_tx_ready();
+  endtask
+
+  // At the slow tx clock a tx-bound frame right behind an accepted one finds the bridge busy.
+  task automatic refuse_while_busy();
+    ring_post(CMD_WRITE, lane_address(0, REG_TAP_PRE1), random_word32());
+    ring_post(CMD_WRITE, lane_address(0, REG_TAP_PRE1), random_word32());
+    wait_ring_idle();
+    wait_ring(hs_max);
+  endtask
+
+  task automatic test_busy_saturate();
+    start_up(random_range(STREAM_TEST, 8, 12), random_range(STREAM_TEST, 8, 12));
+    if (tx_period <= 1.0) bench_fault("the saturation test needs +tx_period_ns above 1");
+
+    // three below the limit
+    refuse_while_not_ready(COUNT_MAX - 3);
+    check_busy_count(COUNT_MAX - 3);
+
+    // to the limit and past it with the bridge busy
+    /*verilator unroll_disable*/
+    for (int i = 1; i <= 5; i++) begin
+      refuse_while_busy();
+      check_busy_count((i < 3) ? COUNT_MAX - 3 + i : COUNT_MAX);
+    end
+
+    // held at the limit by refusals before ready
+    refuse_while_not_ready(40);
+    check_busy_count(COUNT_MAX);
+
+    // any write clears it and counting starts again
+    ring_write(ADDR_BUSY_COUNT, random_word32());
+    check_busy_count(0);
+    refuse_while_busy();
+    refuse_while_busy();
+    check_busy_count(2);
+
+    // a ring reset clears it
+    wait_ring_idle();
+    schedule_ring_reset(rcyc + 4, 8);
+    wait_ring_idle();
+    check_busy_count(0);
+  endtask
+
+  // TEST: TX RESET IN EACH TX CYCLE OF A BRIDGE TRANSFER
+  // The reset is swept in tx cycles from the set's last byte. Ring and tx clocks keep one phase, so
+  // every offset meets the handshake at the same point in every round.
+  task automatic reset_handshake_round(int offset, int ring_offset, int in_flight_until);
+    bit [31:0] value;
+    byte_queue_t answer;
+    int start;
+    int frame_end;
+    int lane;
+    int entry;
+    int set_value;
+    bit [7:0] status;
+    lane = ((offset % LANES) + LANES) % LANES;
+    entry = random_below(STREAM_TEST, ENTRIES);
+    set_value = visible_accumulator();
+    wait_lane_settled(lane);
+    wait_ring_idle();
+    ring_burst(request(7'd0, CMD_WRITE, acc_address(lane, entry), set_value), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS,
+               start);
+    frame_end = start + 7;
+    open_set(lane, entry, set_value, start);
+    if (ring_offset != NEVER) set_ring_reset(frame_end + ring_offset, 8);
+    set_tx_reset(tx_of_ring(frame_end) + offset, 8);
+    wait_tx_reset_done();
+    if (ring_offset != NEVER) wait_ring_reset_done();
+    wait_answer(start, answer);
+    status = answer_status(answer);
+    resolve_acceptance(status);
+
+    // the frame was decided before either reset could reach the ring side
+    if (status != STATUS_ACCEPTED)
+      mismatch($sformatf("the set before a tx reset %0d tx cycles after its last byte got status %02h", offset, status));
+    if (status == STATUS_ACCEPTED) begin
+      lane_change[lane] = '{active: 1'b1, optional: 1'b1, both_at_start: 1'b1, kind: CHANGE_CORR,
+                            taps: DEFAULT_TAPS, control: 2'd0, entry: 5'(entry), value: correction_of(set_value),
+                            first_word: 0, last_word: NEVER};
+      acc_unknown[lane][entry] = 1'b1;
+    end
+    wait_tx_ready();
+    wait_ring_idle();
+
+    ring_capture(acc_address(lane, entry), value);
+    $display("tx reset %0d tx cycles after the set's last byte%s: status %02h, accumulator %0s", offset,
+             (ring_offset == NEVER) ? "" : $sformatf(", ring reset from %0d ring cycles after it", ring_offset), status,
+             (value == 32'(set_value)) ? "set" : (value == 32'd0) ? "cleared" : "other");
+    if (value !== 32'd0 && value !== 32'(set_value))
+      mismatch($sformatf("accumulator %0d.%0d is %08h, neither 0 nor the set %08h", lane, entry, value, set_value));
+    if (status == STATUS_ACCEPTED && ring_offset == NEVER && offset <= in_flight_until && value !== 32'(set_value))
+      mismatch($sformatf("a set in flight at a tx reset %0d tx cycles after its last byte was lost", offset));
+    if (status == STATUS_ACCEPTED) begin
+      resolve_optional(lane, value == 32'(set_value));
+      accumulator[lane][entry] = int'(value);
+      acc_unknown[lane][entry] = 1'b0;
+    end
+    wait_tx(20);
+  endtask
+
+  task automatic test_reset_handshake();
+    int ratio;
+    int last_offset;
+    int stride;
+    start_up(8, 8);
+    ratio = int'(RING_PERIOD / tx_period);
+    if (ratio < 1) ratio = 1;
+    if (!$value$plusargs("stride=%d", stride)) stride = 1;
+
+    // tx reset alone, from before the last byte until the replay window has surely closed
+    // A four-phase handshake through two-flop synchronizers cannot end within two ring cycles of the
+    // last byte, so a reset by then meets the access in flight.
+    last_offset = (hs_max + 5) * ratio;
+    /*verilator unroll_disable*/
+    for (int offset = -4; offset <= last_offset; offset += stride) reset_handshake_round(offset, NEVER, 2 * ratio);
+
+    // A ring reset asserted just before the last byte withdraws the access while the tx side answers
+    // it, and the tx reset sweeps the tx cycles around the withdrawal.
+    /*verilator unroll_disable*/
+    for (int ring_offset = -2; ring_offset <= -1; ring_offset++) begin
+      /*verilator unroll_disable*/
+      for (int offset = (ring_offset + 3) * ratio - 4; offset <= (ring_offset + 5) * ratio + 4; offset += stride)
+        reset_handshake_round(offset, ring_offset, 0);
+    end
+  endtask
+
   // INITIAL STATE
   // Every variable is set here, because a gate-level run may start the bench from random values.
   function automatic void init_state();
@@ -3614,13 +3795,29 @@ module txffe_tb;
     end
   end
 
+  initial begin
+    wait (settings_ready);
+    if (test_name == "busy_saturate") begin
+      test_busy_saturate();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
+    if (test_name == "reset_handshake") begin
+      test_reset_handshake();
+      test_done = 1'b1;
+    end
+  end
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    // The slow ring run sets its own tx_clk, because the sign-off period is appended to every run.
+    // The slow ring runs set their own tx_clk, because the sign-off period is appended to every run.
     if (!$value$plusargs("tx_period_ns=%f", tx_period)) begin
-      if (test_name == "ring_slow") tx_period = 100.0;
+      if (test_name == "ring_slow" || test_name == "busy_saturate") tx_period = 100.0;
       else if (!$value$plusargs("period_ns=%f", tx_period)) tx_period = 1.0;
     end
     /*verilator unroll_disable*/
@@ -3637,7 +3834,11 @@ module txffe_tb;
       hs_max = int'($ceil(70.0 * tx_period / RING_PERIOD)) + 7;
       capture_min = int'($floor(2.0 * tx_period / RING_PERIOD));
     end
-    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) watchdog_ns = (tx_period > 1.0) ? 4_000_000 : 400_000;
+    // Counting BUSY_COUNT to its limit takes 65,535 frames of nine ring cycles, about 6 ms.
+    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) begin
+      if (test_name == "busy_saturate") watchdog_ns = 12_000_000;
+      else watchdog_ns = (tx_period > 1.0) ? 4_000_000 : 400_000;
+    end
     $display("test %s seed %0d tx_clk %0.3f ns ring_clk %0.1f ns phase %0.3f ns", test_name, seed, tx_period,
              RING_PERIOD, ring_phase);
     trace_ring = $test$plusargs("trace_ring");
@@ -3655,7 +3856,9 @@ module txffe_tb;
         test_name != "reset_tx" &&
         test_name != "reset_sweep" &&
         test_name != "reset_ring" &&
-        test_name != "reset_both") begin
+        test_name != "reset_both" &&
+        test_name != "busy_saturate" &&
+        test_name != "reset_handshake") begin
       mismatch($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
