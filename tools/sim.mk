@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 
-.PHONY: bench bench-4state
+.PHONY: bench bench-long bench-4state
 
 # KIT AND RTL
 FLOW_HOME ?= /opt/orfs/flow
@@ -18,6 +18,9 @@ BENCH_PERIOD_NS := 1
 BENCH_THREADS := 4
 BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
+# Runs too long for the sign-off bench's time limit, each in quotes.
+BENCH_LONG_RUNS := '+test=busy_saturate +seed=1' '+test=reset_handshake +seed=1'
+
 # BUILD IN VERILATOR, AS SIGN-OFF DOES
 $(BENCH_DIR)/kit.vlt: $(KIT_CELL_MODELS)
 	@mkdir -p $(@D)
@@ -31,7 +34,7 @@ $(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_DIR)/kit.vlt $(RTL_FILES) $(MODEL_FILES)
 
 # RUNS
 # A run passes when its last line of its own is BENCH PASS and nothing failed on the way.
-# $(call bench_runs,LOG PREFIX,COMMAND)
+# $(call bench_runs,LOG PREFIX,COMMAND[,RUN LIST COMMAND])
 define bench_runs
 	@mkdir -p $(BENCH_DIR)/logs
 	@failed=0; runs=0; total=0; \
@@ -45,12 +48,15 @@ define bench_runs
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then verdict=pass; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  printf '%-5s %6.2f s  %s\n' $$verdict $$seconds "$$args"; runs=$$((runs + 1)); \
-	done < <($(BENCH_RUNS) || echo '+test=no_run_list'); \
+	done < <($(or $(3),$(BENCH_RUNS)) || echo '+test=no_run_list'); \
 	printf 'total %.2f s, %d runs, %d failed\n' $$total $$runs $$failed; test $$failed -eq 0 -a $$runs -gt 0
 endef
 
 bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP))
+
+bench-long: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' $(BENCH_LONG_RUNS))
 
 # FOUR-STATE RUNS IN POPPY
 $(BENCH_DIR)/files.f: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
