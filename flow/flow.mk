@@ -19,7 +19,7 @@ SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PNR_DIR)/txff
 # The stages after placement have their own inputs, so that a change to them leaves the
 # floorplan and placement as they are.
 TILE_LATE_SCRIPTS := $(addprefix flow/txffe_tile/,clock.tcl route.tcl eco.tcl final.tcl)
-LATE_LIBS := $(addprefix flow/lib/,clock.tcl route.tcl)
+LATE_LIBS := $(addprefix flow/lib/,clock.tcl route.tcl extract.tcl)
 FLOW_COMMON := $(filter-out $(LATE_LIBS),$(sort $(wildcard flow/lib/*.tcl))) $(wildcard tools/layout_hooks.tcl)
 TILE_SCRIPTS := $(filter-out $(TILE_LATE_SCRIPTS),$(sort $(wildcard flow/txffe_tile/*.tcl)))
 TOP_LATE_SCRIPTS := $(addprefix flow/txffe/,corners.tcl clock.tcl route.tcl eco.tcl final.tcl)

@@ -7,6 +7,8 @@ namespace eval flow {
   variable tap_distance 25
   variable row_height 0.27
   variable site_width 0.054
+  # Ohms a cut, the platform's values (setRC.tcl), which sign-off's extraction also sets
+  variable cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 }
 
 # LIBERTY BY CORNER
@@ -27,12 +29,16 @@ proc flow::liberty_files {corner} {
 proc flow::read_lefs {macro_lefs} {
   variable platform_dir
   variable vt_tags
+  variable lef_files
   set lef_dir [file join $platform_dir lef]
-  read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+  set lef_files [list [file join $lef_dir asap7_tech_1x_201209.lef]]
   foreach vt $vt_tags {
-    read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
+    lappend lef_files [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
   }
   foreach lef $macro_lefs {
+    lappend lef_files [file normalize $lef]
+  }
+  foreach lef $lef_files {
     read_lef $lef
   }
 }

@@ -42,10 +42,27 @@ proc flow::wire_length {} {
 # The timer takes the extracted wires through a SPEF, read once for each corner. The kit has
 # one set of extraction rules, so both corners read the same file. A session of one corner
 # passes no corner names.
+# The router's own extraction leaves out the cut layers' resistance, with or without a value
+# set on them, and so read the band's FF clock paths about 15% faster than sign-off (264 ps
+# against 304 ps to one engine register, run r31). The routed DEF is extracted by OpenROAD
+# instead, with the cut resistances that sign-off's extraction sets.
 proc flow::extract_for_timing {spef corners} {
+  variable root
   variable platform_dir
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-  write_spef $spef
+  variable lef_files
+  variable cut_resistance
+  set def [file rootname $spef].extract.def
+  write_def $def
+  set ::env(EXTRACT_LEFS) $lef_files
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_RULES) [file join $platform_dir rcx_patterns.rules]
+  set ::env(EXTRACT_CUTS) $cut_resistance
+  set ::env(EXTRACT_SPEF) $spef
+  set log [file rootname $spef].extract.log
+  if {[catch {exec openroad -no_init -exit [file join $root flow lib extract.tcl] > $log 2>@1}]} {
+    fail "extraction failed, see $log"
+  }
+  file delete $def
   if {![llength $corners]} {
     read_spef $spef
   }
