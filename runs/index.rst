@@ -372,3 +372,36 @@ SRAMs' typical-only views, so they are estimates.
      - 1,811.2
      - 58.2%
      - 104c858
+   * - r33
+     - top
+     - M7 straps 5.4 um apart, stopped at global route
+     - +9.5
+     - 0
+     - -7.1 (FF)
+     - 0
+     - not run
+     - 
+     - 51.9%
+     - 89fb535
+   * - r35
+     - top
+     - engine on one clock leaf, partial sign-off (slack, clocks)
+     - +18.7
+     - 0
+     - -9.0 (FF)
+     - 0
+     - not run
+     - 
+     - 51.9%
+     - be20c0e
+   * - r36
+     - top
+     - OpenROAD extraction in the flow, partial sign-off (slack, clocks, electrical)
+     - +33.8
+     - 0
+     - +3.1 (FF)
+     - 0
+     - not run
+     - 
+     - 52.0%
+     - 5dbc813
