@@ -97,7 +97,11 @@ def main():
             top.shapes(drawn).insert(shape)
             copied += 1
 
-    layout.write(args.out)
+    # Without timestamps the same layout gives the same bytes, so that sign-off's record of
+    # the tile's GDS holds when an unchanged tile is streamed out again.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: {args.out}, {len(cells)} cell masters and {len(vias - empty_macros)} vias, {copied} pin shapes copied onto drawn metal")
     if empty_macros:
         print(f"gds: left empty, no layout: {' '.join(sorted(empty_macros))}")
