@@ -405,3 +405,14 @@ SRAMs' typical-only views, so they are estimates.
      - 
      - 52.0%
      - 5dbc813
+   * - r37
+     - top
+     - full sign-off and project checks on the new outline, SIGNOFF FAIL (drc row, levels), open ir
+     - +33.8
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 3,382.0
+     - 52.0%
+     - 5dbc813
