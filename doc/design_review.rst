@@ -172,8 +172,8 @@ F1 to F3.
      - Open. The cause of the 36 ps between the tile's own figure and its view at the top is
        not settled. Sign-off's clocks check, which reads the layout flat at every corner, and
        the flat project check decide.
-     - Partial sign-off run r31 on the new outline: clocks passes (16 of 16). The flat
-       project check has not run on the new outline.
+     - Sign-off run r37: clocks passes (16 of 16). Flat project check on r37: skew 71.6 ps at
+       SS and 48.3 ps at FF, passing; insertion 595.8 ps against 595 ps, open.
    * - F2
      - ``tx_clk`` enters the west edge at 41.5 um of 95.3 um, level with the channel above
        the tiles, not at the southwest corner where the requirements place it. The riser
