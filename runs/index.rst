@@ -416,3 +416,25 @@ SRAMs' typical-only views, so they are estimates.
      - 3,382.0
      - 52.0%
      - 5dbc813
+   * - r38
+     - tile
+     - full sign-off on the timestamp-free GDS, SIGNOFF PASS
+     - +120.3
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 1,811.2
+     - 58.2%
+     - 277edf1
+   * - r39
+     - top
+     - levels item alone on the GDS of r37's layout, passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 277edf1

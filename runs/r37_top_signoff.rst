@@ -58,3 +58,11 @@ solver on the routed DEF. M7 straps 5.4 um apart read 1.22% but broke the DAC ou
 pair read 1.58% on VDD and 2.03% on VSS with the powers averaged by cell, against 1.78% and
 1.64% for this layout, because the worst VSS point moved to the accumulator SRAMs' side. Neither
 was kept.
+
+Runs r38 and r39
+----------------
+
+The tile, streamed out again without timestamps from the unchanged DEF, signed off once more
+(r38: SIGNOFF PASS, 27 passed, the same figures as r32). The top's levels item, run alone on
+the top's GDS streamed from r37's layout with that tile, then passed (r39: 1 of 1 items). The
+top's full run was not repeated, so its verdict stands as r37's with those two items mended.

@@ -4,19 +4,19 @@ txffe,bench_lane_symbols_per_cycle,32
 txffe,bench_latency_cycles,7
 txffe,bench_workload_from_ns,6751
 txffe,bench_workload_to_ns,9751
-txffe,cell_area_um2,3551.57
-txffe,core_area_um2,61468.7
-txffe,die_area_um2,94558.9
+txffe,cell_area_um2,3382.04
+txffe,core_area_um2,70381.2
+txffe,die_area_um2,72424.9
 txffe,excepted_endpoints,356
 txffe,exceptions,14
-txffe,hold_slack_ns,-0.020788
+txffe,hold_slack_ns,0.003127
 txffe,max_delays_ns,1
 txffe,period_ns,1
-txffe,power_mw,118.159
-txffe,setup_slack_ns,-0.001665
+txffe,power_mw,73.4309
+txffe,setup_slack_ns,0.033784
 txffe,synth_cells,14014
 txffe,timed_endpoints,22232
-txffe,wire_length_um,329962
+txffe,wire_length_um,247515
 txffe_tile,bench_cycles,12356
 txffe_tile,bench_lane_symbols_per_cycle,32
 txffe_tile,bench_latency_cycles,7

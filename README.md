@@ -16,40 +16,40 @@ south edge of the top (`txffe`, 759.9 x 95.3 um), on a strip of 2,048 DAC port b
 the feeders, the engine and the SRAMs in the band above them. The RTL is frozen at 32
 entries (commit 518d88a).
 
-**`txffe` is not signed off.** The tile and the top were laid out again on a new outline to
-reach both utilization targets (runs r30 to r32), and the top's full sign-off run on it has
-not been made yet. The figures below name the run and commit each comes from.
+**`txffe` is not signed off.** The tile signs off on the new outline. The top's full
+sign-off run r37 leaves the static IR drop open (1.76% against 1.5%), and its clock
+insertion misses the 595 ps limit by 0.8 ps in the project's flat check.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/index.rst`. The tile's sign-off figures
-are from run r32 (the tile of commit 104c858) and the top's from the partial sign-off run r31 on
-the layout of commit 607c1a5, where the table says so; the rest of the top's are the layout
-flow's own figures of r31. Sign-off is the installed `signoff` command, and only SIGNOFF PASS
-counts. Figures that involve the SRAMs rest on their typical-only views and are estimates.
+Figures come from the runs named, recorded in `runs/index.rst`. The tile's are from run r32
+(its layout of commit 104c858, unchanged since, and signed off again as run r38) and the top's from the full sign-off run r37
+and the project checks on it (commit 5dbc813), where the table says so. Sign-off is the
+installed `signoff` command, and only SIGNOFF PASS counts. Figures that involve the SRAMs
+rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput | 32 symbols per lane per cycle | 32 | bench workload, r32 |
-| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload, r32 |
+| Throughput | 32 symbols per lane per cycle | 32 | bench workload, r37 |
+| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload, r37 |
 | Tile die area | at most 3,400 um2 | 3,362.8 um2 | r32, 104c858 |
 | Tile setup and hold slack, routed | at least 0 | +120.3 ps, +13.0 ps | r32, 104c858 |
 | Tile DRC, LVS, routing, IR drop | clean, 1.0% | clean, 0.60% | r32, 104c858 |
-| Tile power, sustained workload | | 5.73 mW at TT | r32, 104c858 |
-| Tile utilization | 58% | 58.2% (flow) | r30, 607c1a5 |
-| Tile DAC arrival spread | 40 ps | 11.5 ps at SS (flow) | r30, 607c1a5 |
-| Top die area | at most 72,500 um2 | 72,425 um2 | r31, 607c1a5 |
-| Top setup slack, routed | at least 0 | +36.0 ps at SS (sign-off) | r31, 607c1a5 |
-| Top hold slack, routed | at least 0 | -12.5 ps at FF (sign-off, open) | r31, 607c1a5 |
-| Top static IR drop | 1.5% | 1.80% VDD, 1.81% VSS (sign-off, open) | r31, 607c1a5 |
-| Top DRC | no class beyond a stock block's | not run on this outline | |
-| Top port buffers, electrical | a buffer at every port | passes (sign-off) | r31, 607c1a5 |
-| Clock insertion, pin to any tile flop | 595 ps | 491 to 513 ps at SS (flow, no driver or derate) | r31, 607c1a5 |
-| Clock skew and port-register spread | 100 ps | sign-off clocks check passes | r31, 607c1a5 |
-| DAC arrival spread per tile, top pins | 40 ps | 21.4 ps at SS (flow) | r31, 607c1a5 |
-| Top utilization | 52% | 51.9% (flow) | r31, 607c1a5 |
-| SLVT share, hold-buffer area | 35%, 8% | tile 0.2%, 1.5%; top 0.2%, 3.7% (flow) | r30, r31 |
-| Cells | about 232,000 planned | 107,968 at both levels (synthesis) | r27 |
+| Tile utilization | 58% | 58.21% | project check on r32 |
+| Tile DAC arrival spread | 40 ps | 10.5 ps at SS, 6.1 ps at FF | project check on r32 |
+| Top die area | at most 72,500 um2 | 72,425 um2 | r37, 5dbc813 |
+| Top setup and hold slack, routed | at least 0 | +33.8 ps at SS, +3.1 ps at FF | r37, 5dbc813 |
+| Flat setup and hold across both levels | at least 0 | +18.3 ps at SS, +1.7 ps at FF | project check on r37 |
+| Top static IR drop | 1.5% | 1.76% VDD, 1.78% VSS (open) | r37, 5dbc813 |
+| Top DRC, LVS, routing | no class beyond a stock block's | clean | r37, 5dbc813 |
+| Top port buffers, electrical | a buffer at every switching port | passes | r37, 5dbc813 |
+| Clock insertion, pin to any flop, flat | 595 ps | 595.8 ps at SS with driver and derate (open) | project check on r37 |
+| Clock skew across tiles and top, flat | 100 ps | 71.6 ps at SS, 48.3 ps at FF | project check on r37 |
+| DAC arrival spread per tile, top pins | 40 ps | 10.4 ps at SS, 6.1 ps at FF | project check on r37 |
+| Top utilization, channels | 52%, 10 um | 52.00%, 8.376 um | project check on r37 |
+| SLVT share, hold-buffer area | 35%, 8% | tile 0.22%, 1.50%; top 0.11%, 3.69% | project checks on r32, r37 |
+| Power at the sustained workload, TT | | tile 5.73 mW, top 73.4 mW | r32, r37 |
+| Cells | about 232,000 planned | 107,968 at both levels (synthesis) | r37 |
 
 ## What is closed and what is open
 
@@ -58,38 +58,40 @@ Closed:
 - Specification, bit-exact reference model, design review table (R1 to R11, S1 to S6, and
   F1 to F3 for the new outline), full-size RTL of both levels at 32 entries, frozen, and a
   self-checking testbench of eleven runs (about 30 s in all in Verilator) with mutants
-  caught and full line and branch coverage.
+  caught and full line and branch coverage. Two longer runs outside CI (`make bench-long`,
+  about 40 s) check BUSY_COUNT's saturation at 65,535 and a tx reset in every tx cycle around
+  a ring access.
 - A formal proof of the accumulator pipeline against one-at-a-time updates (k-induction),
   passing at 4 entries and at the built 32 entries with both register files.
-- Both levels synthesized, proved equal to the RTL, and routed to GDS with no router
-  violations on the new outline, whose die areas meet both goals.
-- The tile `txffe_tile` signs off on the new outline: SIGNOFF PASS in both modes (27
-  checks, run r32). The project checks have not run on it yet.
-- The V1.S.3 markers of earlier runs were grid cuts on a rail beside V1 cuts drawn inside
-  cells. The final stage now keeps the rail cuts clear, and the tile's DRC passes with it
-  (run r32); the top has not been through sign-off's DRC since.
-- The DAC port-buffer item passes at the top with the strip of buffers.
+- The tile `txffe_tile` signs off on the new outline: SIGNOFF PASS in both modes (27 checks,
+  run r32), and every project check on it passes.
+- At the top, sign-off passes lock, design, bench, coverage, mutants, gate simulation,
+  equivalence, LVS, routing, grid, placement, macros, crossings, clocks, electrical (with the
+  DAC port buffers), slack, power and goals (run r37). DRC passes once its stale pending row
+  is gone. Every project check on the top passes but the clock insertion.
+- The flow's timing now equals sign-off's: the routed layout is extracted by OpenROAD with
+  sign-off's cut resistances, because the router's own extraction leaves them out.
 
 Open (each listed with its figure in `signoff/pending`):
 
-- `txffe` is not signed off. Its full sign-off and the project checks have not run on the new
-  outline. The partial run r31 leaves hold at FF (-12.5 ps on 21 endpoints, the second
-  accumulator register file's write data across two branches of the H-tree) and the static
-  drop (1.80% against 1.5%, at rows beside the SRAM halos fed from one side). M7 straps 5.4 um
-  apart read 1.22% in a probe of the same layout, but made 512 DAC outputs miss hold at FF by
-  up to 7.1 ps at global route, so the grid stays at 10.8 um for now.
-- The flow's own extraction reads the band's FF clock paths about 15% faster than sign-off's
-  (264 ps against 304 ps to one engine register), because sign-off's extraction sets a
-  resistance on every cut layer. With sign-off's parasitics loaded the flow's timing equals
-  sign-off's to 0.1 ps, but setting the same cut resistances before the router's extraction
-  changed none of its figures, so the flow's repairs still aim at the smaller delays.
+- `txffe` is not signed off. Its static drop is 1.76% on VDD and 1.78% on VSS against the
+  top's 1.5%, at the rows beside the pattern SRAMs' pin sides, fed from one side. M7 straps
+  5.4 um apart broke the DAC outputs' hold, and SRAMs aligned to the straps moved the worst
+  point elsewhere (runs r33 and r37).
+- The top's clock insertion is 595.8 ps against 595 ps, counted flat from the `tx_clk` port
+  with its driver and the 5% derate, at lane 2's tile, whose branch of the H-tree is 15 ps
+  slower than lanes 0 and 1.
+- Run r37's levels item failed because the tile's GDS had been streamed out again after its
+  run. The GDS writer now leaves out the timestamps, the tile signed off again on that GDS
+  (run r38, SIGNOFF PASS), and the top's levels item then passed on its own (run r39). The
+  top's full run has not been repeated since.
 - The top's `tx_clk` pin stands on the west edge level with the trunk, 41.5 um up, not at the
   southwest corner (design review F2).
 - Mutants that survive and that no port can show: the bridge's replay-note clear term
-  (`!acknowledge_q`, which the replay window's term covers in every state the specification
-  allows), the second register file's read enable stuck at 1 (its data is selected only when
-  it was addressed), and two terms of the tiles' product clock-gate enable, which only reload
-  the same products.
+  (`!acknowledge_q`, reached 29 times by the handshake sweep with no difference at a port),
+  the second register file's read enable stuck at 1 (extra reads change only power), and two
+  terms of the tiles' product clock-gate enable (a model-checking probe of the two versions
+  of `tile_taps` from reset found their outputs equal).
 - The route, ECO and final scripts of the two levels still repeat each other in part.
 
 ## Layout of the repository
