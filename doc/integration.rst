@@ -7,15 +7,19 @@ for each group of eight transmit lanes.
 Placement and pins
 ------------------
 
-* The block is about 8:1 and sits along the serializer, with its south edge toward it. The
-  ``dac_code`` pins lie on the south edge in the serializer's pin order: tile k occupies bits
-  256k+255 to 256k, symbol 0 of each tile is at the west end, and bit 0 of each code is the
-  westernmost pin of its symbol.
+* The block is 759.888 x 95.310 um, 8.0 to 1, and sits along the serializer, with its south
+  edge toward it. The ``dac_code`` pins lie on M5 on the south edge in the serializer's pin
+  order: tile k occupies bits 256k+255 to 256k, symbol 0 of each tile is at the west end,
+  and bit 0 of each code is the westernmost pin of its symbol. Within a tile the pins stand
+  0.336 um apart, and tile k starts 95.472 k um east of tile 0. Each pin is driven by a
+  buffer of its own (BUFx2) in a strip of rows straight above it.
 * Lane data and the back channel enter on the north edge, lane k above tile k and the back
   channel at the center.
 * The ring enters on the west edge and leaves on the east edge toward the next block, so
   the four blocks chain west to east.
-* ``tx_clk`` enters at the southwest corner, beside the transmit PLL.
+* ``tx_clk`` enters on the west edge 41.5 um above the south edge, level with the clock
+  trunk that runs east above the tiles. The requirements place it at the southwest corner,
+  and the pin has not been moved there yet.
 
 Clocking
 --------
