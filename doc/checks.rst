@@ -171,8 +171,9 @@ the ring after its reset. We hold to this:
 Results
 -------
 
-Figures of the routed layouts at 32 entries from ``make signoff`` on a clean checkout of
-commit 1b70de4 (run r27). The tile's figures equal those of its own run r24.
+Figures of the routed layouts of the new outline, the tile from its sign-off run r32 (its
+layout of commit 104c858, signed off again as r38) and the top from its sign-off run r37
+(commit 5dbc813). Each check ran on that run's netlist and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -181,35 +182,35 @@ commit 1b70de4 (run r27). The tile's figures equal those of its own run r24.
      - Tile
      - Top
    * - Flat timing, func, SS
-     - setup +126.7 ps, hold +36.3 ps
-     - setup +49.5 ps, hold +13.9 ps
+     - setup +120.2 ps, hold +31.3 ps
+     - setup +18.3 ps, hold +21.2 ps
    * - Flat timing, func, FF
-     - setup +457.3 ps, hold +13.4 ps
-     - setup +252.4 ps, **hold -20.2 ps, missed**
+     - setup +450.9 ps, hold +13.0 ps
+     - setup +236.2 ps, hold +1.7 ps
    * - Flat timing, shift, SS and FF
-     - setup +5,446.0 and +5,557.3 ps, hold +36.3 and +13.4 ps
-     - setup +147.6 and +592.2 ps, **hold +13.9 and -20.2 ps, missed at FF**
+     - setup +5,405.6 and +5,550.9 ps, hold +31.3 and +13.0 ps
+     - setup +239.3 and +640.9 ps, hold +21.2 and +1.7 ps
    * - Insertion, SS and FF
-     - 148.4 and 88.3 ps (tile alone)
-     - **634.6 ps, missed**, and 449.9 ps
+     - 148.5 and 85.6 ps (tile alone)
+     - **595.8 ps, missed**, and 418.3 ps
    * - Skew, SS and FF
-     - 8.9 and 12.2 ps (tile alone)
-     - 49.9 and 37.2 ps
+     - 12.3 and 10.5 ps (tile alone)
+     - 71.6 and 48.3 ps
    * - DAC arrival spread, SS and FF
-     - 24.2 and 11.1 ps
-     - 23.9 and 11.0 ps in each tile
+     - 10.5 and 6.1 ps
+     - 10.4 and 6.1 ps at most in each tile
    * - Slice window
-     - 1.35 um, 256 of 256 pairs found, pins in order
+     - 0.72 um, 256 of 256 pairs found, pins in order
      - not a top check
    * - Utilization
-     - 59.13%
-     - **39.81%, missed**
+     - 58.21%
+     - 52.00%
    * - Channels
      -
-     - 8.424 um
+     - 8.376 um
    * - SLVT, hold buffers
-     - 0.03%, 1.18%
-     - 0.69%, 2.30%
+     - 0.22%, 1.50%
+     - 0.11%, 3.69%
    * - Clock-path slew
      - no limit set, pass
      - no limit set, pass
@@ -221,10 +222,9 @@ commit 1b70de4 (run r27). The tile's figures equal those of its own run r24.
      - pass, codes known from 268 cycles after the tx reset
 
 The tile's insertion and skew are its own share. The limits hold for the flat design from
-the top's ``tx_clk`` pin. The top's flat hold misses are the lane-data inputs that
-sign-off's slack check lists too. The insertion is counted with the port's driver and the
-5% derate, which add about 50 ps to the flow's own figure, and the tiles' flops come last.
-The misses stand in ``signoff/pending``.
+the top's ``tx_clk`` pin. The insertion is counted with the port's driver and the 5% derate,
+and the flops of lane 2's tile come last, 15 ps after those of lanes 0 and 1. The miss stands
+in ``signoff/pending``.
 
 Flat timing of the tile alone repeats the tile's sign-off timing, and agrees with it to
 within 0.5 ps.
