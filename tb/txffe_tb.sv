@@ -3124,6 +3124,14 @@ module txffe_tb;
     acc_unknown[lane][entry] = 1'b1;
   endfunction
 
+  // A set accepted across a tx reset: the codes may show it from the reset's end on.
+  function automatic void open_set_across_reset(int lane, int entry, int set_value);
+    lane_change[lane] = '{active: 1'b1, optional: 1'b1, both_at_start: 1'b1, kind: CHANGE_CORR,
+                          taps: DEFAULT_TAPS, control: 2'd0, entry: 5'(entry), value: correction_of(set_value),
+                          first_word: 0, last_word: NEVER};
+    acc_unknown[lane][entry] = 1'b1;
+  endfunction
+
   // TEST: TX RESET ACROSS A BRIDGE TRANSFER AND A PATTERN WRITE
   task automatic test_reset_sweep();
     bit [31:0] value;
@@ -3167,10 +3175,7 @@ module txffe_tb;
       status = answer_status(answer);
       resolve_acceptance(status);
       if (status == STATUS_ACCEPTED) begin
-        lane_change[lane] = '{active: 1'b1, optional: 1'b1, both_at_start: 1'b1, kind: CHANGE_CORR,
-                              taps: DEFAULT_TAPS, control: 2'd0, entry: 5'(entry), value: correction_of(set_value),
-                              first_word: 0, last_word: NEVER};
-        acc_unknown[lane][entry] = 1'b1;
+        open_set_across_reset(lane, entry, set_value);
       end
       wait_tx_ready();
 
@@ -3513,10 +3518,7 @@ module txffe_tb;
     if (status != STATUS_ACCEPTED)
       mismatch($sformatf("the set before a tx reset %0d tx cycles after its last byte got status %02h", offset, status));
     if (status == STATUS_ACCEPTED) begin
-      lane_change[lane] = '{active: 1'b1, optional: 1'b1, both_at_start: 1'b1, kind: CHANGE_CORR,
-                            taps: DEFAULT_TAPS, control: 2'd0, entry: 5'(entry), value: correction_of(set_value),
-                            first_word: 0, last_word: NEVER};
-      acc_unknown[lane][entry] = 1'b1;
+      open_set_across_reset(lane, entry, set_value);
     end
     wait_tx_ready();
     wait_ring_idle();
