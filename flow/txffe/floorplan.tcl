@@ -152,15 +152,19 @@ foreach pattern $level::cfg_stage_patterns {
 # SOUTH PINS
 # Each DAC pin stands straight below the tile pin that its net reaches.
 set block [ord::get_db_block]
+proc tile_pin {net tile_master} {
+  set found ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $tile_master} {
+      set found $iterm
+    }
+  }
+  return $found
+}
 set requests {}
 foreach port [flow::bus_ports dac_code] {
   set net [[$block findBTerm $port] getNet]
-  set tile_pin ""
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] eq $tile_master} {
-      set tile_pin $iterm
-    }
-  }
+  set tile_pin [tile_pin $net $tile_master]
   if {$tile_pin eq ""} {
     flow::fail "$port reaches no tile pin"
   }
@@ -184,15 +188,9 @@ foreach tile $tiles {
 }
 foreach bus {scan_in scan_out} {
   foreach port [flow::bus_ports $bus] {
-    set net [[$block findBTerm $port] getNet]
-    set x ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getMaster] eq $tile_master} {
-        set x [flow::iterm_x $iterm]
-      }
-    }
-    if {$x ne ""} {
-      lappend requests [list $port $level::pin_layer_vertical north $x]
+    set tile_pin [tile_pin [[$block findBTerm $port] getNet] $tile_master]
+    if {$tile_pin ne ""} {
+      lappend requests [list $port $level::pin_layer_vertical north [flow::iterm_x $tile_pin]]
     }
   }
 }
@@ -281,12 +279,7 @@ set window [expr {round($level::placement_grid * $dbu)}]
 set dac_buffers 0
 foreach port [flow::bus_ports dac_code] {
   set net [[$block findBTerm $port] getNet]
-  set tile_pin ""
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] eq $tile_master} {
-      set tile_pin $iterm
-    }
-  }
+  set tile_pin [tile_pin $net $tile_master]
   if {$tile_pin eq ""} {
     flow::fail "$port reaches no tile pin"
   }
