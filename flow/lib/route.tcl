@@ -209,6 +209,26 @@ proc flow::supply_via_keepouts {layer grow} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set margin [expr {round($grow * [$block getDbUnitsPerMicron])}]
   set keepouts {}
+  foreach {swire sbox cuts} [supply_via_cuts $layer] {
+    lassign [lindex $cuts 0] x1 y1 x2 y2
+    foreach cut $cuts {
+      set x1 [expr {min($x1, [lindex $cut 0])}]
+      set y1 [expr {min($y1, [lindex $cut 1])}]
+      set x2 [expr {max($x2, [lindex $cut 2])}]
+      set y2 [expr {max($y2, [lindex $cut 3])}]
+    }
+    lappend keepouts [odb::dbObstruction_create $block $tech_layer [expr {$x1 - $margin}] \
+                        [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  }
+  puts "keepouts: [llength $keepouts] on $layer around the grid's cuts"
+  return $keepouts
+}
+
+# The supply vias that have cuts on the layer, as a flat list of swire, via box and its cuts.
+proc flow::supply_via_cuts {layer} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set found {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
       continue
@@ -218,29 +238,19 @@ proc flow::supply_via_keepouts {layer grow} {
         if {![$sbox isVia]} {
           continue
         }
-        set box {}
+        set cuts {}
         foreach shape [$sbox getViaBoxes] {
-          if {[$shape getTechLayer] ne $tech_layer} {
-            continue
-          }
-          if {![llength $box]} {
-            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          } else {
-            lassign $box x1 y1 x2 y2
-            set box [list [expr {min($x1, [$shape xMin])}] [expr {min($y1, [$shape yMin])}] \
-                       [expr {max($x2, [$shape xMax])}] [expr {max($y2, [$shape yMax])}]]
+          if {[$shape getTechLayer] eq $tech_layer} {
+            lappend cuts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
           }
         }
-        if {[llength $box]} {
-          lassign $box x1 y1 x2 y2
-          lappend keepouts [odb::dbObstruction_create $block $tech_layer [expr {$x1 - $margin}] \
-                              [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+        if {[llength $cuts]} {
+          lappend found $swire $sbox $cuts
         }
       }
     }
   }
-  puts "keepouts: [llength $keepouts] on $layer around the grid's cuts"
-  return $keepouts
+  return $found
 }
 
 proc flow::remove_keepouts {keepouts} {
@@ -260,7 +270,6 @@ proc flow::trim_rail_cuts {table spacing} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($spacing * $dbu)}]
-  set v1 [[ord::get_db_tech] findLayer V1]
 
   # Cell cuts by row, in database units
   set cuts_by_row [dict create]
@@ -286,93 +295,74 @@ proc flow::trim_rail_cuts {table spacing} {
       dict lappend cuts_by_row $y0 [list [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
     }
   }
-  set row_height [expr {round(0.27 * $dbu)}]
+  set row_height [expr {round($flow::row_height * $dbu)}]
 
   set single_vias [dict create]
   set removed 0
   set rebuilt 0
   set dropped 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
+  foreach {swire sbox grid_cuts} [supply_via_cuts V1] {
+    set via [$sbox getBlockVia]
+    if {$via eq "NULL" || $via eq "" || [llength $grid_cuts] < 2} {
       continue
     }
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} {
+    set keep {}
+    foreach grid_cut $grid_cuts {
+      lassign $grid_cut gx1 gy1 gx2 gy2
+      set rail [expr {($gy1 + $gy2) / 2}]
+      set clash 0
+      foreach row_y [list $rail [expr {$rail - $row_height}]] {
+        if {![dict exists $cuts_by_row $row_y]} {
           continue
         }
-        set via [$sbox getBlockVia]
-        if {$via eq "NULL" || $via eq ""} {
-          continue
-        }
-        set grid_cuts {}
-        foreach shape [$sbox getViaBoxes] {
-          if {[$shape getTechLayer] eq $v1} {
-            lappend grid_cuts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        foreach cell_cut [dict get $cuts_by_row $row_y] {
+          lassign $cell_cut cx1 cy1 cx2 cy2
+          set dx [expr {max(0, max($cx1 - $gx2, $gx1 - $cx2))}]
+          set dy [expr {max(0, max($cy1 - $gy2, $gy1 - $cy2))}]
+          if {$dx * $dx + $dy * $dy < $reach * $reach} {
+            set clash 1
+            break
           }
         }
-        if {[llength $grid_cuts] < 2} {
-          continue
+        if {$clash} {
+          break
         }
-        set keep {}
-        foreach grid_cut $grid_cuts {
-          lassign $grid_cut gx1 gy1 gx2 gy2
-          set rail [expr {($gy1 + $gy2) / 2}]
-          set clash 0
-          foreach row_y [list $rail [expr {$rail - $row_height}]] {
-            if {![dict exists $cuts_by_row $row_y]} {
-              continue
-            }
-            foreach cell_cut [dict get $cuts_by_row $row_y] {
-              lassign $cell_cut cx1 cy1 cx2 cy2
-              set dx [expr {max(0, max($cx1 - $gx2, $gx1 - $cx2))}]
-              set dy [expr {max(0, max($cy1 - $gy2, $gy1 - $cy2))}]
-              if {$dx * $dx + $dy * $dy < $reach * $reach} {
-                set clash 1
-                break
-              }
-            }
-            if {$clash} {
-              break
-            }
-          }
-          if {$clash} {
-            incr removed
-          } else {
-            lappend keep $grid_cut
-          }
-        }
-        if {[llength $keep] == [llength $grid_cuts]} {
-          continue
-        }
-        # A via with no cut left goes, and the rail is fed by its other straps, which the
-        # grid check after fill confirms.
-        if {![llength $keep]} {
-          odb::dbSBox_destroy $sbox
-          incr dropped
-          continue
-        }
-        # One cut of the same generated via, at each cut that stays.
-        set name [$via getName]
-        if {![dict exists $single_vias $name]} {
-          set params [$via getViaParams]
-          $params setNumCutCols 1
-          $params setNumCutRows 1
-          set single [odb::dbVia_create $block ${name}_single]
-          $single setViaGenerateRule [$via getViaGenerateRule]
-          $single setViaParams $params
-          dict set single_vias $name $single
-        }
-        set single [dict get $single_vias $name]
-        set shape_type [$sbox getWireShapeType]
-        odb::dbSBox_destroy $sbox
-        foreach cut $keep {
-          lassign $cut x1 y1 x2 y2
-          odb::dbSBox_create $swire $single [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $shape_type
-        }
-        incr rebuilt
+      }
+      if {$clash} {
+        incr removed
+      } else {
+        lappend keep $grid_cut
       }
     }
+    if {[llength $keep] == [llength $grid_cuts]} {
+      continue
+    }
+    # A via with no cut left goes, and the rail is fed by its other straps, which the grid
+    # check after fill confirms.
+    if {![llength $keep]} {
+      odb::dbSBox_destroy $sbox
+      incr dropped
+      continue
+    }
+    # One cut of the same generated via, at each cut that stays.
+    set name [$via getName]
+    if {![dict exists $single_vias $name]} {
+      set params [$via getViaParams]
+      $params setNumCutCols 1
+      $params setNumCutRows 1
+      set single [odb::dbVia_create $block ${name}_single]
+      $single setViaGenerateRule [$via getViaGenerateRule]
+      $single setViaParams $params
+      dict set single_vias $name $single
+    }
+    set single [dict get $single_vias $name]
+    set shape_type [$sbox getWireShapeType]
+    odb::dbSBox_destroy $sbox
+    foreach cut $keep {
+      lassign $cut x1 y1 x2 y2
+      odb::dbSBox_create $swire $single [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $shape_type
+    }
+    incr rebuilt
   }
   puts "rail cuts: $removed grid cuts beside cell cuts removed, $rebuilt vias rebuilt from single cuts, $dropped vias dropped"
   return $removed
