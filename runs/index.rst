@@ -383,6 +383,17 @@ SRAMs' typical-only views, so they are estimates.
      - 
      - 51.9%
      - 89fb535
+   * - r34
+     - top
+     - full sign-off started on a GDS streamed before the tile's rail-cut trim, stopped after LVS failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 89fb535
    * - r35
      - top
      - engine on one clock leaf, partial sign-off (slack, clocks)

@@ -20,6 +20,19 @@ global route:
 The DAC outputs, whose nets are kept from repair, missed hold at FF. The straps went back to
 10.8 um, and the drop stays open.
 
+Stale GDS, run r34
+------------------
+
+A full sign-off run was started on the top's GDS as streamed before the tile's rail cuts
+were trimmed, and it was stopped once LVS failed on it:
+
+::
+
+  FAIL  lvs  fail gds/cells: 1 cells differ between the GDS and the database: txffe_tile is not
+             drawn as in its library
+
+The top's GDS is now streamed again before each sign-off run (``make gds-top``).
+
 Clock leaves, run r35
 ---------------------
 

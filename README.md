@@ -30,26 +30,26 @@ rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput | 32 symbols per lane per cycle | 32 | bench workload, r37 |
-| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload, r37 |
+| Throughput | 32 symbols per lane per cycle | 32 | bench workload, r37 (5dbc813) |
+| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload, r37 (5dbc813) |
 | Tile die area | at most 3,400 um2 | 3,362.8 um2 | r32, 104c858 |
 | Tile setup and hold slack, routed | at least 0 | +120.3 ps, +13.0 ps | r32, 104c858 |
 | Tile DRC, LVS, routing, IR drop | clean, 1.0% | clean, 0.60% | r32, 104c858 |
-| Tile utilization | 58% | 58.21% | project check on r32 |
-| Tile DAC arrival spread | 40 ps | 10.5 ps at SS, 6.1 ps at FF | project check on r32 |
+| Tile utilization | 58% | 58.21% | project check on r32 (104c858) |
+| Tile DAC arrival spread | 40 ps | 10.5 ps at SS, 6.1 ps at FF | project check on r32 (104c858) |
 | Top die area | at most 72,500 um2 | 72,425 um2 | r37, 5dbc813 |
 | Top setup and hold slack, routed | at least 0 | +33.8 ps at SS, +3.1 ps at FF | r37, 5dbc813 |
-| Flat setup and hold across both levels | at least 0 | +18.3 ps at SS, +1.7 ps at FF | project check on r37 |
+| Flat setup and hold across both levels | at least 0 | +18.3 ps at SS, +1.7 ps at FF | project check on r37 (5dbc813) |
 | Top static IR drop | 1.5% | 1.76% VDD, 1.78% VSS (open) | r37, 5dbc813 |
 | Top DRC, LVS, routing | no class beyond a stock block's | clean | r37, 5dbc813 |
 | Top port buffers, electrical | a buffer at every switching port | passes | r37, 5dbc813 |
-| Clock insertion, pin to any flop, flat | 595 ps | 595.8 ps at SS with driver and derate (open) | project check on r37 |
-| Clock skew across tiles and top, flat | 100 ps | 71.6 ps at SS, 48.3 ps at FF | project check on r37 |
-| DAC arrival spread per tile, top pins | 40 ps | 10.4 ps at SS, 6.1 ps at FF | project check on r37 |
-| Top utilization, channels | 52%, 10 um | 52.00%, 8.376 um | project check on r37 |
-| SLVT share, hold-buffer area | 35%, 8% | tile 0.22%, 1.50%; top 0.11%, 3.69% | project checks on r32, r37 |
-| Power at the sustained workload, TT | | tile 5.73 mW, top 73.4 mW | r32, r37 |
-| Cells | about 232,000 planned | 107,968 at both levels (synthesis) | r37 |
+| Clock insertion, pin to any flop, flat | 595 ps | 595.8 ps at SS with driver and derate (open) | project check on r37 (5dbc813) |
+| Clock skew across tiles and top, flat | 100 ps | 71.6 ps at SS, 48.3 ps at FF | project check on r37 (5dbc813) |
+| DAC arrival spread per tile, top pins | 40 ps | 10.4 ps at SS, 6.1 ps at FF | project check on r37 (5dbc813) |
+| Top utilization, channels | 52%, 10 um | 52.00%, 8.376 um | project check on r37 (5dbc813) |
+| SLVT share, hold-buffer area | 35%, 8% | tile 0.22%, 1.50%; top 0.11%, 3.69% | project checks on r32 (104c858), r37 (5dbc813) |
+| Power at the sustained workload, TT | | tile 5.73 mW, top 73.4 mW | r32 (104c858), r37 (5dbc813) |
+| Cells | about 232,000 planned | 107,968 at both levels (synthesis) | r37 (5dbc813) |
 
 ## What is closed and what is open
 
