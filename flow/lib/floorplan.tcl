@@ -399,3 +399,173 @@ proc flow::drop_regions {} {
   }
   puts "regions: $dropped dropped after placement"
 }
+
+# POWER GRID
+# Between y_min and y_max (um), a copy of each of the core grid's straps on the layer, moved
+# by offset (um) in x, wherever it stays clear of the keep-out boxes (x1 y1 x2 y2 in um). Each
+# copy gets the net's via stack at every rail of its net that runs under it, and a via at every
+# strap of its net on the layer above; a piece of strap that would reach no rail is left out.
+# The stacks and vias are those that the grid builder drew for the original straps.
+proc flow::interleave_straps {rail_layer layer offset y_min y_max keepouts} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set strap_layer [$tech findLayer $layer]
+  set rail_layer [$tech findLayer $rail_layer]
+  set strap_level [$strap_layer getRoutingLevel]
+  set upper_layer [$tech findRoutingLayer [expr {$strap_level + 1}]]
+  set dx [expr {round($offset * $dbu)}]
+  set low [expr {round($y_min * $dbu)}]
+  set high [expr {round($y_max * $dbu)}]
+  set blocked [lmap box $keepouts {lmap value $box {expr {round($value * $dbu)}}}]
+  set straps 0
+  set stacks 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set wires [$swire getWires]
+      # The net's rails by their y, its straps on the layer above, and the core grid's straps,
+      # which start below y_min.
+      set rails [dict create]
+      set uppers {}
+      set columns [dict create]
+      foreach sbox $wires {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set shape_layer [$sbox getTechLayer]
+        if {$shape_layer eq $rail_layer} {
+          dict lappend rails [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [list [$sbox xMin] [$sbox xMax]]
+        } elseif {$shape_layer eq $upper_layer} {
+          lappend uppers [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        } elseif {$shape_layer eq $strap_layer && [$sbox yMin] <= $low} {
+          dict set columns [$sbox xMin] $sbox
+        }
+      }
+      if {![dict size $columns]} {
+        continue
+      }
+      set strap_top $low
+      dict for {x1 strap} $columns {
+        set strap_top [expr {max($strap_top, [$strap yMax])}]
+      }
+      # Templates: the fullest stack to a rail under one strap, and its via to the layer above,
+      # as offsets from the strap's left edge and the rail's or the upper strap's center.
+      set first [lindex [dict values $columns] 0]
+      set left [$first xMin]
+      set groups [dict create]
+      foreach sbox $wires {
+        if {$sbox ne $first && [$sbox xMin] >= $left && [$sbox xMax] <= [$first xMax] &&
+            [$sbox yMin] >= [$first yMin] && [$sbox yMax] <= [$first yMax]} {
+          dict lappend groups [expr {([$sbox yMin] + [$sbox yMax]) / 2}] $sbox
+        }
+      }
+      set stack_template {}
+      set upper_template {}
+      set reach 0
+      dict for {y group} $groups {
+        set shapes {}
+        set to_rail 0
+        set extent 0
+        set trimmed 0
+        foreach sbox $group {
+          if {[$sbox isVia]} {
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL" || $via eq ""} {
+              set via [$sbox getTechVia]
+            }
+            if {[[$via getBottomLayer] getRoutingLevel] < $strap_level} {
+              set to_rail 1
+            }
+            if {[string match *_single [$via getName]]} {
+              set trimmed 1
+            }
+            lassign [$sbox getViaXY] vx vy
+            lappend shapes [list via $via [expr {$vx - $left}] [expr {$vy - $y}] [$sbox getWireShapeType]]
+          } else {
+            lappend shapes [list box [$sbox getTechLayer] [expr {[$sbox xMin] - $left}] [expr {[$sbox yMin] - $y}] \
+                              [expr {[$sbox xMax] - $left}] [expr {[$sbox yMax] - $y}] [$sbox getWireShapeType]]
+          }
+          set extent [expr {max($extent, $y - [$sbox yMin], [$sbox yMax] - $y)}]
+        }
+        if {$to_rail && !$trimmed && [llength $shapes] > [llength $stack_template]} {
+          set stack_template $shapes
+          set reach $extent
+        } elseif {!$to_rail && ![llength $upper_template]} {
+          set upper_template $shapes
+        }
+      }
+      dict for {x1 strap} $columns {
+        set new_x1 [expr {$x1 + $dx}]
+        set new_x2 [expr {[$strap xMax] + $dx}]
+        # The copy's spans in y, less the keep-outs that it crosses.
+        set spans [list [list $low [expr {min($high, $strap_top)}]]]
+        foreach box $blocked {
+          lassign $box bx1 by1 bx2 by2
+          if {$bx2 <= $new_x1 || $bx1 >= $new_x2} {
+            continue
+          }
+          set cut {}
+          foreach span $spans {
+            lassign $span s1 s2
+            if {$by2 <= $s1 || $by1 >= $s2} {
+              lappend cut $span
+              continue
+            }
+            if {$by1 > $s1} { lappend cut [list $s1 $by1] }
+            if {$by2 < $s2} { lappend cut [list $by2 $s2] }
+          }
+          set spans $cut
+        }
+        foreach span $spans {
+          lassign $span s1 s2
+          # Rails under the copy, with the whole stack inside the span.
+          set at {}
+          dict for {y pieces} $rails {
+            if {$y - $s1 < $reach || $s2 - $y < $reach} {
+              continue
+            }
+            foreach piece $pieces {
+              if {[lindex $piece 0] <= $new_x1 && [lindex $piece 1] >= $new_x2} {
+                lappend at $y
+                break
+              }
+            }
+          }
+          if {![llength $at]} {
+            continue
+          }
+          odb::dbSBox_create $swire $strap_layer $new_x1 $s1 $new_x2 $s2 [$strap getWireShapeType]
+          incr straps
+          set centers $at
+          foreach upper $uppers {
+            lassign $upper ux1 uy1 ux2 uy2
+            if {$ux1 <= $new_x1 && $ux2 >= $new_x2 && $uy1 >= $s1 && $uy2 <= $s2} {
+              lappend centers [list upper [expr {($uy1 + $uy2) / 2}]]
+            }
+          }
+          foreach center $centers {
+            if {[llength $center] == 2} {
+              set template $upper_template
+              set y [lindex $center 1]
+            } else {
+              set template $stack_template
+              set y $center
+              incr stacks
+            }
+            foreach shape $template {
+              if {[lindex $shape 0] eq "via"} {
+                lassign $shape - via vx vy type
+                odb::dbSBox_create $swire $via [expr {$new_x1 + $vx}] [expr {$y + $vy}] $type
+              } else {
+                lassign $shape - shape_layer bx1 by1 bx2 by2 type
+                odb::dbSBox_create $swire $shape_layer [expr {$new_x1 + $bx1}] [expr {$y + $by1}] \
+                  [expr {$new_x1 + $bx2}] [expr {$y + $by2}] $type
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "interleaved straps: $straps pieces on $layer, $stacks via stacks to the rails"
+}

@@ -342,6 +342,21 @@ add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid srams -layers {M7 M8}
 pdngen
+
+# The band's rows end at the SRAMs' halos, where repair and SRAM clock buffers gather,
+# and the channel holds the leaves' clock buffers. With one strap of each net every 10.8 um,
+# those places dropped 1.8% of the supply. From the channel up, a second strap of each net
+# runs halfway between, and the grid over the tiles and the DAC strip stays as it was.
+set sram_keepouts {}
+foreach sram [concat $pattern_srams $accumulator_srams] {
+  set box [$sram getBBox]
+  lappend sram_keepouts [list [expr {double([$box xMin]) / $dbu - $level::macro_halo}] \
+                           [expr {double([$box yMin]) / $dbu - $level::macro_halo}] \
+                           [expr {double([$box xMax]) / $dbu + $level::macro_halo}] \
+                           [expr {double([$box yMax]) / $dbu + $level::macro_halo}]]
+}
+flow::interleave_straps $level::rail_layer M7 [expr {[dict get $level::strap_m7 pitch] / 2}] \
+  $channel_y [expr {double([[$block getDieArea] yMax]) / $dbu}] $sram_keepouts
 flow::connect_supplies
 
 # SCAN SWAP
