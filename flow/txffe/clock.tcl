@@ -198,9 +198,10 @@ while {[llength $nodes] > 1} {
 }
 
 # TRUNK
-# From the pin at the southwest corner east along the channel to the middle, with the root
-# beside the pin. The trunk runs above the H-tree, because its repeaters fall at the same x
-# as the H-tree's nodes and would otherwise be legalized out of the channel.
+# From the pin at the southwest corner north over the west tile to the channel and east to
+# the middle, with the root beside the pin. The trunk runs above the H-tree, because its
+# repeaters fall at the same x as the H-tree's nodes and would otherwise be legalized out of
+# the channel.
 lassign [lindex $nodes 0] middle_x middle_loads
 set pin_box [[lindex [[$block findBTerm tx_clk] getBPins] 0] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]

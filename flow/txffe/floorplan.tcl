@@ -217,12 +217,15 @@ foreach ports $level::scan_chains clock $level::scan_chain_clocks {
 flow::place_edge_pins $requests $level::pin_spacing
 
 # WEST AND EAST PINS
-# tx_clk enters at the southwest corner, level with the channel, where the trunk turns east.
-# tx_rst_n follows above it, then the ring's inputs beside the ring node.
+# tx_clk enters at the southwest corner, beside the transmit PLL. tx_rst_n follows level with
+# the channel, then the ring's inputs beside the ring node.
 set step [expr {$level::pin_spacing * 0.048}]
+set requests [list [list tx_clk $level::pin_layer_horizontal west [expr {$bottom + $flow::row_height}]]]
 set y [expr {$tile_top + 0.5}]
-set requests {}
 foreach bus $level::pins_west {
+  if {$bus eq "tx_clk"} {
+    continue
+  }
   foreach port [flow::bus_ports $bus] {
     lappend requests [list $port $level::pin_layer_horizontal west $y]
     set y [expr {$y + $step}]
