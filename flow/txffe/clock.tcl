@@ -309,23 +309,6 @@ foreach sram $sram_insts {
   puts "SRAM clock [flow::plain_name $sram] on [$parent getName]"
 }
 flow::connect_supplies
-
-# TILE CLOCK OFFSET
-# At FF a tile's DAC outputs change up to 12 ps before the band's mean clock arrival, from
-# which the hold of the DAC ports is counted, and a repair buffer on those nets is barred.
-# Buffers at each tile's clock pin, added once the tree is balanced, set the tiles'
-# registers that much behind the band's, which still leaves every flop in one window.
-foreach tile $tiles {
-  set pin [$tile findITerm tx_clk]
-  set x [flow::iterm_x $pin]
-  for {set stage 0} {$stage < $level::tile_clock_delay_stages} {incr stage} {
-    set buffer [insert_buffer -load_pins [list [sta_pin $pin]] -buffer_cell $level::tile_clock_delay_cell \
-                  -location [list $x [expr {$tree_y + 2 * $flow::row_height}]] \
-                  -buffer_name tile_clock_delay -net_name tile_clock_delay]
-    set_dont_touch [get_cells [$buffer getName]]
-  }
-}
-flow::connect_supplies
 detailed_placement
 
 # PROPAGATED CLOCKS AND PORT BUDGETS

@@ -299,6 +299,13 @@ foreach port [flow::bus_ports dac_code] {
   $buffer setOrient [$row getOrient]
   $buffer setLocation $x [[$row getBBox] yMin]
   $buffer setPlacementStatus FIRM
+  # The buffer and both its nets stay as drawn, or timing-driven placement rebuffers them.
+  $buffer setDoNotTouch 1
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
   incr dac_buffers
 }
 puts "DAC strip: $dac_buffers port buffers in [llength $strip_rows] rows under the tiles"

@@ -52,7 +52,11 @@ namespace eval level {
   # Every dac_code port is driven by a buffer of its own, in a strip of rows between the tiles
   # and the south edge. Pin i of a tile has its buffer in strip row i mod 4, centered on the
   # pin's column, so that each buffer sits straight between its tile pin and its port.
-  variable dac_buffer BUFx2_ASAP7_75t_R
+  # The buffer is a delay cell. The DAC ports' hold at FF is counted from a band register near
+  # the mean clock arrival, and the delay that it needs stands in the data path, where the
+  # 350 ps budget leaves over 400 ps at SS, rather than at the tiles' clock pins, where it
+  # added 27 ps to the insertion.
+  variable dac_buffer HB4xp67_ASAP7_75t_R
   variable dac_strip_rows 4
   # One empty row between the strip and the tiles keeps the strip's top rail off the tiles'
   # M1 obstruction, which covers their whole outline.
@@ -128,8 +132,6 @@ namespace eval level {
   # with a repeater at most every 150 um. The tree builder only adds the branches below the
   # eight leaf buffers.
   variable clock_buffer BUFx16f_ASAP7_75t_L
-  variable tile_clock_delay_cell BUFx2_ASAP7_75t_L
-  variable tile_clock_delay_stages 1
   variable sram_clock_setback 8.0   ;# um from an SRAM's clock pins to its clock buffer
   variable trunk_cell INVx13_ASAP7_75t_L
   variable clock_segment 150.0
