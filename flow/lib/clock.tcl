@@ -91,3 +91,23 @@ proc flow::worst_hold {figures} {
   }
   return $worst
 }
+
+# PORT REFERENCE
+# With several corners in one session, the constraints time every port against one register,
+# the one nearest the mean clock arrival over all corners, while sign-off takes the register
+# nearest the mean at each corner. Where the flow's register comes after a corner's mean, the
+# ports' hold is worse at sign-off by that lag, which is returned in ps.
+proc flow::port_reference_lag {clocks} {
+  set lag 0.0
+  foreach clock $clocks {
+    set reference [lindex [at_mean_arrival $clock] end]
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      if {![dict exists $pins $reference]} {
+        fail "reference register of $clock has no arrival at $corner"
+      }
+      set mean [::clock_arrival::mean $pins]
+      set lag [expr {max($lag, [dict get $pins $reference] - $mean)}]
+    }
+  }
+  return $lag
+}

@@ -17,9 +17,12 @@ set corners {slow typical fast}
 set spef [flow::stage_file eco spef]
 
 # EXTRACTED TIMING
-set setup_aim 0
-set hold_aim 0
 flow::extract_for_timing $spef $corners
+# The ports' reference register is chosen again on the extracted arrivals, as sign-off does.
+flow::read_constraints $level::sdc
+set setup_aim 0
+set hold_aim [flow::port_reference_lag {tx_clk ring_clk}]
+puts [format "port reference: up to %.2f ps after a corner's mean clock arrival" $hold_aim]
 set before [flow::corner_figures $corners]
 set limits_before [flow::limit_violations [flow::stage_file eco limits_before.rpt]]
 puts "routed, extracted: $before, $limits_before nets over a slew, load or fanout limit"
@@ -42,7 +45,7 @@ while {$rounds < 3 && ([dict get $before setup_wns_slow_ps] < $setup_aim
   }
   if {[flow::worst_hold $before] < $hold_aim} {
     unset_dont_use $level::delay_cells
-    repair_timing -hold -hold_margin $level::hold_margin \
+    repair_timing -hold -hold_margin [expr {$level::hold_margin + $hold_aim}] \
       {*}[flow::tool_options repair_timing $level::hold_options]
     set_dont_use $level::delay_cells
   }

@@ -37,6 +37,8 @@ flow::save_stage -verilog
 # EXTRACTED TIMING
 set corners {slow typical fast}
 flow::extract_for_timing [flow::stage_file final spef] $corners
+# The ports' reference register is chosen again on the extracted arrivals, as sign-off does.
+flow::read_constraints $level::sdc
 flow::check_constrained
 flow::report_worst_paths 20
 flow::hook report
