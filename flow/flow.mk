@@ -186,7 +186,7 @@ LAYOUT_TARGETS += gds-top
 SIGNOFF_TARGETS += signoff-top
 HANDOFF_TARGETS += handoff-top
 
-.PHONY: cts-top route-top eco-top final-top gds-top views-final-top handoff-top signoff-top picture-routed-top
+.PHONY: cts-top route-top eco-top final-top gds-top views-final-top handoff-top signoff-top picture-routed-top pin-order
 
 cts-top: place-top views-final-tile
 	$(call run_stage,txffe,clock,place,$(TOP_LATE_INPUTS),$(TOP_NETLIST),$(TOP_SDC))
@@ -232,6 +232,11 @@ handoff-top: gds-top views-final-top
 	cp constraints/txffe.func.sdc constraints/txffe.shift.sdc constraints/txffe.ports.sdc \
 	  constraints/txffe.crossings.sdc constraints/common.sdc $(TOP_HANDOFF_DIR)/
 	ls -l $(TOP_HANDOFF_DIR)
+
+# The serializer's pin order, read from the final DEF as it stands. The target depends on the
+# file and not on final-top, so that regenerating the order never starts a layout run.
+pin-order: $(TOP_DIR)/final.def flow/lib/pin_order.py
+	python3 flow/lib/pin_order.py $(TOP_DIR)/final.def doc/dac_pin_order.csv
 
 # The top's own run reads the tile's passed run, so the tile signs off first.
 signoff-top: gds-top signoff-tile
