@@ -1,83 +1,494 @@
 Integration notes
 =================
 
-These notes are for the chip team that places four copies of ``txffe`` in the retimer, one
-for each group of eight transmit lanes.
+``txffe`` equalizes one group of eight transmit lanes. The retimer places four copies along
+the serializer, one for each group of eight lanes, and chains their register rings from the
+east edge of one block to the west edge of the next, so the four blocks chain west to east.
+The ports and registers are specified in the Interface specification.
 
 Placement and pins
 ------------------
 
-* The block is 759.888 x 95.310 um, 8.0 to 1, and sits along the serializer, with its south
-  edge toward it. The ``dac_code`` pins lie on M5 on the south edge in the serializer's pin
-  order: tile k occupies bits 256k+255 to 256k, symbol 0 of each tile is at the west end,
-  and bit 0 of each code is the westernmost pin of its symbol. Within a tile the pins stand
-  0.336 um apart, and tile k starts 95.472 k um east of tile 0. Each pin is driven by a
-  buffer of its own (BUFx2) in a strip of rows straight above it.
-* Lane data and the back channel enter on the north edge, lane k above tile k and the back
-  channel at the center.
-* The ring enters on the west edge and leaves on the east edge toward the next block, so
-  the four blocks chain west to east.
-* ``tx_clk`` enters on the west edge 41.5 um above the south edge, level with the clock
-  trunk that runs east above the tiles. The requirements place it at the southwest corner,
-  and the pin has not been moved there yet.
+The block is 759.888 x 95.580 um, 8.0 to 1. Its south edge faces the serializer, which abuts
+it, and the eight lane tiles stand in one row along that edge. The width is set by the row of
+tiles. The height follows the counted cell area (Floorplan and placement, Top), so it can
+move with the netlist.
 
-Clocking
---------
-
-* ``tx_clk`` is 1.0 GHz. The DAC output budget of 350 ps is counted from the mean arrival of
-  the clock at the output registers, as sign-off times port budgets. The serializer must
-  therefore sample ``dac_code`` on a clock aligned to that mean arrival, not to the ideal
-  edge at the ``tx_clk`` pin. The insertion delay from the ``tx_clk`` pin to any flop is at
-  most 595 ps.
-* Lane-data inputs have 500 ps of input delay and the back channel 450 ps, counted the same
-  way from the mean arrival at their input registers.
-* ``ring_clk`` is 100 MHz and asynchronous to ``tx_clk``. Ring inputs and outputs have 4 ns
-  budgets on ``ring_clk``.
-
-Resets
-------
-
-* ``tx_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each must be held for at
-  least 8 cycles of its own clock, with the clock running.
-* Either may be asserted alone. The other domain keeps running.
-* After ``tx_rst_n`` is released the block clears its adaptation state for 8 x 32 = 256
-  cycles. Tx-bound ring frames are refused with Busy during that time.
-
-Scan
-----
-
-``scan_en`` selects shift for all 36 chains. Both clocks run at 100 MHz in shift. The chain
-map is in the interface specification.
-
-Power
------
-
-The supply pins are the M9 straps, 1.6 um wide and 24 um apart (VDD and VSS 3.2 um apart),
-over the whole height of the block. The chip's grid must feed them along their length, as
-the block's own drop analysis assumes. The tile drop budget is 1.0% and the top drop budget
-1.5% of the supply, and what the chip's grid drops above M9 comes on top of both.
-
-Hand-off views
---------------
-
-``make handoff-top`` collects the views of the routed block in ``build/pnr/txffe/handoff/``.
+Every signal pin is a shape 0.024 um wide and 0.288 um deep that meets the edge, on M5 on the north and south edges
+and on M4 on the west and east edges. Positions below are pin centers, from the lower left
+corner of the block.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
+   * - Ports
+     - Edge, layer
+     - Position (um)
+   * - ``dac_code``
+     - south, M5
+     - y = 0.144, x as given under DAC pin order below
+   * - ``lane_data[64k+j]``
+     - north, M5
+     - x = 3.372 + 95.472 k + 1.344 j, over ``sym_in[j]`` of tile k
+   * - ``bc_valid``, ``bc_data[0]`` to ``bc_data[15]``, ``scan_en``
+     - north, M5
+     - x = 379.932 to 383.196 in that order, 0.192 apart
+   * - ``scan_in``, ``scan_out`` 0 to 31
+     - north, M5
+     - over the scan pins of their tile (bits 4k to 4k+3 over tile k)
+   * - ``scan_in``, ``scan_out`` 32, 33, 34
+     - north, M5
+     - about x = 128.0, 379.6 and 631.9
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - north, M5
+     - about x = 41.0, over the ring node
+   * - ``tx_clk``
+     - west, M4
+     - y = 1.356, one row above the core's bottom edge
+   * - ``tx_rst_n``
+     - west, M4
+     - y = 41.532, just above the tiles
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``
+     - west, M4
+     - y = 50.316 to 52.236 in that order, 0.192 apart
+   * - ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``
+     - east, M4
+     - y = 50.316 to 51.852 in that order, 0.192 apart
+   * - ``VDD``, ``VSS``
+     - M9 straps
+     - see Power
+
+The ring pins of neighbouring blocks stand at the same height but not one for one
+(``ring_out_valid`` at 50.316 um, the next block's ``ring_in_valid`` at 50.700 um), so the
+chip routes each hop.
+
+Keep-outs
+~~~~~~~~~
+
+The abstract is written with every layer that the block draws on closed over its whole
+outline. Each of M1 to M9 and the six threshold-voltage implant layers (LVTN, LVTP, RVTN,
+RVTP, SLVTN, SLVTP) is one obstruction from (0, 0) to the upper right corner, no via layer is
+listed, and the pins are the only openings. M8 and M9 are closed too, because the block's own
+supply mesh covers them. The chip therefore crosses the block on no metal layer, routes its
+wires around it, and reaches the supply through the M9 pin straps from above. Note that a
+tile's abstract closes M1 to M6 the same way, which is why the top crosses its tiles on M7
+only.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Layers
+   * - Signal routing at the top
+     - M2 to M7, M7 alone over the tiles
+   * - Signal routing inside a tile
+     - M1 to M6
+   * - Clock routing
+     - M4 to M7, with the trunk and the H-tree on M6 and M7 at 0.16 um
+   * - Signal pins
+     - M5 on the north and south edges, M4 on the west and east edges
+   * - Power grid
+     - M1 rails, M7 straps, M8 and M9 mesh, and M5 to M7 straps over each SRAM
+   * - Supply pins
+     - M9
+
+DAC pin order toward the serializer
+-----------------------------------
+
+``doc/dac_pin_order.csv`` lists the 2,048 ``dac_code`` pins from west to east, one a row, as
+the top's final DEF places them. ``make pin-order`` writes it again from
+``build/pnr/txffe/final.def``, and its first line says that it is generated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``port``
+     - Port name, for example ``dac_code[1234]``
+   * - ``index``
+     - Bit of the ``dac_code`` bus
+   * - ``tile``, ``symbol``, ``bit``
+     - Lane tile k, symbol s within the tile, and bit b within the eight-bit code
+   * - ``x_um``, ``y_um``
+     - Center of the pin shape in um, from the lower left corner of the block
+   * - ``layer``
+     - Pin layer
+
+The order follows the packing of the RTL and of the Interface specification (DAC pins and
+order). The port index is 256 k + 8 s + b, and the pin stands at
+x = 2.844 + 95.472 k + 2.688 s + 0.336 b um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Index bits
+     - Values
+     - West to east
+     - Pitch (um)
+   * - tile k
+     - 10:8
+     - 0 to 7, lane k
+     - tile 0 first
+     - 95.472
+   * - symbol s
+     - 7:3
+     - 0 to 31, symbol 0 the earliest in time
+     - symbol 0 first within its tile
+     - 2.688
+   * - bit b
+     - 2:0
+     - 0 to 7, bit 0 the least significant
+     - bit 0 first within its symbol
+     - 0.336
+
+The gap between the last pin of one tile and the first of the next is 9.792 um. Every row of
+the committed file was checked against this rule. The generator stops without writing when a
+pin is missing, listed twice, placed off the south edge or out of this order.
+
+Each code is offset binary (128 at midscale) and reads 128 while the tiles are in reset. Each
+pin is driven by a delay cell of its own, which stands in a strip of four rows straight above
+it and is kept from repair, so no pin of a symbol gets an extra stage.
+
+Clocking
+--------
+
+``tx_clk``
+~~~~~~~~~~
+
+``tx_clk`` is 1.0 GHz and enters at the southwest corner, beside the transmit PLL. The pin
+stands on the west edge one row above the core's bottom edge, with the root buffer beside it.
+The trunk rises on M7 over the west tile to the channel above the tiles and runs east to the
+middle. An H-tree in the channel then joins the lanes in pairs down to one leaf buffer over
+each tile's clock pin. Each leaf also clocks its lane's registers in the band, balanced to
+the tile's own insertion, so that every flop of the block lands in one window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, ``tx_clk`` pin to the flops, least, most and mean (ps)
+   * - SS
+     - FIGURE_INSERTION_SS
+   * - TT
+     - FIGURE_INSERTION_TT
+   * - FF
+     - FIGURE_INSERTION_FF
+
+The specification's limits are 595 ps of insertion at SS and 100 ps of skew across the tiles
+and the top.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the mean arrival of its clock at the block's registers, as
+sign-off times them (Timing constraints, Top port budgets), and not from the edge at the
+clock pin. Every minimum is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (ps)
+     - Assumed at the pin
+   * - ``lane_data``
+     - ``tx_clk``
+     - input delay 500
+     - driven by ``BUFx2_ASAP7_75t_R``
+   * - ``bc_valid``, ``bc_data``
+     - ``tx_clk``
+     - input delay 450
+     - driven by ``BUFx2_ASAP7_75t_R``
+   * - ``dac_code``
+     - ``tx_clk``
+     - output delay 350
+     - 5 fF
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - input delay 4000
+     - driven by ``BUFx2_ASAP7_75t_R``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - output delay 4000
+     - 10 fF
+   * - ``tx_clk``, ``ring_clk``
+     -
+     -
+     - driven by ``BUFx4_ASAP7_75t_R``
+
+At SS the codes therefore settle at least 350 ps before the next mean arrival, with the 30 ps
+setup uncertainty on top, and at FF they do not change before the mean arrival plus the 8 ps
+hold uncertainty. The serializer must sample ``dac_code`` on a clock aligned to that
+mean arrival, not to the edge at the ``tx_clk`` pin. Its setup time and any lead of its clock
+over the mean arrival must fit in the 350 ps. Any lag of its clock behind the mean arrival,
+plus its hold time, must fit in the hold slack that sign-off reports at the DAC ports at FF,
+because the minimum of 0 leaves nothing beyond it.
+
+The timing views are written from the routed and extracted layout with propagated clocks and
+an ideal drive at the clock ports, so the chip adds the delay of its own clock driver.
+
+``ring_clk``
+~~~~~~~~~~~~
+
+``ring_clk`` is 100 MHz and asynchronous to ``tx_clk``. It enters on the west edge beside the
+ring node, which has a small tree of its own at the west end, and it is not passed on. Each
+block takes ``ring_clk`` from the chip at its own west pin. The ring's inputs enter on the
+west edge and its outputs leave on the east edge, and because the ring node sits at the west
+end, ``ring_out_*`` runs the length of the block inside it.
+
+The two 4 ns budgets leave each block 6 ns of the 10 ns period, so a hop from one block's
+ring outputs to the next block's ring inputs is not closed by the budgets alone. The chip must
+time each hop with the blocks' timing views and the ``ring_clk`` skew between the two blocks.
+
+The crossings between ``ring_clk`` and ``tx_clk`` lie inside the block (one bridge with
+two-flop synchronizers), so the chip needs no relation between the two clocks. In scan shift
+both clocks run at 100 MHz.
+
+Resets
+------
+
+``tx_rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously into a
+two-flop synchronizer, and its release is synchronized to its own clock. The rest of the
+logic resets synchronously behind two more flops, and the tiles of the tx domain behind two
+further stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length, with the clock running
+     - Domain
+   * - ``tx_rst_n``
+     - 8 ``tx_clk`` cycles
+     - lane feeders, tiles, adaptation engine, the bridge's tx half
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - ring node, the bridge's ring half, the ring registers
+
+No order is required between the two resets. At power-up both can be held together and
+released in either order. Either can also be asserted alone, and the other domain keeps
+running.
+
+A ``tx_rst_n`` alone does the following:
+
+* It returns the tx registers to their reset values (``pre2``, ``pre1``, ``main`` and
+  ``post1`` to 0, 0, 32 and 0, and ``LANE_CTRL``, ``PB_START``, ``PB_END``, ``ADAPT_CTRL`` and
+  ``BC_DROP_COUNT`` to 0).
+* ``dac_code`` reads 128 while the tiles are in reset. The datapath keeps moving, and the
+  pattern memories keep their contents.
+* After the release the engine writes zero to every accumulator and every tile table entry,
+  one entry a cycle, 256 cycles in all. ``tx_ready`` is low until this sweep ends.
+* The ring keeps running. Ring registers can be read, ``STATUS.tx_reset_seen`` is set, and
+  tx-bound frames are answered Busy and counted in ``BUSY_COUNT``. An access that was in flight
+  is applied after the sweep, possibly a second time, which is harmless because every tx-bound
+  access is idempotent.
+
+A ``ring_rst_n`` alone does the following:
+
+* It clears the ring node and the bridge's ring half. ``BUSY_COUNT`` and
+  ``STATUS.capture_done`` read 0 and ``STATUS.tx_reset_seen`` reads 1 afterwards.
+  ``STATUS.tx_ready`` keeps following the tx domain, because its synchronizer has no reset.
+* ``ring_out_valid`` is low during the reset, so frames on their way to the blocks further
+  east are lost.
+* The tx domain keeps running. An access in flight may or may not be applied, and it is
+  applied whole if it is, so software should issue it again.
+
+The first accesses after a release are listed below. The release cycle is the cycle at whose
+closing edge the reset pin is first sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Port
+     - First access
+   * - ``tx_rst_n``
+     - ``lane_data``
+     - Any cycle. The codes equal the model with a zero table for every word driven 328 cycles
+       or more after the release.
+   * - ``tx_rst_n``
+     - ``bc_valid``, ``bc_data``
+     - Updates are dropped until the ring sets ``ADAPT_CTRL.adapt_en`` again, which it can do
+       once ``STATUS.tx_ready`` reads 1. Those sampled in the release cycle and the three
+       cycles after it are not counted, because the back-channel input register is still held
+       by the reset pipeline. Later drops are counted.
+   * - ``tx_rst_n``
+     - ring, tx-bound frames
+     - Once ``STATUS.tx_ready`` reads 1. Until then such frames are answered Busy.
+   * - ``ring_rst_n``
+     - ``ring_in_valid``, ``ring_in_data``
+     - A frame may start in the cycle after the release cycle, provided ``ring_in_valid`` is low
+       in the release cycle. A frame that starts earlier is forwarded cut and not parsed.
+
+Software should clear ``STATUS.tx_reset_seen`` (write 1 to bit 3) after either reset, so that a
+later tx reset shows.
+
+Scan
+----
+
+``scan_en`` high selects shift for all 36 chains, and both clocks run at 100 MHz in shift.
+The tiles' chains pass straight through the top to ``scan_in`` and ``scan_out`` 0 to 31. The
+four flops of the two reset synchronizers are the only flops left off the chains (Interface
+specification, Scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - ``scan_in``, ``scan_out`` bits
+     - Clock
+     - Flops a chain
+     - Run
+   * - tile k, four chains
+     - 4k to 4k+3
+     - ``tx_clk``
+     - 413
+     - RUN_TILE
+   * - top
+     - 32, 33, 34
+     - ``tx_clk``
+     - 1,171, 1,172, 1,172
+     - RUN_TOP
+   * - top
+     - 35
+     - ``ring_clk``
+     - 205
+     - RUN_TOP
+
+The scan flops have only an inverted output, and each flop's scan input takes the inverted
+output of the flop before it. Every stage of a chain therefore inverts, so a chain of odd
+length (413, 1,171 and 205 flops) returns its input inverted at ``scan_out``.
+
+In shift the tester has 4000 ps at each end of a chain, 40% of the 10 ns period, counted like
+the other port budgets. While ``scan_en`` is low the scan ports only stay timed, with 100 ps.
+``scan_en`` itself is not timed, because each mode holds it constant, and at the top it drives
+a tree of about 430 buffers across the whole block. The tester must let it settle before the
+next clock edge.
+
+Power
+-----
+
+The supply pins are the M9 straps of the top's mesh, 1.6 um wide. Each net has 32 straps at
+a 24 um pitch, VSS from x = 8.16 um to 752.16 um and VDD 3.2 um east of each VSS strap, and
+each strap runs over the core height from y = 1.071 um to 94.509 um. The chip's grid must feed
+them from above along their length, as the block's own drop analysis assumes, so the block
+states no bump positions.
+
+The static drop limit of 2.5% is shared between the two levels, because their drops add. It
+is counted from the M9 pins, so what the chip's grid drops down to the M9 straps comes on top
+and must fit in what the chip's own budget leaves after the block's share. The top's analysis
+counts 3 mW for each 256x64 SRAM and 2 mW for each 128x64 register file on top of their
+Liberty power, and each tile at its signed-off power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Static drop, VDD
+     - Static drop, VSS
+   * - ``txffe_tile``
+     - 1.0%
+     - 0.60% (run r32)
+     - 0.59% (run r32)
+   * - ``txffe``
+     - 1.5%
+     - FIGURE_DROP_VDD
+     - FIGURE_DROP_VSS
+
+Power of the whole block at the testbench's sustained workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Power
+   * - SS
+     - FIGURE_POWER_SS
+   * - TT
+     - FIGURE_POWER_TT
+   * - FF
+     - FIGURE_POWER_FF
+
+Figures that include the SRAMs rest on their typical-only views, so they are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both routed levels into a ``handoff`` folder beside each
+level's layout. The views are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Path under ``build/``
      - Contents
-   * - ``txffe.gds``
-     - Layout with the eight tiles merged from their own GDS. The kit ships no layout for its
-       SRAM views, so those cells are empty and must be filled from the memory compiler's
-       own layout.
-   * - ``txffe.def``, ``txffe.v``
-     - Final placement and routing, and the final netlist with scan stitched, fill and taps
-   * - ``txffe.spef``
-     - Parasitics of the final database (the kit has one set of extraction rules)
-   * - ``txffe.lef``
-     - Abstract, with every layer that the block uses closed over its outline
-   * - ``txffe_slow.lib``, ``txffe_typical.lib``, ``txffe_fast.lib``
-     - Timing views, one written per corner, with an ideal drive at the clock ports
-   * - ``*.sdc``
-     - The constraints by mode
+     - Run, commit
+   * - Layout
+     - ``pnr/txffe/handoff/txffe.gds``
+     - The top with the eight tiles merged from their own GDS, database unit 0.25 nm. The kit
+       ships no layout for its SRAM views, so those cells are empty and must be filled from
+       the memory compiler's own layout.
+     - RUN_RELEASE
+   * - Abstract
+     - ``pnr/txffe/handoff/txffe.lef``
+     - Pins, and every layer that the block uses closed over its outline (see Keep-outs)
+     - RUN_RELEASE
+   * - Timing views
+     - ``pnr/txffe/handoff/txffe_slow.lib``, ``txffe_typical.lib``, ``txffe_fast.lib``
+     - One a corner, each written in a session of its own, with an ideal drive at the clock
+       ports
+     - RUN_RELEASE
+   * - Netlist
+     - ``pnr/txffe/handoff/txffe.v``
+     - Final netlist with the scan chains stitched, fill and taps
+     - RUN_RELEASE
+   * - Placement and routing
+     - ``pnr/txffe/handoff/txffe.def``
+     - Final DEF, from which the DAC pin order is read
+     - RUN_RELEASE
+   * - Parasitics
+     - ``pnr/txffe/handoff/txffe.spef``
+     - The final layout extracted with the cut resistances that sign-off sets (the kit has one
+       set of extraction rules)
+     - RUN_RELEASE
+   * - Constraints
+     - ``pnr/txffe/handoff/txffe.func.sdc``, ``txffe.shift.sdc``, ``txffe.ports.sdc``,
+       ``txffe.crossings.sdc``, ``common.sdc``
+     - The constraints by mode, as committed
+     - RUN_RELEASE
+   * - Tile layout
+     - ``pnr/txffe_tile/handoff/txffe_tile.gds``
+     - The lane tile, database unit 0.25 nm
+     - RUN_RELEASE
+   * - Tile abstract
+     - ``pnr/txffe_tile/handoff/txffe_tile.lef``
+     - Pins, with M1 to M6 closed over the outline
+     - RUN_RELEASE
+   * - Tile timing views
+     - ``pnr/txffe_tile/handoff/txffe_tile_slow.lib``, ``txffe_tile_typical.lib``,
+       ``txffe_tile_fast.lib``
+     - One a corner, with the tile's own clock tree as the path behind its clock pin
+     - RUN_RELEASE
+   * - Tile netlist
+     - ``pnr/txffe_tile/handoff/txffe_tile.v``
+     - Final netlist of the tile with its four chains stitched
+     - RUN_RELEASE
+   * - Tile parasitics
+     - ``pnr/txffe_tile/handoff/txffe_tile.spef``
+     - The tile's final layout, extracted the same way
+     - RUN_RELEASE
+   * - Tile constraints
+     - ``pnr/txffe_tile/handoff/txffe_tile.func.sdc``, ``txffe_tile.shift.sdc``,
+       ``txffe_tile.ports.sdc``, ``common.sdc``
+     - The tile's constraints by mode
+     - RUN_RELEASE
+
+The constraints take their port budgets from the sign-off command's SDC helper
+(``at_mean_arrival``), so they load only where that helper is installed.
