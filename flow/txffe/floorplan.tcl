@@ -43,7 +43,9 @@ set dac_buffer_area [expr {$dac_ports * [flow::master_area [$db findMaster $leve
 set cell_area [expr {[dict get $counts cell_area] + [dict get $counts scan_growth]}]
 set routed_area [expr {$cell_area * $level::routed_growth + $dac_buffer_area + [dict get $counts macro_area]}]
 set target_height [expr {$routed_area / ($level::utilization / 100.0) / $core_width}]
-set core_height [expr {ceil(max($target_height, $stack_height) / $flow::row_height) * $flow::row_height}]
+# The utilization target is met to the nearest row, and the stack is never cut short.
+set core_height [expr {max(round($target_height / $flow::row_height), ceil($stack_height / $flow::row_height))
+                       * $flow::row_height}]
 puts [format "core: %d cells %.1f um2, %d macros %.1f um2, %d DAC buffers %.1f um2, %.1f um2 routed estimate" \
         [dict get $counts cells] [dict get $counts cell_area] [dict get $counts macros] \
         [dict get $counts macro_area] $dac_ports $dac_buffer_area $routed_area]
