@@ -95,19 +95,36 @@ proc flow::worst_hold {figures} {
 # PORT REFERENCE
 # With several corners in one session, the constraints time every port against one register,
 # the one nearest the mean clock arrival over all corners, while sign-off takes the register
-# nearest the mean at each corner. Where the flow's register comes after a corner's mean, the
-# ports' hold is worse at sign-off by that lag, which is returned in ps.
+# nearest the mean at each corner. Hold at the ports counts from the early arrival of the
+# reference at an input and from its late arrival at an output, so sign-off reads hold worse
+# by the amount that the flow's reference is later (inputs) or earlier (outputs) there than
+# sign-off's. The largest such lag over the clocks and corners is returned in ps.
 proc flow::port_reference_lag {clocks} {
   set lag 0.0
   foreach clock $clocks {
     set reference [lindex [at_mean_arrival $clock] end]
     dict for {corner pins} [::clock_arrival::sinks $clock] {
-      if {![dict exists $pins $reference]} {
-        fail "reference register of $clock has no arrival at $corner"
-      }
       set mean [::clock_arrival::mean $pins]
-      set lag [expr {max($lag, [dict get $pins $reference] - $mean)}]
+      set nearest ""
+      dict for {pin time} $pins {
+        if {$nearest eq "" || abs($time - $mean) < $gap} {
+          set nearest $pin
+          set gap [expr {abs($time - $mean)}]
+        }
+      }
+      lassign [edge_arrivals $clock $corner $reference] flow_early flow_late
+      lassign [edge_arrivals $clock $corner $nearest] early late
+      set lag [expr {max($lag, $flow_early - $early, $late - $flow_late)}]
     }
   }
   return $lag
+}
+
+# Early and late arrival of the clock's rising edge at a register's clock pin, at one corner.
+proc flow::edge_arrivals {clock corner pin} {
+  with_output_to_variable text report_arrival -scene $corner -digits 6 $pin
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    fail "no arrival of $clock at [get_full_name $pin] at $corner"
+  }
+  return [list $early $late]
 }
