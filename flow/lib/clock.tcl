@@ -122,7 +122,7 @@ proc flow::port_reference_lag {clocks} {
 
 # Early and late arrival of the clock's rising edge at a register's clock pin, at one corner.
 proc flow::edge_arrivals {clock corner pin} {
-  with_output_to_variable text report_arrival -scene $corner -digits 6 $pin
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
   if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
     fail "no arrival of $clock at [get_full_name $pin] at $corner"
   }
