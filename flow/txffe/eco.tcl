@@ -21,8 +21,9 @@ flow::extract_for_timing $spef $corners
 # The ports' reference register is chosen again on the extracted arrivals, as sign-off does.
 flow::read_constraints $level::sdc
 set setup_aim 0
-set hold_aim [flow::port_reference_lag {tx_clk ring_clk}]
-puts [format "port reference: up to %.2f ps after a corner's mean clock arrival" $hold_aim]
+set lag [flow::port_reference_lag {tx_clk ring_clk}]
+puts [format "port reference: up to %.2f ps after a corner's mean clock arrival" $lag]
+set hold_aim [expr {$lag + $level::port_hold_margin}]
 set before [flow::corner_figures $corners]
 set limits_before [flow::limit_violations [flow::stage_file eco limits_before.rpt]]
 puts "routed, extracted: $before, $limits_before nets over a slew, load or fanout limit"

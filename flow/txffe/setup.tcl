@@ -152,6 +152,10 @@ namespace eval level {
   variable setup_margin 20
   variable hold_margin 0.5
   variable input_hold_margin 35     ;# ps, tx_clk inputs, at the tree stage's hold repair
+  # The flat check counts port budgets from the mean arrival over every flop, the tiles' own
+  # included, which stood 3.6 ps before the band's mean at FF (run r44). The ECO keeps that
+  # much more hold, on top of its reference's lag behind sign-off's.
+  variable port_hold_margin 4.0
   variable hold_options {hold_missed_only 1}
 
   # The delay cells are freed for hold repair alone, which the kit's bar on thin cells leaves
