@@ -367,3 +367,89 @@ proc flow::trim_rail_cuts {table spacing} {
   puts "rail cuts: $removed grid cuts beside cell cuts removed, $rebuilt vias rebuilt from single cuts, $dropped vias dropped"
   return $removed
 }
+
+# ROUTE STAGE
+# The first global route, with its timing at each corner. The count of gcell edges over
+# capacity is kept for the repair's route and the figures.
+proc flow::first_global_route {corners} {
+  variable overflow
+  hook global_route
+  set congestion [stage_file route congestion.rpt]
+  file delete $congestion
+  global_route -congestion_report_file $congestion -verbose
+  set overflow [congestion_edges $congestion]
+  estimate_parasitics -global_routing
+  set figures [corner_figures $corners]
+  puts "global route, before repair: $figures, $overflow edges over capacity"
+  return $figures
+}
+
+# The level's repair script runs in the caller's scope inside an incremental global route.
+# Detailed routing starts only from a global route with no edge over its capacity, and from a
+# design that nearly meets timing: setup within 2% of the period at SS and hold met at each
+# of the hold corners.
+proc flow::repair_on_global_routes {corners hold_corners repair} {
+  variable overflow
+  global_route -start_incremental
+  uplevel 1 $repair
+  detailed_placement
+  connect_supplies
+  set congestion [stage_file route congestion_repaired.rpt]
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  set overflow [expr {max($overflow, [congestion_edges $congestion])}]
+  estimate_parasitics -global_routing
+  check_placement -verbose
+
+  set figures [corner_figures $corners]
+  puts "global route, after repair: $figures, $overflow edges over capacity"
+  if {$overflow} {
+    fail "$overflow gcell edges over capacity at global route, listed in [stage_file route congestion.rpt]"
+  }
+  if {[dict get $figures setup_wns_slow_ps] < -20 || [worst_hold_at $figures $hold_corners] < 0} {
+    report_worst_paths 20
+    fail "timing at global route is too far off to route in detail: $figures"
+  }
+}
+
+proc flow::worst_hold_at {figures corners} {
+  return [tcl::mathfunc::min {*}[lmap corner $corners {dict get $figures hold_wns_${corner}_ps}]]
+}
+
+# The router runs with the grid's V1 cuts covered, and the keep-outs go again before the
+# database is saved.
+proc flow::route_in_detail {report layers grow} {
+  set keepouts [supply_via_keepouts V1 $grow]
+  detailed_route -output_drc $report \
+    -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers end] \
+    -verbose 1
+  remove_keepouts $keepouts
+}
+
+# Detailed route, checks and figures of the route stage. The database is written before any
+# extraction, which drops the router's patches.
+proc flow::finish_route_stage {corners layers} {
+  variable overflow
+  hook detailed_route
+  route_in_detail [stage_file route drc.rpt] $layers 0.030
+  set violations [count_violations [stage_file route drc.rpt]]
+  set antenna_nets [check_antennas -report_file [stage_file route antenna.rpt]]
+  save_stage
+
+  estimate_parasitics -global_routing
+  report_worst_paths 20
+  set mix [cell_mix hold*]
+  set figures [corner_figures $corners]
+  dict set figures overflow $overflow
+  dict set figures router_violations $violations
+  dict set figures antenna_nets $antenna_nets
+  dict set figures cells [dict get $mix cells]
+  dict set figures cell_area_um2 [format %.1f [dict get $mix cell_area]]
+  dict set figures hold_buffers "[dict get $mix hold_cells], [format %.2f [dict get $mix hold_area_pct]]% of cell area"
+  dict set figures utilization_pct [format %.2f [utilization]]
+  dict set figures wire_length_um [format %.0f [wire_length]]
+  write_figures $figures
+  if {$violations} {
+    fail "$violations violations left by the router, listed in [stage_file route drc.rpt]"
+  }
+}
