@@ -453,3 +453,75 @@ proc flow::finish_route_stage {corners layers} {
     fail "$violations violations left by the router, listed in [stage_file route drc.rpt]"
   }
 }
+
+# ECO STAGE
+# A round repairs on extracted wires, legalizes only the cells that the repair added or
+# changed, and routes again every net whose pins changed or moved. The level's hold repair
+# script runs in the caller's scope, once in each round that misses the hold aim.
+proc flow::eco_rounds {corners hold_corners spef layers setup_aim hold_aim hold_repair} {
+  set before [corner_figures $corners]
+  set limits_before [limit_violations [stage_file eco limits_before.rpt]]
+  puts "routed, extracted: $before, $limits_before nets over a slew, load or fanout limit"
+  set rounds 0
+  set changed_nets 0
+  while {$rounds < 3 && ([dict get $before setup_wns_slow_ps] < $setup_aim
+                         || [worst_hold_at $before $hold_corners] < $hold_aim || $limits_before > 0)} {
+    incr rounds
+    set placed [placement_snapshot]
+    global_route -start_incremental
+    if {$limits_before > 0} {
+      repair_design
+    }
+    if {[dict get $before setup_wns_slow_ps] < $setup_aim} {
+      repair_timing -setup -setup_margin 5
+    }
+    if {[worst_hold_at $before $hold_corners] < $hold_aim} {
+      uplevel 1 $hold_repair
+    }
+    lock_unchanged $placed
+    detailed_placement
+    unlock $placed
+    connect_supplies
+    set touched [nets_to_route_again $placed]
+    foreach net $touched {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed_nets [llength $touched]
+    global_route -end_incremental
+    route_in_detail [stage_file eco drc.rpt] $layers 0.012
+    save_stage
+    extract_for_timing $spef $corners
+    set before [corner_figures $corners]
+    set limits_before [limit_violations [stage_file eco limits_after.rpt]]
+    puts "round $rounds: [llength $touched] nets routed again, $before, $limits_before nets over a limit"
+  }
+
+  # Each round saves the database before it is extracted, because extraction drops the
+  # router's patches. Without a round the routed database stands as it was.
+  set violations 0
+  if {$rounds} {
+    set violations [count_violations [stage_file eco drc.rpt]]
+  } else {
+    foreach extension {odb def} {
+      file copy -force [stage_file route $extension] [stage_file eco $extension]
+    }
+  }
+  set antenna_nets [check_antennas -report_file [stage_file eco antenna.rpt]]
+
+  report_worst_paths 20
+  set mix [cell_mix hold*]
+  set figures $before
+  dict set figures eco_rounds $rounds
+  dict set figures nets_routed_again $changed_nets
+  dict set figures limit_violations $limits_before
+  dict set figures router_violations $violations
+  dict set figures antenna_nets $antenna_nets
+  dict set figures cells [dict get $mix cells]
+  dict set figures cell_area_um2 [format %.1f [dict get $mix cell_area]]
+  dict set figures hold_buffers "[dict get $mix hold_cells], [format %.2f [dict get $mix hold_area_pct]]% of cell area"
+  dict set figures utilization_pct [format %.2f [utilization]]
+  write_figures $figures
+  if {$violations} {
+    fail "$violations violations left by the router, listed in [stage_file eco drc.rpt]"
+  }
+}
