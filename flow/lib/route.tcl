@@ -525,3 +525,51 @@ proc flow::eco_rounds {corners hold_corners spef layers setup_aim hold_aim hold_
     fail "$violations violations left by the router, listed in [stage_file eco drc.rpt]"
   }
 }
+
+# FINAL STAGE
+# Fill, rail-cut trim and checks, up to the saved database and netlist, which are written
+# before extraction because it drops the router's patches. Plain fillers only, because decap
+# cells placed after routing can break spacing to the wires. The taps stay where the
+# floorplan put them, and every flavour's fillers are offered, since the rows hold cells of
+# all three implants.
+proc flow::fill_and_check {} {
+  variable out_dir
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  connect_supplies
+  check_placement -verbose
+  check_rows_filled
+
+  trim_rail_cuts [file join $out_dir .. cell_cuts.tcl] 0.030
+
+  set violations [drc_markers [stage_file final drc.rpt]]
+  set antenna_nets [check_antennas -report_file [stage_file final antenna.rpt]]
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  save_stage -verilog
+  return [dict create router_violations $violations antenna_nets $antenna_nets]
+}
+
+# The level's own clock figures stand between the corners' timing and the DAC arrival.
+proc flow::write_final_figures {corners checks clock_figures} {
+  set pin_figures [arrival_stats [get_ports dac_code*] {rise fall}]
+  set mix [cell_mix hold*]
+  set figures [dict merge [corner_figures $corners] $clock_figures]
+  dict set figures dac_arrival_ps [format "%.1f to %.1f" [dict get $pin_figures min] [dict get $pin_figures max]]
+  dict set figures dac_arrival_spread_ps [format %.1f [dict get $pin_figures spread]]
+  dict set figures limit_violations [limit_violations [stage_file final limits.rpt]]
+  dict set figures router_violations [dict get $checks router_violations]
+  dict set figures antenna_nets [dict get $checks antenna_nets]
+  dict set figures cells [dict get $mix cells]
+  dict set figures cell_area_um2 [format %.1f [dict get $mix cell_area]]
+  dict set figures hold_buffers "[dict get $mix hold_cells], [format %.2f [dict get $mix hold_area_pct]]% of cell area"
+  dict set figures slvt_pct [format %.2f [dict get $mix slvt_pct]]
+  dict set figures utilization_pct [format %.2f [utilization]]
+  dict set figures wire_length_um [format %.0f [wire_length]]
+  write_figures $figures
+  set violations [dict get $checks router_violations]
+  if {$violations} {
+    fail "$violations markers from the router's checker, listed in [stage_file final drc.rpt]"
+  }
+}

@@ -11,28 +11,8 @@ set ::clock_tree_built 1
 flow::read_constraints $level::sdc
 flow::set_wire_values
 
-# FILL
-# Plain fillers only, because decap cells placed after routing can break spacing to the
-# wires. The taps stay where the floorplan put them.
-# Every flavour's fillers are offered, since the rows hold cells of all three implants.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-flow::connect_supplies
-check_placement -verbose
-flow::check_rows_filled
-
-# RAIL CUTS
-flow::trim_rail_cuts [file join $flow::out_dir .. cell_cuts.tcl] 0.030
-
-# CHECKS
-set violations [flow::drc_markers [flow::stage_file final drc.rpt]]
-set antenna_nets [check_antennas -report_file [flow::stage_file final antenna.rpt]]
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-# Written before extraction, which drops the router's patches.
-flow::save_stage -verilog
+# FILL, RAIL CUTS AND CHECKS
+set checks [flow::fill_and_check]
 
 # EXTRACTED TIMING
 set corners {slow typical fast}
@@ -58,24 +38,7 @@ foreach tile [flow::numbered_insts $level::tile_pattern] {
 }
 set tree_figures [flow::arrival_stats $tx_clock_pins rise]
 set tile_figures [flow::arrival_stats $tile_clock_pins rise]
-set pin_figures [flow::arrival_stats [get_ports dac_code*] {rise fall}]
-set mix [flow::cell_mix hold*]
-set figures [flow::corner_figures $corners]
-dict set figures insertion_ps [format "%.1f to %.1f, mean %.1f" [dict get $tree_figures min] \
-                                 [dict get $tree_figures max] [dict get $tree_figures mean]]
-dict set figures tile_clock_pin_ps [format "%.1f to %.1f" [dict get $tile_figures min] [dict get $tile_figures max]]
-dict set figures dac_arrival_ps [format "%.1f to %.1f" [dict get $pin_figures min] [dict get $pin_figures max]]
-dict set figures dac_arrival_spread_ps [format %.1f [dict get $pin_figures spread]]
-dict set figures limit_violations [flow::limit_violations [flow::stage_file final limits.rpt]]
-dict set figures router_violations $violations
-dict set figures antenna_nets $antenna_nets
-dict set figures cells [dict get $mix cells]
-dict set figures cell_area_um2 [format %.1f [dict get $mix cell_area]]
-dict set figures hold_buffers "[dict get $mix hold_cells], [format %.2f [dict get $mix hold_area_pct]]% of cell area"
-dict set figures slvt_pct [format %.2f [dict get $mix slvt_pct]]
-dict set figures utilization_pct [format %.2f [flow::utilization]]
-dict set figures wire_length_um [format %.0f [flow::wire_length]]
-flow::write_figures $figures
-if {$violations} {
-  flow::fail "$violations markers from the router's checker, listed in [flow::stage_file final drc.rpt]"
-}
+flow::write_final_figures $corners $checks [dict create \
+  insertion_ps [format "%.1f to %.1f, mean %.1f" [dict get $tree_figures min] \
+                  [dict get $tree_figures max] [dict get $tree_figures mean]] \
+  tile_clock_pin_ps [format "%.1f to %.1f" [dict get $tile_figures min] [dict get $tile_figures max]]]
