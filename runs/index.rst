@@ -449,3 +449,69 @@ SRAMs' typical-only views, so they are estimates.
      - 
      - 
      - 277edf1
+   * - r40
+     - top
+     - partial sign-off (grid, electrical, slack, ir, clocks), band straps from the SRAM halos
+     - +45.3
+     - 0
+     - -0.6 (FF)
+     - 0
+     - not run
+     - 3,370.4
+     - 52.0%
+     - a3beb59 with band straps
+   * - r41
+     - top
+     - global route, stopped: DAC hold in the flow
+     - +8.4
+     - 0
+     - -31.3 (FF)
+     - 0
+     - not run
+     - 3,335.9
+     - 51.9%
+     - 78eea8c with the tile delay removed
+   * - r42
+     - top
+     - routed; DAC nets rebuffered, die 95.580 um
+     - +19.4
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 3,791.5
+     - 52.4%
+     - 39d9d80 with delay-cell port buffers
+   * - r43
+     - top
+     - partial sign-off (grid, electrical, parasitics, slack, ir, clocks)
+     - +32.6
+     - 0
+     - -0.3 (FF)
+     - 0
+     - not run
+     - 3,431.8
+     - 51.9%
+     - 7eb2f16
+   * - r44
+     - top
+     - partial sign-off and project checks
+     - +37.5
+     - 0
+     - +2.8 (FF)
+     - 0
+     - not run
+     - 3,409.0
+     - 52.0%
+     - e280f5a
+   * - r45
+     - top
+     - slack and parasitics, project checks
+     - +37.4
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 3,411.8
+     - 52.0%
+     - 5fb7578
