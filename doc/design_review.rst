@@ -169,18 +169,20 @@ F1 to F3.
        549 ps, over the 100 ps skew limit, and the FF hold of the band-to-tile paths rests
        on the smaller figure.
      - serious
-     - Open. The cause of the 36 ps between the tile's own figure and its view at the top is
-       not settled. Sign-off's clocks check, which reads the layout flat at every corner, and
+     - The cause of the 36 ps between the tile's own figure and its view at the top is not
+       settled. Sign-off's clocks check, which reads the layout flat at every corner, and
        the flat project check decide.
-     - Sign-off run r37: clocks passes (16 of 16). Flat project check on r37: skew 71.6 ps at
-       SS and 48.3 ps at FF, passing; insertion 595.8 ps against 595 ps, open.
+     - Flat project check on run r45: skew 45.8 ps at SS and 33.1 ps at FF, insertion
+       565.3 ps against 595 ps, passing. Sign-off's clocks check passes (run r44).
    * - F2
      - ``tx_clk`` enters the west edge at 41.5 um of 95.3 um, level with the channel above
        the tiles, not at the southwest corner where the requirements place it. The riser
        from the corner, about 40 um, would add about 20 ps of insertion.
      - minor
-     - Open. The pin stays level with the trunk, and the insertion is judged from that pin.
-     - None yet.
+     - Fixed. The pin stands one row above the core's bottom edge on the west side, with the
+       root beside it, and the trunk rises on M7 over the west tile to the channel. The tile
+       clock delay buffer went into the DAC data path, which more than paid for the riser.
+     - Flat project check on run r45, counted from that pin: insertion 565.3 ps at SS.
    * - F3
      - The plan gave the accumulator register files' gap as 24.2 um, and their coordinates
        give 24.54 um once snapped to the 0.432 um grid.

@@ -149,10 +149,12 @@ The height comes from the counted area at 52%:
 * The top's own netlist has 14,014 cells in 1,956.1 um2, and 2,227 um2 with scan. Routing
   grew the old top's cells by about 60% with taps and 1,400 to 1,500 hold buffers, so 1.50
   times is planned, 3,341 um2.
-* The 2,048 DAC port buffers (BUFx2) are 149.3 um2.
+* The 2,048 DAC port buffers (HB4xp67 delay cells) are 209.0 um2.
 * The 18 macros are 33,081.9 um2: eight tiles of 3,362.8 um2, eight SRAMs of 702.2 um2 and two
   accumulator SRAMs of 280.9 um2.
-* At 52% these 36,572 um2 need a core 93.08 um tall, 345 rows (93.15 um).
+* At 52% these 36,632 um2 need a core 93.24 um tall. The height is taken to the nearest
+  row, 345 rows (93.15 um), because a 346th row put the die over its 72,500 um2 goal
+  (run r42).
 
 The stack from the south edge is the DAC strip (four rows, 1.08 um), one empty row, the tiles
 (38.61 um), the tiles' north halo (2.16 um, no rows, where the trunk runs), a channel of 17
@@ -171,16 +173,24 @@ is 91.14 um stacked, so the area sets the height and the channel takes the diffe
    * - Die
      - 759.888 x 95.310 um, 72,425 um2, 8.0 to 1
    * - Utilization
-     - 50.6% at the floorplan, 51.6% after placement, 51.9% routed (run r31)
+     - 50.6% at the floorplan, 52.0% routed (run r45)
 
 DAC strip
 ~~~~~~~~~
 
-Every ``dac_code`` port is driven by a BUFx2 of its own. The buffer of tile pin i stands in
-strip row i mod 4, centred on that pin's column, and the port stands on M5 at the south edge
-straight below. The buffers are fixed at the floorplan and a soft blockage over the strip
-keeps the placer's other cells out. The buffers and both of their nets are kept from repair,
-so that no pin of a serializer group gets an extra stage. The strip's top rail is one empty
+Every ``dac_code`` port is driven by a delay cell (HB4xp67) of its own. The buffer of tile
+pin i stands in strip row i mod 4, centred on that pin's column, and the port stands on M5 at
+the south edge straight below. The buffers are fixed at the floorplan and a soft blockage
+over the strip keeps the placer's other cells out. The buffers and both of their nets are
+kept from repair from the floorplan on, so that no pin of a serializer group gets an extra
+stage. Timing-driven placement had rebuffered the nets of the slower cells into the channel
+while they were protected only from the clock stage (run r42).
+
+The delay cell carries the DAC outputs' hold. The ports' hold at FF counts from a band
+register near the mean clock arrival, and the tiles' DAC registers sit on the H-tree's
+leaves like the band's. The output budget of 350 ps leaves over 300 ps of setup at SS, so
+the delay stands in the data path, where a BUFx2 at each tile's clock pin had added 27 ps to
+every tile flop's insertion (run r37). The strip's top rail is one empty
 row below the tiles, because the tiles' M1 obstruction covers their whole outline.
 
 Macros
@@ -280,9 +290,12 @@ Pins
    * - ``scan_in[35]``, ``scan_out[35]``
      - north, M5
      - over the ring node
-   * - ``tx_clk``, then ``tx_rst_n``
+   * - ``tx_clk``
      - west, M4
-     - the southwest corner, level with the bottom of the channel
+     - the southwest corner, one row above the core's bottom edge
+   * - ``tx_rst_n``
+     - west, M4
+     - level with the bottom of the channel
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``
      - west, M4
      - from the bottom of the SRAMs upward, beside the ring node
@@ -307,7 +320,7 @@ Power grid
      - 0.12 um at 2.16 um, 0.288 um at 5.4 um, 0.544 um at 5.4 um
    * - M7
      - vertical straps over the rest of the core
-     - 0.544 um, 10.8 um
+     - 0.544 um, 10.8 um over the tiles and the DAC strip, 5.4 um from the channel up
    * - M8
      - horizontal mesh
      - 1.6 um, 12 um
@@ -323,10 +336,16 @@ stacks as much as at the macros, stands 0.34 by 0.08 um apart, and the V8 cuts 0
 because the default pitches break the kit's via spacing.
 
 M8 and M9 carry no signals, so they are a dense mesh. With half the straps on each, the
-first routed top dropped 4.2% on VDD against its 1.5% share. Denser M7 straps (5.4 um) were
-tried as well and left setup at -39.9 ps at global route against +42 ps, because their via stacks block M2 to
-M6 in every row, so M7 keeps 10.8 um. The platform gives M8 and M9 no resistance,
-so the flow sets the extraction rules' 8.4e-3 and 8.9e-3.
+first routed top dropped 4.2% on VDD against its 1.5% share. The band's rows end at the
+SRAMs' halos, where the feeders' repair buffers and the SRAM clock buffers gather, and with
+one strap of each net every 10.8 um those ends were fed from one side through the M1 rail:
+1.76% on VDD and 1.78% on VSS (run r37). From the channel up, a second strap of each net
+therefore runs halfway between the core's straps, with the grid builder's own via stacks,
+and stops at the SRAM halos (``flow::interleave_straps``). The drop fell to 1.25% and 1.28%
+(run r44). Over the tiles and the DAC strip the straps stay 10.8 um apart: the whole grid at
+5.4 um had moved the tree's wires and broken the DAC outputs' hold at FF (run r33). The
+platform gives M8 and M9 no resistance, so the flow sets the extraction rules' 8.4e-3 and
+8.9e-3.
 
 Scan
 ~~~~
@@ -344,8 +363,8 @@ Clock tree
 The ``tx_clk`` tree follows the plan's trunk and H-tree. It is built by the top's clock stage
 from the positions of the tiles, and the tree builder adds only the branches below its leaves.
 
-* The root stands beside the pin at the southwest corner. The trunk runs east to the middle of
-  the channel, and three levels of the H-tree join pairs of lanes at their midpoints down to one
+* The root stands beside the pin at the southwest corner, one row above the core's bottom
+  edge. The trunk rises on M7 over the west tile to the channel and runs east to its middle, and three levels of the H-tree join pairs of lanes at their midpoints down to one
   leaf buffer (BUFx16f) over each tile's clock pin.
 * Above the leaves every stage is an INVx13 inverter, one at most every 150 um, eight from the
   pin to each leaf. An inverter takes about half the delay of a buffer of the same drive on
@@ -365,16 +384,14 @@ from the positions of the tiles, and the tree builder adds only the branches bel
   earliest. The register files are clocked with the engine's registers.
 * Each SRAM's clock buffer stands 8 um back from its clock pins, toward its logic, because
   the row ends at the halos are fed from one side only.
-* Once the tree is balanced, one BUFx2 is added at each tile's clock pin. It sets the
-  tiles' registers 10 to 15 ps behind the band's, because at FF the DAC outputs otherwise
-  changed up to 12 ps before the band's mean clock arrival, from which the DAC ports' hold
-  is counted. The DAC nets themselves keep no repair buffer, since one would move a single
-  pin of the serializer's group.
+* The tile clock pins hang on the tree as the builder leaves them. The DAC outputs' hold
+  comes from the delay cells in the DAC strip, and the DAC nets themselves keep no repair
+  buffer, since one would move a single pin of the serializer's group.
 
 ``ring_clk`` gets a small tree of the builder's at the west end. On the routed top of run
-r25 the tile clock pins see 418 to 435 ps at SS and the top's registers 526 to 561 ps, so
-the tiles' registers, at 140 to 148 ps behind their pins, land between 558 and 583 ps, under
-the 595 ps limit.
+r45, counted flat from the ``tx_clk`` port with its driver and the 5% derate, the flops
+arrive between 519.6 and 565.3 ps at SS (skew 45.8 ps) and between 362.8 and 395.9 ps at FF,
+under the 595 ps limit.
 
 Placement results
 -----------------
