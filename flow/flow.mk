@@ -154,11 +154,13 @@ views-final-tile: final-tile
 	$(call run_stage,txffe_tile,final_views_typical,final,$(VIEW_INPUTS),$(TILE_NETLIST),$(TILE_SDC),handoff/txffe_tile_typical.lib,views)
 	$(call run_stage,txffe_tile,final_views_fast,final,$(VIEW_INPUTS),$(TILE_NETLIST),$(TILE_SDC),handoff/txffe_tile_fast.lib,views)
 
+# The parasitics are sign-off's own, one file a corner, so that the views describe the layout
+# that signed off. The kit has one set of extraction rules, so the three files are equal.
 handoff-tile: gds-tile views-final-tile
 	mkdir -p $(HANDOFF_DIR)
 	cp $(TILE_DIR)/final.gds $(HANDOFF_DIR)/txffe_tile.gds
 	cp $(TILE_DIR)/final.v $(HANDOFF_DIR)/txffe_tile.v
-	cp $(TILE_DIR)/final.spef $(HANDOFF_DIR)/txffe_tile.spef
+	$(foreach corner,SS TT FF,cp build/signoff/txffe_tile/parasitics/$(corner).spef $(HANDOFF_DIR)/txffe_tile_$(corner).spef;)
 	cp constraints/txffe_tile.func.sdc constraints/txffe_tile.shift.sdc constraints/txffe_tile.ports.sdc \
 	  constraints/common.sdc $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
@@ -227,7 +229,7 @@ handoff-top: gds-top views-final-top
 	mkdir -p $(TOP_HANDOFF_DIR)
 	cp $(TOP_DIR)/final.gds $(TOP_HANDOFF_DIR)/txffe.gds
 	cp $(TOP_DIR)/final.v $(TOP_HANDOFF_DIR)/txffe.v
-	cp $(TOP_DIR)/final.spef $(TOP_HANDOFF_DIR)/txffe.spef
+	$(foreach corner,SS TT FF,cp build/signoff/txffe/parasitics/$(corner).spef $(TOP_HANDOFF_DIR)/txffe_$(corner).spef;)
 	cp $(TOP_DIR)/final.def $(TOP_HANDOFF_DIR)/txffe.def
 	cp constraints/txffe.func.sdc constraints/txffe.shift.sdc constraints/txffe.ports.sdc \
 	  constraints/txffe.crossings.sdc constraints/common.sdc $(TOP_HANDOFF_DIR)/
