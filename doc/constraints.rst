@@ -309,6 +309,14 @@ reads the constraints again. Sign-off's extraction put the band's input register
 FF by 34 ps (run r26). The margin lives in the flow only, and the committed constraints
 keep 0.
 
+The reference register is not always the one that sign-off takes. With three corners in
+one session, the flow's timer takes one register for every corner, while sign-off takes
+the register nearest the mean at each corner on its own extraction. The project's flat check
+counts the mean over every flop, the tiles' own included. The flow therefore reads the
+constraints again after its own extraction, and its ECO repairs hold to the lag of its
+reference behind sign-off's (about 2 ps) plus 4 ps for the flat check's earlier reference
+(runs r40 to r45).
+
 Sign-off configuration
 ----------------------
 

@@ -144,8 +144,8 @@ Top
 ~~~
 
 * The tiles stand in one row with 8.4 um channels, on a strip of four rows along the south
-  core edge that holds one buffer for each of the 2,048 DAC ports, straight under its tile
-  pin.
+  core edge that holds one delay cell for each of the 2,048 DAC ports, straight under its
+  tile pin.
 * The north band holds each lane's SRAM at the lane's outer end, the two accumulator
   register files facing each other across the center with the engine between them, and
   the ring node at the west end. SRAMs stand upright (R0 or MY) along the north edge with
@@ -155,17 +155,17 @@ Top
   configuration stages and the engine.
 * The core is 755.6 x 93.2 um, 8.0 to 1, as tall as the counted area needs at 52% (345
   rows). The die is 759.9 x 95.3 um, 72,425 um2, against the goal of 72,500 um2, and the
-  routed top stands at 51.9% (run r31).
+  routed top stands at 52.0% (run r45).
 * Lane data enters on the north edge above each tile, the back channel at the north center,
   the ring on the west edge and leaves on the east, and ``tx_clk`` at the southwest corner.
 
 Clocks
 ------
 
-``tx_clk`` enters at the southwest corner. A trunk runs north to the channel and east to its
-midpoint, and an H-tree in the channel feeds the eight tile clock pins at the tiles'
-north-edge centers and the band's registers. Every tile sees the same wire and buffer
-depth.
+``tx_clk`` enters at the southwest corner. A trunk runs north over the west tile to the
+channel and east to its midpoint, and an H-tree in the channel feeds the eight tile clock
+pins at the tiles' north-edge centers and the band's registers. Every tile sees the same
+wire and buffer depth.
 
 .. list-table::
    :header-rows: 1
@@ -190,15 +190,16 @@ registers hang on one balanced branch along the south edge, which holds the pin 
 
 Port budgets count from the mean clock arrival at each port's registers. The 350 ps DAC
 budget therefore assumes that the serializer samples on a clock aligned to the output
-registers' mean arrival (integration notes). One buffer at each tile's clock pin, added once
-the top's tree is balanced, sets the tiles' registers 10 to 15 ps behind the band's, so that
-the DAC ports also hold at FF against that mean.
+registers' mean arrival (integration notes). Each DAC port's buffer is a delay cell, which
+gives the DAC ports their hold at FF against that mean, in the data path, where the budget
+leaves over 300 ps of setup at SS.
 
 Power
 -----
 
 The tile grid has M1 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7
-straps every 10.8 um and an M8 and M9 mesh at 12 and 24 um. Its supply pins are the M9
+straps every 10.8 um, with a second pair halfway between from the channel up, and an M8 and
+M9 mesh at 12 and 24 um. Its supply pins are the M9
 straps, which the chip's bump layer feeds along their whole length, so the block states no
 bump positions of its own. The SRAMs connect from their M4 pins through M5, M6 and M7 straps
 of their own. The
@@ -232,8 +233,8 @@ counted cell area and the outlines that the targets give are:
    * - ``txffe``
      - 14,014
      - 2,227.3, and 33,081.9 of macros
-     - 3,341 (50%), 149.3 of DAC port buffers, and the macros
-     - 755.6 x 93.1 um at 52%
+     - 3,341 (50%), 209.0 of DAC port buffers, and the macros
+     - 755.6 x 93.2 um at 52%
      - 755.6 x 93.2 um
 
 
