@@ -12,7 +12,7 @@ txffe,exceptions,14
 txffe,hold_slack_ns,0.003127
 txffe,max_delays_ns,1
 txffe,period_ns,1
-txffe,power_mw,73.4309
+txffe,power_mw,118.887
 txffe,setup_slack_ns,0.033784
 txffe,synth_cells,14014
 txffe,timed_endpoints,22232
