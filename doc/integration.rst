@@ -9,7 +9,7 @@ The ports and registers are specified in the Interface specification.
 Placement and pins
 ------------------
 
-The block is 759.888 x 95.580 um, 8.0 to 1. Its south edge faces the serializer, which abuts
+The block is 759.888 x 95.310 um, 8.0 to 1. Its south edge faces the serializer, which abuts
 it, and the eight lane tiles stand in one row along that edge. The width is set by the row of
 tiles. The height follows the counted cell area (Floorplan and placement, Top), so it can
 move with the netlist.
@@ -50,16 +50,16 @@ corner of the block.
      - y = 41.532, just above the tiles
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``
      - west, M4
-     - y = 50.316 to 52.236 in that order, 0.192 apart
+     - y = 50.076 to 51.996 in that order, 0.192 apart
    * - ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``
      - east, M4
-     - y = 50.316 to 51.852 in that order, 0.192 apart
+     - y = 50.076 to 51.612 in that order, 0.192 apart
    * - ``VDD``, ``VSS``
      - M9 straps
      - see Power
 
 The ring pins of neighbouring blocks stand at the same height but not one for one
-(``ring_out_valid`` at 50.316 um, the next block's ``ring_in_valid`` at 50.700 um), so the
+(``ring_out_valid`` at 50.076 um, the next block's ``ring_in_valid`` at 50.460 um), so the
 chip routes each hop.
 
 Keep-outs
@@ -173,11 +173,11 @@ the tile's own insertion, so that every flop of the block lands in one window.
    * - Corner
      - Insertion, ``tx_clk`` pin to the flops, least, most and mean (ps)
    * - SS
-     - FIGURE_INSERTION_SS
+     - 519.6, 565.3, 534.8 (run r46)
    * - TT
-     - FIGURE_INSERTION_TT
+     - 419.4, 454.6, 431.4 (the same layout, run r45)
    * - FF
-     - FIGURE_INSERTION_FF
+     - 362.8, 395.9, 375.4 (run r46)
 
 The specification's limits are 595 ps of insertion at SS and 100 ps of skew across the tiles
 and the top.
@@ -348,17 +348,17 @@ specification, Scan).
      - 4k to 4k+3
      - ``tx_clk``
      - 413
-     - RUN_TILE
+     - r46
    * - top
      - 32, 33, 34
      - ``tx_clk``
      - 1,171, 1,172, 1,172
-     - RUN_TOP
+     - r46
    * - top
      - 35
      - ``ring_clk``
      - 205
-     - RUN_TOP
+     - r46
 
 The scan flops have only an inverted output, and each flop's scan input takes the inverted
 output of the flop before it. Every stage of a chain therefore inverts, so a chain of odd
@@ -375,7 +375,7 @@ Power
 
 The supply pins are the M9 straps of the top's mesh, 1.6 um wide. Each net has 32 straps at
 a 24 um pitch, VSS from x = 8.16 um to 752.16 um and VDD 3.2 um east of each VSS strap, and
-each strap runs over the core height from y = 1.071 um to 94.509 um. The chip's grid must feed
+each strap runs over the core height from y = 1.071 um to 94.239 um. The chip's grid must feed
 them from above along their length, as the block's own drop analysis assumes, so the block
 states no bump positions.
 
@@ -398,8 +398,8 @@ Liberty power, and each tile at its signed-off power.
      - 0.59% (run r32)
    * - ``txffe``
      - 1.5%
-     - FIGURE_DROP_VDD
-     - FIGURE_DROP_VSS
+     - 1.25% (run r46)
+     - 1.28% (run r46)
 
 Power of the whole block at the testbench's sustained workload:
 
@@ -409,13 +409,16 @@ Power of the whole block at the testbench's sustained workload:
    * - Corner
      - Power
    * - SS
-     - FIGURE_POWER_SS
+     - 116.6 mW, of which the top's own cells 9.1 mW (run r45)
    * - TT
-     - FIGURE_POWER_TT
+     - 118.9 mW, of which the top's own cells 11.5 mW (run r46)
    * - FF
-     - FIGURE_POWER_FF
+     - 122.3 mW, of which the top's own cells 14.9 mW (run r45)
 
-Figures that include the SRAMs rest on their typical-only views, so they are estimates.
+The top's figures count each tile at the 5.73 mW of its own typical run at every corner, as
+sign-off takes a hardened block's power from that block's run, and each SRAM at its
+typical-only view, so they are estimates. The tile alone draws 4.55, 5.73 and 7.46 mW at SS,
+TT and FF. Runs r45 and r46 have byte-equal layouts.
 
 Hand-off views
 --------------
@@ -435,60 +438,62 @@ level's layout. The views are never committed.
      - The top with the eight tiles merged from their own GDS, database unit 0.25 nm. The kit
        ships no layout for its SRAM views, so those cells are empty and must be filled from
        the memory compiler's own layout.
-     - RUN_RELEASE
+     - r46 build, 83672ac
    * - Abstract
      - ``pnr/txffe/handoff/txffe.lef``
      - Pins, and every layer that the block uses closed over its outline (see Keep-outs)
-     - RUN_RELEASE
+     - r46 build, 83672ac
    * - Timing views
      - ``pnr/txffe/handoff/txffe_slow.lib``, ``txffe_typical.lib``, ``txffe_fast.lib``
      - One a corner, each written in a session of its own, with an ideal drive at the clock
        ports
-     - RUN_RELEASE
+     - r46 build, 83672ac
    * - Netlist
      - ``pnr/txffe/handoff/txffe.v``
      - Final netlist with the scan chains stitched, fill and taps
-     - RUN_RELEASE
+     - r46 build, 83672ac
    * - Placement and routing
      - ``pnr/txffe/handoff/txffe.def``
      - Final DEF, from which the DAC pin order is read
-     - RUN_RELEASE
+     - r46 build, 83672ac
    * - Parasitics
-     - ``pnr/txffe/handoff/txffe.spef``
-     - The final layout extracted with the cut resistances that sign-off sets (the kit has one
-       set of extraction rules)
-     - RUN_RELEASE
+     - ``pnr/txffe/handoff/txffe_SS.spef``, ``txffe_TT.spef``, ``txffe_FF.spef``
+     - Sign-off's own extraction of the final layout, one file a corner. The kit has one set
+       of extraction rules, so the three files are equal, and equal to the flow's final
+       extraction but for the header.
+     - r46 build, 83672ac
    * - Constraints
      - ``pnr/txffe/handoff/txffe.func.sdc``, ``txffe.shift.sdc``, ``txffe.ports.sdc``,
        ``txffe.crossings.sdc``, ``common.sdc``
      - The constraints by mode, as committed
-     - RUN_RELEASE
+     - r46 build, 83672ac
    * - Tile layout
      - ``pnr/txffe_tile/handoff/txffe_tile.gds``
      - The lane tile, database unit 0.25 nm
-     - RUN_RELEASE
+     - r46 build, 83672ac
    * - Tile abstract
      - ``pnr/txffe_tile/handoff/txffe_tile.lef``
      - Pins, with M1 to M6 closed over the outline
-     - RUN_RELEASE
+     - r46 build, 83672ac
    * - Tile timing views
      - ``pnr/txffe_tile/handoff/txffe_tile_slow.lib``, ``txffe_tile_typical.lib``,
        ``txffe_tile_fast.lib``
      - One a corner, with the tile's own clock tree as the path behind its clock pin
-     - RUN_RELEASE
+     - r46 build, 83672ac
    * - Tile netlist
      - ``pnr/txffe_tile/handoff/txffe_tile.v``
      - Final netlist of the tile with its four chains stitched
-     - RUN_RELEASE
+     - r46 build, 83672ac
    * - Tile parasitics
-     - ``pnr/txffe_tile/handoff/txffe_tile.spef``
-     - The tile's final layout, extracted the same way
-     - RUN_RELEASE
+     - ``pnr/txffe_tile/handoff/txffe_tile_SS.spef``, ``txffe_tile_TT.spef``,
+       ``txffe_tile_FF.spef``
+     - The tile's final layout, from sign-off's extraction in the same way
+     - r46 build, 83672ac
    * - Tile constraints
      - ``pnr/txffe_tile/handoff/txffe_tile.func.sdc``, ``txffe_tile.shift.sdc``,
        ``txffe_tile.ports.sdc``, ``common.sdc``
      - The tile's constraints by mode
-     - RUN_RELEASE
+     - r46 build, 83672ac
 
 The constraints take their port budgets from the sign-off command's SDC helper
 (``at_mean_arrival``), so they load only where that helper is installed.
