@@ -171,9 +171,9 @@ the ring after its reset. We hold to this:
 Results
 -------
 
-Figures of the routed layouts of the new outline, the tile from its sign-off run r32 (its
-layout of commit 104c858, signed off again as r38) and the top from its sign-off run r37
-(commit 5dbc813). Each check ran on that run's netlist and parasitics.
+Figures of the released layouts, from the project checks of run r46, a ``make signoff`` of
+a clean checkout of commit 5962d5c, whose layout release 1.0 (commit 83672ac) keeps. Each
+check ran on that run's sign-off netlist and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -183,51 +183,54 @@ layout of commit 104c858, signed off again as r38) and the top from its sign-off
      - Top
    * - Flat timing, func, SS
      - setup +120.2 ps, hold +31.3 ps
-     - setup +18.3 ps, hold +21.2 ps
+     - setup +40.8 ps, hold +25.2 ps
    * - Flat timing, func, FF
      - setup +450.9 ps, hold +13.0 ps
-     - setup +236.2 ps, hold +1.7 ps
+     - setup +250.1 ps, hold +3.4 ps
    * - Flat timing, shift, SS and FF
      - setup +5,405.6 and +5,550.9 ps, hold +31.3 and +13.0 ps
-     - setup +239.3 and +640.9 ps, hold +21.2 and +1.7 ps
+     - setup +234.2 and +633.8 ps, hold +25.2 and +3.4 ps
    * - Insertion, SS and FF
      - 148.5 and 85.6 ps (tile alone)
-     - **595.8 ps, missed**, and 418.3 ps
+     - 565.3 and 395.9 ps
    * - Skew, SS and FF
      - 12.3 and 10.5 ps (tile alone)
-     - 71.6 and 48.3 ps
+     - 45.8 and 33.1 ps
    * - DAC arrival spread, SS and FF
      - 10.5 and 6.1 ps
-     - 10.4 and 6.1 ps at most in each tile
+     - 10.2 and 5.9 ps at most in each tile
    * - Slice window
      - 0.72 um, 256 of 256 pairs found, pins in order
      - not a top check
    * - Utilization
      - 58.21%
-     - 52.00%
+     - 52.04%
    * - Channels
      -
      - 8.376 um
    * - SLVT, hold buffers
      - 0.22%, 1.50%
-     - 0.11%, 3.69%
+     - 0.19%, 3.76%
    * - Clock-path slew
      - no limit set, pass
      - no limit set, pass
    * - Scan chains
      - 4 chains of 413 flops, 1,652 in all
-     - 36 chains, each flushed whole: 32 tile chains of 413 and the top's own, 3,720 flops
+     - 36 chains, each flushed whole: 32 tile chains of 413 and the top's own of 1,171,
+       1,172, 1,172 and 205 flops
    * - Four-state start-up
      - not a tile check
      - pass, codes known from 268 cycles after the tx reset
 
 The tile's insertion and skew are its own share. The limits hold for the flat design from
-the top's ``tx_clk`` pin. The insertion is counted with the port's driver and the 5% derate,
-and the flops of lane 2's tile come last, 15 ps after those of lanes 0 and 1. The miss stands
-in ``signoff/pending``.
+the top's ``tx_clk`` pin at the southwest corner. The insertion is counted with the port's
+driver and the 5% derate, and the flops behind lanes 4 and 5 come last. At TT the same
+layout reads 454.6 ps (run r45).
 
 Flat timing of the tile alone repeats the tile's sign-off timing, and agrees with it to
-within 0.5 ps.
+within 0.5 ps. The top's flat check counts port budgets from the mean over every flop, the
+tiles' own included, so its reference register stands a few ps before sign-off's, which
+counts the band's registers alone (runs r40 to r45).
 
 How each check was seen to fail
 -------------------------------
