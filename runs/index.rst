@@ -515,3 +515,36 @@ SRAMs' typical-only views, so they are estimates.
      - 3,411.8
      - 52.0%
      - 5fb7578
+   * - r46
+     - both
+     - clean-checkout make signoff at 5962d5c: tile PASS, top all items but the power record, 16 project checks pass
+     - +37.4 (top)
+     - 0
+     - +6.9 (FF, top)
+     - 0
+     - 0
+     - 3,411.8 (top)
+     - 52.0%
+     - 5962d5c
+   * - r47
+     - tile
+     - release run, SIGNOFF PASS
+     - +120.2
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 1,811.2
+     - 58.2%
+     - 83672ac
+   * - r48
+     - top
+     - release run, SIGNOFF PASS
+     - +37.4
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 3,411.8
+     - 52.0%
+     - 83672ac
