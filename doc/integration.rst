@@ -495,5 +495,10 @@ level's layout. The views are never committed.
      - The tile's constraints by mode
      - r46 build, 83672ac
 
+The top's slow view gives 741.3 ps from ``tx_clk`` to ``dac_code[4]`` (rise, 5 fF, ideal
+clock edge), 11.3 ps before the flat routed timing of the same port (752.6 ps, run r46). The
+chip's timing of the DAC ports should keep that much in hand. Only that one port was
+compared.
+
 The constraints take their port budgets from the sign-off command's SDC helper
 (``at_mean_arrival``), so they load only where that helper is installed.

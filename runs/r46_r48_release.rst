@@ -70,3 +70,36 @@ Figures
 Mutants that survive and are listed by sign-off: the tiles' product clock-gate enable terms
 (``~tx_rst_n`` and ``tap_load_q`` in ``u_taps.product_enable``), the bridge's replay-note clear
 term (``!acknowledge_q``) and the second register file's read enable.
+
+Hand-off views
+--------------
+
+``make handoff`` ran on the build of run r46 at commit 83672ac and wrote every view of both
+levels, the top's three timing views each in a session of its own. The top's slow view was
+compared once with the routed timing of the same layout, at the DAC pin ``dac_code[4]`` of
+tile 0, with 5 fF on the pin and an ideal edge at ``tx_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tx_clk`` to ``dac_code[4]`` at SS
+     - Rise
+     - Fall
+   * - Slow view, later arc
+     - 741.3 ps
+     - 753.6 ps
+   * - Slow view, earlier arc
+     - 683.5 ps
+     - 697.1 ps
+   * - Flat routed timing, sign-off's netlists and SPEF, no derate
+     - 752.6 ps
+     - 764.9 ps
+   * - The same with the 5% derate and the port's BUFx4 driver
+     - 790.3 ps
+     - 803.1 ps
+
+The view's later arc comes 11.3 ps (1.5%) before the flat timing of the same port. The view
+times the tiles by their own timing views, which the flat check replaces by the tiles' routed
+netlists, so the chip's timing of the DAC ports should keep that much in hand. The
+comparison was made for this one pin; the lane-data, back-channel and ring ports were not
+compared.
