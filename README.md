@@ -88,6 +88,13 @@ Open:
   them listed.
 - The top's power per corner counts the tiles at their TT figure, because sign-off takes a
   hardened block's power from its own run.
+- Two places where the RTL and the interface specification differ, found while writing the
+  integration notes and not changed in the frozen RTL: back-channel updates that arrive in
+  the release cycle of `tx_rst_n` and the three cycles after it are neither applied nor
+  counted in `BC_DROP_COUNT`, where the specification drops and counts every update until
+  the tx domain is ready; and `STATUS.tx_ready` reads the live, synchronized flag after a
+  ring reset alone, where the register table gives 0 as its reset value. The integration
+  notes describe what the RTL does.
 
 ## Layout of the repository
 
