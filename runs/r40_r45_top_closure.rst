@@ -132,6 +132,34 @@ ports (run r45).
 Setup at SS stayed at +37.4 ps in sign-off and +40.8 ps in the flat check, and the ECO added
 48 hold buffers (1,492 in all, 3.76% of the cell area).
 
+Per-corner figures on r45's layout
+----------------------------------
+
+Sign-off takes power at TT alone, and the project's clock check runs at SS and FF. On r45's
+layout, which run r46 later rebuilt byte for byte, the power item ran under the per-corner
+configurations of commit 57455fb (``signoff/NAME.power_SS.toml`` and ``power_FF.toml``, with
+``--only power``), and the clock check once at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Tile power
+     - 4.55 mW
+     - 5.73 mW (r46)
+     - 7.46 mW
+   * - Top power, tiles at their TT run
+     - 116.6 mW
+     - 118.9 mW (r46)
+     - 122.3 mW
+   * - Top insertion, flat
+     - 565.3 ps (r46)
+     - 454.6 ps
+     - 395.9 ps (r46)
+
 Not run
 -------
 

@@ -25,33 +25,33 @@ that build gave SIGNOFF PASS for `txffe_tile` (run r47) and SIGNOFF PASS for
 
 ## Targets and results
 
-Figures come from run r46, the clean-checkout sign-off of commit 5962d5c, and the project
-checks in it, unless the table says otherwise. The layout of 83672ac is byte-equal to that
-run's. Runs are recorded in `runs/index.rst`. Sign-off is the installed `signoff` command,
-and only SIGNOFF PASS counts. Figures that involve the SRAMs rest on their typical-only views
-and are estimates.
+Each figure names its run and commit. Run r46 is the clean-checkout sign-off of commit
+5962d5c with the project checks in it, r47 and r48 the release runs at 83672ac on its build,
+and r45 the working build whose layout is byte-equal to r46's. Runs are recorded in
+`runs/index.rst`. Sign-off is the installed `signoff` command, and only SIGNOFF PASS counts.
+Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput | 32 symbols per lane per cycle | 32 | bench workload, sign-off |
-| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload, sign-off |
-| Tile die area | at most 3,400 um2 | 3,362.8 um2 | sign-off goals |
-| Tile setup and hold slack, routed | at least 0 | +120.2 ps at SS, +13.0 ps at FF | sign-off slack |
-| Tile DRC, LVS, routing, static IR drop | clean, 1.0% | clean, 0.60% | sign-off |
-| Tile utilization | 58% | 58.21% | project check |
-| Tile DAC arrival spread | 40 ps | 10.5 ps at SS, 6.1 ps at FF | project check |
-| Top die area | at most 72,500 um2 | 72,425 um2 | sign-off goals |
-| Top setup and hold slack, routed | at least 0 | +37.4 ps at SS, +6.9 ps at FF | sign-off slack |
-| Flat setup and hold across both levels | at least 0 | +40.8 ps at SS, +3.4 ps at FF | project check |
-| Top static IR drop | 1.5% | 1.25% VDD, 1.28% VSS | sign-off ir |
-| Top DRC, LVS, routing | no class beyond a stock block's | clean | sign-off |
-| Clock insertion, pin to any flop, flat | 595 ps | 565.3 ps at SS, 454.6 ps at TT, 395.9 ps at FF | project check (TT on run r45's identical layout) |
-| Clock skew across tiles and top, flat | 100 ps | 45.8 ps at SS, 33.1 ps at FF | project check |
-| DAC arrival spread per tile, top pins | 40 ps | 10.2 ps at SS, 5.9 ps at FF | project check |
-| Top utilization, channels | 52%, 10 um | 52.04%, 8.376 um | project check |
-| SLVT share, hold-buffer area | 35%, 8% | tile 0.22%, 1.50%; top 0.19%, 3.76% | project checks |
-| Power at the sustained workload | | tile 4.55, 5.73, 7.46 mW; top 116.6, 118.9, 122.3 mW at SS, TT, FF | sign-off power (TT) and the per-corner configurations, run r45's identical layout |
-| Cells | about 232,000 planned | 107,968 at both levels (synthesis) | sign-off |
+| Throughput | 32 symbols per lane per cycle | 32 | bench workload in sign-off, r46 (5962d5c) and r48 (83672ac) |
+| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload in sign-off, r46 (5962d5c) and r48 (83672ac) |
+| Tile die area | at most 3,400 um2 | 3,362.8 um2 | sign-off goals, r46 (5962d5c) and r47/r48 (83672ac) |
+| Tile setup and hold slack, routed | at least 0 | +120.2 ps at SS, +13.0 ps at FF | sign-off slack, r46 (5962d5c) and r47/r48 (83672ac) |
+| Tile DRC, LVS, routing, static IR drop | clean, 1.0% | clean, 0.60% | sign-off, r46 (5962d5c) and r47/r48 (83672ac) |
+| Tile utilization | 58% | 58.21% | project check, r46 (5962d5c) |
+| Tile DAC arrival spread | 40 ps | 10.5 ps at SS, 6.1 ps at FF | project check, r46 (5962d5c) |
+| Top die area | at most 72,500 um2 | 72,425 um2 | sign-off goals, r46 (5962d5c) and r47/r48 (83672ac) |
+| Top setup and hold slack, routed | at least 0 | +37.4 ps at SS, +6.9 ps at FF | sign-off slack, r46 (5962d5c) and r47/r48 (83672ac) |
+| Flat setup and hold across both levels | at least 0 | +40.8 ps at SS, +3.4 ps at FF | project check, r46 (5962d5c) |
+| Top static IR drop | 1.5% | 1.25% VDD, 1.28% VSS | sign-off ir, r46 (5962d5c) and r47/r48 (83672ac) |
+| Top DRC, LVS, routing | no class beyond a stock block's | clean | sign-off, r46 (5962d5c) and r47/r48 (83672ac) |
+| Clock insertion, pin to any flop, flat | 595 ps | 565.3 ps at SS, 454.6 ps at TT, 395.9 ps at FF | project check, r46 (5962d5c); TT on r45 (5fb7578), same layout |
+| Clock skew across tiles and top, flat | 100 ps | 45.8 ps at SS, 33.1 ps at FF | project check, r46 (5962d5c) |
+| DAC arrival spread per tile, top pins | 40 ps | 10.2 ps at SS, 5.9 ps at FF | project check, r46 (5962d5c) |
+| Top utilization, channels | 52%, 10 um | 52.04%, 8.376 um | project check, r46 (5962d5c) |
+| SLVT share, hold-buffer area | 35%, 8% | tile 0.22%, 1.50%; top 0.19%, 3.76% | project checks, r46 (5962d5c) |
+| Power at the sustained workload | | tile 4.55, 5.73, 7.46 mW; top 116.6, 118.9, 122.3 mW at SS, TT, FF | sign-off power, r46 (5962d5c) at TT; per-corner configurations on r45 (57455fb), same layout |
+| Cells | about 232,000 planned | 107,968 at both levels (synthesis) | sign-off, r46 (5962d5c) and r47/r48 (83672ac) |
 
 The top's power counts each tile at the 5.73 mW of its own TT run and each SRAM at its
 typical view plus the specification's 3 mW or 2 mW, at every corner.
