@@ -438,15 +438,11 @@ proc flow::finish_route_stage {corners layers} {
 
   estimate_parasitics -global_routing
   report_worst_paths 20
-  set mix [cell_mix hold*]
   set figures [corner_figures $corners]
   dict set figures overflow $overflow
   dict set figures router_violations $violations
   dict set figures antenna_nets $antenna_nets
-  dict set figures cells [dict get $mix cells]
-  dict set figures cell_area_um2 [format %.1f [dict get $mix cell_area]]
-  dict set figures hold_buffers "[dict get $mix hold_cells], [format %.2f [dict get $mix hold_area_pct]]% of cell area"
-  dict set figures utilization_pct [format %.2f [utilization]]
+  set figures [dict merge $figures [cell_figures 0]]
   dict set figures wire_length_um [format %.0f [wire_length]]
   write_figures $figures
   if {$violations} {
@@ -509,17 +505,13 @@ proc flow::eco_rounds {corners hold_corners spef layers setup_aim hold_aim hold_
   set antenna_nets [check_antennas -report_file [stage_file eco antenna.rpt]]
 
   report_worst_paths 20
-  set mix [cell_mix hold*]
   set figures $before
   dict set figures eco_rounds $rounds
   dict set figures nets_routed_again $changed_nets
   dict set figures limit_violations $limits_before
   dict set figures router_violations $violations
   dict set figures antenna_nets $antenna_nets
-  dict set figures cells [dict get $mix cells]
-  dict set figures cell_area_um2 [format %.1f [dict get $mix cell_area]]
-  dict set figures hold_buffers "[dict get $mix hold_cells], [format %.2f [dict get $mix hold_area_pct]]% of cell area"
-  dict set figures utilization_pct [format %.2f [utilization]]
+  set figures [dict merge $figures [cell_figures 0]]
   write_figures $figures
   if {$violations} {
     fail "$violations violations left by the router, listed in [stage_file eco drc.rpt]"
@@ -554,18 +546,13 @@ proc flow::fill_and_check {} {
 # The level's own clock figures stand between the corners' timing and the DAC arrival.
 proc flow::write_final_figures {corners checks clock_figures} {
   set pin_figures [arrival_stats [get_ports dac_code*] {rise fall}]
-  set mix [cell_mix hold*]
   set figures [dict merge [corner_figures $corners] $clock_figures]
   dict set figures dac_arrival_ps [format "%.1f to %.1f" [dict get $pin_figures min] [dict get $pin_figures max]]
   dict set figures dac_arrival_spread_ps [format %.1f [dict get $pin_figures spread]]
   dict set figures limit_violations [limit_violations [stage_file final limits.rpt]]
   dict set figures router_violations [dict get $checks router_violations]
   dict set figures antenna_nets [dict get $checks antenna_nets]
-  dict set figures cells [dict get $mix cells]
-  dict set figures cell_area_um2 [format %.1f [dict get $mix cell_area]]
-  dict set figures hold_buffers "[dict get $mix hold_cells], [format %.2f [dict get $mix hold_area_pct]]% of cell area"
-  dict set figures slvt_pct [format %.2f [dict get $mix slvt_pct]]
-  dict set figures utilization_pct [format %.2f [utilization]]
+  set figures [dict merge $figures [cell_figures 1]]
   dict set figures wire_length_um [format %.0f [wire_length]]
   write_figures $figures
   set violations [dict get $checks router_violations]

@@ -370,16 +370,11 @@ flow::save_stage
 # FIGURES
 set tree_figures [flow::arrival_stats $tx_clock_pins rise]
 set tile_figures [flow::arrival_stats $tile_clock_pins rise]
-set mix [flow::cell_mix hold*]
 set figures [flow::corner_figures {slow typical fast}]
 dict set figures register_clock_ps [format "%.1f to %.1f, mean %.1f" [dict get $tree_figures min] \
                                       [dict get $tree_figures max] [dict get $tree_figures mean]]
 dict set figures tile_clock_pin_ps [format "%.1f to %.1f" [dict get $tile_figures min] [dict get $tile_figures max]]
 dict set figures tree_buffers [llength $tree_buffers]
 dict set figures port_buffers $port_buffers
-dict set figures cells [dict get $mix cells]
-dict set figures cell_area_um2 [format %.1f [dict get $mix cell_area]]
-dict set figures hold_buffers "[dict get $mix hold_cells], [format %.2f [dict get $mix hold_area_pct]]% of cell area"
-dict set figures slvt_pct [format %.2f [dict get $mix slvt_pct]]
-dict set figures utilization_pct [format %.2f [flow::utilization]]
+set figures [dict merge $figures [flow::cell_figures 1]]
 flow::write_figures $figures

@@ -140,15 +140,10 @@ flow::save_stage
 set tree_figures [flow::arrival_stats [flow::register_clock_pins] rise]
 set branch_figures [flow::arrival_stats $clock_pins rise]
 set pin_figures [flow::arrival_stats [get_ports dac_code*] {rise fall}]
-set mix [flow::cell_mix hold*]
 set figures [flow::corner_figures {slow fast}]
 dict set figures insertion_ps [format "%.1f to %.1f, mean %.1f" [dict get $tree_figures min] \
                                  [dict get $tree_figures max] [dict get $tree_figures mean]]
 dict set figures output_register_clock_ps [format "%.1f to %.1f" [dict get $branch_figures min] [dict get $branch_figures max]]
 dict set figures dac_arrival_spread_ps [format %.1f [dict get $pin_figures spread]]
-dict set figures cells [dict get $mix cells]
-dict set figures cell_area_um2 [format %.1f [dict get $mix cell_area]]
-dict set figures hold_buffers "[dict get $mix hold_cells], [format %.2f [dict get $mix hold_area_pct]]% of cell area"
-dict set figures slvt_pct [format %.2f [dict get $mix slvt_pct]]
-dict set figures utilization_pct [format %.2f [flow::utilization]]
+set figures [dict merge $figures [flow::cell_figures 1]]
 flow::write_figures $figures
