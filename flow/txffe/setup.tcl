@@ -54,7 +54,7 @@ namespace eval level {
   # pin's column, so that each buffer sits straight between its tile pin and its port.
   # The buffer is a delay cell. The DAC ports' hold at FF is counted from a band register near
   # the mean clock arrival, and the delay that it needs stands in the data path, where the
-  # 350 ps budget leaves over 400 ps at SS, rather than at the tiles' clock pins, where it
+  # 350 ps budget leaves over 300 ps at SS, rather than at the tiles' clock pins, where it
   # added 27 ps to the insertion.
   variable dac_buffer HB4xp67_ASAP7_75t_R
   variable dac_strip_rows 4
