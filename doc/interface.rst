@@ -41,6 +41,21 @@ Minimum reset lengths, with the clock running:
 
 The two resets are independent. A reset of one domain leaves the other running.
 
+The logic behind the ports sees each release four edges late, so a domain stays in reset
+for the cycle in which its reset is released and the three cycles after it. Let cycle r be
+the ``tx_clk`` cycle whose ending edge is the first to sample ``tx_rst_n`` high. Back-channel
+updates sampled on the edges ending cycles r to r + 3 meet an engine still in reset, so
+they are neither applied nor counted, like those sampled while ``tx_rst_n`` is low.
+``BC_DROP_COUNT`` is 0 when the engine leaves reset, and it counts every update from cycle
+r + 4 until the tx domain is ready.
+
+A tx reset alone clears the taps, the adaptation state and the tx half of the bridge.
+``STATUS.tx_ready`` falls two ``ring_clk`` edges after the tx domain's flag,
+``STATUS.tx_reset_seen`` is set, and tx-bound frames are refused until the sweep has ended.
+A ring reset alone clears the ring node and the ring half of the bridge. The datapath and
+adaptation go on, and ``STATUS.tx_ready`` reads the tx domain's flag from the first
+``ring_clk`` cycle after the reset (see Ring registers).
+
 Datapath
 --------
 
@@ -286,8 +301,9 @@ Sweep and ready
 
 When ``tx_rst_n`` is released the engine writes zero to every accumulator and every tile
 table entry, one entry a cycle, 8 x ``CORR_ENTRIES`` cycles in all. The tx domain is
-*ready* from the end of the sweep. Until then back-channel updates are dropped and
-counted, and the bridge refuses and does not acknowledge ring requests. The codes equal
+*ready* from the end of the sweep. From the fourth cycle after the release (see Clocks and
+resets) until then, back-channel updates are dropped and counted, and the bridge refuses
+and does not acknowledge ring requests. The codes equal
 the model with a zero table for every word driven 8 x ``CORR_ENTRIES`` + 72 cycles or more
 after the release of ``tx_rst_n`` (328 cycles at 32 entries).
 
@@ -409,7 +425,7 @@ Ring registers
    * - ``0x0001``
      - ``STATUS``
      - 0 ``tx_ready``, 1 ``bridge_busy``, 2 ``capture_done``, 3 ``tx_reset_seen``
-     - 0, 0, 0, 1
+     - none, 0, 0, 1
      - read, bits 2 and 3 write 1 to clear
    * - ``0x0002``
      - ``CAPTURE_DATA``
@@ -422,7 +438,10 @@ Ring registers
      - 0
      - read, any write clears
 
-``tx_ready`` is the tx domain's ready flag, synchronized into ``ring_clk``.
+``tx_ready`` is the tx domain's ready flag, synchronized into ``ring_clk``. The
+synchronizer has no reset, so the bit has no reset value of its own. After a reset of both
+domains it reads 0 until the sweep has ended. After a ring reset alone it reads the tx
+domain's flag from the first cycle, which is 1 unless the tx domain has been reset as well.
 ``tx_reset_seen`` is set on every ``ring_clk`` cycle in which the synchronized
 ``tx_ready`` is low, so it records any tx reset until the ring clears it. It is also set by
 a ring reset, because the ring cannot tell what happened in the tx domain meanwhile.
@@ -587,6 +606,26 @@ Where requests meet
    * - ``CAPTURE_DATA``
      - Two captures in turn
      - Holds the later one. ``capture_done`` marks that it has landed
+
+Power intent
+------------
+
+Some internal activity changes no port, and is specified because it costs power. The
+testbench checks it on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Activity
+   * - Accumulator register files (lanes 0 to 3 in the first, lanes 4 to 7 in the second)
+     - A file is read only when an accepted update or an ``ACC`` capture of one of its own
+       lanes enters the pipeline, and then only when neither of the two accesses ahead of
+       it writes the same entry, because that result is forwarded instead. A set, a sweep
+       write and a dropped update read nothing.
+   * - Tile product registers
+     - Clocked on the edge after each edge that samples ``tap_load`` high, on every edge
+       while the tile's ``tx_rst_n`` is low, and in scan shift. No other edge clocks them.
 
 Scan
 ----
