@@ -104,14 +104,13 @@ picture-top: place-top
 # TILE, CLOCK TREE TO GDS
 LATE_INPUTS := $(FLOW_COMMON) $(LATE_LIBS) $(TILE_SCRIPTS) $(CONSTRAINTS)
 TILE_DIR := $(PNR_DIR)/txffe_tile
-HANDOFF_DIR := $(TILE_DIR)/handoff
+VIEW_DIR := $(TILE_DIR)/views
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 LAYOUT_TARGETS += gds-tile
 SIGNOFF_TARGETS += signoff-tile
-HANDOFF_TARGETS += handoff-tile
 
-.PHONY: cts-tile route-tile eco-tile final-tile gds-tile views-final-tile handoff-tile signoff-tile picture-routed-tile
+.PHONY: cts-tile route-tile eco-tile final-tile gds-tile views-final-tile signoff-tile picture-routed-tile
 
 cts-tile: place-tile
 	$(call run_stage,txffe_tile,clock,place,$(LATE_INPUTS) flow/txffe_tile/clock.tcl,$(TILE_NETLIST),$(TILE_SDC))
@@ -148,22 +147,12 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/final.sum flow/lib/gds.py
 gds-tile: final-tile
 	$(MAKE) --no-print-directory $(TILE_DIR)/final.gds
 
-# The top's views from the final database, one session a corner, into the hand-off folder.
+# The tile's views from the final database, one session a corner, which the top's late
+# stages read.
 views-final-tile: final-tile
-	$(call run_stage,txffe_tile,final_views_slow,final,$(VIEW_INPUTS),$(TILE_NETLIST),$(TILE_SDC),handoff/txffe_tile_slow.lib,views)
-	$(call run_stage,txffe_tile,final_views_typical,final,$(VIEW_INPUTS),$(TILE_NETLIST),$(TILE_SDC),handoff/txffe_tile_typical.lib,views)
-	$(call run_stage,txffe_tile,final_views_fast,final,$(VIEW_INPUTS),$(TILE_NETLIST),$(TILE_SDC),handoff/txffe_tile_fast.lib,views)
-
-# The parasitics are sign-off's own, one file a corner, so that the views describe the layout
-# that signed off. The kit has one set of extraction rules, so the three files are equal.
-handoff-tile: gds-tile views-final-tile
-	mkdir -p $(HANDOFF_DIR)
-	cp $(TILE_DIR)/final.gds $(HANDOFF_DIR)/txffe_tile.gds
-	cp $(TILE_DIR)/final.v $(HANDOFF_DIR)/txffe_tile.v
-	$(foreach corner,SS TT FF,cp build/signoff/txffe_tile/parasitics/$(corner).spef $(HANDOFF_DIR)/txffe_tile_$(corner).spef;)
-	cp constraints/txffe_tile.func.sdc constraints/txffe_tile.shift.sdc constraints/txffe_tile.ports.sdc \
-	  constraints/common.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+	$(call run_stage,txffe_tile,final_views_slow,final,$(VIEW_INPUTS),$(TILE_NETLIST),$(TILE_SDC),views/txffe_tile_slow.lib,views)
+	$(call run_stage,txffe_tile,final_views_typical,final,$(VIEW_INPUTS),$(TILE_NETLIST),$(TILE_SDC),views/txffe_tile_typical.lib,views)
+	$(call run_stage,txffe_tile,final_views_fast,final,$(VIEW_INPUTS),$(TILE_NETLIST),$(TILE_SDC),views/txffe_tile_fast.lib,views)
 
 # SIGNOFF_RECORD=--record writes a run's figures to runs/signoff.csv, once a change to the
 # design has moved them.
@@ -180,15 +169,13 @@ picture-routed-tile: final-tile
 # The top's late stages read the tile's final views, whose timing carries the routed tile's
 # clock insertion, and its final GDS.
 TOP_DIR := $(PNR_DIR)/txffe
-TOP_HANDOFF_DIR := $(TOP_DIR)/handoff
-TILE_FINAL_VIEWS := $(HANDOFF_DIR)/txffe_tile.lef $(addprefix $(HANDOFF_DIR)/txffe_tile_,slow.lib typical.lib fast.lib)
+TILE_FINAL_VIEWS := $(VIEW_DIR)/txffe_tile.lef $(addprefix $(VIEW_DIR)/txffe_tile_,slow.lib typical.lib fast.lib)
 TOP_LATE_INPUTS := $(FLOW_COMMON) $(LATE_LIBS) $(TOP_SCRIPTS) $(TOP_LATE_SCRIPTS) $(CONSTRAINTS) $(TILE_FINAL_VIEWS)
 
 LAYOUT_TARGETS += gds-top
 SIGNOFF_TARGETS += signoff-top
-HANDOFF_TARGETS += handoff-top
 
-.PHONY: cts-top route-top eco-top final-top gds-top views-final-top handoff-top signoff-top picture-routed-top pin-order
+.PHONY: cts-top route-top eco-top final-top gds-top views-final-top signoff-top picture-routed-top pin-order
 
 cts-top: place-top views-final-tile
 	$(call run_stage,txffe,clock,place,$(TOP_LATE_INPUTS),$(TOP_NETLIST),$(TOP_SDC))
@@ -211,7 +198,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.sum $(TILE_DIR)/final.gds flow/lib/gds.py
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
 	    --gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --lef $(abspath $(HANDOFF_DIR)/txffe_tile.lef) --block txffe_tile=$(TILE_DIR)/final.gds \
+	  --lef $(abspath $(VIEW_DIR)/txffe_tile.lef) --block txffe_tile=$(TILE_DIR)/final.gds \
 	  $(addprefix --lef ,$(abspath $(SRAM_LEFS))) --allow-empty 'fake*' > $(TOP_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	tail -3 $(TOP_DIR)/gds.log
@@ -221,30 +208,119 @@ gds-top: final-top gds-tile
 
 # The top's own abstract and timing views for the chip, one session a corner.
 views-final-top: final-top
-	$(call run_stage,txffe,views_slow,final,$(TOP_LATE_INPUTS) flow/txffe/views.tcl,$(TOP_NETLIST),$(TOP_SDC),handoff/txffe_slow.lib,views)
-	$(call run_stage,txffe,views_typical,final,$(TOP_LATE_INPUTS) flow/txffe/views.tcl,$(TOP_NETLIST),$(TOP_SDC),handoff/txffe_typical.lib,views)
-	$(call run_stage,txffe,views_fast,final,$(TOP_LATE_INPUTS) flow/txffe/views.tcl,$(TOP_NETLIST),$(TOP_SDC),handoff/txffe_fast.lib,views)
-
-handoff-top: gds-top views-final-top
-	mkdir -p $(TOP_HANDOFF_DIR)
-	cp $(TOP_DIR)/final.gds $(TOP_HANDOFF_DIR)/txffe.gds
-	cp $(TOP_DIR)/final.v $(TOP_HANDOFF_DIR)/txffe.v
-	$(foreach corner,SS TT FF,cp build/signoff/txffe/parasitics/$(corner).spef $(TOP_HANDOFF_DIR)/txffe_$(corner).spef;)
-	cp $(TOP_DIR)/final.def $(TOP_HANDOFF_DIR)/txffe.def
-	cp constraints/txffe.func.sdc constraints/txffe.shift.sdc constraints/txffe.ports.sdc \
-	  constraints/txffe.crossings.sdc constraints/common.sdc $(TOP_HANDOFF_DIR)/
-	ls -l $(TOP_HANDOFF_DIR)
+	$(call run_stage,txffe,views_slow,final,$(TOP_LATE_INPUTS) flow/txffe/views.tcl,$(TOP_NETLIST),$(TOP_SDC),views/txffe_slow.lib,views)
+	$(call run_stage,txffe,views_typical,final,$(TOP_LATE_INPUTS) flow/txffe/views.tcl,$(TOP_NETLIST),$(TOP_SDC),views/txffe_typical.lib,views)
+	$(call run_stage,txffe,views_fast,final,$(TOP_LATE_INPUTS) flow/txffe/views.tcl,$(TOP_NETLIST),$(TOP_SDC),views/txffe_fast.lib,views)
 
 # The serializer's pin order, read from the final DEF as it stands. The target depends on the
 # file and not on final-top, so that regenerating the order never starts a layout run.
 pin-order: $(TOP_DIR)/final.def flow/lib/pin_order.py
 	python3 flow/lib/pin_order.py $(TOP_DIR)/final.def doc/dac_pin_order.csv
 
-# The top's own run reads the tile's passed run, so the tile signs off first.
-signoff-top: gds-top signoff-tile
+# The top's own run reads the tile's passed run and its hand-off views, so the tile signs off
+# and hands off first.
+signoff-top: gds-top signoff-tile handoff-tile
 	signoff run signoff/txffe.toml -j 4 --out build/signoff/txffe $(SIGNOFF_RECORD)
 
 picture-routed-top: final-top
-	PICTURE_LEFS="$(HANDOFF_DIR)/txffe_tile.lef $(SRAM_LEFS)" PICTURE_DEF=$(TOP_DIR)/final.def \
+	PICTURE_LEFS="$(VIEW_DIR)/txffe_tile.lef $(SRAM_LEFS)" PICTURE_DEF=$(TOP_DIR)/final.def \
 	  PICTURE_PNG=doc/images/txffe_routed.png PICTURE_WIDTH=1200 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl
+
+# HAND-OFF
+# What the chip receives, one folder a level: the GDS, the abstract and the final DEF, the
+# netlist, sign-off's parasitics, the timing views with a guard band, and the constraints of
+# each mode and corner with every port budget resolved to plain SDC. Everything in it is built
+# here, so that make handoff runs from a clean checkout.
+HANDOFF_ROOT := build/handoff
+TILE_HANDOFF := $(HANDOFF_ROOT)/txffe_tile
+TOP_HANDOFF := $(HANDOFF_ROOT)/txffe
+HANDOFF_PYTHON ?= python3
+
+# Every view arc moves this far towards pessimism, which covers the largest difference
+# between the views and flat routed timing that the view check has seen.
+VIEW_GUARD_PS := 1.0
+
+HANDOFF_TARGETS += handoff-tile handoff-top
+.PHONY: handoff-tile handoff-top
+
+# The kit's clock gates condition their clock arc on the enables, so a gate whose test enable
+# is held at 1 passes no edge. The constraints are resolved with a copy of the flop libraries
+# without that condition, as sign-off reads them.
+CLOCK_GATE_LIBS := $(HANDOFF_ROOT)/kit
+CLOCK_GATE_COPIES := $(foreach corner,SS TT FF,$(foreach vt,RVT LVT SLVT,\
+  $(CLOCK_GATE_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(CLOCK_GATE_LIBS)/%.lib: $(LIB_DIR)/%.lib flow/handoff/clock_gate_liberty.py
+	@mkdir -p $(@D)
+	$(HANDOFF_PYTHON) flow/handoff/clock_gate_liberty.py $< $@
+
+# Sign-off's own extraction, in a run of its own. The final stage's sum changes only when the
+# layout does.
+TILE_PARASITICS := build/signoff/txffe_tile-parasitics/parasitics
+TOP_PARASITICS := build/signoff/txffe-parasitics/parasitics
+
+$(TILE_PARASITICS)/SS.spef: $(TILE_DIR)/final.sum signoff/txffe_tile.toml
+	signoff run signoff/txffe_tile.toml --only parasitics -j 4 --out $(patsubst %/,%,$(dir $(TILE_PARASITICS)))
+
+# The top's configuration reads the tile's hand-off abstract and views.
+$(TOP_PARASITICS)/SS.spef: $(TOP_DIR)/final.sum signoff/txffe.toml | handoff-tile
+	signoff run signoff/txffe.toml --only parasitics -j 4 --out $(patsubst %/,%,$(dir $(TOP_PARASITICS)))
+
+# $(call handoff_constraints,LEVEL,FOLDER,DEF,LEFS,MACRO LIBS,BLOCK VIEWS) resolves the level's
+# constraints in one session for each mode and corner. The timer is the one sign-off times
+# with, since the register nearest the mean clock arrival is a tie that another timer can
+# break the other way.
+handoff_constraints = $(foreach mode,func shift,$(foreach corner,SS TT FF,\
+  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) HANDOFF_SDC_IN=constraints/$(1).$(mode).sdc \
+  HANDOFF_SDC_OUT=$(2)/$(1).$(mode).$(corner).sdc HANDOFF_DEF=$(3) HANDOFF_LEFS='$(4)' HANDOFF_MACRO_LIBS='$(5)' \
+  HANDOFF_BLOCK_VIEWS='$(6)' HANDOFF_SPEF=$(2)/$(1)_CORNER.spef HANDOFF_CLOCK_GATE_LIBS=$(CLOCK_GATE_LIBS) \
+  HANDOFF_TARGET=handoff-$(if $(filter txffe,$(1)),top,tile) $(OPENROAD) -no_init -no_splash -exit -threads 4 \
+  flow/handoff/constraints.tcl > $(2)/$(1).$(mode).$(corner).sdc.log 2>&1 \
+  || { tail -n 5 $(2)/$(1).$(mode).$(corner).sdc.log; exit 1; };))
+
+# $(call handoff_files,LEVEL,FOLDER,LAYOUT FOLDER,VIEW FOLDER,PARASITICS)
+define handoff_files
+	@mkdir -p $(2)
+	cp $(3)/final.gds $(2)/$(1).gds
+	cp $(3)/final.def $(2)/$(1).def
+	cp $(3)/final.v $(2)/$(1).v
+	cp $(4)/$(1).lef $(2)/$(1).lef
+	$(foreach corner,SS TT FF,cp $(5)/$(corner).spef $(2)/$(1)_$(corner).spef;)
+	$(foreach role,slow typical fast,$(HANDOFF_PYTHON) flow/handoff/view_guard.py --guard-ps $(VIEW_GUARD_PS) \
+	  $(4)/$(1)_$(role).lib $(2)/$(1)_$(role).lib;)
+endef
+
+# $(call handoff_close,LEVEL,FOLDER) compares the abstract's pins with the layout's and lists
+# the folder with sizes.
+define handoff_close
+	$(HANDOFF_PYTHON) checks/pin_agreement.py $(2)/$(1).lef $(2)/$(1).def --report $(2)/$(1).pins.csv
+	cd $(2) && ls -l --time-style=+ | awk 'NR > 1 && !/\.log$$/ && $$NF != "files.txt" { print $$5, $$NF }' > files.txt
+	cat $(2)/files.txt
+endef
+
+handoff-tile: gds-tile views-final-tile $(TILE_PARASITICS)/SS.spef $(CLOCK_GATE_COPIES)
+	$(call handoff_files,txffe_tile,$(TILE_HANDOFF),$(TILE_DIR),$(VIEW_DIR),$(TILE_PARASITICS))
+	@$(call handoff_constraints,txffe_tile,$(TILE_HANDOFF),$(TILE_DIR)/final.def,,,)
+	$(call handoff_close,txffe_tile,$(TILE_HANDOFF))
+
+TOP_VIEW_DIR := $(TOP_DIR)/views
+TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE_HANDOFF)/txffe_tile.lef
+
+handoff-top: gds-top views-final-top handoff-tile $(TOP_PARASITICS)/SS.spef $(CLOCK_GATE_COPIES)
+	$(call handoff_files,txffe,$(TOP_HANDOFF),$(TOP_DIR),$(TOP_VIEW_DIR),$(TOP_PARASITICS))
+	@$(call handoff_constraints,txffe,$(TOP_HANDOFF),$(TOP_DIR)/final.def,$(TOP_MACRO_LEFS),$(MACRO_LIBS),$(TILE_HANDOFF)/txffe_tile)
+	$(call handoff_close,txffe,$(TOP_HANDOFF))
+
+# POWER PER CORNER
+# Sign-off counts each tile at its own run's power, which it takes at TT. The project's own
+# figure puts every tile at the corner of the top's run.
+POWER_CORNERS := build/signoff/power_corners.csv
+.PHONY: power-corners
+
+power-corners:
+	$(foreach level,txffe_tile txffe,$(foreach corner,SS FF,\
+	  signoff run signoff/$(level).power_$(corner).toml --only power -j 4 --out build/signoff/$(level)-power-$(corner);))
+	$(HANDOFF_PYTHON) flow/lib/power_corners.py --csv $(POWER_CORNERS) \
+	  --top SS=build/signoff/txffe-power-SS --top TT=build/signoff/txffe --top FF=build/signoff/txffe-power-FF \
+	  --tile SS=build/signoff/txffe_tile-power-SS --tile TT=build/signoff/txffe_tile --tile FF=build/signoff/txffe_tile-power-FF

@@ -24,11 +24,12 @@ name = "fakeregfile_128x64"
 lef = "build/pnr/txffe/abstracts/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The tile comes in as the chip would receive it: its hand-off abstract, GDS and guarded views.
 [[macro]]
 name = "txffe_tile"
-lef = "build/pnr/txffe_tile/handoff/txffe_tile.lef"
-gds = "build/pnr/txffe_tile/final.gds"
-lib = { slow = "build/pnr/txffe_tile/handoff/txffe_tile_slow.lib", typical = "build/pnr/txffe_tile/handoff/txffe_tile_typical.lib", fast = "build/pnr/txffe_tile/handoff/txffe_tile_fast.lib" }
+lef = "build/handoff/txffe_tile/txffe_tile.lef"
+gds = "build/handoff/txffe_tile/txffe_tile.gds"
+lib = { slow = "build/handoff/txffe_tile/txffe_tile_slow.lib", typical = "build/handoff/txffe_tile/txffe_tile_typical.lib", fast = "build/handoff/txffe_tile/txffe_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -12,7 +12,7 @@ namespace eval level {
   variable sdc [from_env FLOW_SDC constraints/txffe.func.sdc]
   variable tile txffe_tile
   variable tile_views [from_env FLOW_TILE_VIEWS build/pnr/txffe_tile]
-  variable final_views [from_env FLOW_TILE_FINAL_VIEWS build/pnr/txffe_tile/handoff]
+  variable final_views [from_env FLOW_TILE_FINAL_VIEWS build/pnr/txffe_tile/views]
   variable macro_lefs {fakeram_256x64 fakeregfile_128x64}
 
   # The kit's register file abstract starts its M4 rails 24 nm from its column of pins, closer

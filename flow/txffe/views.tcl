@@ -17,7 +17,7 @@ foreach macro $level::macro_lefs {
 }
 flow::read_kit macro_lefs $macro_lefs macro_libs $macro_libs corner $corner
 flow::load_stage final
-set view_dir [file join $flow::out_dir handoff]
+set view_dir [file join $flow::out_dir views]
 file mkdir $view_dir
 set ::clock_tree_built 1
 set ::abstract_views 1

@@ -9,14 +9,14 @@ source [file join $flow::level_dir setup.tcl]
 # every arc of the model.
 
 # The stage views_ROLE writes the views of the placed database beside it, for the top's early
-# floorplans. The stage final_views_ROLE writes the hand-off views of the final database into
-# their own folder.
+# floorplans. The stage final_views_ROLE writes the views of the final database into their own
+# folder, which the top's late stages read and from which the hand-off takes its guarded copy.
 regexp {^(final_)?views_(slow|typical|fast)$} $flow::stage -> final role
 set corner [dict get {slow SS typical TT fast FF} $role]
 flow::read_kit macro_lefs {} macro_libs {} corner $corner
 if {$final ne ""} {
   flow::load_stage final
-  set view_dir [file join $flow::out_dir handoff]
+  set view_dir [file join $flow::out_dir views]
 } else {
   flow::load_stage $level::view_source
   set view_dir $flow::out_dir
