@@ -21,7 +21,7 @@ SLEW_CORNERS := SS TT FF
 PROJECT_CHECKS := check-flat-timing-tile check-flat-timing-top check-clock-tree-tile check-clock-tree-top \
   check-dac-spread-tile check-dac-spread-top check-slices-tile check-utilization-tile check-utilization-top \
   check-cell-mix-tile check-cell-mix-top check-clock-slew-tile check-clock-slew-top check-scan-tile \
-  check-scan-top check-xprop
+  check-scan-top check-xprop check-handoff-tile check-handoff-top check-views-tile check-views-top
 
 .PHONY: project-checks $(PROJECT_CHECKS)
 
@@ -129,3 +129,55 @@ project-checks:
 	echo "project checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+
+# HAND-OFF
+# The generated constraints, read with the hand-off's netlist, parasitics and views and the
+# kit's Liberty alone, must give sign-off's worst setup and hold in every mode and corner.
+# They run in the timer that sign-off times with. The timing views must be at least as
+# pessimistic as flat routed timing at every port, at SS and FF.
+HANDOFF_CORNERS := SS TT FF
+CHECK_HANDOFF_ROOT ?= build/handoff
+
+# $(call timer_session,SCRIPT,LOG)
+timer_session = sta -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# $(call run_handoff_check,LEVEL,MODE,CORNER)
+run_handoff_check = out=$(CHECK_DIR)/$(1)/handoff_timing.$(2).$(3).out; mkdir -p $(CHECK_DIR)/$(1); \
+  if CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) \
+    CHECK_OUT=$(CHECK_DIR)/$(1) CHECK_CONSTRAINTS=$(CHECK_CONSTRAINTS) CHECK_HANDOFF_DIR=$(CHECK_HANDOFF_ROOT)/$(1) \
+    CHECK_TILE_HANDOFF_DIR=$(CHECK_HANDOFF_ROOT)/txffe_tile CHECK_CLOCK_GATE_LIBS=$(CHECK_HANDOFF_ROOT)/kit \
+    $(call timer_session,checks/handoff_timing.tcl,$$out); \
+  then grep -E '^(PASS|FAIL) |failed$$' $$out; \
+  else grep -E '^(PASS|FAIL) |failed$$|missing input$$' $$out || tail -n 5 $$out; false; fi
+
+each_handoff = failed=0; \
+  for mode in $(TIMING_MODES); do for corner in $(HANDOFF_CORNERS); do \
+    $(call run_handoff_check,$(1),$$mode,$$corner) || failed=1; \
+  done; done; \
+  test $$failed -eq 0
+
+.PHONY: check-handoff-tile check-handoff-top check-views-tile check-views-top
+
+check-handoff-tile:
+	@$(call each_handoff,txffe_tile)
+check-handoff-top:
+	@$(call each_handoff,txffe)
+
+# $(call each_view,LEVEL) times both sides at each corner, then compares them port group by
+# port group.
+each_view = failed=0; \
+  for corner in $(TIMING_CORNERS); do \
+    for side in flat view; do \
+      export CHECK_CORNER=$$corner CHECK_SIDE=$$side CHECK_VIEW_DIR=$(CHECK_HANDOFF_ROOT)/$(1); \
+      $(call run_check,$(1),view_timing,view_timing.$$side.$$corner) || failed=1; \
+    done; \
+    python3 checks/view_agreement.py --level $(1) --corner $$corner \
+      --flat $(CHECK_DIR)/$(1)/view_timing.flat.$$corner.csv --view $(CHECK_DIR)/$(1)/view_timing.view.$$corner.csv \
+      --report $(CHECK_DIR)/$(1)/view_agreement.$$corner.csv || failed=1; \
+  done; \
+  test $$failed -eq 0
+
+check-views-tile:
+	@$(call each_view,txffe_tile)
+check-views-top:
+	@$(call each_view,txffe)
