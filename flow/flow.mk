@@ -318,9 +318,16 @@ handoff-top: gds-top views-final-top handoff-tile $(TOP_PARASITICS)/SS.spef $(CL
 POWER_CORNERS := build/signoff/power_corners.csv
 .PHONY: power-corners
 
+# The four runs go side by side, each with its log beside its folder.
 power-corners:
-	$(foreach level,txffe_tile txffe,$(foreach corner,SS FF,\
-	  signoff run signoff/$(level).power_$(corner).toml --only power -j 4 --out build/signoff/$(level)-power-$(corner);))
+	@mkdir -p build/signoff; failed=0; pids=; \
+	for level in txffe_tile txffe; do for corner in SS FF; do \
+	  signoff run signoff/$$level.power_$$corner.toml --only power -j 2 --out build/signoff/$$level-power-$$corner \
+	    > build/signoff/$$level-power-$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	tail -n 1 build/signoff/*-power-[SF][SF].log; \
+	test $$failed -eq 0
 	$(HANDOFF_PYTHON) flow/lib/power_corners.py --csv $(POWER_CORNERS) \
 	  --top SS=build/signoff/txffe-power-SS --top TT=build/signoff/txffe --top FF=build/signoff/txffe-power-FF \
 	  --tile SS=build/signoff/txffe_tile-power-SS --tile TT=build/signoff/txffe_tile --tile FF=build/signoff/txffe_tile-power-FF
