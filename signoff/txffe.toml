@@ -31,6 +31,14 @@ lef = "build/handoff/txffe_tile/txffe_tile.lef"
 gds = "build/handoff/txffe_tile/txffe_tile.gds"
 lib = { slow = "build/handoff/txffe_tile/txffe_tile_slow.lib", typical = "build/handoff/txffe_tile/txffe_tile_typical.lib", fast = "build/handoff/txffe_tile/txffe_tile_fast.lib" }
 
+# The power run binds monitors into the register files and clock gates by module name, which the RTL
+# and the flattened netlists of the mutant check share. Gate-level simulation does not run it.
+[[extra_bench]]
+top = "txffe_tb"
+files = ["tb/txffe_tb_pkg.sv", "tb/txffe_tb.sv", "tb/txffe_power_monitors.sv"]
+plusargs = ["+test=power +seed=1"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

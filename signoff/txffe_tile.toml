@@ -23,6 +23,30 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The power run checks the product registers' clock gate through monitors bound in by module name.
+[[extra_bench]]
+top = "txffe_tb"
+files = [
+  "rtl/reset_sync.sv",
+  "rtl/sync_2ff.sv",
+  "rtl/sram_256x64.sv",
+  "rtl/sram_128x64_2p.sv",
+  "rtl/precoder.sv",
+  "rtl/lane_feeder.sv",
+  "rtl/adapt_writeback.sv",
+  "rtl/adapt_engine.sv",
+  "rtl/cfg_pipe.sv",
+  "rtl/bridge_tx.sv",
+  "rtl/bridge_ring.sv",
+  "rtl/ring_node.sv",
+  "rtl/txffe.sv",
+  "tb/txffe_tb_pkg.sv",
+  "tb/txffe_tb.sv",
+  "tb/txffe_power_monitors.sv",
+]
+plusargs = ["+test=power +seed=1"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -165,8 +165,9 @@ module txffe_tb;
   bit adapt_before;
   bit adapt_after;
   int adapt_switch;
+  bit adapt_at_assert;                   // the engine took updates when the last tx reset came
   int drop_count;
-  int drop_slack;                        // updates that may or may not have been counted
+  int reset_drops;                       // updates counted from the fourth cycle after the release
 
   typedef struct packed {
     int slot;
@@ -250,6 +251,35 @@ module txffe_tb;
   int tx_assert;
   int tx_release;
   bit tx_in_reset;
+
+  // power intent, filled in by the monitors that only the power run binds in
+  localparam int POWER_LOG = 64;
+  localparam int GATE_TAP = 0;
+  localparam int GATE_PRODUCT = 1;
+  typedef struct packed {
+    bit valid;
+    bit file;
+    bit [6:0] address;
+  } file_read_t;
+  bit power_checking;
+  int power_from;
+  file_read_t expected_read [POWER_LOG];   // by the cycle whose ending edge takes the read address
+  int pipeline_cycle [2];                  // the last two updates to enter the engine
+  int pipeline_key [2];
+  bit [7:0] capture_reads [$];             // file and address of each capture still to be read
+  bit file_bound [2];
+  bit file_read [2][POWER_LOG];
+  bit [6:0] file_read_address [2][POWER_LOG];
+  bit file_write [2][POWER_LOG];
+  bit [6:0] file_write_address [2][POWER_LOG];
+  bit gate_bound [LANES][2];
+  bit gate_pulse [LANES][2][POWER_LOG];    // by the cycle that the clock edge ends
+  bit gate_test [LANES][2][POWER_LOG];
+  bit port_reset [POWER_LOG];              // tx_rst_n low as driven in the cycle
+  int tap_loads [LANES];
+  int tap_pulses [LANES];
+  int reads_checked;
+  int edges_checked;
 
   // BACK CHANNEL STATE
   localparam int BC_IDLE = 0;
@@ -782,13 +812,18 @@ module txffe_tb;
     int entry;
     lane = data[15:13];
     entry = data[12:8];
-    if (tx_in_reset) return;
-    if (cyc < tx_release + 10) begin
-      drop_slack++;
+
+    // Until the engine sees the assertion it takes updates as before, but none of them survives.
+    if (tx_in_reset) begin
+      if (cyc < tx_assert + ASSERT_DELAY && adapt_at_assert && entry < ENTRIES) note_engine_update(lane, entry);
       return;
     end
+
+    // Updates in the release cycle and the three after it meet an engine still in reset.
+    if (cyc < tx_release + RELEASE_DELAY) return;
     if (cyc < tx_release + SWEEP_CYCLES) begin
       count_drop();
+      reset_drops++;
       return;
     end
     if (cyc < tx_release + SETTLE_CYCLES) begin
@@ -802,6 +837,7 @@ module txffe_tb;
     accumulator[lane][entry] = lms_update(accumulator[lane][entry], data[7], data[6:0]);
     writebacks.push_back('{slot: cyc + 3, lane: 3'(lane), entry: 5'(entry),
                            value: correction_of(accumulator[lane][entry])});
+    note_engine_update(lane, entry);
   endfunction
 
   function automatic void drive_back_channel();
@@ -850,11 +886,112 @@ module txffe_tb;
     end
     bc_valid = valid;
     bc_data = data;
+    expected_read[(cyc + 1) % POWER_LOG] = '0;
     if (valid) begin
       bc_sent++;
       if (!uniform) model_update(data);
     end
   endfunction
+
+  // POWER INTENT
+  // An update that enters the engine reads its register file on the next edge, unless one of the
+  // two writes ahead of it is to the same entry.
+  function automatic void note_engine_update(int lane, int entry);
+    bit forwarded;
+    int key;
+    key = 32 * lane + entry;
+    forwarded = 1'b0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2; i++) if (pipeline_cycle[i] >= cyc - 2 && pipeline_key[i] == key) forwarded = 1'b1;
+    pipeline_cycle[1] = pipeline_cycle[0];
+    pipeline_key[1] = pipeline_key[0];
+    pipeline_cycle[0] = cyc;
+    pipeline_key[0] = key;
+    expected_read[(cyc + 1) % POWER_LOG] = '{valid: !forwarded, file: 1'(lane / 4), address: 7'(32 * (lane % 4) + entry)};
+  endfunction
+
+  // called by the monitors at the falling edge of the clock
+  function automatic void record_file(int file, bit read, bit [6:0] read_address, bit write, bit [6:0] write_address);
+    file_bound[file] = 1'b1;
+    file_read[file][cyc % POWER_LOG] = read;
+    file_read_address[file][cyc % POWER_LOG] = read_address;
+    file_write[file][cyc % POWER_LOG] = write;
+    file_write_address[file][cyc % POWER_LOG] = write_address;
+  endfunction
+
+  function automatic void record_gate(int lane, int kind, bit pulsed, bit test);
+    if (cyc < 1) return;
+    gate_bound[lane][kind] = 1'b1;
+    gate_pulse[lane][kind][(cyc - 1) % POWER_LOG] = pulsed;
+    gate_test[lane][kind][(cyc - 1) % POWER_LOG] = test;
+  endfunction
+
+  function automatic bit tile_in_reset(int cycle);
+    return port_reset[(cycle - ASSERT_DELAY - TILE_DELAY) % POWER_LOG]
+        || port_reset[(cycle - RELEASE_DELAY - TILE_DELAY) % POWER_LOG];
+  endfunction
+
+  function automatic bit file_writes(int file, int cycle, bit [6:0] address);
+    return file_write[file][cycle % POWER_LOG] && file_write_address[file][cycle % POWER_LOG] == address;
+  endfunction
+
+  // A read that no update explains must be a capture, and a capture is forwarded like an update.
+  function automatic void check_file_reads(int cycle);
+    file_read_t expected;
+    bit [7:0] key;
+    int found;
+    expected = expected_read[cycle % POWER_LOG];
+    /*verilator unroll_disable*/
+    for (int file = 0; file < 2; file++) begin
+      if (!file_read[file][cycle % POWER_LOG]) begin
+        if (expected.valid && expected.file == 1'(file))
+          mismatch($sformatf("register file %0d did not read address %0d for the update that entered in cycle %0d", file,
+                             expected.address, cycle));
+        continue;
+      end
+      key = {1'(file), file_read_address[file][cycle % POWER_LOG]};
+      reads_checked++;
+      if (expected.valid && {expected.file, expected.address} == key) continue;
+      found = -1;
+      /*verilator unroll_disable*/
+      foreach (capture_reads[i]) if (found < 0 && capture_reads[i] == key) found = i;
+      if (found < 0) begin
+        mismatch($sformatf("register file %0d read address %0d in cycle %0d, which no accepted update or capture asked for",
+                           file, key[6:0], cycle));
+      end else begin
+        capture_reads.delete(found);
+        if (file_writes(file, cycle, key[6:0]) || file_writes(file, cycle + 1, key[6:0]))
+          mismatch($sformatf("register file %0d read address %0d in cycle %0d for a capture that takes a write ahead of it",
+                             file, key[6:0], cycle));
+      end
+    end
+  endfunction
+
+  // Product registers clock on the edge after a tap load, on every edge of the tile's reset and in scan shift.
+  function automatic void check_product_clocks(int cycle);
+    bit expected;
+    bit in_reset;
+    in_reset = tile_in_reset(cycle);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected = in_reset || gate_test[lane][GATE_PRODUCT][cycle % POWER_LOG]
+              || (gate_pulse[lane][GATE_TAP][(cycle - 1) % POWER_LOG] && !tile_in_reset(cycle - 1));
+      edges_checked++;
+      if (gate_pulse[lane][GATE_PRODUCT][cycle % POWER_LOG] != expected)
+        mismatch($sformatf("lane %0d product registers %s on the edge ending cycle %0d", lane,
+                           expected ? "not clocked" : "clocked", cycle));
+      if (gate_pulse[lane][GATE_TAP][cycle % POWER_LOG] && !in_reset) tap_pulses[lane]++;
+    end
+  endfunction
+
+  // A process of its own keeps these checks out of the per-cycle checker, which every run pays for.
+  // Each looks only at cycles whose records are complete.
+  always @(negedge tx_clk) begin
+    if (power_checking && cyc - 3 >= power_from) begin
+      check_file_reads(cyc - 3);
+      check_product_clocks(cyc - 2);
+    end
+  end
 
   // TX RESET
   int tx_assert_ring;
@@ -868,6 +1005,7 @@ module txffe_tb;
       tx_rst_n = 1'b1;
       tx_reset_released();
     end
+    port_reset[cyc % POWER_LOG] = !tx_rst_n;
   endfunction
 
   function automatic void tx_reset_asserted();
@@ -891,12 +1029,13 @@ module txffe_tb;
         acc_unknown[lane][entry] = 1'b0;
       end
     end
+    adapt_at_assert = adapt_at(cyc) && cyc >= tx_release + SETTLE_CYCLES;
     adapt_register = 1'b0;
     adapt_before = 1'b0;
     adapt_after = 1'b0;
     adapt_switch = 0;
     drop_count = 0;
-    drop_slack = 0;
+    reset_drops = 0;
     writebacks.delete();
     midscale_from = cyc + 8;
     midscale_until = NEVER;
@@ -1131,7 +1270,6 @@ module txffe_tb;
     capture_land_from = 0;
     capture_land_by = 0;
     if (accept_idle_after > release_cycle && tx_period > 1.0) accept_idle_after = release_cycle;
-    ready_segments.push_back('{start_cycle: at, end_cycle: release_cycle + 6, value: 1'b1, force_unsure: 1'b1});
     busy_segments.push_back('{start_cycle: at, end_cycle: release_cycle + 1, value: 1'b0, force_unsure: 1'b0});
     done_segments.push_back('{start_cycle: at, end_cycle: release_cycle + 1, value: 1'b0, force_unsure: 1'b0});
     seen_segments.push_back('{start_cycle: at, end_cycle: release_cycle + 1, value: 1'b1, force_unsure: 1'b0});
@@ -1282,7 +1420,7 @@ module txffe_tb;
     end
     if (address == ADDR_ADAPT_CTRL) return {31'd0, adapt_register};
     if (address == ADDR_BC_DROP_COUNT) begin
-      known = (drop_slack == 0) && !uniform_open;
+      known = !uniform_open;
       return 32'(drop_count);
     end
     if (is_acc_register(address)) begin
@@ -1339,6 +1477,7 @@ module txffe_tb;
         REG_TAP_MAIN: staged_taps[lane].main = data[6:0];
         REG_TAP_POST1: staged_taps[lane].post1 = data[6:0];
         REG_TAP_LOAD: begin
+          tap_loads[lane]++;
           if (staged_taps[lane] != loaded_taps[lane]) begin
             change.kind = CHANGE_TAPS;
             change.taps = staged_taps[lane];
@@ -1381,7 +1520,6 @@ module txffe_tb;
       adapt_register = data[0];
     end else if (address == ADDR_BC_DROP_COUNT) begin
       drop_count = 0;
-      drop_slack = 0;
     end else if (is_acc_register(address)) begin
       lane = (address - ADDR_ACC_BASE) / 32;
       entry = (address - ADDR_ACC_BASE) % 32;
@@ -1474,6 +1612,8 @@ module txffe_tb;
       return;
     end
     occupy_bridge(start, frame_end, 1'b1);
+    if (command == CMD_CAPTURE && power_checking && visible_lane(address) >= 0 && is_acc_register(address))
+      capture_reads.push_back(8'(address - ADDR_ACC_BASE));
     if (command == CMD_CAPTURE) begin
       value = tx_register_value(address, known);
       if ((flags & FLAG_NO_MODEL) != 0) known = 1'b0;
@@ -1820,14 +1960,14 @@ module txffe_tb;
       mismatch($sformatf("capture of %04h gave %08h, expected %08h", address, value, expected));
   endtask
 
-  // the drop count is known to lie in [drop_count, drop_count + drop_slack] end_cycle it is read
-  task automatic resolve_drop_count();
+  // After a tx reset the count starts at 0 and takes every update from the fourth cycle after the release.
+  task automatic check_reset_drops();
     bit [31:0] value;
     ring_capture(ADDR_BC_DROP_COUNT, value);
-    if (value < 32'(drop_count) || value > 32'(drop_count + drop_slack))
-      mismatch($sformatf("BC_DROP_COUNT is %0d, expected %0d to %0d", value, drop_count, drop_count + drop_slack));
+    if (value !== 32'(drop_count))
+      mismatch($sformatf("BC_DROP_COUNT is %0d after the tx reset, expected %0d (%0d updates from cycle r+%0d on)", value,
+                         drop_count, reset_drops, RELEASE_DELAY));
     drop_count = int'(value);
-    drop_slack = 0;
   endtask
 
   // a frame refused or accepted by chance has been answered
@@ -1842,6 +1982,24 @@ module txffe_tb;
   task automatic check_status_clean();
     bit [31:0] value;
     ring_read(ADDR_STATUS, value);
+  endtask
+
+  // STATUS read as the first frame after a reset, from the given ring cycle
+  task automatic post_status(input int at, output int start);
+    ring_burst(request(7'd0, CMD_READ, ADDR_STATUS, 32'd0), 1, FLAG_EXACT_START, start, at);
+  endtask
+
+  // tx_ready has no reset of its own, and tx_reset_seen is set by every reset
+  task automatic check_first_status(input int start, input bit ready, input string after);
+    byte_queue_t answer;
+    bit [31:0] value;
+    if (segment_value(ready_segments, ready_initial, start + 3, start + 8) != int'(ready))
+      bench_fault($sformatf("the model does not hold tx_ready at %0d in the first STATUS read after %s", ready, after));
+    wait_answer(start, answer);
+    value = answer_data(answer);
+    if (answer.size() != 8 || value[0] !== ready || value[3] !== 1'b1)
+      mismatch($sformatf("STATUS read from ring cycle %0d, first after %s: tx_ready %b, tx_reset_seen %b in an answer of %0d bytes, expected %b and 1",
+                         start, after, value[0], value[3], answer.size(), ready));
   endtask
 
   // START OF EVERY RUN
@@ -3032,17 +3190,28 @@ module txffe_tb;
     wait_settled();
   endtask
 
-  // updates through a tx reset: one in the first cycle after it, then a run that must be counted
-  function automatic void queue_reset_updates(int release_cycle, int count);
-    bc_timed.push_back('{at: release_cycle, data: update_word(random_below(STREAM_TEST, LANES),
-                                                             random_below(STREAM_TEST, ENTRIES), 1'b1, 100)});
+  // An update in every cycle from the release to the last cycle given. The first four go to the entries
+  // that the sweep clears first, so that one applied after its entry was cleared would show.
+  function automatic void queue_reset_updates(int release_cycle, int last_cycle);
     /*verilator unroll_disable*/
-    for (int i = 0; i < count; i++)
-      bc_timed.push_back('{at: release_cycle + 10 + i, data: update_word(random_below(STREAM_TEST, LANES),
-                                                                         random_below(STREAM_TEST, ENTRY_SLOTS),
-                                                                         random_below(STREAM_TEST, 2) != 0,
-                                                                         random_range(STREAM_TEST, 1, 127))});
+    for (int i = 0; i < RELEASE_DELAY; i++)
+      bc_timed.push_back('{at: release_cycle + i, data: update_word(0, i, 1'b0, 127)});
+    /*verilator unroll_disable*/
+    for (int at = release_cycle + RELEASE_DELAY; at <= last_cycle; at++)
+      bc_timed.push_back('{at: at, data: update_word(random_below(STREAM_TEST, LANES), random_below(STREAM_TEST, ENTRY_SLOTS),
+                                                    random_below(STREAM_TEST, 2) != 0, random_range(STREAM_TEST, 1, 127))});
   endfunction
+
+  // Every update from the release to the end of the sweep has been sent. Those in cycles r to r+3
+  // left no trace, and every later one was counted.
+  task automatic check_release_updates();
+    if (reset_drops != SWEEP_CYCLES - RELEASE_DELAY)
+      bench_fault($sformatf("%0d updates were counted after the release, not one in each cycle from r+%0d to the end of the sweep",
+                            reset_drops, RELEASE_DELAY));
+    check_reset_drops();
+    /*verilator unroll_disable*/
+    for (int entry = 0; entry < RELEASE_DELAY; entry++) capture_check(acc_address(0, entry), 32'd0);
+  endtask
 
   task automatic read_back_configuration(int lane);
     bit [31:0] value;
@@ -3073,9 +3242,15 @@ module txffe_tb;
       length = (round == 0) ? 8 : random_range(STREAM_TEST, 9, 40);
       wait_ring_idle();
       if (round == 1) for (int i = 0; i < 3; i++) ring_post(CMD_READ, ADDR_ID, random_word32());
+      // The second round keeps the random updates going through the reset and the sweep.
       at = cyc + 25;
-      bc_random_until = at - 1;
-      queue_reset_updates(at + length, 50);
+      if (round == 0) begin
+        bc_random_until = at - 1;
+        queue_reset_updates(at + length, at + length + SWEEP_CYCLES - 1);
+      end else begin
+        bc_random_until = at + length + SWEEP_CYCLES - 1;
+        queue_reset_updates(at + length, at + length + RELEASE_DELAY - 1);
+      end
       set_tx_reset(at, length);
 
       // a tx-bound frame from the first ring cycle after the release is refused, or applied after the sweep
@@ -3101,7 +3276,7 @@ module txffe_tb;
       read_back_configuration(5);
       read_back_configuration(6);
       ring_capture(ADDR_ADAPT_CTRL, value);
-      resolve_drop_count();
+      check_release_updates();
       ring_read(ADDR_STATUS, value);
       if (!value[3]) mismatch("tx_reset_seen is clear after a tx reset");
       ring_write(ADDR_STATUS, 32'h0000_0008);
@@ -3270,18 +3445,21 @@ module txffe_tb;
     /*verilator unroll_disable*/
     for (int round = 0; round < 2; round++) begin
       wait_ring_idle();
-      length = (round == 0) ? 8 : random_range(STREAM_TEST, 12, 20);
-      at = rcyc + 14;
+      length = (round == 0) ? 8 : random_range(STREAM_TEST, 14, 20);
+      at = rcyc + 16;
       ring_post(CMD_READ, ADDR_ID, random_word32(), 1, FLAG_NO_MODEL);
       set_ring_reset(at, length);
 
-      // a whole frame inside the reset is neither answered nor executed
-      if (round == 1)
-        ring_post(CMD_WRITE, lane_address(2, REG_LANE_CTRL), 32'd1, 1, FLAG_NO_MODEL | FLAG_EXACT_START, at + 2);
-      ring_post(CMD_READ, ADDR_ID, random_word32(), 1, FLAG_EXACT_START, at + length + 1);
-      ring_post(CMD_READ, ADDR_STATUS, 32'd0);
+      // In the second round the reset lands inside one frame, and a whole frame inside the reset is
+      // neither answered nor executed.
+      if (round == 1) begin
+        ring_post(CMD_READ, ADDR_ID, random_word32(), 1, FLAG_NO_MODEL | FLAG_EXACT_START, at - 4);
+        ring_post(CMD_WRITE, lane_address(2, REG_LANE_CTRL), 32'd1, 1, FLAG_NO_MODEL | FLAG_EXACT_START, at + 5);
+      end
+      post_status(at + length + 1, start);
       ring_post(CMD_READ, ADDR_BUSY_COUNT, 32'd0);
       wait_ring_reset_done();
+      check_first_status(start, 1'b1, (round == 0) ? "a ring reset alone" : "a ring reset inside a frame");
       wait_ring_idle();
       ring_read(ADDR_STATUS, value);
       if (value[3:0] !== 4'b1001) mismatch($sformatf("STATUS after a ring reset is %h, expected 9", value[3:0]));
@@ -3303,7 +3481,9 @@ module txffe_tb;
     wait_ring_idle();
     ring_burst(bytes, 1, FLAG_NO_MODEL, start);
     set_ring_reset(start + 2, 8);
+    post_status(start + bytes.size() + 1, start);
     wait_ring_reset_done();
+    check_first_status(start, 1'b1, "a ring reset that ended inside a frame");
     wait_ring_idle();
     wait_tx(300);
     ring_capture(lane_address(2, REG_LANE_CTRL), value);
@@ -3321,8 +3501,10 @@ module txffe_tb;
                  start);
       open_set(lane, entry, set_value, start);
       while (rcyc < start + 7 + offset) @(negedge ring_clk);
-      schedule_ring_reset(rcyc + 1, 8);
-      wait_ring(12);
+      set_ring_reset(rcyc + 1, 8);
+      post_status(ring_reset_at + ring_reset_length + 1, start);
+      wait_ring_reset_done();
+      check_first_status(start, 1'b1, "a ring reset during a bridge transfer");
       ring_capture(acc_address(lane, entry), value);
       $display("ring reset %0d ring cycles after the set's last byte: accumulator %06h (old %06h, set %06h)", offset,
                value[23:0], old_value & 32'hFF_FFFF, set_value & 32'hFF_FFFF);
@@ -3342,6 +3524,7 @@ module txffe_tb;
     bit [31:0] value;
     byte_queue_t answer;
     int start;
+    int status_start;
     int ring_at;
     int tx_at;
     bit [7:0] status;
@@ -3361,14 +3544,15 @@ module txffe_tb;
       ring_at = rcyc + 6;
       tx_at = tx_of_ring(ring_at) + ((round == 1) ? -15 : (round == 2) ? 25 : 0);
       bc_random_until = tx_at - 1;
-      queue_reset_updates(tx_at + 8, 40);
+      queue_reset_updates(tx_at + 8, tx_at + 8 + SWEEP_CYCLES - 1);
       set_ring_reset(ring_at, 8);
       set_tx_reset(tx_at, 8);
-      ring_post(CMD_READ, ADDR_ID, random_word32(), 1, FLAG_EXACT_START, ring_at + 9);
+      post_status(ring_at + 9, status_start);
       ring_burst(request(7'd0, CMD_WRITE, lane_address(0, REG_TAP_PRE1), 32'h2A), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS,
                  start);
       wait_tx_reset_done();
       wait_ring_reset_done();
+      check_first_status(status_start, 1'b0, "both resets");
       wait_answer(start, answer);
       status = answer_status(answer);
       resolve_acceptance(status);
@@ -3380,7 +3564,7 @@ module txffe_tb;
       read_back_configuration(random_below(STREAM_TEST, LANES));
       ring_capture(lane_address(0, REG_TAP_PRE1), value);
       ring_capture(ADDR_ADAPT_CTRL, value);
-      resolve_drop_count();
+      check_release_updates();
       ring_read(ADDR_STATUS, value);
       ring_write(ADDR_STATUS, 32'h0000_0008);
       ring_read(ADDR_BUSY_COUNT, value);
@@ -3565,6 +3749,122 @@ module txffe_tb;
     end
   endtask
 
+  // TEST: POWER INTENT
+  // Needs the monitors of the power run, which record the register files' ports and the tiles'
+  // clock gates. Updates and captures read their file, forwarded ones and sets do not, and the
+  // product registers clock only after a tap load and in reset.
+  task automatic forwarding_groups(int lane_x);
+    string groups [$];
+    string group;
+    int entry;
+    int copy_x;
+    int copy_y;
+    bit [31:0] value;
+    groups = {"XXX", "X.X", "XYX", "X..X", "XYYX", "XX.XX"};
+    /*verilator unroll_disable*/
+    for (int g = 0; g < groups.size(); g++) begin
+      group = groups[g];
+      entry = random_below(STREAM_TEST, ENTRIES);
+      copy_x = accumulator[lane_x][entry];
+      copy_y = accumulator[lane_x ^ 4][entry];
+
+      // Y has the same address in the other file, so it never stands in for X.
+      /*verilator unroll_disable*/
+      for (int i = 0; i < group.len(); i++) begin
+        case (group[i])
+          "X": bc_script.push_back({1'b1, crossing_update(lane_x, entry, copy_x)});
+          "Y": bc_script.push_back({1'b1, crossing_update(lane_x ^ 4, entry, copy_y)});
+          default: bc_script.push_back(17'd0);
+        endcase
+      end
+      run_script();
+      ring_capture(acc_address(lane_x, entry), value);
+    end
+  endtask
+
+  task automatic test_power();
+    bit [31:0] value;
+    int at;
+    power_checking = 1'b1;
+    power_from = 16;
+    start_up(random_range(STREAM_TEST, 8, 24), random_range(STREAM_TEST, 8, 12));
+
+    // tap loads in both halves, one of them with unchanged taps
+    set_taps(0, realistic_taps());
+    set_taps(3, realistic_taps());
+    set_taps(4, realistic_taps());
+    set_taps(7, realistic_taps());
+    set_taps(4, loaded_taps[4]);
+    ring_post(CMD_WRITE, ADDR_ADAPT_CTRL, 32'd1);
+    wait_settled();
+
+    // forwarding in each file, then random traffic
+    forwarding_groups(1);
+    forwarding_groups(6);
+    bc_lane_mask = 8'hFF;
+    bc_entry_mask = '1;
+    bc_out_of_range_percent = 0;
+    bc_random_until = NEVER;
+    bc_mode = BC_RANDOM;
+    wait_tx(300);
+    bc_mode = BC_IDLE;
+    wait_tx(8);
+
+    // sets read nothing, captures read once
+    set_accumulator(2, 9, visible_accumulator());
+    set_accumulator(5, 9, visible_accumulator());
+    wait_settled();
+    ring_capture(acc_address(2, 9), value);
+    ring_capture(acc_address(5, 9), value);
+    ring_capture(acc_address(7, 31), value);
+
+    // dropped updates read nothing
+    ring_post(CMD_WRITE, ADDR_ADAPT_CTRL, 32'd0);
+    wait_settled();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 40; i++)
+      bc_script.push_back({1'b1, update_word(random_below(STREAM_TEST, LANES), random_below(STREAM_TEST, ENTRIES), 1'b0, 5)});
+    run_script();
+
+    // a tx reset in mid-traffic, with updates through the reset and the sweep
+    ring_post(CMD_WRITE, ADDR_ADAPT_CTRL, 32'd1);
+    wait_settled();
+    bc_mode = BC_RANDOM;
+    wait_tx(50);
+    at = cyc + 20;
+    bc_random_until = at + 120;
+    set_tx_reset(at, 10);
+    wait_tx_reset_done();
+    wait_tx_ready();
+    bc_mode = BC_IDLE;
+
+    // adaptation and taps again after the reset
+    set_taps(2, realistic_taps());
+    ring_post(CMD_WRITE, ADDR_ADAPT_CTRL, 32'd1);
+    wait_settled();
+    bc_random_until = NEVER;
+    bc_mode = BC_RANDOM;
+    wait_tx(200);
+    bc_mode = BC_IDLE;
+    wait_tx(8);
+    ring_capture(acc_address(3, 4), value);
+    wait_settled();
+    wait_tx(8);
+
+    // every monitor was bound, every capture read, every tap load clocked the products
+    if (!file_bound[0] || !file_bound[1]) mismatch("the register-file monitors are not bound");
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!gate_bound[lane][GATE_TAP] || !gate_bound[lane][GATE_PRODUCT])
+        mismatch($sformatf("the clock-gate monitors of lane %0d are not bound", lane));
+      if (tap_pulses[lane] != tap_loads[lane])
+        mismatch($sformatf("lane %0d: %0d tap loads, %0d tap clock edges outside reset", lane, tap_loads[lane], tap_pulses[lane]));
+    end
+    if (capture_reads.size() != 0) mismatch($sformatf("%0d accumulator captures never read their file", capture_reads.size()));
+    power_checking = 1'b0;
+    $display("power: %0d register-file reads and %0d product clock edges checked", reads_checked, edges_checked);
+  endtask
+
   // INITIAL STATE
   // Every variable is set here, because a gate-level run may start the bench from random values.
   function automatic void init_state();
@@ -3696,6 +3996,41 @@ module txffe_tb;
     ring_in_data = 8'd0;
     scan_en = 1'b0;
     scan_in = '0;
+    power_checking = 1'b0;
+    power_from = NEVER;
+    capture_reads.delete();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2; i++) begin
+      pipeline_cycle[i] = -NEVER;
+      pipeline_key[i] = 0;
+      file_bound[i] = 1'b0;
+    end
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      tap_loads[lane] = 0;
+      tap_pulses[lane] = 0;
+      gate_bound[lane][GATE_TAP] = 1'b0;
+      gate_bound[lane][GATE_PRODUCT] = 1'b0;
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < POWER_LOG; i++) begin
+      expected_read[i] = '0;
+      port_reset[i] = 1'b1;
+      file_read[0][i] = 1'b0;
+      file_read[1][i] = 1'b0;
+      file_write[0][i] = 1'b0;
+      file_write[1][i] = 1'b0;
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        gate_pulse[lane][GATE_TAP][i] = 1'b0;
+        gate_pulse[lane][GATE_PRODUCT][i] = 1'b0;
+        gate_test[lane][GATE_TAP][i] = 1'b0;
+        gate_test[lane][GATE_PRODUCT][i] = 1'b0;
+      end
+    end
+    reset_drops = 0;
+    reads_checked = 0;
+    edges_checked = 0;
     tx_reset_at = 0;
     tx_reset_length = NEVER;
     ring_reset_at = 0;
@@ -3813,6 +4148,14 @@ module txffe_tb;
     end
   end
 
+  initial begin
+    wait (settings_ready);
+    if (test_name == "power") begin
+      test_power();
+      test_done = 1'b1;
+    end
+  end
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3860,7 +4203,8 @@ module txffe_tb;
         test_name != "reset_ring" &&
         test_name != "reset_both" &&
         test_name != "busy_saturate" &&
-        test_name != "reset_handshake") begin
+        test_name != "reset_handshake" &&
+        test_name != "power") begin
       mismatch($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end

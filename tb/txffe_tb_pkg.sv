@@ -15,6 +15,12 @@ package txffe_tb_pkg;
   localparam int SWEEP_CYCLES = LANES * ENTRIES;
   localparam int SETTLE_CYCLES = SWEEP_CYCLES + 72;
 
+  // The tx logic sees a reset two edges after it is asserted and four edges after it is released,
+  // and the tiles see both two edges later than that.
+  localparam int ASSERT_DELAY = 2;
+  localparam int RELEASE_DELAY = 4;
+  localparam int TILE_DELAY = 2;
+
   typedef bit [TABLE_BITS-1:0] table_t;
 
   // RING COMMANDS AND STATUS
@@ -185,6 +191,14 @@ package txffe_tb_pkg;
 
   function automatic int sign_extend24(bit [31:0] value);
     return value[23] ? int'({8'hFF, value[23:0]}) : int'({8'h00, value[23:0]});
+  endfunction
+
+  // INSTANCE NAMES
+  function automatic int find_text(string text, string part);
+    /*verilator unroll_disable*/
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return i;
+    return -1;
   endfunction
 
   // RANDOM NUMBERS
