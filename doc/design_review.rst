@@ -189,3 +189,32 @@ F1 to F3.
      - minor
      - The floorplan document gives the placed coordinates.
      - Floorplan of run r31.
+   * - F4
+     - The specification counted every back-channel update in ``BC_DROP_COUNT`` until the tx
+       domain is ready, and the RTL neither applies nor counts those sampled in the release
+       cycle of ``tx_rst_n`` and the three cycles after it. The engine and its counter are
+       still held by the reset pipeline then, so counting them would mean a port taking a
+       transfer while the logic behind it is in reset.
+     - minor
+     - The RTL is right. The specification now says that the domain stays in reset for the
+       release cycle and the three after it, that updates sampled then are neither applied
+       nor counted, and that the count starts from the fourth cycle.
+     - Bench runs ``test=reset_tx`` and ``test=reset_both``. Updates in every cycle from the
+       release to the end of the sweep give exactly 252 drops, with the reset released from
+       idle and asserted while updates stream every cycle. The four updates of the release
+       window go to entries whose accumulators must capture as 0. Seen to fail with the
+       engine's release moved one edge earlier (253 drops).
+   * - F5
+     - The register table gave 0 as the reset value of ``STATUS.tx_ready``, and after a ring
+       reset alone the RTL reads the tx domain's ready flag, which is 1 while the tx domain
+       runs. A ring reset alone leaves the tx domain running and ready, so reading 0 would
+       report a reset that did not happen.
+     - minor
+     - The RTL is right. The bit has no reset value of its own, because its synchronizer
+       has none. The specification says that it reads the tx flag from the first cycle after
+       a ring reset alone, and 0 after a reset of both domains until the sweep ends.
+     - Bench run ``test=reset_ring``: the first ``STATUS`` read after a ring reset alone reads
+       ``tx_ready`` 1 and ``tx_reset_seen`` 1, with the ring idle, with the reset asserted or
+       released inside a frame, and during a bridge transfer. ``test=reset_both``: the first
+       read after both resets reads ``tx_ready`` 0. Seen to fail with a ready flag that the
+       ring sets only on a rising edge, and with one held high after the ring reset.

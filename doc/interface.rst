@@ -53,8 +53,8 @@ A tx reset alone clears the taps, the adaptation state and the tx half of the br
 ``STATUS.tx_ready`` falls two ``ring_clk`` edges after the tx domain's flag,
 ``STATUS.tx_reset_seen`` is set, and tx-bound frames are refused until the sweep has ended.
 A ring reset alone clears the ring node and the ring half of the bridge. The datapath and
-adaptation go on, and ``STATUS.tx_ready`` reads the tx domain's flag from the first
-``ring_clk`` cycle after the reset (see Ring registers).
+adaptation go on, and ``STATUS.tx_ready`` reads the tx domain's flag in every access after
+the reset, the first one included (see Ring registers).
 
 Datapath
 --------
@@ -441,7 +441,7 @@ Ring registers
 ``tx_ready`` is the tx domain's ready flag, synchronized into ``ring_clk``. The
 synchronizer has no reset, so the bit has no reset value of its own. After a reset of both
 domains it reads 0 until the sweep has ended. After a ring reset alone it reads the tx
-domain's flag from the first cycle, which is 1 unless the tx domain has been reset as well.
+domain's flag in the first access, which is 1 unless the tx domain has been reset as well.
 ``tx_reset_seen`` is set on every ``ring_clk`` cycle in which the synchronized
 ``tx_ready`` is low, so it records any tx reset until the ring clears it. It is also set by
 a ring reset, because the ring cannot tell what happened in the tx domain meanwhile.
