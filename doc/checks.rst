@@ -61,6 +61,16 @@ Checks and limits
      - Unknown values at the control outputs and the codes of the top RTL after reset
      - none
      - Interface specification, Clocks and resets, Sweep and ready
+   * - ``check-handoff-tile``, ``-top``
+     - Worst setup and hold slack from the hand-off files alone (netlist, SPEF, generated
+       constraints, the kit's Liberty and the SRAM and tile views), both modes, SS, TT and FF
+     - equal to sign-off's within 0.05 ps, no helper called and no file sourced
+     - Integration notes, Constraints
+   * - ``check-views-tile``, ``-top``
+     - Setup and hold slack of every input and clock-to-output slack of every output, from
+       the hand-off timing view and from the flat routed layout, SS and FF
+     - view slack no larger than flat slack at every port
+     - Integration notes, Timing views
 
 The limits of the Tcl checks stand in ``checks/limits.tcl``. The testbenches carry theirs as
 parameters.
@@ -78,6 +88,11 @@ Inputs
 * The scan check reads the sign-off runs' final netlists, with cell models made from the
   kit's Liberty and a model of the clock gate cell of our own.
 * The four-state check reads the RTL and the SRAM models.
+
+* The hand-off checks read the hand-off folders (``build/handoff/LEVEL``) and the kit's flop
+  libraries without the clock gates' condition (``build/handoff/kit``). The constraint check
+  compares with the figures in the level's sign-off report, and the view check times its flat
+  side on the sign-off run's netlist and SPEF.
 
 Each check writes its output, log and reports into ``build/checks/LEVEL/``.
 
@@ -167,6 +182,26 @@ the ring after its reset. We hold to this:
   which the codes follow the model with a zero table. Before that the correction tables
   are still unknown, because only the sweep clears them.
 * The ring answers with 8 bytes, so its output path is exercised.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The check runs in the timer that sign-off times with, one session a mode and corner, and
+reads nothing but the hand-off files, the kit's Liberty and the views of the blocks inside. It
+fails on a line that sources a file or calls the sign-off helper, and on a worst setup or hold
+slack that differs from sign-off's figure for that mode and corner by 0.05 ps or more.
+
+Timing views
+~~~~~~~~~~~~
+
+Both sides run with the same conditions: the clocks with an ideal edge at their pins,
+``BUFx2_ASAP7_75t_R`` at every data input, 5 fF at ``dac_code`` and 10 fF at the other
+outputs, every input and output delay at 0 against its own clock, ``scan_en`` held low and no
+derate. The view side is one instance of the hand-off view in a wrapper with the level's ports.
+The top's resets are asynchronous, so their hold is left untimed on both sides, as its
+constraints leave it. Each port's slack from the view must be no larger than from the layout,
+a port timed on one side must be timed on the other, and the worst and best pin of each group
+are written to ``view_agreement.CORNER.csv``.
 
 Results
 -------
@@ -281,6 +316,15 @@ variables ``CHECK_SIGNOFF_DIR``, ``CHECK_DEF.LEVEL``, ``CHECK_NETLIST.LEVEL``,
    * - Every top variant
      - The missing routed top
      - ``FAIL inputs: missing input build/signoff/txffe/layout/final.v``
+   * - Hand-off constraints
+     - Copies of the tile's hand-off constraints: func at SS with the setup uncertainty raised
+       from 30 to 40 ps, and shift at SS with a line that sources the sign-off helper
+     - ``FAIL setup func SS: worst slack 110.24 ps from the hand-off files, 120.25 ps at
+       sign-off, difference -10.00 ps`` and ``FAIL shift constraints: ... calls no helper and
+       sources no file``
+   * - Timing views
+     - The tile's views as written, without the guard band
+     - ``FAIL scan_out[1] clock to output early: view slack 163.59 ps above flat 163.58 ps``
 
 The flat read of a tile copy's SPEF at its path was tried on a top made of one tile copy,
 with a hand-written SPEF for the wires between its ports and the tile's pins. It gave the

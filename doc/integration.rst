@@ -420,85 +420,99 @@ sign-off takes a hardened block's power from that block's run, and each SRAM at 
 typical-only view, so they are estimates. The tile alone draws 4.55, 5.73 and 7.46 mW at SS,
 TT and FF. Runs r45 and r46 have byte-equal layouts.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-``make handoff`` writes the views of both routed levels into a ``handoff`` folder beside each
-level's layout. The views are never committed.
+``make handoff`` builds the hand-off of both levels from a clean checkout into
+``build/handoff/txffe`` and ``build/handoff/txffe_tile``. It runs the layout to GDS where the
+build lacks it, sign-off's parasitics extraction in a run of its own, the timing views and the
+constraints, and ends by comparing every pin of each abstract with its final DEF. Nothing of
+it is committed. Every file is listed with its size in ``files.txt`` beside it, and in the
+run record of release 1.1.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Path under ``build/``
+   * - File
      - Contents
-     - Run, commit
-   * - Layout
-     - ``pnr/txffe/handoff/txffe.gds``
+   * - ``txffe.gds``
      - The top with the eight tiles merged from their own GDS, database unit 0.25 nm. The kit
        ships no layout for its SRAM views, so those cells are empty and must be filled from
        the memory compiler's own layout.
-     - r46 build, 83672ac
-   * - Abstract
-     - ``pnr/txffe/handoff/txffe.lef``
+   * - ``txffe.lef``
      - Pins, and every layer that the block uses closed over its outline (see Keep-outs)
-     - r46 build, 83672ac
-   * - Timing views
-     - ``pnr/txffe/handoff/txffe_slow.lib``, ``txffe_typical.lib``, ``txffe_fast.lib``
-     - One a corner, each written in a session of its own, with an ideal drive at the clock
-       ports
-     - r46 build, 83672ac
-   * - Netlist
-     - ``pnr/txffe/handoff/txffe.v``
-     - Final netlist with the scan chains stitched, fill and taps
-     - r46 build, 83672ac
-   * - Placement and routing
-     - ``pnr/txffe/handoff/txffe.def``
+   * - ``txffe.def``
      - Final DEF, from which the DAC pin order is read
-     - r46 build, 83672ac
-   * - Parasitics
-     - ``pnr/txffe/handoff/txffe_SS.spef``, ``txffe_TT.spef``, ``txffe_FF.spef``
+   * - ``txffe.v``
+     - Final netlist with the scan chains stitched, fill and taps
+   * - ``txffe_SS.spef``, ``txffe_TT.spef``, ``txffe_FF.spef``
      - Sign-off's own extraction of the final layout, one file a corner. The kit has one set
-       of extraction rules, so the three files are equal, and equal to the flow's final
-       extraction but for the header.
-     - r46 build, 83672ac
-   * - Constraints
-     - ``pnr/txffe/handoff/txffe.func.sdc``, ``txffe.shift.sdc``, ``txffe.ports.sdc``,
-       ``txffe.crossings.sdc``, ``common.sdc``
-     - The constraints by mode, as committed
-     - r46 build, 83672ac
-   * - Tile layout
-     - ``pnr/txffe_tile/handoff/txffe_tile.gds``
-     - The lane tile, database unit 0.25 nm
-     - r46 build, 83672ac
-   * - Tile abstract
-     - ``pnr/txffe_tile/handoff/txffe_tile.lef``
-     - Pins, with M1 to M6 closed over the outline
-     - r46 build, 83672ac
-   * - Tile timing views
-     - ``pnr/txffe_tile/handoff/txffe_tile_slow.lib``, ``txffe_tile_typical.lib``,
-       ``txffe_tile_fast.lib``
-     - One a corner, with the tile's own clock tree as the path behind its clock pin
-     - r46 build, 83672ac
-   * - Tile netlist
-     - ``pnr/txffe_tile/handoff/txffe_tile.v``
-     - Final netlist of the tile with its four chains stitched
-     - r46 build, 83672ac
-   * - Tile parasitics
-     - ``pnr/txffe_tile/handoff/txffe_tile_SS.spef``, ``txffe_tile_TT.spef``,
-       ``txffe_tile_FF.spef``
-     - The tile's final layout, from sign-off's extraction in the same way
-     - r46 build, 83672ac
-   * - Tile constraints
-     - ``pnr/txffe_tile/handoff/txffe_tile.func.sdc``, ``txffe_tile.shift.sdc``,
-       ``txffe_tile.ports.sdc``, ``common.sdc``
-     - The tile's constraints by mode
-     - r46 build, 83672ac
+       of extraction rules, so the three files are equal.
+   * - ``txffe_slow.lib``, ``txffe_typical.lib``, ``txffe_fast.lib``
+     - Timing views with a guard band, one a corner (see Timing views)
+   * - ``txffe.func.SS.sdc`` and so on
+     - Constraints for each mode (``func``, ``shift``) and corner (``SS``, ``TT``, ``FF``),
+       resolved to plain SDC (see Constraints)
+   * - ``txffe.pins.csv``
+     - Every pin of the abstract against the final DEF
+   * - ``txffe_tile.*``
+     - The same files for the lane tile, whose abstract closes M1 to M6 over its outline
 
-The top's slow view gives 741.3 ps from ``tx_clk`` to ``dac_code[4]`` (rise, 5 fF, ideal
-clock edge), 11.3 ps before the flat routed timing of the same port (752.6 ps, run r46). The
-chip's timing of the DAC ports should keep that much in hand. Only that one port was
-compared.
+Constraints
+~~~~~~~~~~~
 
-The constraints take their port budgets from the sign-off command's SDC helper
-(``at_mean_arrival``), so they load only where that helper is installed.
+The project's constraints take their port budgets from the sign-off command's SDC helper,
+which refers each budget to the register nearest the mean clock arrival. ``make handoff`` reads
+them on the final layout with sign-off's parasitics, one corner at a time, in the timer that
+sign-off times with, and writes them back as plain SDC. Each port delay then names its
+reference register with ``-reference_pin``, and the files call no helper and source nothing.
+The first line says which make target wrote the file, and the second sets the units (ps, fF).
+
+The register nearest the mean arrival is a different one at each corner, as sign-off picks
+it, so each mode has three files, which differ only in that reference pin. At the top the
+``tx_clk`` budgets refer to a lane feeder register (``g_lane[0]`` at SS and TT, ``g_lane[7]``
+at FF) and the ``ring_clk`` budgets to a bridge register.
+
+The kit's clock gates (``ICGx*``) make their clock arc conditional on
+``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1 in shift mode the timer then passes no edge
+through a gate and leaves every register behind it unclocked. Sign-off reads the flop
+libraries without that condition on the clock arc, and so do the hand-off's constraints and
+their check. ``make handoff`` writes such copies into ``build/handoff/kit``, and the chip's
+timer needs the same in shift mode.
+
+Read with nothing but the hand-off netlist, parasitics and constraints, the kit's Liberty with
+those copies, the SRAM views and the tile's hand-off views, the timer gives sign-off's worst
+setup and hold in both modes at SS, TT and FF, to 0.01 ps (``make check-handoff-tile``, ``-top``,
+runs r50 and r51).
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's view is written in a session of its own from the routed and extracted layout,
+with propagated clocks and an ideal drive at the clock ports. ``make handoff`` then moves every
+arc 1 ps towards pessimism. A clock-to-output arc becomes a late copy 1 ps longer and an early
+copy 1 ps shorter, setup and hold constraints grow by 1 ps, and the clock tree paths move 1 ps
+apart.
+
+Compared port by port with flat routed timing of the same layout, without derate and with
+the same drivers and loads, every view is more pessimistic than the layout at SS and FF, at
+every port of both levels (``make check-views-tile``, ``-top``, runs r49 and r51, tables in
+the record of r49). Before the guard band the largest optimism was 0.37 ps, on the early
+clock-to-output of the top's scan outputs at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - View against flat timing
+   * - Clock to output, late and early, every output
+     - at least 0.6 ps more pessimistic
+   * - Setup and hold constraints, every input
+     - at least 3.6 ps more pessimistic, up to 35 ps at ``lane_data`` and ``bc_*``, because
+       they also carry the 5% derate
+
+The constraint arcs carry the 5% derate of the constraints, and the delay arcs do not, so the
+chip's timing applies its own derate to the delay arcs as it does to its cells. It need keep
+no further margin for the views. The 11.3 ps that release 1.0 gave at ``dac_code[4]`` came
+from a flat figure taken with the ``BUFx4`` clock port driver against a view read with an ideal
+edge. With the same driver on both sides the view was 0.5 ps later than flat timing (run r49).

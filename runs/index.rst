@@ -548,3 +548,36 @@ SRAMs' typical-only views, so they are estimates.
      - 3,411.8
      - 52.0%
      - 83672ac
+   * - r49
+     - both
+     - timing views against flat routed timing, every port at SS and FF, before and after the 1 ps guard band
+     - +37.4 (top)
+     - 0
+     - +6.9 (FF, top)
+     - 0
+     - not run
+     - 3,411.8 (top)
+     - 52.0%
+     - 171a23e
+   * - r50
+     - both
+     - make handoff: layouts rebuilt byte-equal, pins of both abstracts match, generated constraints give sign-off's slack
+     - +37.4 (top)
+     - 0
+     - +6.9 (FF, top)
+     - 0
+     - not run
+     - 3,411.8 (top)
+     - 52.0%
+     - 171a23e
+   * - r51
+     - top
+     - layout and timing sign-off against the tile's hand-off views, all passing but goals (bench not run)
+     - +37.4
+     - 0
+     - +6.9 (FF)
+     - 0
+     - not run
+     - 3,411.8
+     - 52.0%
+     - 171a23e
