@@ -74,27 +74,31 @@ Closed:
   delay moved from the tiles' clock pins into the port buffers (insertion 595.8 to 565.3 ps).
   The flow times the ports against the reference register that sign-off picks. Records of
   runs r40 to r45.
-- Hand-off views from `make handoff` and integration notes for the chip's four copies
-  (`doc/integration.rst`), with the DAC pin order in `doc/dac_pin_order.csv`, generated from
-  the final DEF by `flow/lib/pin_order.py`.
+- The hand-off: `make handoff` builds it from a clean checkout into `build/handoff`. Its
+  constraints come per mode and corner as plain SDC and, read with the hand-off files and
+  the kit's Liberty alone, give sign-off's worst setup and hold at every corner. Its timing
+  views carry a 1 ps guard band and are more pessimistic than flat routed timing at every
+  port of both levels, and every pin of each abstract matches its DEF (runs r49 to r51).
+  Integration notes for the chip's four copies (`doc/integration.rst`), with the DAC pin
+  order in `doc/dac_pin_order.csv`, generated from the final DEF by `flow/lib/pin_order.py`.
+- The interface specification matches the RTL on what each reset alone does: back-channel
+  updates in the release cycle and the three after it are neither applied nor counted, and
+  `STATUS.tx_ready` reads the tx domain's flag after a ring reset alone. The testbench holds
+  the RTL to both, and a power run holds it to the stated power intent of the register files
+  and the tiles' product registers.
 
 Open:
 
-- Mutants that survive and that no port can show: the bridge's replay-note clear term
-  (`!acknowledge_q`, reached 29 times by the handshake sweep with no difference at a port),
-  the second register file's read enable stuck at 1 (extra reads change only power), and two
-  terms of the tiles' product clock-gate enable (a model-checking probe of the two versions
-  of `tile_taps` from reset found their outputs equal). Sign-off's mutant item passes with
-  them listed.
-- The top's power per corner counts the tiles at their TT figure, because sign-off takes a
-  hardened block's power from its own run.
-- Two places where the RTL and the interface specification differ, found while writing the
-  integration notes and not changed in the frozen RTL: back-channel updates that arrive in
-  the release cycle of `tx_rst_n` and the three cycles after it are neither applied nor
-  counted in `BC_DROP_COUNT`, where the specification drops and counts every update until
-  the tx domain is ready; and `STATUS.tx_ready` reads the live, synchronized flag after a
-  ring reset alone, where the register table gives 0 as its reset value. The integration
-  notes describe what the RTL does.
+- One mutant survives: the bridge's replay-note clear term (`!acknowledge_q` stuck at 1).
+  It changes the note only in the tx cycle after a ring reset has dropped the request and
+  the replay window while the acknowledge is still high, and a port can show that only if a
+  tx reset starts in that very cycle with `tx_clk` slower than about 16 ns. The access is
+  then applied again after the sweep or not, and the specification allows both. The power
+  run that catches the second register file's read enable and the tiles' product clock-gate
+  terms is an extra bench, which sign-off leaves out at a release, so the release runs list
+  those three as survivors too. The mutant item passes with them.
+- From an all-ones start, the first ring answer after power-up once came back 7 bytes long
+  in a bench probe, and the bench's ring checker did not flag it. It is not explained.
 
 ## Layout of the repository
 
