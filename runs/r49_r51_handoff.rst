@@ -251,11 +251,13 @@ The supply pins are one pin a net at each level, 7 M6 straps each on the tile an
 each on the top, and they match shape for shape. The check failed once on a copy of the
 tile's abstract with ``dac_code[0]`` one M5 track east and ``corr_wr_valid`` removed.
 
-The constraints were first resolved in the layout tool's timer, which picked other reference
-registers than sign-off: it counts the tiles' clock pins among the registers at the top, and
-in shift mode the kit's clock gates pass no edge there. In the timer that sign-off uses, with
-the layout read from its DEF and the flop libraries without the gates' condition, every
-reference register equals sign-off's in both modes at all three corners. Read back with the
+The constraints were first resolved in the layout tool, which picked another reference
+register than sign-off for the tile's functional constraints at SS, and then in OpenSTA from
+the netlists alone, which picked others in 9 of the 12 mode and corner pairs. Without the LEFs
+it counts the tiles' clock pins among the top's registers, and in shift mode the kit's clock
+gates pass no edge there. In OpenROAD, the timer that sign-off uses, with the layout read from
+its DEF and the flop libraries without the gates' condition, every reference register equals
+sign-off's in both modes at all three corners. Read back with the
 hand-off files alone, the constraints give sign-off's worst slack (``make check-handoff-tile``
 against the tile's release run r47, ``-top`` against run r51):
 
