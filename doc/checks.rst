@@ -206,9 +206,10 @@ are written to ``view_agreement.CORNER.csv``.
 Results
 -------
 
-Figures of the released layouts, from the project checks of run r46, a ``make signoff`` of
-a clean checkout of commit 5962d5c, whose layout release 1.0 (commit 83672ac) keeps. Each
-check ran on that run's sign-off netlist and parasitics.
+Figures of the released layouts, from the project checks of run r52, the ``make signoff`` of
+a clean checkout of commit 954fb82 that made release 1.1. Each check ran on that run's
+sign-off netlist and parasitics and on its hand-off. The layout is byte-equal to that of
+release 1.0, and every figure below equals that of run r46.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +257,12 @@ check ran on that run's sign-off netlist and parasitics.
    * - Four-state start-up
      - not a tile check
      - pass, codes known from 268 cycles after the tx reset
+   * - Hand-off constraints against sign-off
+     - equal within 0.01 ps, both modes, SS, TT and FF
+     - equal within 0.01 ps, both modes, SS, TT and FF
+   * - Timing views against flat timing
+     - at least 0.99 ps more pessimistic at every port, SS and FF
+     - at least 0.63 ps more pessimistic at every port, SS and FF
 
 The tile's insertion and skew are its own share. The limits hold for the flat design from
 the top's ``tx_clk`` pin at the southwest corner. The insertion is counted with the port's

@@ -401,24 +401,34 @@ Liberty power, and each tile at its signed-off power.
      - 1.25% (run r46)
      - 1.28% (run r46)
 
-Power of the whole block at the testbench's sustained workload:
+Power of the whole block at the testbench's sustained workload (run r52):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Power
+     - Tile
+     - Top, sign-off's figure
+     - Top, the project's figure
    * - SS
-     - 116.6 mW, of which the top's own cells 9.1 mW (run r45)
+     - 4.55 mW
+     - 116.5 mW
+     - 107.1 mW
    * - TT
-     - 118.9 mW, of which the top's own cells 11.5 mW (run r46)
+     - 5.73 mW
+     - 118.9 mW
+     - 118.9 mW
    * - FF
-     - 122.3 mW, of which the top's own cells 14.9 mW (run r45)
+     - 7.46 mW
+     - 122.3 mW
+     - 136.1 mW
 
-The top's figures count each tile at the 5.73 mW of its own typical run at every corner, as
-sign-off takes a hardened block's power from that block's run, and each SRAM at its
-typical-only view, so they are estimates. The tile alone draws 4.55, 5.73 and 7.46 mW at SS,
-TT and FF. Runs r45 and r46 have byte-equal layouts.
+Sign-off's figure is the top's own power item at the corner of its configuration. It counts
+each tile at the 5.73 mW of the tile's own TT run, because it takes a hardened block's power
+from that block's run. The project's figure (``make power-corners``) takes that item and puts
+each of the eight tiles at its own power at the same corner instead, which is what the chip
+should budget. Both count each SRAM at its typical-only view and the allowance above, so
+they are estimates.
 
 Hand-off
 --------

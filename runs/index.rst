@@ -581,3 +581,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,411.8
      - 52.0%
      - 171a23e
+   * - r52
+     - both
+     - clean-checkout make signoff at 954fb82 with --release: SIGNOFF PASS at both levels, hand-off built, 20 project checks pass (release 1.1)
+     - +37.4 (top)
+     - 0
+     - +6.9 (FF, top)
+     - 0
+     - 0
+     - 3,411.8 (top)
+     - 52.0%
+     - 954fb82
