@@ -1,23 +1,12 @@
 import argparse
-import csv
 import os
 import re
 import sys
-import tempfile
 from collections import Counter
 from decimal import Decimal, InvalidOperation
 
-# DEF orientations as maps of a shape point around the pin's placement point
-ORIENTATIONS = {
-    "N": lambda x, y: (x, y),
-    "W": lambda x, y: (-y, x),
-    "S": lambda x, y: (-x, -y),
-    "E": lambda x, y: (y, -x),
-    "FN": lambda x, y: (-x, y),
-    "FW": lambda x, y: (y, x),
-    "FS": lambda x, y: (x, -y),
-    "FE": lambda x, y: (-y, -x),
-}
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "lib"))
+from tables import ORIENTATIONS, write_table
 
 SHOWN = 20  # failing pins printed, the rest are in the report
 COLUMNS = ["pin", "class", "result", "differences", "lef_direction", "def_direction",
@@ -310,18 +299,6 @@ def point_text(point):
     return "(" + " ".join(str(value) for value in point) + ")"
 
 
-def write_report(path, rows):
-    folder = os.path.dirname(os.path.abspath(path))
-    os.makedirs(folder, exist_ok=True)
-    handle, temporary = tempfile.mkstemp(dir=folder, suffix=".csv")
-    with os.fdopen(handle, "w", newline="") as out:
-        writer = csv.writer(out, lineterminator="\n")
-        writer.writerow(COLUMNS)
-        writer.writerows(rows)
-    os.chmod(temporary, 0o644)
-    os.replace(temporary, path)
-
-
 def main():
     parser = argparse.ArgumentParser(description="Compare a level's hand-off LEF with its final DEF, pin by pin.")
     parser.add_argument("lef")
@@ -382,7 +359,7 @@ def main():
                      len(lef_pin.shapes) if lef_pin else "", len(def_pin.shapes) if def_pin else "",
                      bounding_box(lef_pin), bounding_box(def_pin)])
     if args.report:
-        write_report(args.report, rows)
+        write_table(args.report, COLUMNS, rows)
 
     total = Counter()
     for kind in sorted(tally):

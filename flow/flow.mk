@@ -214,7 +214,7 @@ views-final-top: final-top
 
 # The serializer's pin order, read from the final DEF as it stands. The target depends on the
 # file and not on final-top, so that regenerating the order never starts a layout run.
-pin-order: $(TOP_DIR)/final.def flow/lib/pin_order.py
+pin-order: $(TOP_DIR)/final.def flow/lib/pin_order.py flow/lib/tables.py
 	python3 flow/lib/pin_order.py $(TOP_DIR)/final.def doc/dac_pin_order.csv
 
 # The top's own run reads the tile's passed run and its hand-off views, so the tile signs off

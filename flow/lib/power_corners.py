@@ -4,7 +4,8 @@ import json
 import os
 import re
 import sys
-import tempfile
+
+from tables import write_table
 
 TILES = 8
 TYPICAL = "TT"
@@ -150,20 +151,6 @@ def pairs(values, option):
     return found
 
 
-def write_csv(path, rows):
-    folder = os.path.dirname(os.path.abspath(path))
-    os.makedirs(folder, exist_ok=True)
-    handle, temporary = tempfile.mkstemp(dir=folder, suffix=".csv")
-    with os.fdopen(handle, "w", newline="") as out:
-        out.write(HEADER)
-        writer = csv.writer(out, lineterminator="\n")
-        writer.writerow(COLUMNS)
-        for row in rows:
-            writer.writerow([row[0]] + [f"{value:.3f}" for value in row[1:]])
-    os.chmod(temporary, 0o644)
-    os.replace(temporary, path)
-
-
 def main():
     parser = argparse.ArgumentParser(description="The top's power at each corner with every tile at that corner.")
     parser.add_argument("--top", action="append", required=True, metavar="CORNER=FOLDER",
@@ -224,7 +211,7 @@ def main():
     if failures:
         print(f"power corners: {len(failures)} failed, {args.csv} not written")
         sys.exit(1)
-    write_csv(args.csv, rows)
+    write_table(args.csv, COLUMNS, [[row[0]] + [f"{value:.3f}" for value in row[1:]] for row in rows], HEADER)
     print(f"power corners: 0 failed, {args.csv}")
 
 
