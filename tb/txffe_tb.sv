@@ -3174,6 +3174,15 @@ module txffe_tb;
     ring_capture(lane_address(2, REG_TAP_MAIN), value);
   endtask
 
+  // random updates to every lane and entry, with this share out of range, until stopped
+  function automatic void start_random_updates(int out_of_range_percent);
+    bc_lane_mask = 8'hFF;
+    bc_entry_mask = '1;
+    bc_out_of_range_percent = out_of_range_percent;
+    bc_random_until = NEVER;
+    bc_mode = BC_RANDOM;
+  endfunction
+
   // TEST: TX RESET ALONE
   task automatic configure_traffic();
     /*verilator unroll_disable*/
@@ -3231,11 +3240,7 @@ module txffe_tb;
     for (int round = 0; round < 2; round++) begin
       configure_traffic();
       read_back_configuration(6);
-      bc_lane_mask = 8'hFF;
-      bc_entry_mask = '1;
-      bc_out_of_range_percent = 5;
-      bc_random_until = NEVER;
-      bc_mode = BC_RANDOM;
+      start_random_updates(5);
       wait_tx(200);
 
       // the reset lands while updates arrive and, in the second round, while ring frames pass
@@ -3434,11 +3439,7 @@ module txffe_tb;
     int old_value;
     start_up(random_range(STREAM_TEST, 8, 24), random_range(STREAM_TEST, 8, 12));
     configure_traffic();
-    bc_lane_mask = 8'hFF;
-    bc_entry_mask = '1;
-    bc_out_of_range_percent = 5;
-    bc_random_until = NEVER;
-    bc_mode = BC_RANDOM;
+    start_random_updates(5);
     wait_tx(200);
 
     // the ring reset alone, with frames before it and one in its first cycle after
@@ -3532,11 +3533,7 @@ module txffe_tb;
     /*verilator unroll_disable*/
     for (int round = 0; round < 3; round++) begin
       configure_traffic();
-      bc_lane_mask = 8'hFF;
-      bc_entry_mask = '1;
-      bc_out_of_range_percent = 5;
-      bc_random_until = NEVER;
-      bc_mode = BC_RANDOM;
+      start_random_updates(5);
       wait_tx(150);
 
       // together, tx first, ring first
@@ -3801,11 +3798,7 @@ module txffe_tb;
     // forwarding in each file, then random traffic
     forwarding_groups(1);
     forwarding_groups(6);
-    bc_lane_mask = 8'hFF;
-    bc_entry_mask = '1;
-    bc_out_of_range_percent = 0;
-    bc_random_until = NEVER;
-    bc_mode = BC_RANDOM;
+    start_random_updates(0);
     wait_tx(300);
     bc_mode = BC_IDLE;
     wait_tx(8);
