@@ -592,3 +592,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,411.8 (top)
      - 52.0%
      - 954fb82
+   * - r53
+     - both
+     - function checks with the power run: bench, coverage, gate-level simulation and mutants pass, mutants 104, 27 and 103 caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1b326ec

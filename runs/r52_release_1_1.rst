@@ -25,7 +25,7 @@ mutant item. The top's item lists survivors 9 (the bridge's replay-note clear te
 (the second register file's read enable), and the tile's lists 27 and 103 (the product
 clock-gate enable terms). Both items pass with 96.7% of all mutants and 95% of the control
 mutants caught. In the runs with the extra bench, 104, 27 and 103 are caught by the power run
-(the function runs of 1b326ec), and 9 survives.
+(run r53), and 9 survives.
 
 Hand-off
 --------
