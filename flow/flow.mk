@@ -269,8 +269,9 @@ $(TOP_PARASITICS)/SS.spef: $(TOP_DIR)/final.sum signoff/txffe.toml | handoff-til
 
 # $(call handoff_constraints,LEVEL,FOLDER,DEF,LEFS,MACRO LIBS,BLOCK VIEWS) resolves the level's
 # constraints in one session for each mode and corner. The timer is the one sign-off times
-# with, since the register nearest the mean clock arrival is a tie that another timer can
-# break the other way.
+# with, reading the layout from its DEF as sign-off does, because the helper picks the
+# register nearest the mean clock arrival among what the session sees as registers, and the
+# other timers counted the tiles' clock pins or lost the registers behind the clock gates.
 handoff_constraints = $(foreach mode,func shift,$(foreach corner,SS TT FF,\
   HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) HANDOFF_SDC_IN=constraints/$(1).$(mode).sdc \
   HANDOFF_SDC_OUT=$(2)/$(1).$(mode).$(corner).sdc HANDOFF_DEF=$(3) HANDOFF_LEFS='$(4)' HANDOFF_MACRO_LIBS='$(5)' \
