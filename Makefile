@@ -151,6 +151,7 @@ $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha256
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
+include eco/eco.mk
 
 layout: $(LAYOUT_TARGETS)
 	@test -n '$(LAYOUT_TARGETS)' || { echo 'layout: no layout fragment (flow/flow.mk) in this checkout' >&2; exit 1; }

@@ -1,0 +1,90 @@
+# FUNCTIONAL ECO OF THE TOP
+# The released RTL and layout scripts stay as they are. The patches in eco/ are applied to a
+# copy of the RTL, the testbench and design.json, the copy is synthesized, and the changed
+# logic is moved into the released routed database of the top.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(RTL_FILES) $(BENCH_FILES) design.json
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL.txffe))
+ECO_SYNTH := $(ECO_DIR)/synth/txffe
+
+.PHONY: eco-source synth-eco
+
+# PATCHED COPY
+# design.json's paths to the RTL and the testbench are moved into the copy before the patches
+# are applied, so that the ECO's sign-off reads the patched files.
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk eco/design_copy.py,$(ECO_SRC))
+
+$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp $(RTL_FILES) $(ECO_SRC)/rtl/
+	cp $(BENCH_FILES) $(ECO_SRC)/tb/
+	python3 eco/design_copy.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json
+	$(foreach patch,$(ECO_PATCHES),(cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch --forward < $(CURDIR)/$(patch));)
+
+eco-source: $(ECO_SRC)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+$(ECO_SYNTH)/inputs.sha256: $(ECO_SRC)/design.json FORCE
+	$(call stamp,$(ECO_RTL) $(CONSTRAINT_FILES) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_SETTINGS) $(SDC.txffe) $(BLACKBOXES.txffe))
+
+$(ECO_SYNTH)/txffe.v: $(ECO_SYNTH)/inputs.sha256
+	rm -rf $(@D)/stages
+	$(call synthesize,txffe,$(@D),$(SDC.txffe),$(ECO_RTL),$(BLACKBOXES.txffe)) \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }
+	$(call synthesis_summary,$(@D))
+
+synth-eco: $(ECO_SYNTH)/txffe.v
+
+# CONE PATCH
+# The endpoints of the three changed modules whose logic differs from the routed netlist's,
+# and the cells that rebuild them.
+ECO_PATCH := $(ECO_DIR)/cone_patch.tcl
+ECO_SCOPE := u_bridge_ring.* u_bridge_tx.* u_ring_node.*
+ECO_LIBERTY := $(CELL_LIBS) $(MACRO_LIBS) $(VIEW_DIR)/txffe_tile_slow.lib
+
+$(ECO_PATCH): $(ECO_SYNTH)/txffe.v $(TOP_DIR)/final.sum eco/cone_patch.py
+	python3 eco/cone_patch.py $(ECO_SYNTH)/txffe.v $(TOP_DIR)/final.v $@ $(addprefix --lib ,$(ECO_LIBERTY)) \
+	  $(addprefix --scope ,$(ECO_SCOPE)) --report $(ECO_DIR)/cone_patch.csv
+
+# LAYOUT
+# The ECO starts from the released top's routed database and writes its own route, eco and
+# final stages beside it. It runs again only when its inputs' content changes.
+ECO_TOP_DIR := $(ECO_DIR)/txffe
+ECO_INPUTS := $(TOP_LATE_INPUTS) $(CELL_CUTS) eco/functional_eco.tcl $(ECO_PATCH) $(TOP_DIR)/eco.sum
+
+.PHONY: eco-top gds-eco-top
+eco-top: final-top $(ECO_PATCH) $(CELL_CUTS)
+	@mkdir -p $(ECO_TOP_DIR)
+	cp $(CELL_CUTS) $(ECO_DIR)/cell_cuts.tcl
+	@sum=$$(cat $(ECO_INPUTS) | sha256sum | cut -d' ' -f1; echo '$(LAYOUT_VERSION)'); \
+	if [ -f $(ECO_TOP_DIR)/final.odb ] && [ "$$sum" = "$$(cat $(ECO_TOP_DIR)/final.sum 2>/dev/null)" ]; then \
+	  echo "txffe functional ECO: inputs unchanged, results kept"; \
+	else \
+	  rm -f $(ECO_TOP_DIR)/final.sum; \
+	  echo "txffe functional ECO: running, log in $(ECO_TOP_DIR)/final.log"; \
+	  FLOW_LEVEL=txffe FLOW_STAGE=patch FLOW_OUT=$(ECO_TOP_DIR) FLOW_NETLIST=$(ECO_SYNTH)/txffe.v FLOW_SDC=$(TOP_SDC) \
+	    ECO_START=$(TOP_DIR)/eco.odb ECO_PATCH=$(ECO_PATCH) \
+	    $(call place_and_route,eco/functional_eco.tcl,$(ECO_TOP_DIR)/final.log) > $(ECO_TOP_DIR)/final.out 2>&1 \
+	    || { tail -40 $(ECO_TOP_DIR)/final.out; exit 1; }; \
+	  grep '^figure \|^eco: ' $(ECO_TOP_DIR)/final.log || true; \
+	  echo $$sum > $(ECO_TOP_DIR)/final.sum; \
+	fi
+
+# The GDS as the released top's, with the tiles' own GDS.
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.sum $(TILE_DIR)/final.gds flow/lib/gds.py
+	$(GDS_PYTHON) flow/lib/gds.py --def $(ECO_TOP_DIR)/final.def --top txffe --out $@ \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+	    --gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --lef $(abspath $(VIEW_DIR)/txffe_tile.lef) --block txffe_tile=$(TILE_DIR)/final.gds \
+	  $(addprefix --lef ,$(abspath $(SRAM_LEFS))) --allow-empty 'fake*' > $(ECO_TOP_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_DIR)/gds.log; exit 1; }
+	tail -3 $(ECO_TOP_DIR)/gds.log
+
+gds-eco-top: eco-top gds-tile
+	$(MAKE) --no-print-directory $(ECO_TOP_DIR)/final.gds
