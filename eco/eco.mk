@@ -56,8 +56,8 @@ $(ECO_PATCH): $(ECO_SYNTH)/txffe.v $(TOP_DIR)/final.sum eco/cone_patch.py
 ECO_TOP_DIR := $(ECO_DIR)/txffe
 ECO_INPUTS := $(TOP_LATE_INPUTS) $(CELL_CUTS) eco/functional_eco.tcl $(ECO_PATCH) $(TOP_DIR)/eco.sum
 
-.PHONY: eco-top gds-eco-top
-eco-top: final-top $(ECO_PATCH) $(CELL_CUTS)
+.PHONY: functional-eco-top gds-functional-eco-top
+functional-eco-top: final-top $(ECO_PATCH) $(CELL_CUTS)
 	@mkdir -p $(ECO_TOP_DIR)
 	cp $(CELL_CUTS) $(ECO_DIR)/cell_cuts.tcl
 	@sum=$$(cat $(ECO_INPUTS) | sha256sum | cut -d' ' -f1; echo '$(LAYOUT_VERSION)'); \
@@ -86,5 +86,21 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.sum $(TILE_DIR)/final.gds flow/li
 	  || { tail -20 $(ECO_TOP_DIR)/gds.log; exit 1; }
 	tail -3 $(ECO_TOP_DIR)/gds.log
 
-gds-eco-top: eco-top gds-tile
+gds-functional-eco-top: functional-eco-top gds-tile
 	$(MAKE) --no-print-directory $(ECO_TOP_DIR)/final.gds
+
+# EQUIVALENCE
+# The ECO's final netlist against the patched RTL, with scan_en held low and without the scan
+# outputs, guided by the patched synthesis.
+ECO_EQUIVALENCE := $(ECO_DIR)/equivalence
+
+.PHONY: equivalence-eco
+equivalence-eco: $(ECO_EQUIVALENCE)/pass
+
+$(ECO_EQUIVALENCE)/inputs.sha256: $(ECO_TOP_DIR)/final.sum $(ECO_SYNTH)/txffe.v FORCE
+	$(call stamp,$(ECO_TOP_DIR)/final.v $(ECO_SYNTH)/txffe.v $(ECO_RTL) $(EQUIVALENCE_SCRIPTS) tools/tools.mk,$(EQUIVALENCE_SETTINGS) txffe $(CLOCKS.txffe) $(BLACKBOXES.txffe) $(SCAN_OUTPUTS))
+
+$(ECO_EQUIVALENCE)/pass: $(ECO_EQUIVALENCE)/inputs.sha256
+	rm -f $@
+	$(call prove_equivalence,txffe,$(@D),$(ECO_TOP_DIR)/final.v,$(ECO_RTL),$(BLACKBOXES.txffe),$(CLOCKS.txffe),$(ECO_SYNTH),1,$(SCAN_OUTPUTS))
+	touch $@
