@@ -104,3 +104,10 @@ $(ECO_EQUIVALENCE)/pass: $(ECO_EQUIVALENCE)/inputs.sha256
 	rm -f $@
 	$(call prove_equivalence,txffe,$(@D),$(ECO_TOP_DIR)/final.v,$(ECO_RTL),$(BLACKBOXES.txffe),$(CLOCKS.txffe),$(ECO_SYNTH),1,$(SCAN_OUTPUTS))
 	touch $@
+
+# CI
+# The ECO's function checks on the patched copy, beside those of the released design.
+CI_TARGETS += signoff-function-eco
+.PHONY: signoff-function-eco
+signoff-function-eco: eco-source
+	signoff run signoff/txffe_eco.toml --only lock,design,bench --out build/signoff/ci-function-txffe_eco
