@@ -229,9 +229,9 @@ picture-routed-top: final-top
 
 # HAND-OFF
 # What the chip receives, one folder a level: the GDS, the abstract and the final DEF, the
-# netlist, sign-off's parasitics, the timing views with a guard band, and the constraints of
-# each mode and corner with every port budget resolved to plain SDC. Everything in it is built
-# here, so that make handoff runs from a clean checkout.
+# logical and the physical netlist, sign-off's parasitics, the timing views with a guard band,
+# and the constraints of each mode and corner with every port budget resolved to plain SDC.
+# Everything in it is built here, so that make handoff runs from a clean checkout.
 HANDOFF_ROOT := build/handoff
 TILE_HANDOFF := $(HANDOFF_ROOT)/txffe_tile
 TOP_HANDOFF := $(HANDOFF_ROOT)/txffe
@@ -280,16 +280,24 @@ handoff_constraints = $(foreach mode,func shift,$(foreach corner,SS TT FF,\
   flow/handoff/constraints.tcl > $(2)/$(1).$(mode).$(corner).sdc.log 2>&1 \
   || { tail -n 5 $(2)/$(1).$(mode).$(corner).sdc.log; exit 1; };))
 
-# $(call handoff_files,LEVEL,FOLDER,LAYOUT FOLDER,VIEW FOLDER,PARASITICS)
+# $(call handoff_netlists,LEVEL,FOLDER,DEF,LEFS) writes both netlists from the final DEF: the
+# physical one with every cell and its supply pins for LVS, and the logical one without the
+# physical-only cells for timing and simulation.
+handoff_netlists = HANDOFF_LEVEL=$(1) HANDOFF_DEF=$(3) HANDOFF_LEFS='$(4)' HANDOFF_PHYSICAL_CELLS='$(PHYSICAL_CELLS)' \
+  HANDOFF_NETLIST=$(2)/$(1).v HANDOFF_PG_NETLIST=$(2)/$(1).pg.v $(OPENROAD) -no_init -no_splash -exit -threads 4 \
+  flow/handoff/netlists.tcl > $(2)/$(1).netlists.log 2>&1 || { tail -n 5 $(2)/$(1).netlists.log; exit 1; }; \
+  grep '^netlists of ' $(2)/$(1).netlists.log
+
+# $(call handoff_files,LEVEL,FOLDER,LAYOUT FOLDER,NETLIST FOLDER,VIEW FOLDER,PARASITICS,LEFS)
 define handoff_files
 	@mkdir -p $(2)
 	cp $(3)/final.gds $(2)/$(1).gds
 	cp $(3)/final.def $(2)/$(1).def
-	cp $(3)/final.v $(2)/$(1).v
-	cp $(4)/$(1).lef $(2)/$(1).lef
-	$(foreach corner,SS TT FF,cp $(5)/$(corner).spef $(2)/$(1)_$(corner).spef;)
+	@$(call handoff_netlists,$(1),$(2),$(4)/final.def,$(7))
+	cp $(5)/$(1).lef $(2)/$(1).lef
+	$(foreach corner,SS TT FF,cp $(6)/$(corner).spef $(2)/$(1)_$(corner).spef;)
 	$(foreach role,slow typical fast,$(HANDOFF_PYTHON) flow/handoff/view_guard.py --guard-ps $(VIEW_GUARD_PS) \
-	  $(4)/$(1)_$(role).lib $(2)/$(1)_$(role).lib;)
+	  $(5)/$(1)_$(role).lib $(2)/$(1)_$(role).lib;)
 endef
 
 # $(call handoff_close,LEVEL,FOLDER) compares the abstract's pins with the layout's and lists
@@ -300,17 +308,31 @@ define handoff_close
 	cat $(2)/files.txt
 endef
 
-handoff-tile: gds-tile views-final-tile $(TILE_PARASITICS)/SS.spef $(CLOCK_GATE_COPIES)
-	$(call handoff_files,txffe_tile,$(TILE_HANDOFF),$(TILE_DIR),$(VIEW_DIR),$(TILE_PARASITICS))
-	@$(call handoff_constraints,txffe_tile,$(TILE_HANDOFF),$(TILE_DIR)/final.def,,,)
+# Each level is handed off from the folders below, the frozen layout's by default. A
+# database from a functional ECO in another folder is handed off by naming its folders here:
+# the layout (final GDS and DEF), the DEF that the netlists are written from, the views and
+# sign-off's parasitics.
+TILE_HANDOFF_LAYOUT ?= $(TILE_DIR)
+TILE_HANDOFF_NETLIST ?= $(TILE_HANDOFF_LAYOUT)
+TILE_HANDOFF_VIEWS ?= $(VIEW_DIR)
+TILE_HANDOFF_PARASITICS ?= $(TILE_PARASITICS)
+
+handoff-tile: gds-tile views-final-tile $(TILE_HANDOFF_PARASITICS)/SS.spef $(CLOCK_GATE_COPIES)
+	$(call handoff_files,txffe_tile,$(TILE_HANDOFF),$(TILE_HANDOFF_LAYOUT),$(TILE_HANDOFF_NETLIST),$(TILE_HANDOFF_VIEWS),$(TILE_HANDOFF_PARASITICS),)
+	@$(call handoff_constraints,txffe_tile,$(TILE_HANDOFF),$(TILE_HANDOFF_LAYOUT)/final.def,,,)
 	$(call handoff_close,txffe_tile,$(TILE_HANDOFF))
 
 TOP_VIEW_DIR := $(TOP_DIR)/views
 TOP_MACRO_LEFS := $(SRAM_LEFS) $(TILE_HANDOFF)/txffe_tile.lef
 
-handoff-top: gds-top views-final-top handoff-tile $(TOP_PARASITICS)/SS.spef $(CLOCK_GATE_COPIES)
-	$(call handoff_files,txffe,$(TOP_HANDOFF),$(TOP_DIR),$(TOP_VIEW_DIR),$(TOP_PARASITICS))
-	@$(call handoff_constraints,txffe,$(TOP_HANDOFF),$(TOP_DIR)/final.def,$(TOP_MACRO_LEFS),$(MACRO_LIBS),$(TILE_HANDOFF)/txffe_tile)
+TOP_HANDOFF_LAYOUT ?= $(TOP_DIR)
+TOP_HANDOFF_NETLIST ?= $(TOP_HANDOFF_LAYOUT)
+TOP_HANDOFF_VIEWS ?= $(TOP_VIEW_DIR)
+TOP_HANDOFF_PARASITICS ?= $(TOP_PARASITICS)
+
+handoff-top: gds-top views-final-top handoff-tile $(TOP_HANDOFF_PARASITICS)/SS.spef $(CLOCK_GATE_COPIES)
+	$(call handoff_files,txffe,$(TOP_HANDOFF),$(TOP_HANDOFF_LAYOUT),$(TOP_HANDOFF_NETLIST),$(TOP_HANDOFF_VIEWS),$(TOP_HANDOFF_PARASITICS),$(TOP_MACRO_LEFS))
+	@$(call handoff_constraints,txffe,$(TOP_HANDOFF),$(TOP_HANDOFF_LAYOUT)/final.def,$(TOP_MACRO_LEFS),$(MACRO_LIBS),$(TILE_HANDOFF)/txffe_tile)
 	$(call handoff_close,txffe,$(TOP_HANDOFF))
 
 # POWER PER CORNER
