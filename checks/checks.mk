@@ -131,12 +131,21 @@ project-checks:
 
 
 # HAND-OFF
-# The generated constraints, read with the hand-off's netlist, parasitics and views and the
-# kit's Liberty alone, must give sign-off's worst setup and hold in every mode and corner.
-# They run in the timer that sign-off times with. The timing views must be at least as
-# pessimistic as flat routed timing at every port, at SS and FF.
+# The generated constraints, read with the hand-off's logical netlist, parasitics and views
+# and the kit's Liberty alone, must give sign-off's worst setup and hold in every mode and
+# corner, with every cell linked. They run in the timer that sign-off times with. The physical
+# netlist must connect every supply pin, and both netlists must hold the same instances
+# besides the physical-only cells. The timing views must be at least as pessimistic as flat
+# routed timing at every port, at SS and FF.
 HANDOFF_CORNERS := SS TT FF
 CHECK_HANDOFF_ROOT ?= build/handoff
+
+# $(call netlist_check,LEVEL,LEFS)
+netlist_check = out=$(CHECK_DIR)/$(1)/netlist_agreement.out; mkdir -p $(CHECK_DIR)/$(1); \
+  if python3 checks/netlist_agreement.py $(CHECK_HANDOFF_ROOT)/$(1)/$(1).v $(CHECK_HANDOFF_ROOT)/$(1)/$(1).pg.v \
+    --physical-cells '$(PHYSICAL_CELLS)' $(addprefix --lef ,$(KIT_LEFS) $(2)) > $$out 2>&1; \
+  then grep -E '^(PASS|FAIL) |failed$$' $$out; \
+  else grep -E '^(PASS|FAIL) |^  |failed$$|missing input$$' $$out || tail -n 5 $$out; false; fi
 
 # $(call timer_session,SCRIPT,LOG)
 timer_session = sta -no_init -no_splash -exit $(1) > $(2) 2>&1
@@ -150,7 +159,9 @@ run_handoff_check = out=$(CHECK_DIR)/$(1)/handoff_timing.$(2).$(3).out; mkdir -p
   then grep -E '^(PASS|FAIL) |failed$$' $$out; \
   else grep -E '^(PASS|FAIL) |failed$$|missing input$$' $$out || tail -n 5 $$out; false; fi
 
+# $(call each_handoff,LEVEL,LEFS)
 each_handoff = failed=0; \
+  $(call netlist_check,$(1),$(2)) || failed=1; \
   for mode in $(TIMING_MODES); do for corner in $(HANDOFF_CORNERS); do \
     $(call run_handoff_check,$(1),$$mode,$$corner) || failed=1; \
   done; done; \
@@ -159,9 +170,9 @@ each_handoff = failed=0; \
 .PHONY: check-handoff-tile check-handoff-top check-views-tile check-views-top
 
 check-handoff-tile:
-	@$(call each_handoff,txffe_tile)
+	@$(call each_handoff,txffe_tile,)
 check-handoff-top:
-	@$(call each_handoff,txffe)
+	@$(call each_handoff,txffe,$(CHECK_HANDOFF_ROOT)/txffe_tile/txffe_tile.lef)
 
 # $(call each_view,LEVEL) times both sides at each corner, then compares them port group by
 # port group.

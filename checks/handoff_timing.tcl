@@ -40,10 +40,32 @@ foreach macro [check::macros] {
 foreach view $views {
   read_liberty $view
 }
-read_verilog $netlist
-link_design $level
-read_spef $spef
-read_sdc $sdc
+
+# LINK
+# A cell or module that no library defines is linked as a black box, with a warning only, and
+# its paths are lost. The messages of the netlist, parasitics and constraints are caught, shown
+# and searched, and any warning of a missing, unlinked or black-box cell or module fails.
+sta::redirect_string_begin
+set stopped [catch {
+  read_verilog $netlist
+  link_design $level
+  read_spef $spef
+  read_sdc $sdc
+} problem]
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+set unlinked [lsearch -all -inline -regexp [split $messages \n] \
+  {(?i)^(warning|error).*(black box|not found|unlinked|not linked|unresolved)}]
+set detail "[llength $unlinked] warnings of a missing or black-box cell or module while reading\
+  [file tail $netlist], its SPEF and constraints"
+if {[llength $unlinked]} {
+  append detail ", the first: [lindex $unlinked 0]"
+}
+check::verdict [expr {[llength $unlinked] == 0}] "$mode link" $detail
+if {$stopped} {
+  check::verdict 0 "$mode read" $problem
+  check::finish "hand-off timing in $mode at $corner"
+}
 
 # AGAINST SIGN-OFF
 # Sign-off's figures for this mode and corner come from its report, in ns.
