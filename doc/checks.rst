@@ -62,10 +62,17 @@ Checks and limits
      - none
      - Interface specification, Clocks and resets, Sweep and ready
    * - ``check-handoff-tile``, ``-top``
-     - Worst setup and hold slack from the hand-off files alone (netlist, SPEF, generated
-       constraints, the kit's Liberty and the SRAM and tile views), both modes, SS, TT and FF
-     - equal to sign-off's within 0.05 ps, no helper called and no file sourced
+     - Worst setup and hold slack from the hand-off files alone (logical netlist, SPEF,
+       generated constraints, the kit's Liberty and the SRAM and tile views), both modes, SS,
+       TT and FF, and the timer's warnings while it reads them
+     - equal to sign-off's within 0.05 ps, no helper called, no file sourced, no warning of a
+       missing or black-box cell or module
      - Integration notes, Constraints
+   * - ``check-handoff-tile``, ``-top``
+     - Supply pins of the physical netlist, and the instances of both netlists
+     - every supply pin on ``VDD`` or ``VSS``, the same instances, masters and signal
+       connections besides the fill, taps and decaps
+     - Integration notes, Netlists
    * - ``check-views-tile``, ``-top``
      - Setup and hold slack of every input and clock-to-output slack of every output, from
        the hand-off timing view and from the flat routed layout, SS and FF
@@ -92,7 +99,8 @@ Inputs
 * The hand-off checks read the hand-off folders (``build/handoff/LEVEL``) and the kit's flop
   libraries without the clock gates' condition (``build/handoff/kit``). The constraint check
   compares with the figures in the level's sign-off report, and the view check times its flat
-  side on the sign-off run's netlist and SPEF.
+  side on the sign-off run's netlist and SPEF. The netlist check reads both netlists of the
+  level with the kit's LEFs and, at the top, the tile's hand-off LEF.
 
 Each check writes its output, log and reports into ``build/checks/LEVEL/``.
 
@@ -191,6 +199,22 @@ reads nothing but the hand-off files, the kit's Liberty and the views of the blo
 fails on a line that sources a file or calls the sign-off helper, and on a worst setup or hold
 slack that differs from sign-off's figure for that mode and corner by 0.05 ps or more.
 
+The timer links a cell that no library defines as an empty black box and only warns, so its
+paths are lost without a failure. The check therefore catches every message printed while the
+netlist, SPEF and constraints are read, shows them, and fails on a warning or error that names
+a black box or something not found, unlinked or unresolved. The timer warns once for each
+missing master.
+
+Hand-off netlists
+~~~~~~~~~~~~~~~~~
+
+The physical netlist must declare ``VDD`` and ``VSS`` as ports, and every master in it must
+have a LEF with supply pins. Each pin that the LEF marks as power must be connected to
+``VDD``, and each ground pin to ``VSS``. The logical netlist must hold no instance of a
+physical-only master and no supply connection. Its instances must be exactly those of the
+physical netlist that are not fill, taps or decaps, each with the same master and the same
+connection at every signal pin, and both must have the same ports and assigns.
+
 Timing views
 ~~~~~~~~~~~~
 
@@ -263,6 +287,18 @@ release 1.0, and every figure below equals that of run r46.
    * - Timing views against flat timing
      - at least 0.99 ps more pessimistic at every port, SS and FF
      - at least 0.63 ps more pessimistic at every port, SS and FF
+   * - Hand-off link warnings
+     - none, both modes, SS, TT and FF
+     - none, both modes, SS, TT and FF
+   * - Hand-off netlists
+     - 60,820 instances with 121,640 supply pins, all on ``VDD`` or ``VSS``, and 13,427
+       logical instances that agree
+     - 967,551 instances with 1,935,102 supply pins, all on ``VDD`` or ``VSS``, and 25,334
+       logical instances that agree
+
+The last two rows came after release 1.1. They ran on the hand-off built again from the same
+layout, with its logical netlists, and the hand-off constraints met run r52's sign-off figures
+within 0.01 ps again.
 
 The tile's insertion and skew are its own share. The limits hold for the flat design from
 the top's ``tx_clk`` pin at the southwest corner. The insertion is counted with the port's
@@ -279,7 +315,7 @@ How each check was seen to fail
 
 Each check was run once on a bad copy of its input, with the copy given through the make
 variables ``CHECK_SIGNOFF_DIR``, ``CHECK_DEF.LEVEL``, ``CHECK_NETLIST.LEVEL``,
-``CHECK_CONSTRAINTS`` or ``RTL.txffe``.
+``CHECK_CONSTRAINTS``, ``CHECK_HANDOFF_ROOT`` or ``RTL.txffe``.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +368,22 @@ variables ``CHECK_SIGNOFF_DIR``, ``CHECK_DEF.LEVEL``, ``CHECK_NETLIST.LEVEL``,
    * - Timing views
      - The tile's views as written, without the guard band
      - ``FAIL scan_out[1] clock to output early: view slack 163.59 ps above flat 163.58 ps``
+   * - Hand-off link warnings
+     - The tile's hand-off with the layout flow's final netlist, which holds the fill and taps,
+       as its logical netlist
+     - ``FAIL func link: 7 warnings of a missing or black-box cell or module while reading
+       txffe_tile.v, its SPEF and constraints, the first: Warning 198: ... line 14301, module
+       FILLER_ASAP7_75t_R not found. Creating black box for FILLER_0_1017.`` in every mode
+       and corner, while setup and hold still equalled sign-off's
+   * - Hand-off netlists
+     - The same copy, and one whose physical netlist leaves the ``VSS`` pin of the tie cell
+       ``_22651_`` open and whose logical netlist lacks the clock buffer
+       ``clkbuf_0__01653_``
+     - ``FAIL physical-only: 47393 instances of TAPCELL* FILLER* DECAP* in the logical
+       netlist``, and ``FAIL supply pins: 121640 supply pins, 1 not on VDD or VSS`` with
+       ``FAIL instances: 13426 in the logical netlist, 13427 besides the physical-only ones``.
+       The missing buffer also failed the link item on the SPEF's ``Warning 1648: ...
+       instance clkbuf_0__01653_:A not found.``
 
 The flat read of a tile copy's SPEF at its path was tried on a top made of one tile copy,
 with a hand-written SPEF for the wires between its ports and the tile's pins. It gave the
@@ -344,3 +396,6 @@ Not run
   constraints set no limit.
 * The scan check does not tell which clock a chain shifts on, because both clocks come from
   one source. The floorplan check in CI traces that.
+* The hand-off's physical netlists have not been compared with the GDS by an LVS run of our
+  own, and the hand-off's logical netlists have not been simulated. The scan check still
+  reads the sign-off runs' netlists.

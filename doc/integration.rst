@@ -394,12 +394,12 @@ Liberty power, and each tile at its signed-off power.
      - Static drop, VSS
    * - ``txffe_tile``
      - 1.0%
-     - 0.60% (run r32)
-     - 0.59% (run r32)
+     - 0.60% (run r52)
+     - 0.59% (run r52)
    * - ``txffe``
      - 1.5%
-     - 1.25% (run r46)
-     - 1.28% (run r46)
+     - 1.25% (run r52)
+     - 1.28% (run r52)
 
 Power of the whole block at the testbench's sustained workload (run r52):
 
@@ -435,10 +435,16 @@ Hand-off
 
 ``make handoff`` builds the hand-off of both levels from a clean checkout into
 ``build/handoff/txffe`` and ``build/handoff/txffe_tile``. It runs the layout to GDS where the
-build lacks it, sign-off's parasitics extraction in a run of its own, the timing views and the
-constraints, and ends by comparing every pin of each abstract with its final DEF. Nothing of
-it is committed. Every file is listed with its size in ``files.txt`` beside it, and in the
-run record of release 1.1.
+build lacks it, sign-off's parasitics extraction in a run of its own, the netlists, the timing
+views and the constraints, and ends by comparing every pin of each abstract with its final
+DEF. Nothing of it is committed. Every file is listed with its size in ``files.txt`` beside
+it.
+
+Each level is taken from the frozen layout's folders unless make is given others, as a
+functional ECO's database will need: ``TILE_HANDOFF_LAYOUT`` (final GDS and DEF),
+``TILE_HANDOFF_NETLIST`` (the DEF that the netlists are written from, by default the layout's),
+``TILE_HANDOFF_VIEWS`` and ``TILE_HANDOFF_PARASITICS``, and the same four with ``TOP_`` for the
+top.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +460,11 @@ run record of release 1.1.
    * - ``txffe.def``
      - Final DEF, from which the DAC pin order is read
    * - ``txffe.v``
-     - Final netlist with the scan chains stitched, fill and taps
+     - Logical netlist of the final layout with the scan chains stitched, without fill, taps
+       and decaps, for timing and simulation
+   * - ``txffe.pg.v``
+     - Physical netlist of the final layout, every cell and macro with its ``VDD`` and
+       ``VSS`` pins connected as in the layout, for LVS
    * - ``txffe_SS.spef``, ``txffe_TT.spef``, ``txffe_FF.spef``
      - Sign-off's own extraction of the final layout, one file a corner. The kit has one set
        of extraction rules, so the three files are equal.
@@ -467,6 +477,41 @@ run record of release 1.1.
      - Every pin of the abstract against the final DEF
    * - ``txffe_tile.*``
      - The same files for the lane tile, whose abstract closes M1 to M6 over its outline
+
+Netlists
+~~~~~~~~
+
+Both netlists are written from the final DEF in one session. The physical netlist holds
+every instance of the layout, and each cell's, SRAM's and tile's supply pins are connected to
+``VDD`` and ``VSS`` as the DEF's supply nets connect them. The logical netlist is the same
+design after the fill, tap and decap instances are deleted. These are found by their masters
+(``FILLER*``, ``TAPCELL*``, ``DECAP*``) and carry no logic. The tie cells stay, and no supply
+pin is written.
+
+The chip's timer and simulator should read the logical netlist. Every instance in it has a
+Liberty view in the kit, the SRAM views or, at the top, the tile's views, so it links without
+a black box. The physical netlist is the one for LVS against the GDS. The top's netlists hold
+each tile as one instance of ``txffe_tile``, whose contents are in the tile's own netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances, physical netlist
+     - Fill and taps removed
+     - Instances, logical netlist
+   * - ``txffe_tile``
+     - 60,820
+     - 46,918 fill and 475 taps
+     - 13,427
+   * - ``txffe``
+     - 967,551
+     - 937,568 fill and 4,649 taps
+     - 25,334
+
+The layout has no decap cells. Compared once, instance by instance, the logical netlists hold
+the same instances, masters and connections as the layout flow's own final netlists without
+their fill and taps.
 
 Constraints
 ~~~~~~~~~~~
@@ -490,10 +535,12 @@ libraries without that condition on the clock arc, and so do the hand-off's cons
 their check. ``make handoff`` writes such copies into ``build/handoff/kit``, and the chip's
 timer needs the same in shift mode.
 
-Read with nothing but the hand-off netlist, parasitics and constraints, the kit's Liberty with
-those copies, the SRAM views and the tile's hand-off views, the timer gives sign-off's worst
-setup and hold in both modes at SS, TT and FF, to 0.01 ps (``make check-handoff-tile``, ``-top``,
-runs r50 and r51).
+Read with nothing but the hand-off's logical netlist, parasitics and constraints, the kit's
+Liberty with those copies, the SRAM views and the tile's hand-off views, the timer links every
+instance, warns of no black box, and gives sign-off's worst setup and hold in both modes at SS,
+TT and FF, to 0.01 ps (``make check-handoff-tile``, ``-top``). The constraints were checked so
+in runs r50 and r51, and the logical netlists of release 1.1's layout against the sign-off
+reports of run r52.
 
 Timing views
 ~~~~~~~~~~~~
