@@ -22,12 +22,15 @@ BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.jso
 BENCH_LONG_RUNS := '+test=busy_saturate +seed=1' '+test=reset_handshake +seed=1'
 
 # BUILD IN VERILATOR, AS SIGN-OFF DOES
+# Unique initial values let a run choose its start state with +verilator+rand+reset, as the
+# gate-level runs do.
 $(BENCH_DIR)/kit.vlt: $(KIT_CELL_MODELS)
 	@mkdir -p $(@D)
 	printf '`verilator_config\nlint_off -file "%s"\nlint_off -rule SPECIFYIGN -file "%s"\n' '$<' '$<' > $@
 
 $(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_DIR)/kit.vlt $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module $(BENCH_TOP) \
+	  --x-initial unique --x-assign unique \
 	  -Mdir $(BENCH_DIR)/obj -j $(BENCH_THREADS) $(BENCH_DIR)/kit.vlt -v $(KIT_CELL_MODELS) \
 	  $(addprefix -v ,$(MODEL_FILES)) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
