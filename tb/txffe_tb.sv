@@ -3746,6 +3746,209 @@ module txffe_tb;
     end
   endtask
 
+  // TEST: ACCESS WITHDRAWN BY A RING RESET, THEN A TX RESET
+  // A write to TAP_PRE1 is withdrawn by a ring reset in each ring cycle of its handshake and replay
+  // window. A write to TAP_POST1 follows as soon as the ring accepts one, and a tx reset comes in each
+  // tx cycle while it is in flight, or not at all. After the sweep TAP_PRE1 must hold its reset
+  // value, and TAP_POST1 the new write wherever the ring surely still waited for it. Without the tx
+  // reset the new write must land, and TAP_PRE1 may hold either value.
+  int withdraw_failures;
+  int withdraw_rounds;
+
+  function automatic void set_tx_period(real period);
+    tx_period = period;
+    hs_min = int'($floor(3.0 * tx_period / RING_PERIOD));
+    hs_max = int'($ceil(70.0 * tx_period / RING_PERIOD)) + 7;
+    capture_min = int'($floor(2.0 * tx_period / RING_PERIOD));
+  endfunction
+
+  // a byte of the answer that starts in the given ring cycle, or -1 while it has not been seen
+  function automatic int answer_byte_seen(int out_start, int index);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < ANSWERS; i++)
+      if (answer_start[i] == out_start && answer_length[i] > index) return int'(answer_bytes[i][index]);
+    return -1;
+  endfunction
+
+  task automatic wait_status_byte(input int start, output bit [7:0] status);
+    int seen;
+    seen = -1;
+    while (seen < 0 && rcyc < start + 30) begin
+      @(negedge ring_clk);
+      if (rcyc > start + 5) seen = answer_byte_seen(start + 4, 1);
+    end
+    if (seen < 0) begin
+      mismatch($sformatf("no status byte for the frame that started in ring cycle %0d", start));
+      seen = 8'hFF;
+    end
+    status = 8'(seen);
+  endtask
+
+  // STATUS is polled, because the slow clock makes the modelled bounds very long.
+  task automatic poll_status(input int bit_index, input bit level, input string what, output bit [31:0] value);
+    int polls;
+    polls = 0;
+    do begin
+      ring_read(ADDR_STATUS, value);
+      polls++;
+    end while (value[bit_index] !== level && polls < 2000);
+    if (value[bit_index] !== level) mismatch($sformatf("STATUS never showed %0s", what));
+  endtask
+
+  task automatic withdraw_capture(input bit [15:0] address, output bit [31:0] value);
+    byte_queue_t answer;
+    bit [31:0] status;
+    int start;
+    ring_burst(request(7'd0, CMD_CAPTURE, address, 32'd0), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS, start);
+    wait_answer(start, answer);
+    resolve_acceptance(answer_status(answer));
+    if (answer_status(answer) != STATUS_ACCEPTED)
+      mismatch($sformatf("capture of %04h with the bridge idle got status %02h", address, answer_status(answer)));
+    poll_status(2, 1'b1, "capture_done", status);
+    ring_read(ADDR_CAPTURE_DATA, value);
+  endtask
+
+  task automatic withdraw_round(int ring_offset, int tx_offset, int lane, bit trace);
+    byte_queue_t answer;
+    bit [31:0] value;
+    bit [31:0] first_value;
+    bit [31:0] second_value;
+    bit [31:0] first_seen;
+    bit [31:0] second_seen;
+    bit [7:0] status;
+    int first_start;
+    int second_start;
+    int attempts;
+    int reset_at;
+    int tx_base;
+    int tx_at;
+    int tx_at_ring;
+    bit [15:0] first_address;
+    bit [15:0] second_address;
+    string text;
+    first_address = lane_address(lane, REG_TAP_PRE1);
+    second_address = lane_address(lane, REG_TAP_POST1);
+    first_value = 32'(random_range(STREAM_TEST, 1, 127));
+    second_value = 32'(random_range(STREAM_TEST, 1, 127));
+    wait_ring_idle();
+
+    // the write, and a ring reset in a cycle of its handshake or replay window
+    ring_burst(request(7'd0, CMD_WRITE, first_address, first_value), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS, first_start);
+    reset_at = first_start + 7 + ring_offset;
+    set_ring_reset(reset_at, 8);
+    wait_answer(first_start, answer);
+    resolve_acceptance(answer_status(answer));
+
+    // the next write from the first cycle after the reset, again until the ring accepts it
+    attempts = 0;
+    ring_burst(request(7'd0, CMD_WRITE, second_address, second_value), 1,
+               FLAG_NO_MODEL | FLAG_ANY_STATUS | FLAG_EXACT_START, second_start, reset_at + 9);
+    forever begin
+      attempts++;
+      wait_status_byte(second_start, status);
+      if (status == STATUS_ACCEPTED || attempts >= 400) break;
+      wait_answer(second_start, answer);
+      resolve_acceptance(status);
+      ring_burst(request(7'd0, CMD_WRITE, second_address, second_value), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS,
+                 second_start);
+    end
+    if (status != STATUS_ACCEPTED) mismatch("the ring never accepted the write after its reset");
+
+    // the tx reset while the second write is in flight
+    tx_base = tx_of_ring(second_start + 7);
+    tx_at = tx_base + tx_offset;
+    if (tx_at <= cyc) tx_at = cyc + 1;
+    tx_at_ring = ring_of_tx(tx_at);
+    if (tx_offset >= 0) set_tx_reset(tx_at, 8);
+    wait_answer(second_start, answer);
+    resolve_acceptance(answer_status(answer));
+    if (tx_offset >= 0) begin
+      wait_tx_reset_done();
+      while (cyc < tx_release + SWEEP_CYCLES) @(negedge tx_clk);
+      poll_status(0, 1'b1, "tx_ready after the sweep", value);
+    end
+    poll_status(1, 1'b0, "the bridge idle", value);
+
+    withdraw_capture(first_address, first_seen);
+    withdraw_capture(second_address, second_seen);
+    withdraw_rounds++;
+    text = $sformatf("period %0.1f ns: first write (TAP_PRE1 = %0d) from ring cycle %0d, ring reset from ring cycle %0d (%0d after its last byte); second write (TAP_POST1 = %0d) accepted at attempt %0d from ring cycle %0d; tx reset from tx cycle %0d (%0d after the tx cycle of its last byte, about ring cycle %0d); after the sweep TAP_PRE1 %0d, TAP_POST1 %0d",
+                     tx_period, first_value, first_start, reset_at, ring_offset, second_value, attempts, second_start,
+                     tx_at, tx_at - tx_base, tx_at_ring, first_seen, second_seen);
+    if (tx_offset < 0) text = $sformatf("%0s, no tx reset", text.substr(0, find_text(text, "; tx reset") - 1));
+    if (trace) $display("withdraw: %0s", text);
+    if (tx_offset < 0) begin
+      if (first_seen != first_value && first_seen != 32'(staged_taps[lane].pre1)) begin
+        withdraw_failures++;
+        mismatch($sformatf("TAP_PRE1 is neither its old value %0d nor the withdrawn write: %0s", staged_taps[lane].pre1, text));
+      end
+      if (second_seen != second_value) begin
+        withdraw_failures++;
+        mismatch($sformatf("accepted write after a ring reset was not applied: %0s", text));
+      end
+    end else begin
+      if (first_seen != 32'd0) begin
+        withdraw_failures++;
+        mismatch($sformatf("withdrawn write applied after the sweep: %0s", text));
+      end
+      if (second_seen != second_value && (second_seen != 32'd0 || tx_at - tx_base <= 2)) begin
+        withdraw_failures++;
+        mismatch($sformatf("write the ring waited for was not applied after the sweep: %0s", text));
+      end
+    end
+    staged_taps[lane].pre1 = first_seen[6:0];
+    staged_taps[lane].post1 = second_seen[6:0];
+  endtask
+
+  task automatic test_reset_withdraw();
+    real periods [$];
+    real period;
+    int ring_last;
+    int tx_last;
+    int only_ring;
+    int only_tx;
+    int ring_stride;
+    int tx_stride;
+    int failures_before;
+    int rounds_before;
+    int lane;
+    bit trace;
+    if ($value$plusargs("tx_period_ns=%f", period)) periods.push_back(period);
+    else periods = {100.0};
+    if ($test$plusargs("all_periods")) periods = {100.0, 61.7, 37.3, 22.9, 13.7};
+    if (!$value$plusargs("ring_stride=%d", ring_stride)) ring_stride = 1;
+    if (!$value$plusargs("tx_stride=%d", tx_stride)) tx_stride = 1;
+    if (!$value$plusargs("only_ring=%d", only_ring)) only_ring = NEVER;
+    if (!$value$plusargs("only_tx=%d", only_tx)) only_tx = NEVER;
+    trace = $test$plusargs("trace_withdraw") || only_ring != NEVER;
+    set_tx_period(periods[0]);
+    start_up(8, 8);
+    lane = 0;
+
+    /*verilator unroll_disable*/
+    foreach (periods[p]) begin
+      wait_settled();
+      set_tx_period(periods[p]);
+      wait_tx(4);
+      ring_last = int'($ceil(12.0 * tx_period / RING_PERIOD)) + 14;
+      tx_last = 12 + int'($ceil(14.0 * RING_PERIOD / tx_period));
+      failures_before = withdraw_failures;
+      rounds_before = withdraw_rounds;
+      /*verilator unroll_disable*/
+      for (int ring_offset = -2; ring_offset <= ring_last; ring_offset += ring_stride) begin
+        if (only_ring != NEVER && ring_offset != only_ring) continue;
+        /*verilator unroll_disable*/
+        for (int tx_offset = -1; tx_offset <= tx_last; tx_offset += (tx_offset < 0) ? 1 : tx_stride) begin
+          if (only_tx != NEVER && tx_offset != only_tx) continue;
+          withdraw_round(ring_offset, tx_offset, lane, trace);
+          lane = (lane + 1) % LANES;
+        end
+      end
+      $display("withdraw: period %0.1f ns, %0d rounds (ring offsets -2 to %0d, no tx reset and tx offsets 0 to %0d), %0d failures",
+               tx_period, withdraw_rounds - rounds_before, ring_last, tx_last, withdraw_failures - failures_before);
+    end
+  endtask
+
   // TEST: POWER INTENT
   // Needs the monitors of the power run, which record the register files' ports and the tiles'
   // clock gates. Updates and captures read their file, forwarded ones and sets do not, and the
@@ -4022,6 +4225,8 @@ module txffe_tb;
       end
     end
     reset_drops = 0;
+    withdraw_failures = 0;
+    withdraw_rounds = 0;
     reads_checked = 0;
     edges_checked = 0;
     tx_reset_at = 0;
@@ -4143,6 +4348,14 @@ module txffe_tb;
 
   initial begin
     wait (settings_ready);
+    if (test_name == "reset_withdraw") begin
+      test_reset_withdraw();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
     if (test_name == "power") begin
       test_power();
       test_done = 1'b1;
@@ -4155,7 +4368,7 @@ module txffe_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     // The slow ring runs set their own tx_clk, because the sign-off period is appended to every run.
     if (!$value$plusargs("tx_period_ns=%f", tx_period)) begin
-      if (test_name == "ring_slow" || test_name == "busy_saturate") tx_period = 100.0;
+      if (test_name == "ring_slow" || test_name == "busy_saturate" || test_name == "reset_withdraw") tx_period = 100.0;
       else if (!$value$plusargs("period_ns=%f", tx_period)) tx_period = 1.0;
     end
     /*verilator unroll_disable*/
@@ -4175,6 +4388,7 @@ module txffe_tb;
     // Counting BUSY_COUNT to its limit takes 65,535 frames of nine ring cycles, about 6 ms.
     if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) begin
       if (test_name == "busy_saturate") watchdog_ns = 12_000_000;
+      else if (test_name == "reset_withdraw") watchdog_ns = 1_500_000_000;
       else watchdog_ns = (tx_period > 1.0) ? 4_000_000 : 400_000;
     end
     $display("test %s seed %0d tx_clk %0.3f ns ring_clk %0.1f ns phase %0.3f ns", test_name, seed, tx_period,
@@ -4197,6 +4411,7 @@ module txffe_tb;
         test_name != "reset_both" &&
         test_name != "busy_saturate" &&
         test_name != "reset_handshake" &&
+        test_name != "reset_withdraw" &&
         test_name != "power") begin
       mismatch($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
