@@ -256,7 +256,7 @@ def main():
 
     # NETS THAT THE ROUTED NETLIST ALREADY CARRIES
     # A net is reused only where its vector is far from constant, because two functions that
-    # differ in a rare condition give the same vector.
+    # differ in a rare condition give the same vector. An input port is read behind its buffer.
     def telling(signature):
         ones = bin(signature).count("1")
         return WIDTH // 20 < ones < WIDTH - WIDTH // 20
@@ -284,7 +284,8 @@ def main():
         if driver is None:
             sys.exit(f"patched net {net} has no driver")
         if driver[0] == "PORT":
-            return ["port", net]
+            same = by_signature.get(patched.signature(net))
+            return ["net", same] if same is not None else ["port", net]
         name, pin = driver
         master, connections = patched.instances[name]
         if patched.is_leaf_cell(master):

@@ -223,8 +223,9 @@ puts $handle [join [lsort $removed] \n]
 close $handle
 
 # PLACEMENT OF THE NEW CELLS
-# Each new cell starts at the mean of the pins that it connects to, a new register beside
-# the register whose clock leaf it shares, and only the new cells are legalized.
+# A new register starts on the register whose clock leaf it shares, to keep the leaf's wire
+# and slew as they were, and every other new cell at the mean of the pins that it connects
+# to. Only the new cells are legalized.
 proc eco_pin_point {iterm} {
   set inst [$iterm getInst]
   if {[$inst getPlacementStatus] eq "NONE"} {
@@ -237,10 +238,12 @@ proc eco_pin_point {iterm} {
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $created {
     set name [$inst getName]
-    set points {}
     if {[dict exists $near $name]} {
-      lappend points [eco_pin_point [[dict get $near $name] findITerm CLK]]
+      $inst setLocation {*}[[dict get $near $name] getLocation]
+      $inst setPlacementStatus PLACED
+      continue
     }
+    set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
@@ -308,7 +311,16 @@ if {$patch_violations} {
 }
 
 # TIMING REPAIR ROUNDS
-# As in the released ECO stage: hold aims at the ports' reference register's lag.
+# As in the released ECO stage: hold aims at the ports' reference register's lag. The released
+# cells are kept from resizing, because a wider cell would be legalized off its place, so the
+# repair buffers and sizes the new logic alone.
+set released_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists [dict get $placed cells] [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend released_cells $inst
+  }
+}
 set flow::stage eco
 set spef [flow::stage_file eco spef]
 flow::extract_for_timing $spef $corners
@@ -322,6 +334,10 @@ flow::eco_rounds $corners $corners $spef $level::signal_layers $setup_aim $hold_
   repair_timing -hold -hold_margin [expr {$level::hold_margin + $hold_aim}] \
     {*}[flow::tool_options repair_timing $level::hold_options]
   set_dont_use $level::delay_cells
+}
+
+foreach inst $released_cells {
+  $inst setDoNotTouch 0
 }
 
 # FILL, RAIL CUTS AND CHECKS
