@@ -93,7 +93,23 @@
    assign capture = waiting_q & (wait_count_q == COUNT_BITS'(RETURN_LATENCY - 1));
  
    always_ff @(posedge tx_clk) begin
-@@ -140,7 +153,7 @@
+@@ -122,12 +135,13 @@
+   end
+ 
+   // ACKNOWLEDGE
+-  // A request withdrawn by a ring reset is finished on the bus but not acknowledged.
++  // A request withdrawn by a ring reset is finished on the bus but not acknowledged. The note
++  // falls with the flush, so a request that the ring loads during the wait is not taken as done.
+   always_ff @(posedge tx_clk) begin
+     if (!tx_rst_n) begin
+       acknowledge_q <= 1'b0;
+     end else if (capture) begin
+-      acknowledge_q <= request_sync & ~replaying_q;
++      acknowledge_q <= request_sync & ~replaying_q & recent_q & ~flush_sync;
+     end else if (!request_sync) begin
+       acknowledge_q <= 1'b0;
+     end
+@@ -140,7 +154,7 @@
    // access that was applied and acknowledged just before the reset. So the tx half keeps a note that
    // its last access is recent until the ring half has closed its replay window.
    always_ff @(posedge tx_clk) begin
@@ -102,7 +118,7 @@
        recent_q <= 1'b0;
      end else if (issue_request || issue_replay) begin
        recent_q <= 1'b1;
-@@ -151,8 +164,11 @@
+@@ -151,8 +165,11 @@
  
    // replay_q has no reset: it takes the note on the first reset edge and keeps it through the sweep.
    // A stale value at power-up is harmless, because the ring reset holds the replay window closed.
