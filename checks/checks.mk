@@ -13,6 +13,7 @@ CHECK_LEFS.txffe_tile :=
 CHECK_LEFS.txffe := $(or $(TILE_LEF),build/pnr/txffe_tile/txffe_tile.lef)
 CHECK_NETLIST.txffe_tile ?= $(CHECK_SIGNOFF_DIR)/txffe_tile/layout/final.v
 CHECK_NETLIST.txffe ?= $(CHECK_SIGNOFF_DIR)/txffe/layout/final.v
+CHECK_RTL.txffe ?= $(RTL.txffe)
 
 TIMING_MODES := func shift
 TIMING_CORNERS := SS FF
@@ -115,7 +116,7 @@ check-scan-top: $(CELL_MODELS)
 # FOUR-STATE START-UP
 check-xprop:
 	@$(call run_simulation,txffe/xprop,$(call simulate_rtl,xprop_tb,checks/clock_gate_model.sv $(MODEL_FILES) \
-	  $(RTL.txffe) checks/xprop_tb.sv,))
+	  $(CHECK_RTL.txffe) checks/xprop_tb.sv,))
 
 # ALL CHECKS
 # Every check runs, so that one failure hides no other, and the closing line counts them.

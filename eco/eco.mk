@@ -48,7 +48,7 @@ ECO_LIBERTY := $(CELL_LIBS) $(MACRO_LIBS) $(VIEW_DIR)/txffe_tile_slow.lib
 
 $(ECO_PATCH): $(ECO_SYNTH)/txffe.v $(TOP_DIR)/final.sum eco/cone_patch.py
 	python3 eco/cone_patch.py $(ECO_SYNTH)/txffe.v $(TOP_DIR)/final.v $@ $(addprefix --lib ,$(ECO_LIBERTY)) \
-	  $(addprefix --scope ,$(ECO_SCOPE)) --report $(ECO_DIR)/cone_patch.csv
+	  $(foreach scope,$(ECO_SCOPE),--scope '$(scope)') --report $(ECO_DIR)/cone_patch.csv
 
 # LAYOUT
 # The ECO starts from the released top's routed database and writes its own route, eco and
@@ -111,3 +111,48 @@ CI_TARGETS += signoff-function-eco
 .PHONY: signoff-function-eco
 signoff-function-eco: eco-source
 	signoff run signoff/txffe_eco.toml --only lock,design,bench --out build/signoff/ci-function-txffe_eco
+
+# VIEWS AND PARASITICS
+# The ECO top's abstract and timing views, one session a corner as for the released top, and
+# sign-off's extraction of its layout in a run of its own.
+ECO_VIEW_DIR := $(ECO_TOP_DIR)/views
+ECO_PARASITICS := build/signoff/txffe_eco-parasitics/parasitics
+
+.PHONY: views-functional-eco-top handoff-functional-eco-top signoff-functional-eco-top
+views-functional-eco-top: functional-eco-top
+	@for role in slow typical fast; do \
+	  sum=$$(cat $(ECO_TOP_DIR)/final.sum flow/txffe/views.tcl $(TOP_LATE_INPUTS) | sha256sum | cut -d' ' -f1); \
+	  if [ -f $(ECO_VIEW_DIR)/txffe_$$role.lib ] && [ "$$sum" = "$$(cat $(ECO_TOP_DIR)/views_$$role.sum 2>/dev/null)" ]; then \
+	    echo "txffe ECO views_$$role: inputs unchanged, results kept"; continue; fi; \
+	  rm -f $(ECO_TOP_DIR)/views_$$role.sum; \
+	  echo "txffe ECO views_$$role: running, log in $(ECO_TOP_DIR)/views_$$role.log"; \
+	  FLOW_LEVEL=txffe FLOW_STAGE=views_$$role FLOW_OUT=$(ECO_TOP_DIR) FLOW_NETLIST=$(ECO_SYNTH)/txffe.v FLOW_SDC=$(TOP_SDC) \
+	    $(call place_and_route,flow/txffe/views.tcl,$(ECO_TOP_DIR)/views_$$role.log) > $(ECO_TOP_DIR)/views_$$role.out 2>&1 \
+	    || { tail -40 $(ECO_TOP_DIR)/views_$$role.out; exit 1; }; \
+	  echo $$sum > $(ECO_TOP_DIR)/views_$$role.sum; \
+	done
+
+$(ECO_PARASITICS)/SS.spef: $(ECO_TOP_DIR)/final.sum signoff/txffe_eco.toml | handoff-tile
+	signoff run signoff/txffe_eco.toml --only parasitics -j 4 --out $(patsubst %/,%,$(dir $(ECO_PARASITICS)))
+
+# SIGN-OFF AND RELEASE
+# The release ships the ECO's top. Its sign-off run stands beside the tile's under one folder
+# of links, from which the project's checks read both levels.
+RELEASE_RUNS := build/signoff/release
+SIGNOFF_TARGETS += signoff-functional-eco-top
+
+signoff-functional-eco-top: gds-functional-eco-top signoff-tile handoff-tile
+	signoff run signoff/txffe_eco.toml -j 4 --out build/signoff/txffe_eco $(SIGNOFF_RECORD)
+	mkdir -p $(RELEASE_RUNS)
+	ln -sfn ../txffe_tile $(RELEASE_RUNS)/txffe_tile
+	ln -sfn ../txffe_eco $(RELEASE_RUNS)/txffe
+
+RELEASE_SETTINGS := TOP_HANDOFF_LAYOUT=$(ECO_TOP_DIR) TOP_HANDOFF_VIEWS=$(ECO_VIEW_DIR) \
+  TOP_HANDOFF_PARASITICS=$(ECO_PARASITICS) POWER_TOP=txffe_eco CHECK_SIGNOFF_DIR=$(RELEASE_RUNS) \
+  CHECK_DEF.txffe=$(ECO_TOP_DIR)/final.def 'CHECK_RTL.txffe=$(ECO_RTL)'
+
+handoff-functional-eco-top: gds-functional-eco-top views-functional-eco-top $(ECO_PARASITICS)/SS.spef
+	$(MAKE) --no-print-directory handoff-top $(RELEASE_SETTINGS)
+
+# A hand-off of the ECO's top needs its GDS and views first.
+handoff-top: $(if $(filter $(ECO_TOP_DIR),$(TOP_HANDOFF_LAYOUT)),gds-functional-eco-top views-functional-eco-top)

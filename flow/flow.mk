@@ -339,12 +339,13 @@ handoff-top: gds-top views-final-top handoff-tile $(TOP_HANDOFF_PARASITICS)/SS.s
 # Sign-off counts each tile at its own run's power, which it takes at TT. The project's own
 # figure puts every tile at the corner of the top's run.
 POWER_CORNERS := build/signoff/power_corners.csv
+POWER_TOP ?= txffe
 .PHONY: power-corners
 
 # The four runs go side by side, each with its log beside its folder.
 power-corners:
 	@mkdir -p build/signoff; failed=0; pids=; \
-	for level in txffe_tile txffe; do for corner in SS FF; do \
+	for level in txffe_tile $(POWER_TOP); do for corner in SS FF; do \
 	  signoff run signoff/$$level.power_$$corner.toml --only power -j 2 --out build/signoff/$$level-power-$$corner \
 	    > build/signoff/$$level-power-$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; done; \
@@ -352,5 +353,6 @@ power-corners:
 	tail -n 1 build/signoff/*-power-[SF][SF].log; \
 	test $$failed -eq 0
 	$(HANDOFF_PYTHON) flow/lib/power_corners.py --csv $(POWER_CORNERS) \
-	  --top SS=build/signoff/txffe-power-SS --top TT=build/signoff/txffe --top FF=build/signoff/txffe-power-FF \
+	  --top SS=build/signoff/$(POWER_TOP)-power-SS --top TT=build/signoff/$(POWER_TOP) \
+	  --top FF=build/signoff/$(POWER_TOP)-power-FF \
 	  --tile SS=build/signoff/txffe_tile-power-SS --tile TT=build/signoff/txffe_tile --tile FF=build/signoff/txffe_tile-power-FF
