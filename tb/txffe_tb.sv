@@ -169,6 +169,17 @@ module txffe_tb;
   int drop_count;
   int reset_drops;                       // updates counted from the fourth cycle after the release
 
+  // Updates across the end of the sweep, resolved by capture once the held ADAPT_CTRL write has landed.
+  typedef struct packed {
+    int cycle;
+    bit [2:0] lane;
+    bit [4:0] entry;
+    bit [6:0] step;
+  } sweep_probe_t;
+  sweep_probe_t sweep_probes [$];
+  int probe_from;
+  int probe_to;
+
   typedef struct packed {
     int slot;
     bit [2:0] lane;
@@ -306,24 +317,25 @@ module txffe_tb;
 
   // RING DOMAIN STATE
   int ring_next_slot;
-  localparam bit [1:0] EXPECT_NONE = 2'd0;
+  localparam bit [1:0] EXPECT_NONE = 2'd0;   // only before the power-up reset has acted
   localparam bit [1:0] EXPECT_EXACT = 2'd1;
-  localparam bit [1:0] EXPECT_OPTIONAL = 2'd2;
   typedef struct packed {
     bit [1:0] mode;
     bit valid;
     bit [7:0] data;
     bit [7:0] mask;
-    bit [15:0] frame;                    // first cycle of the burst, for messages
+    bit [31:0] frame;                    // first cycle of the burst, for messages
     bit [5:0] index;
   } ring_expect_t;
   typedef struct packed {
+    bit [31:0] cycle;                    // the ring cycle it was queued for
     bit valid;
     bit [7:0] data;
     ring_expect_t outcome;
   } ring_slot_t;
   ring_slot_t ring_stream [$];
   ring_expect_t ring_expect [256];
+  int ring_expected_to;                  // the latest cycle whose output is planned
   bit ring_previous_valid;
   int burst_start;
   int ring_reset_at;
@@ -684,7 +696,7 @@ module txffe_tb;
   // TX CYCLE
   always @(posedge tx_clk) cyc = cyc + 1;
 
-  always @(negedge tx_clk) if (settings_ready && !finished) tx_cycle();
+  always @(negedge tx_clk) if (settings_ready && !finished && $time > 0) tx_cycle();
 
   function automatic void tx_cycle();
     observe_codes();
@@ -819,15 +831,16 @@ module txffe_tb;
       return;
     end
 
-    // Updates in the release cycle and the three after it meet an engine still in reset.
+    // Updates in the release cycle and the three after it meet an engine still in reset, and the
+    // sweep drops every later one until its last write.
     if (cyc < tx_release + RELEASE_DELAY) return;
-    if (cyc < tx_release + SWEEP_CYCLES) begin
-      count_drop();
-      reset_drops++;
+    if (cyc >= probe_from && cyc <= probe_to) begin
+      sweep_probes.push_back('{cycle: cyc, lane: 3'(lane), entry: 5'(entry), step: data[6:0]});
       return;
     end
-    if (cyc < tx_release + SETTLE_CYCLES) begin
-      bench_fault("an update was sent while the end of the sweep is uncertain");
+    if (cyc < tx_release + SWEEP_END) begin
+      count_drop();
+      reset_drops++;
       return;
     end
     if (!adapt_at(cyc) || entry >= ENTRIES) begin
@@ -1029,7 +1042,7 @@ module txffe_tb;
         acc_unknown[lane][entry] = 1'b0;
       end
     end
-    adapt_at_assert = adapt_at(cyc) && cyc >= tx_release + SETTLE_CYCLES;
+    adapt_at_assert = adapt_at(cyc) && cyc >= tx_release + SWEEP_END;
     adapt_register = 1'b0;
     adapt_before = 1'b0;
     adapt_after = 1'b0;
@@ -1131,15 +1144,17 @@ module txffe_tb;
   // RING CYCLE
   always @(posedge ring_clk) rcyc = rcyc + 1;
 
-  always @(negedge ring_clk) if (settings_ready && !finished) ring_cycle();
+  // A start state can put a clock high before its first assignment, and the falling edge that makes
+  // at time zero is no cycle.
+  always @(negedge ring_clk) if (settings_ready && !finished && $time > 0) ring_cycle();
 
   function automatic void ring_cycle();
     ring_slot_t slot;
     ring_expect_t outcome;
+    bit queued;
     int out_slot;
     int reset_from;
     int reset_to;
-    bit cut;
 
     ring_observe();
 
@@ -1155,35 +1170,36 @@ module txffe_tb;
     // Set the idle slot first: with the pop in an if-else, one simulator was seen to lose the last
     // queued byte of a burst.
     release_bursts();
-    slot = idle_slot();
-    if (ring_stream.size() > 0) slot = ring_stream.pop_front();
+    slot = idle_slot(rcyc);
+    queued = ring_stream.size() > 0;
+    if (queued) slot = ring_stream.pop_front();
+    if (slot.cycle != 32'(rcyc))
+      bench_fault($sformatf("the ring byte queued for cycle %0d is sent in cycle %0d", slot.cycle, rcyc));
     ring_next_slot = rcyc + 1;
-    if (slot.valid && !ring_previous_valid) burst_start = rcyc;
+    if (slot.valid && !ring_previous_valid) burst_start = int'(slot.cycle);
     ring_previous_valid = slot.valid;
     ring_in_valid = slot.valid;
     ring_in_data = slot.data;
 
-    // outputs around a ring reset, from its schedule
+    // Outputs around a ring reset, from the cycles that the bench meant, so that a byte sent early
+    // shows. The node sees the reset two edges after it is asserted in cycle a and four edges after
+    // it is released in cycle r, and its output register adds one, so ring_out_valid is low from
+    // cycle a+3 to r+4. A frame still arriving after r is forwarded from cycle r+1 on, unchanged.
     outcome = slot.outcome;
-    out_slot = rcyc + 4;
+    out_slot = int'(slot.cycle) + 4;
     reset_from = ring_reset_at;
     reset_to = ring_reset_at + ring_reset_length;
-    cut = slot.valid && burst_start <= reset_to && rcyc >= reset_from;
-    if (cut) begin
-      outcome.valid = 1'b1;
-      outcome.data = slot.data;
-      outcome.mask = 8'hFF;
-      outcome.mode = (rcyc <= reset_to + 3) ? EXPECT_OPTIONAL : EXPECT_EXACT;
-    end
-    if (out_slot >= reset_from && out_slot <= reset_from + 5) begin
+    if (slot.valid && burst_start <= reset_to && int'(slot.cycle) > reset_to)
+      outcome = '{mode: EXPECT_EXACT, valid: 1'b1, data: slot.data, mask: 8'hFF, frame: 32'(burst_start),
+                  index: 6'(int'(slot.cycle) - burst_start)};
+    if (reset_from == 0 && out_slot <= 5)
       outcome.mode = EXPECT_NONE;
-    end else if (out_slot > reset_from + 5 && out_slot <= reset_to) begin
-      outcome = '{mode: EXPECT_EXACT, valid: 1'b0, data: 8'd0, mask: 8'd0, frame: 16'd0, index: 6'd0};
-    end else if (out_slot > reset_to && out_slot <= reset_to + 4) begin
-      outcome.mode = EXPECT_OPTIONAL;
-      if (!slot.valid) outcome.data = slot.data;
-    end
-    ring_expect[out_slot % 256] = outcome;
+    else if (out_slot >= reset_from + 3 && out_slot <= reset_to + 4)
+      outcome = '{mode: EXPECT_EXACT, valid: 1'b0, data: 8'd0, mask: 8'd0, frame: 32'd0, index: 6'd0};
+
+    // An idle slot filled in after a byte went out early must not replace that byte's plan.
+    if (queued || int'(slot.cycle) > ring_expected_to) ring_expect[out_slot % 256] = outcome;
+    if (int'(slot.cycle) > ring_expected_to) ring_expected_to = int'(slot.cycle);
 
     prune_segments(ready_segments, ready_initial);
     prune_segments(busy_segments, busy_initial);
@@ -1192,12 +1208,35 @@ module txffe_tb;
     while (refusal_windows.size() > 0 && refusal_windows[0].end_cycle < rcyc - 200) void'(refusal_windows.pop_front());
   endfunction
 
-  function automatic ring_slot_t idle_slot();
+  function automatic ring_slot_t idle_slot(int cycle);
     ring_slot_t slot;
+    slot.cycle = 32'(cycle);
     slot.valid = 1'b0;
     slot.data = 8'(random64(STREAM_RING));
-    slot.outcome = '{mode: EXPECT_EXACT, valid: 1'b0, data: 8'd0, mask: 8'd0, frame: 16'd0, index: 6'd0};
+    slot.outcome = '{mode: EXPECT_EXACT, valid: 1'b0, data: 8'd0, mask: 8'd0, frame: 32'd0, index: 6'd0};
     return slot;
+  endfunction
+
+  // A burst on ring_out must start where a frame's answer or a forwarded part starts, and end with it.
+  function automatic void check_answer_length(int answer);
+    ring_expect_t first;
+    int start;
+    int expected;
+    start = answer_start[answer];
+    first = ring_expect[start % 256];
+    if (first.mode == EXPECT_NONE) return;
+    if (!first.valid) begin
+      mismatch($sformatf("%0d valid bytes on ring_out from ring cycle %0d belong to no frame that the bench sent",
+                         answer_length[answer], start));
+      return;
+    end
+    expected = 0;
+    while (expected <= rcyc + 4 - start && expected < ANSWER_BYTES + 8 && ring_expect[(start + expected) % 256].valid
+           && ring_expect[(start + expected) % 256].mode == EXPECT_EXACT)
+      expected++;
+    if (answer_length[answer] != expected)
+      mismatch($sformatf("the burst on ring_out from ring cycle %0d has %0d bytes, expected %0d from byte %0d of the frame sent from ring cycle %0d",
+                         start, answer_length[answer], expected, first.index, first.frame));
   endfunction
 
   function automatic void ring_observe();
@@ -1211,18 +1250,12 @@ module txffe_tb;
       EXPECT_EXACT: begin
         ring_bytes_checked++;
         if (valid !== outcome.valid)
-          mismatch($sformatf("ring_out_valid is %b, expected %b (byte %0d of the burst from ring cycle %0d)", valid,
-                             outcome.valid, outcome.index, outcome.frame));
+          mismatch($sformatf("ring_out_valid is %b, expected %b (%0s)", valid, outcome.valid,
+                             outcome.valid ? $sformatf("byte %0d of the burst from ring cycle %0d", outcome.index, outcome.frame)
+                                           : "no byte due"));
         else if (valid && (((data ^ outcome.data) & outcome.mask) != 8'd0 || $isunknown(data)))
           mismatch($sformatf("ring_out_data is %02h, expected %02h under mask %02h (byte %0d of the burst from ring cycle %0d)",
                              data, outcome.data, outcome.mask, outcome.index, outcome.frame));
-      end
-      EXPECT_OPTIONAL: begin
-        if (valid === 1'b1 && (((data ^ outcome.data) & outcome.mask) != 8'd0 || $isunknown(data)))
-          mismatch($sformatf("ring_out_data is %02h, expected %02h under mask %02h (byte %0d of the burst from ring cycle %0d)",
-                             data, outcome.data, outcome.mask, outcome.index, outcome.frame));
-        else if (valid !== 1'b1 && valid !== 1'b0)
-          mismatch("ring_out_valid is unknown");
       end
       default: ;
     endcase
@@ -1241,7 +1274,10 @@ module txffe_tb;
       answer_length[answer_current]++;
       out_previous_valid = 1'b1;
     end else begin
-      if (out_previous_valid) answer_closed[answer_current] = 1'b1;
+      if (out_previous_valid) begin
+        answer_closed[answer_current] = 1'b1;
+        check_answer_length(answer_current);
+      end
       out_previous_valid = 1'b0;
     end
   endfunction
@@ -1281,7 +1317,9 @@ module txffe_tb;
     wait_ring_reset_done();
   endtask
 
+  // The expectations of every byte that the reset can cut are made when the byte is sent.
   task automatic set_ring_reset(int at, int length);
+    if (at < rcyc + 2) bench_fault($sformatf("a ring reset for cycle %0d is planned too late", at));
     ring_reset_at = at;
     ring_reset_length = length;
     plan_ring_reset(at, length);
@@ -1785,12 +1823,13 @@ module txffe_tb;
       $display("burst at ring cycle %0d, sent/expected:%s", start, text);
     end
     /*verilator unroll_disable*/
-    for (int i = 0; i < gap; i++) ring_stream.push_back(idle_slot());
+    for (int i = 0; i < gap; i++) ring_stream.push_back(idle_slot(ring_next_slot + ring_stream.size()));
     /*verilator unroll_disable*/
     for (int i = 0; i < length; i++) begin
+      slot.cycle = 32'(start + i);
       slot.valid = 1'b1;
       slot.data = bytes[i];
-      slot.outcome = '{mode: EXPECT_EXACT, valid: 1'b1, data: expected[i], mask: masks[i], frame: 16'(start), index: 6'(i)};
+      slot.outcome = '{mode: EXPECT_EXACT, valid: 1'b1, data: expected[i], mask: masks[i], frame: 32'(start), index: 6'(i)};
       ring_stream.push_back(slot);
     end
     return start;
@@ -1989,29 +2028,41 @@ module txffe_tb;
     ring_burst(request(7'd0, CMD_READ, ADDR_STATUS, 32'd0), 1, FLAG_EXACT_START, start, at);
   endtask
 
-  // tx_ready has no reset of its own, and tx_reset_seen is set by every reset
-  task automatic check_first_status(input int start, input bit ready, input string after);
+  // tx_ready has no reset of its own, and tx_reset_seen is set by every reset. With a slow tx_clk
+  // the tx reset may not have reached tx_ready yet, so either level is taken.
+  task automatic check_first_status(input int start, input int ready, input string after);
     byte_queue_t answer;
     bit [31:0] value;
-    if (segment_value(ready_segments, ready_initial, start + 3, start + 8) != int'(ready))
+    if (segment_value(ready_segments, ready_initial, start + 3, start + 8) != ready)
       bench_fault($sformatf("the model does not hold tx_ready at %0d in the first STATUS read after %s", ready, after));
     wait_answer(start, answer);
     value = answer_data(answer);
-    if (answer.size() != 8 || value[0] !== ready || value[3] !== 1'b1)
-      mismatch($sformatf("STATUS read from ring cycle %0d, first after %s: tx_ready %b, tx_reset_seen %b in an answer of %0d bytes, expected %b and 1",
-                         start, after, value[0], value[3], answer.size(), ready));
+    if (answer.size() != 8 || (ready != UNSURE && value[0] !== 1'(ready)) || value[3] !== 1'b1)
+      mismatch($sformatf("STATUS read from ring cycle %0d, first after %s: tx_ready %b, tx_reset_seen %b in an answer of %0d bytes, expected %0s and 1",
+                         start, after, value[0], value[3], answer.size(), (ready == UNSURE) ? "either" : $sformatf("%0d", ready)));
   endtask
 
   // START OF EVERY RUN
   // Both resets are low from time zero, so nothing is judged before they have acted.
   task automatic start_up(int tx_length, int ring_length);
     bit [31:0] value;
+    int start;
     tx_reset_length = tx_length;
     ring_reset_length = ring_length;
     plan_tx_reset(0, tx_length);
     plan_ring_reset(0, ring_length);
+
+    // tx_ready and the acknowledge behind bridge_busy hold their start state until the tx reset
+    // has reached them, which with a slow tx_clk is after the ring reset has ended.
+    ready_segments.push_front('{start_cycle: 0, end_cycle: tx_low_from - 1, value: 1'b0, force_unsure: 1'b1});
+    busy_segments.push_front('{start_cycle: 0, end_cycle: tx_low_from - 1, value: 1'b0, force_unsure: 1'b1});
+
+    // the first access, in the first ring cycle after the ring reset
+    post_status(ring_length + 1, start);
     wait_tx_reset_done();
     wait_ring_reset_done();
+    check_first_status(start, (segment_value(ready_segments, ready_initial, start + 3, start + 8) == UNSURE) ? UNSURE : SURE_LOW,
+                       "both resets at power-up");
     while (cyc < tx_release + SETTLE_CYCLES + 8) @(negedge tx_clk);
     wait_ring(8);
     ring_read(ADDR_ID, value);
@@ -3211,10 +3262,116 @@ module txffe_tb;
                                                     random_below(STREAM_TEST, 2) != 0, random_range(STREAM_TEST, 1, 127))});
   endfunction
 
+  // Updates in every cycle from r+250 to r+335, to the entries swept last (lane 7 from entry 22) and
+  // to two swept early, each lowering its accumulator by a step of its own.
+  function automatic void queue_sweep_probes(int release_cycle);
+    int lane;
+    int entry;
+    probe_from = release_cycle + SWEEP_END - 9;
+    probe_to = release_cycle + SWEEP_END + 76;
+    /*verilator unroll_disable*/
+    for (int at = probe_from; at <= probe_to; at++) begin
+      if (at <= release_cycle + SWEEP_END) begin
+        lane = 7;
+        entry = 31 - (release_cycle + SWEEP_END - at);
+      end else begin
+        case ((at - release_cycle - SWEEP_END) % 4)
+          1: begin lane = 7; entry = 31; end
+          2: begin lane = 0; entry = 4; end
+          3: begin lane = 7; entry = 30; end
+          default: begin lane = 0; entry = 5; end
+        endcase
+      end
+      bc_timed.push_back('{at: at, data: update_word(lane, entry, 1'b1, random_range(STREAM_TEST, 1, 127))});
+    end
+  endfunction
+
+  // The probed accumulators show from which cycle on the updates were applied. The first must come
+  // after the sweep, and each entry must have started from zero. The tile corrections are checked
+  // through the codes once the main tap makes a correction of -1 visible.
+  task automatic resolve_sweep_probes(int release_cycle);
+    int keys [$];
+    int captured [$];
+    int expected;
+    int first;
+    int key;
+    int dropped;
+    bit found;
+    bit [31:0] value;
+    /*verilator unroll_disable*/
+    foreach (sweep_probes[i]) begin
+      key = 32 * sweep_probes[i].lane + sweep_probes[i].entry;
+      found = 1'b0;
+      /*verilator unroll_disable*/
+      foreach (keys[k]) if (keys[k] == key) found = 1'b1;
+      if (!found) keys.push_back(key);
+    end
+    /*verilator unroll_disable*/
+    foreach (keys[k]) begin
+      acc_unknown[keys[k] / 32][keys[k] % 32] = 1'b1;
+      ring_capture(acc_address(keys[k] / 32, keys[k] % 32), value);
+      captured.push_back(sign_extend24(value));
+    end
+    first = NEVER;
+    /*verilator unroll_disable*/
+    for (int from = probe_from; from <= probe_to + 1 && first == NEVER; from++) begin
+      found = 1'b1;
+      /*verilator unroll_disable*/
+      foreach (keys[k]) begin
+        expected = 0;
+        /*verilator unroll_disable*/
+        foreach (sweep_probes[i])
+          if (32 * sweep_probes[i].lane + sweep_probes[i].entry == keys[k] && sweep_probes[i].cycle >= from)
+            expected = lms_update(expected, 1'b1, sweep_probes[i].step);
+        if (expected != captured[k]) found = 1'b0;
+      end
+      if (found) first = from;
+    end
+    if (first == NEVER) begin
+      mismatch("the accumulators probed across the end of the sweep fit no first applied update");
+      /*verilator unroll_disable*/
+      foreach (keys[k]) $display("probed accumulator %0d.%0d is %0d", keys[k] / 32, keys[k] % 32, captured[k]);
+      first = probe_to + 1;
+    end else if (first < release_cycle + SWEEP_END) begin
+      mismatch($sformatf("the update sampled on the edge ending cycle r+%0d was applied, before the sweep's last write",
+                         first - release_cycle));
+    end else if (first > probe_to) begin
+      mismatch($sformatf("no update from r+%0d to r+%0d was applied after the sweep", SWEEP_END - 9, probe_to - release_cycle));
+    end
+    $display("end of sweep: updates sampled from the edge ending cycle r+%0d on were applied", first - release_cycle);
+
+    // the model takes the outcome, and the held ADAPT_CTRL write
+    dropped = 0;
+    /*verilator unroll_disable*/
+    foreach (sweep_probes[i]) begin
+      if (sweep_probes[i].cycle >= first) continue;
+      count_drop();
+      dropped++;
+      if (sweep_probes[i].cycle < release_cycle + SWEEP_END) reset_drops++;
+    end
+    /*verilator unroll_disable*/
+    foreach (keys[k]) begin
+      accumulator[keys[k] / 32][keys[k] % 32] = captured[k];
+      acc_unknown[keys[k] / 32][keys[k] % 32] = 1'b0;
+      corr_table[keys[k] / 32] = table_with(corr_table[keys[k] / 32], keys[k] % 32, correction_of(captured[k]));
+    end
+    adapt_register = 1'b1;
+    adapt_before = 1'b1;
+    adapt_after = 1'b1;
+    adapt_switch = 0;
+    sweep_probes.delete();
+    probe_from = NEVER;
+    probe_to = -NEVER;
+    set_taps(0, make_taps(0, 0, 34, 0));
+    set_taps(7, make_taps(0, 0, 34, 0));
+    wait_settled();
+    wait_tx(100);
+  endtask
+
   // Every update from the release to the end of the sweep has been sent. Those in cycles r to r+3
   // left no trace, and every later one was counted.
   task automatic check_release_updates();
-    if (reset_drops != SWEEP_CYCLES - RELEASE_DELAY)
+    if (reset_drops != SWEEP_END - RELEASE_DELAY)
       bench_fault($sformatf("%0d updates were counted after the release, not one in each cycle from r+%0d to the end of the sweep",
                             reset_drops, RELEASE_DELAY));
     check_reset_drops();
@@ -3232,6 +3389,7 @@ module txffe_tb;
     bit [31:0] value;
     byte_queue_t answer;
     int start;
+    int held_start;
     int at;
     int length;
     bit [7:0] status;
@@ -3247,13 +3405,18 @@ module txffe_tb;
       length = (round == 0) ? 8 : random_range(STREAM_TEST, 9, 40);
       wait_ring_idle();
       if (round == 1) for (int i = 0; i < 3; i++) ring_post(CMD_READ, ADDR_ID, random_word32());
-      // The second round keeps the random updates going through the reset and the sweep.
-      at = cyc + 25;
+      // In the first round an ADAPT_CTRL write is in flight at the reset, so it is held through the
+      // sweep and updates are applied soon after it. The second round keeps the random updates going
+      // through the reset and the sweep.
       if (round == 0) begin
+        ring_burst(request(7'd0, CMD_WRITE, ADDR_ADAPT_CTRL, 32'd1), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS, held_start);
+        at = tx_of_ring(held_start + 7) + 5;
         bc_random_until = at - 1;
-        queue_reset_updates(at + length, at + length + SWEEP_CYCLES - 1);
+        queue_reset_updates(at + length, at + length + SWEEP_END - 10);
+        queue_sweep_probes(at + length);
       end else begin
-        bc_random_until = at + length + SWEEP_CYCLES - 1;
+        at = cyc + 25;
+        bc_random_until = at + length + SWEEP_END + 20;
         queue_reset_updates(at + length, at + length + RELEASE_DELAY - 1);
       end
       set_tx_reset(at, length);
@@ -3272,8 +3435,17 @@ module txffe_tb;
       resolve_acceptance(status);
       if (status == STATUS_ACCEPTED) staged_taps[2].pre1 = 7'h15;
       $display("tx reset round %0d: the frame after release got status %02h", round, status);
+      if (round == 0) begin
+        wait_answer(held_start, answer);
+        resolve_acceptance(answer_status(answer));
+        if (answer_status(answer) != STATUS_ACCEPTED)
+          mismatch($sformatf("the ADAPT_CTRL write before the tx reset got status %02h", answer_status(answer)));
+      end
       wait_tx_ready();
+      while (bc_timed.size() > 0) @(negedge tx_clk);
+      wait_tx(8);
       bc_mode = BC_IDLE;
+      if (round == 0) resolve_sweep_probes(tx_release);
 
       // defaults after a tx reset, sticky tx_reset_seen, ring registers untouched
       /*verilator unroll_disable*/
@@ -3422,6 +3594,9 @@ module txffe_tb;
       set_control(lane, 2'b00);
       wait_settled();
     end
+
+    // a tx reset in every third tx cycle of a transfer, alone and after a ring reset
+    handshake_sweep(3);
   endtask
 
   // TEST: RING RESET ALONE
@@ -3491,8 +3666,8 @@ module txffe_tb;
 
     // a ring reset during a bridge transfer: the set lands whole or not at all
     /*verilator unroll_disable*/
-    for (int offset = 0; offset <= 6; offset += 2) begin
-      lane = offset / 2;
+    for (int offset = -1; offset <= 11; offset++) begin
+      lane = (offset + 1) % LANES;
       entry = random_below(STREAM_TEST, ENTRIES);
       wait_lane_settled(lane);
       old_value = accumulator[lane][entry];
@@ -3501,8 +3676,8 @@ module txffe_tb;
       ring_burst(request(7'd0, CMD_WRITE, acc_address(lane, entry), set_value), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS,
                  start);
       open_set(lane, entry, set_value, start);
-      while (rcyc < start + 7 + offset) @(negedge ring_clk);
-      set_ring_reset(rcyc + 1, 8);
+      while (rcyc < start + 6 + offset) @(negedge ring_clk);
+      set_ring_reset(rcyc + 2, 8);
       post_status(ring_reset_at + ring_reset_length + 1, start);
       wait_ring_reset_done();
       check_first_status(start, 1'b1, "a ring reset during a bridge transfer");
@@ -3541,7 +3716,7 @@ module txffe_tb;
       ring_at = rcyc + 6;
       tx_at = tx_of_ring(ring_at) + ((round == 1) ? -15 : (round == 2) ? 25 : 0);
       bc_random_until = tx_at - 1;
-      queue_reset_updates(tx_at + 8, tx_at + 8 + SWEEP_CYCLES - 1);
+      queue_reset_updates(tx_at + 8, tx_at + 8 + SWEEP_END + 8);
       set_ring_reset(ring_at, 8);
       set_tx_reset(tx_at, 8);
       post_status(ring_at + 9, status_start);
@@ -3720,14 +3895,13 @@ module txffe_tb;
     wait_tx(20);
   endtask
 
-  task automatic test_reset_handshake();
+  // The sweep run steps the offsets by three tx cycles to keep within the bench's time, and the long
+  // run takes every one.
+  task automatic handshake_sweep(int stride);
     int ratio;
     int last_offset;
-    int stride;
-    start_up(8, 8);
     ratio = int'(RING_PERIOD / tx_period);
     if (ratio < 1) ratio = 1;
-    if (!$value$plusargs("stride=%d", stride)) stride = 1;
 
     // tx reset alone, from before the last byte until the replay window has surely closed
     // A four-phase handshake through two-flop synchronizers cannot end within two ring cycles of the
@@ -3744,6 +3918,13 @@ module txffe_tb;
       for (int offset = (ring_offset + 3) * ratio - 4; offset <= (ring_offset + 5) * ratio + 4; offset += stride)
         reset_handshake_round(offset, ring_offset, 0);
     end
+  endtask
+
+  task automatic test_reset_handshake();
+    int stride;
+    start_up(8, 8);
+    if (!$value$plusargs("stride=%d", stride)) stride = 1;
+    handshake_sweep(stride);
   endtask
 
   // TEST: ACCESS WITHDRAWN BY A RING RESET, THEN A TX RESET
@@ -4146,6 +4327,7 @@ module txffe_tb;
     end
     /*verilator unroll_disable*/
     for (int i = 0; i < 256; i++) ring_expect[i] = '0;
+    ring_expected_to = 0;
     ring_next_slot = 1;
     ring_previous_valid = 1'b0;
     burst_start = 0;
@@ -4227,6 +4409,9 @@ module txffe_tb;
     reset_drops = 0;
     withdraw_failures = 0;
     withdraw_rounds = 0;
+    sweep_probes.delete();
+    probe_from = NEVER;
+    probe_to = -NEVER;
     reads_checked = 0;
     edges_checked = 0;
     tx_reset_at = 0;

@@ -21,6 +21,10 @@ package txffe_tb_pkg;
   localparam int RELEASE_DELAY = 4;
   localparam int TILE_DELAY = 2;
 
+  // The sweep's writes issue from cycle r+4, so updates sampled up to the edge ending r+258 are
+  // dropped and the first one taken is sampled on the edge ending r+259, where tx_ready rises.
+  localparam int SWEEP_END = RELEASE_DELAY + SWEEP_CYCLES - 1;
+
   typedef bit [TABLE_BITS-1:0] table_t;
 
   // RING COMMANDS AND STATUS
