@@ -19,7 +19,7 @@ BENCH_THREADS := 4
 BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
 # Runs too long for the sign-off bench's time limit, each in quotes.
-BENCH_LONG_RUNS := '+test=busy_saturate +seed=1' '+test=reset_handshake +seed=1'
+BENCH_LONG_RUNS := '+test=busy_saturate +seed=1' '+test=reset_handshake +seed=1' '+test=reset_withdraw +seed=1'
 
 # BUILD IN VERILATOR, AS SIGN-OFF DOES
 # Unique initial values let a run choose its start state with +verilator+rand+reset, as the
