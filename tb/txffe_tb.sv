@@ -3980,6 +3980,7 @@ module txffe_tb;
     byte_queue_t answer;
     bit [31:0] status;
     int start;
+    poll_status(1, 1'b0, "the bridge idle before a capture", status);
     ring_burst(request(7'd0, CMD_CAPTURE, address, 32'd0), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS, start);
     wait_answer(start, answer);
     resolve_acceptance(answer_status(answer));
