@@ -11,7 +11,7 @@
  );
  
    // SYNCHRONIZERS
-@@ -47,6 +49,30 @@
+@@ -47,6 +49,37 @@
      .q   (tx_ready_sync)
    );
  
@@ -26,11 +26,18 @@
 +  // FLUSH AFTER A RING RESET
 +  // A ring reset withdraws the held access, so the tx half must drop its replay note before the
 +  // ring loads another. The tx half can miss a short gap in the replay window at a slow tx_clk, so
-+  // the bridge stays busy after the reset until the tx half has echoed the flush.
++  // the first cycle of a ring reset raises a flush, which the tx half echoes, and the bridge stays
++  // busy until the echo has risen and fallen again. An echo still high from an earlier flush ends
++  // a flush at once, which is harmless because the ring loads nothing while an echo is high.
++  logic reset_q;    // the ring reset one edge ago, without a reset of its own
 +  logic flush_q;
 +
 +  always_ff @(posedge ring_clk) begin
-+    if (!ring_rst_n) begin
++    reset_q <= ~ring_rst_n;
++  end
++
++  always_ff @(posedge ring_clk) begin
++    if (!ring_rst_n && !reset_q) begin
 +      flush_q <= 1'b1;
 +    end else if (flushed_sync) begin
 +      flush_q <= 1'b0;
@@ -42,12 +49,12 @@
    // HANDSHAKE
    logic pending_q;
    logic request_q;
-@@ -57,7 +83,7 @@
+@@ -57,7 +90,7 @@
    assign handshake_idle = ~request_q & ~acknowledge_sync;
    assign load = start & handshake_idle;
    assign complete = request_q & acknowledge_sync;
 -  assign bridge_busy = pending_q | request_q | acknowledge_sync;
-+  assign bridge_busy = pending_q | request_q | acknowledge_sync | flush_q;
++  assign bridge_busy = pending_q | request_q | acknowledge_sync | flush_q | flushed_sync;
  
    always_ff @(posedge ring_clk) begin
      if (!ring_rst_n) begin

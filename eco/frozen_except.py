@@ -4,7 +4,7 @@ import re
 import sys
 import textwrap
 
-KEPT = ['"u_bridge_ring.flush_q*"', '"u_bridge_ring.u_flushed_sync.*"', '"u_bridge_tx.u_flush_sync.*"']
+KEPT = ['"u_bridge_ring.flush_q*"', '"u_bridge_ring.reset_q*"', '"u_bridge_ring.u_flushed_sync.*"', '"u_bridge_tx.u_flush_sync.*"']
 
 
 def main():
