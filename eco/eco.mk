@@ -156,3 +156,10 @@ handoff-functional-eco-top: gds-functional-eco-top views-functional-eco-top $(EC
 
 # A hand-off of the ECO's top needs its GDS and views first.
 handoff-top: $(if $(filter $(ECO_TOP_DIR),$(TOP_HANDOFF_LAYOUT)),gds-functional-eco-top views-functional-eco-top)
+
+# The project's checks and the power per corner of the levels that the release ships.
+.PHONY: release-checks release-power
+release-checks:
+	$(MAKE) --no-print-directory project-checks $(RELEASE_SETTINGS)
+release-power:
+	$(MAKE) --no-print-directory power-corners $(RELEASE_SETTINGS)

@@ -17,6 +17,24 @@ txffe,setup_slack_ns,0.033784
 txffe,synth_cells,14014
 txffe,timed_endpoints,22232
 txffe,wire_length_um,247515
+txffe_eco,bench_cycles,12356
+txffe_eco,bench_lane_symbols_per_cycle,32
+txffe_eco,bench_latency_cycles,7
+txffe_eco,bench_workload_from_ns,6751
+txffe_eco,bench_workload_to_ns,9751
+txffe_eco,cell_area_um2,3417.26
+txffe_eco,core_area_um2,70381.2
+txffe_eco,die_area_um2,72424.9
+txffe_eco,excepted_endpoints,356
+txffe_eco,exceptions,14
+txffe_eco,hold_slack_ns,0.006503
+txffe_eco,max_delays_ns,1
+txffe_eco,period_ns,1
+txffe_eco,power_mw,118.891
+txffe_eco,setup_slack_ns,0.0376
+txffe_eco,synth_cells,14035
+txffe_eco,timed_endpoints,22244
+txffe_eco,wire_length_um,245590
 txffe_tile,bench_cycles,12356
 txffe_tile,bench_lane_symbols_per_cycle,32
 txffe_tile,bench_latency_cycles,7
