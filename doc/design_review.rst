@@ -8,7 +8,10 @@ reading of the plan added cases S1 to S4, and the change of the table size to 32
 was read the same way and added S5 and S6. The change of the tile to a seven-track DAC pin
 pitch and the new outline of the top, made to reach both utilization targets, was read by a
 reviewer with only the requirements, the architecture and the floorplan plan, which added
-F1 to F3.
+F1 to F3. F4 to F9 were found by the testbench against the specification. The bridge flush
+of the functional ECO was read by a reviewer with only the requirements, the architecture,
+the specification, the RTL and the patch, working cases in simulation, which added F10 to
+F14.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +221,102 @@ F1 to F3.
        released inside a frame, and during a bridge transfer. ``test=reset_both``: the first
        read after both resets reads ``tx_ready`` 0. Seen to fail with a ready flag that the
        ring sets only on a rising edge, and with one held high after the ring reset.
+   * - F6
+     - From an all-ones start the first ring answer after power-up came back 7 bytes long,
+       starting at the command byte, and the bench's ring checker passed it. The bench's
+       ring process ran on a falling clock edge at time zero and sent every byte one cycle
+       early, so the frame's first byte arrived in cycle r, which the node forwards unparsed
+       as the rest of a frame still arriving. The specification did not say which cycle
+       after a ring reset is the first whose frame is parsed.
+     - minor
+     - The RTL is right and the bench was wrong: clock edges at time zero no longer start a
+       bench cycle. The specification gives the cycles around a ring reset (forwarded up to
+       a - 2, ``ring_out_valid`` low from a + 3 to r + 4, a frame from cycle r + 1 on
+       parsed) and the ring checker holds every byte on ``ring_out`` to the cycle the bench
+       meant, every burst to its frame's length, and no valid byte outside a frame.
+     - Every main bench run. The checker was seen failing on the bench without the fix
+       (run r54) and on a node whose ``ring_out_valid`` resets to 1.
+   * - F7
+     - The specification did not say which back-channel update is the first one applied at
+       the end of the sweep, so the bench sent none in the last cycles of the sweep.
+     - minor
+     - The RTL is right. The specification gives each outcome by cycle: neither applied nor
+       counted up to r + 3, dropped and counted from r + 4 to r + 258, applied from r + 259
+       where ``adapt_en`` allows, and a tx reset clears ``adapt_en``, so with a write held
+       through the reset the first applied update is the one of r + 262. It finds a zero
+       accumulator even on the entry swept last.
+     - Bench run ``test=reset_tx``: an update in every cycle from r to r + 335, from r + 250
+       on to lane 7 entries 22 to 31 and lane 0 entries 4 and 5, with an ``ADAPT_CTRL``
+       write held through the reset. Drops are counted up to r + 258, the first applied
+       update is the one of r + 262, and the first updates to the entries swept last find a
+       zero accumulator. Seen failing with the engine's ready flag one cycle early.
+   * - F8
+     - With ``tx_clk`` at 37.3 ns or slower, a write withdrawn by a ring reset five ring
+       cycles after its last byte is applied again after a tx reset that starts while the
+       next write is in flight. The tx half's synchronizer never sees the gap in the replay
+       window, so it keeps its replay note, and the next write's window enables the replay.
+     - serious
+     - RTL fault, fixed by the functional ECO of release 1.2: the first cycle of a ring reset
+       raises a flush, which the tx half echoes after it has dropped its note and stopped
+       issuing, and the ring accepts no tx-bound frame until the echo has risen and fallen.
+     - Bench run ``test=reset_withdraw`` in the ECO's bench list, failing on the frozen RTL
+       (run r54) and passing on the ECO (run r55); the full sweep of five periods in
+       ``make bench-long``.
+   * - F9
+     - With ``tx_clk`` at 37.3 ns or slower, a write that the ring loads after its reset while
+       the withdrawn write is still on the configuration bus is acknowledged with the
+       withdrawn write's completion, so it is never applied, with or without a tx reset.
+     - serious
+     - RTL fault, fixed in the same ECO: the tx half acknowledges an access only while its
+       note of that access stands and no flush is seen.
+     - As F8.
+   * - F10
+     - With ``tx_clk`` at 105 ns or slower, two ring resets close together: the second flush
+       ends on the first one's echo, which is still high at the ring, before any tx edge has
+       sampled it. The tx half then issues the withdrawn write from a stale request, and the
+       next write is acknowledged with its completion and lost.
+     - serious
+     - Fixed in the patch before release: the flush became four-phase, so the ring loads
+       nothing while an echo is high, and an echo still high from an earlier flush can end
+       a flush only when no access has been loaded since.
+     - The reviewer's double-reset sweep at 1 to 200 ns in eight phases passes on the
+       patched RTL. The bench run ``test=reset_withdraw`` has no double reset yet (README
+       open list).
+   * - F11
+     - The specification bounded the application of a withdrawn access by 3 ``ring_clk`` and
+       8 ``tx_clk`` cycles, and an ACC set reaches its tile entry later than that at 37.3 ns
+       and slower.
+     - minor
+     - The specification now bounds the issue on the configuration bus, 3 ``ring_clk`` and 3
+       ``tx_clk`` cycles after ``ring_rst_n`` falls, after which the access takes effect as
+       any other.
+     - Reviewer's withdraw sweep, issue times.
+   * - F12
+     - The specification counted an access as in flight for 4 ``ring_clk`` cycles after the
+       handshake is idle, and a tx reset inside that time is not replayed when the ring sees
+       ``tx_ready`` fall after the window has closed (about 15 ns after idle at 1.0 GHz).
+     - minor
+     - The specification now states the rule at the ring: the access is replayed if the ring
+       sees ``tx_ready`` low before its window closes, at most 3 ``tx_clk`` and 3
+       ``ring_clk`` cycles after ``tx_rst_n`` falls. An access whose window has closed is
+       complete.
+     - The reviewer's replay-edge sweep, outside the project. The bench's
+       ``test=reset_handshake`` (a tx reset in every tx cycle around a ring access, in ``make
+       bench-long``) runs at 1.0 GHz only.
+   * - F13
+     - After a reset of both domains at a slow ``tx_clk``, ``STATUS.tx_ready`` read 1 for up
+       to 3 ``tx_clk`` and 3 ``ring_clk`` cycles after ``tx_rst_n`` fell, and a tx-bound
+       frame sent then was accepted, where the specification said 0 and refused.
+     - minor
+     - The specification gives that delay, and says that such an access is applied after the
+       sweep. At power-up no tx-bound frame may be sent before ``STATUS`` has read
+       ``tx_ready`` 0, because the held access and the replay note have no reset.
+     - Bench run ``test=reset_both`` holds ``STATUS`` to the stated values outside that time
+       and leaves both bits open inside it. No bench run sends a tx-bound frame in it.
+   * - F14
+     - The specification's flush paragraph gave a refusal threshold of about 16 ns and an
+       echo bound that the four-phase flush no longer meets.
+     - cosmetic
+     - The paragraph now gives the four-phase bound, 6 ``tx_clk`` and 10 ``ring_clk`` cycles
+       after ``ring_rst_n`` falls.
+     - Reviewer's first-frame sweep at 1.0 GHz.

@@ -20,6 +20,7 @@ Clocks and resets
      - Description
    * - ``tx_clk``
      - Datapath clock, 1.0 GHz. Every datapath port is sampled and driven on its rising edge.
+       The block also works at any lower frequency, for example during bring-up.
    * - ``tx_rst_n``
      - Asynchronous, active low. Resets the tx domain and the eight tiles.
    * - ``ring_clk``
@@ -39,7 +40,11 @@ Minimum reset lengths, with the clock running:
 * ``ring_rst_n`` must stay low for at least 8 ``ring_clk`` cycles, for the same chain
   (2 + 2 + 1) and the settling of the bridge synchronizers, which have no reset.
 
-The two resets are independent. A reset of one domain leaves the other running.
+The two resets are independent. A reset of one domain leaves the other running. At
+power-up both resets must be asserted with both clocks running. The bridge's held access
+and the tx half's replay note have no reset, so no tx-bound frame may be sent after power-up
+before the tx reset has reached the ring, which a ``STATUS`` read that returns ``tx_ready``
+0 shows.
 
 The logic behind the ports sees each release four edges late, so a domain stays in reset
 for the cycle in which its reset is released and the three cycles after it. Let cycle r be
@@ -52,8 +57,8 @@ r + 4 until the tx domain is ready.
 A tx reset alone clears the taps, the adaptation state and the tx half of the bridge.
 ``STATUS.tx_ready`` falls two ``ring_clk`` edges after the tx domain's flag,
 ``STATUS.tx_reset_seen`` is set, and tx-bound frames are refused until the sweep has ended.
-A ring reset alone clears the ring node and the ring half of the bridge. The datapath and
-adaptation go on, and ``STATUS.tx_ready`` reads the tx domain's flag in every access after
+A ring reset alone clears the ring node and the ring half of the bridge, and flushes the tx
+half's note of the last access (see Bridge). The datapath and adaptation go on, and ``STATUS.tx_ready`` reads the tx domain's flag in every access after
 the reset, the first one included (see Ring registers).
 
 Datapath
@@ -303,7 +308,28 @@ When ``tx_rst_n`` is released the engine writes zero to every accumulator and ev
 table entry, one entry a cycle, 8 x ``CORR_ENTRIES`` cycles in all. The tx domain is
 *ready* from the end of the sweep. From the fourth cycle after the release (see Clocks and
 resets) until then, back-channel updates are dropped and counted, and the bridge refuses
-and does not acknowledge ring requests. The codes equal
+and does not acknowledge ring requests.
+
+At 32 entries, with cycle r as in Clocks and resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Update sampled on the edge ending cycle
+     - Outcome
+   * - up to r + 3
+     - Neither applied nor counted
+   * - r + 4 to r + 258
+     - Dropped and counted in ``BC_DROP_COUNT``
+   * - r + 259 and later
+     - Applied, or dropped for one of the other reasons above
+
+The tx domain's ready flag rises on the edge ending cycle r + 259. Because a tx reset also
+clears ``ADAPT_CTRL.adapt_en``, an update is applied only once a later write has set it. A
+write that was in flight at the tx reset is issued in cycle r + 260 and enables updates
+sampled from the edge ending cycle r + 262 on, the first that can be applied after a tx
+reset. Any update applied after the sweep enters the pipeline after the sweep's last write
+(lane 7, entry 31), so it finds a zero accumulator. The codes equal
 the model with a zero table for every word driven 8 x ``CORR_ENTRIES`` + 72 cycles or more
 after the release of ``tx_rst_n`` (328 cycles at 32 entries).
 
@@ -440,7 +466,10 @@ Ring registers
 
 ``tx_ready`` is the tx domain's ready flag, synchronized into ``ring_clk``. The
 synchronizer has no reset, so the bit has no reset value of its own. After a reset of both
-domains it reads 0 until the sweep has ended. After a ring reset alone it reads the tx
+domains it reads 0 from at most 3 ``tx_clk`` cycles and 3 ``ring_clk`` cycles after
+``tx_rst_n`` falls until the sweep has ended, and ``bridge_busy`` can read 1 in that time
+while the tx half's acknowledge is still in its start state. A tx-bound frame that the ring accepts before
+then is an access in flight at the tx reset, and is applied after the sweep. After a ring reset alone it reads the tx
 domain's flag in the first access, which is 1 unless the tx domain has been reset as well.
 ``tx_reset_seen`` is set on every ``ring_clk`` cycle in which the synchronized
 ``tx_ready`` is low, so it records any tx reset until the ring clears it. It is also set by
@@ -544,7 +573,8 @@ access and passes it with a four-phase request and acknowledge.
   access starts when the frame's last byte arrives.
 * Otherwise the frame is refused: the answer has Busy set, ``BUSY_COUNT`` counts it, and
   nothing is done.
-* ``STATUS.bridge_busy`` is high from acceptance until the handshake has returned to idle.
+* ``STATUS.bridge_busy`` is high from acceptance until the handshake has returned to idle,
+  and after a ring reset until its flush is over.
 * A ``CAPTURE`` clears ``capture_done`` when it is accepted. When the value has been written
   to ``CAPTURE_DATA``, ``capture_done`` is set.
 
@@ -557,18 +587,45 @@ applied whole or not at all, and it may be applied twice:
 
 * tx reset: the access waits for the end of the sweep, is applied, and acknowledged. If it
   had already been applied before the reset, it is applied again after the sweep, so
-  its effect survives the sweep.
-* ring reset: the bridge returns to idle. The tx domain may or may not apply the access
-  that was in flight, and applies it whole if it does.
+  its effect survives the sweep. The access counts as in flight from its acceptance until
+  its replay window closes, 4 ``ring_clk`` cycles after the handshake has returned to idle.
+  If the ring sees ``tx_ready`` low before then, the window stays open until the sweep has
+  ended and the access is applied again. The ring sees ``tx_ready`` low at most 3
+  ``tx_clk`` cycles and 3 ``ring_clk`` cycles after ``tx_rst_n`` falls. An access whose
+  window has closed is complete, and a later tx reset clears its register as any other.
+* ring reset: the ring withdraws the access. The tx domain may or may not apply it, whole
+  and at most once. If it does, the tx half has issued it to the configuration bus within 3
+  ``ring_clk`` cycles and 3 ``tx_clk`` cycles of the assertion of ``ring_rst_n``, and it then
+  takes effect as any access does. A withdrawn access is never applied after a later tx
+  reset's sweep, at any ``tx_clk`` frequency.
+
+So after a tx reset's sweep every tx register holds its reset value unless the ring is
+still waiting for the access that is applied.
+
+A ring reset also starts a flush. The ring half raises it in the first cycle of the reset,
+the tx half drops its note of the last access, issues nothing while it sees the flush, and
+echoes it, and the ring half lowers the flush when the echo arrives. ``STATUS.bridge_busy``
+stays high until the echo has fallen again. That is at most 6 ``tx_clk`` cycles and 10
+``ring_clk`` cycles after ``ring_rst_n`` falls, so with ``tx_clk`` at 1.0 GHz the flush is
+over before a ring reset of the minimum length ends, and the first tx-bound frame that is
+parsed after the reset finds the bridge idle. With a slower ``tx_clk`` a tx-bound frame soon
+after a ring reset can be refused with Busy.
 
 Ring reset and frames in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-During a ring reset ``ring_out_valid`` is low. The node keeps track of ``ring_in_valid``
-through the reset. If the reset ends while a frame is arriving, the rest of that frame is
-forwarded unchanged and not parsed, and the node waits for a real frame start (valid high
-after a low cycle). A frame that starts in the first cycle after the reset, after a low
-cycle during the reset, is parsed normally.
+Let a be the ``ring_clk`` cycle whose ending edge is the first to sample ``ring_rst_n`` low,
+and r the cycle whose ending edge is the first to sample it high. A byte arrives in cycle c
+when it is sampled on the edge ending cycle c.
+
+* Bytes that arrive up to cycle a - 2 leave as usual. ``ring_out_valid`` is low from cycle
+  a + 3 to cycle r + 4, so bytes that arrive from cycle a - 1 to cycle r are not forwarded.
+* The node keeps track of ``ring_in_valid`` through the reset. Of a frame still arriving
+  after cycle r, the bytes from cycle r + 1 on are forwarded unchanged and not parsed, and
+  the node waits for a real frame start (valid high after a low cycle).
+* A frame whose first byte arrives in cycle r + 1 or later, after a low cycle, is parsed
+  normally. A frame whose first byte arrives in cycle r is one that is still arriving, so it
+  comes out from its second byte on, unparsed.
 
 Where requests meet
 -------------------
@@ -598,8 +655,12 @@ Where requests meet
      - ``PAT_WRITE`` and playback
      - ``PAT_WRITE`` ignored while playback is on
    * - Bridge
-     - A tx-bound frame while an access is in flight or before ready
+     - A tx-bound frame while an access is in flight, before ready, or during the flush after a
+       ring reset
      - Refused with Busy and counted
+   * - Tx registers
+     - An access withdrawn by a ring reset, then a tx reset
+     - Not applied after the sweep. An access that the ring still waits for is applied
    * - Frames
      - A frame with no idle cycle before it
      - Treated as part of the previous frame, never parsed
