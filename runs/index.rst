@@ -603,3 +603,25 @@ SRAMs' typical-only views, so they are estimates.
      - not run
      - not run
      - 1b326ec
+   * - r54
+     - both
+     - bench on the frozen RTL: ring checker, reset cases with start states, end of the sweep; reset_withdraw fails at 100, 61.7 and 37.3 ns (RTL fault), the 7-byte answer was a bench fault
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - c0d1283
+   * - r55
+     - top
+     - functional ECO of the bridge on the released routed database, four rounds, last SIGNOFF PASS (txffe_eco) with 69 cells added, 46 removed, none moved
+     - +37.6
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 3,417.3
+     - 52.1%
+     - 899476c
