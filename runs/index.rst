@@ -623,5 +623,5 @@ SRAMs' typical-only views, so they are estimates.
      - 0
      - 0
      - 3,417.3
-     - 52.1%
+     - 52.05%
      - 899476c
