@@ -130,7 +130,12 @@ Runs outside the main list (``make bench-long``):
        that write is in flight, or none. After the sweep the first register must hold its
        reset value and the second the new write. ``tx_clk`` is 100 ns unless
        ``+tx_period_ns`` gives another period, and ``+all_periods`` runs 100, 61.7, 37.3,
-       22.9 and 13.7 ns.
+       22.9 and 13.7 ns. With ``+double_reset`` each round starts with a ring reset that
+       withdraws nothing, posts the first write from a swept gap after it and retries it on
+       Busy, and withdraws it by a second ring reset a swept gap after its last byte. The
+       first reset starts at a fixed distance from a ``tx_clk`` edge, so that each gap meets
+       the first flush and its echo at one phase. ``+ring_stride`` steps both gaps and
+       ``+tx_stride`` the tx offsets, and the checks are those of the single reset.
 
 Results
 -------
@@ -223,6 +228,14 @@ Each new check was seen failing once, on a changed copy in ``build/``:
 Not run
 -------
 
+* The two-ring-reset case of ``reset_withdraw`` has not been seen failing. At 200 ns it passes
+  1,674 rounds with ``+ring_stride=5 +tx_stride=7`` and 3,600 rounds without a tx reset at
+  every second gap for first gaps 0 to 39, both on the released bridge with the earlier
+  two-phase flush and on the four-phase flush, and at 137 ns it passes 858 rounds on both
+  with ``+ring_stride=5 +tx_stride=14``. We expect the window to be narrow because, at
+  this ratio of clocks, the second write is loaded before the tx half can issue the withdrawn
+  one, so the bus carries the second write's fields. The short run for the bench list is
+  therefore not chosen yet.
 * ``reset_withdraw`` is not part of sign-off's bench, its gate-level simulation or its mutants.
   Its periods other than 100 ns were run by hand with ``+tx_period_ns``.
 * The handshake sweep of the main list takes every third tx cycle. Every tx cycle is taken only by

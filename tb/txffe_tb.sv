@@ -3990,18 +3990,34 @@ module txffe_tb;
     ring_read(ADDR_CAPTURE_DATA, value);
   endtask
 
-  task automatic withdraw_round(int ring_offset, int tx_offset, int lane, bit trace);
+  // a write posted from the given ring cycle, again until the ring accepts it
+  task automatic write_until_accepted(input bit [15:0] address, input bit [31:0] data, input int at,
+                                      input string what, output int start, output int attempts);
+    byte_queue_t answer;
+    bit [7:0] status;
+    attempts = 0;
+    ring_burst(request(7'd0, CMD_WRITE, address, data), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS | FLAG_EXACT_START, start,
+               at);
+    forever begin
+      attempts++;
+      wait_status_byte(start, status);
+      if (status == STATUS_ACCEPTED || attempts >= 400) break;
+      wait_answer(start, answer);
+      resolve_acceptance(status);
+      ring_burst(request(7'd0, CMD_WRITE, address, data), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS, start);
+    end
+    if (status != STATUS_ACCEPTED) mismatch($sformatf("the ring never accepted %0s", what));
+  endtask
+
+  // The second write, the tx reset and the checks, after the ring reset that withdraws the first write.
+  task automatic withdraw_next(int lane, bit [31:0] first_value, bit [31:0] second_value, int reset_at, int tx_offset,
+                               bit trace, string head);
     byte_queue_t answer;
     bit [31:0] value;
-    bit [31:0] first_value;
-    bit [31:0] second_value;
     bit [31:0] first_seen;
     bit [31:0] second_seen;
-    bit [7:0] status;
-    int first_start;
     int second_start;
     int attempts;
-    int reset_at;
     int tx_base;
     int tx_at;
     int tx_at_ring;
@@ -4010,31 +4026,10 @@ module txffe_tb;
     string text;
     first_address = lane_address(lane, REG_TAP_PRE1);
     second_address = lane_address(lane, REG_TAP_POST1);
-    first_value = 32'(random_range(STREAM_TEST, 1, 127));
-    second_value = 32'(random_range(STREAM_TEST, 1, 127));
-    wait_ring_idle();
 
-    // the write, and a ring reset in a cycle of its handshake or replay window
-    ring_burst(request(7'd0, CMD_WRITE, first_address, first_value), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS, first_start);
-    reset_at = first_start + 7 + ring_offset;
-    set_ring_reset(reset_at, 8);
-    wait_answer(first_start, answer);
-    resolve_acceptance(answer_status(answer));
-
-    // the next write from the first cycle after the reset, again until the ring accepts it
-    attempts = 0;
-    ring_burst(request(7'd0, CMD_WRITE, second_address, second_value), 1,
-               FLAG_NO_MODEL | FLAG_ANY_STATUS | FLAG_EXACT_START, second_start, reset_at + 9);
-    forever begin
-      attempts++;
-      wait_status_byte(second_start, status);
-      if (status == STATUS_ACCEPTED || attempts >= 400) break;
-      wait_answer(second_start, answer);
-      resolve_acceptance(status);
-      ring_burst(request(7'd0, CMD_WRITE, second_address, second_value), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS,
-                 second_start);
-    end
-    if (status != STATUS_ACCEPTED) mismatch("the ring never accepted the write after its reset");
+    // the next write from the first cycle after the reset
+    write_until_accepted(second_address, second_value, reset_at + 9, "the write after its reset", second_start,
+                         attempts);
 
     // the tx reset while the second write is in flight
     tx_base = tx_of_ring(second_start + 7);
@@ -4054,9 +4049,9 @@ module txffe_tb;
     withdraw_capture(first_address, first_seen);
     withdraw_capture(second_address, second_seen);
     withdraw_rounds++;
-    text = $sformatf("period %0.1f ns: first write (TAP_PRE1 = %0d) from ring cycle %0d, ring reset from ring cycle %0d (%0d after its last byte); second write (TAP_POST1 = %0d) accepted at attempt %0d from ring cycle %0d; tx reset from tx cycle %0d (%0d after the tx cycle of its last byte, about ring cycle %0d); after the sweep TAP_PRE1 %0d, TAP_POST1 %0d",
-                     tx_period, first_value, first_start, reset_at, ring_offset, second_value, attempts, second_start,
-                     tx_at, tx_at - tx_base, tx_at_ring, first_seen, second_seen);
+    text = $sformatf("%0s; second write (TAP_POST1 = %0d) accepted at attempt %0d from ring cycle %0d; tx reset from tx cycle %0d (%0d after the tx cycle of its last byte, about ring cycle %0d); after the sweep TAP_PRE1 %0d, TAP_POST1 %0d",
+                     head, second_value, attempts, second_start, tx_at, tx_at - tx_base, tx_at_ring, first_seen,
+                     second_seen);
     if (tx_offset < 0) text = $sformatf("%0s, no tx reset", text.substr(0, find_text(text, "; tx reset") - 1));
     if (trace) $display("withdraw: %0s", text);
     if (tx_offset < 0) begin
@@ -4082,19 +4077,91 @@ module txffe_tb;
     staged_taps[lane].post1 = second_seen[6:0];
   endtask
 
+  task automatic withdraw_round(int ring_offset, int tx_offset, int lane, bit trace);
+    byte_queue_t answer;
+    bit [31:0] first_value;
+    bit [31:0] second_value;
+    int first_start;
+    int reset_at;
+    bit [15:0] first_address;
+    first_address = lane_address(lane, REG_TAP_PRE1);
+    first_value = 32'(random_range(STREAM_TEST, 1, 127));
+    second_value = 32'(random_range(STREAM_TEST, 1, 127));
+    wait_ring_idle();
+
+    // the write, and a ring reset in a cycle of its handshake or replay window
+    ring_burst(request(7'd0, CMD_WRITE, first_address, first_value), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS, first_start);
+    reset_at = first_start + 7 + ring_offset;
+    set_ring_reset(reset_at, 8);
+    wait_answer(first_start, answer);
+    resolve_acceptance(answer_status(answer));
+
+    withdraw_next(lane, first_value, second_value, reset_at, tx_offset, trace,
+                  $sformatf("period %0.1f ns: first write (TAP_PRE1 = %0d) from ring cycle %0d, ring reset from ring cycle %0d (%0d after its last byte)",
+                            tx_period, first_value, first_start, reset_at, ring_offset));
+  endtask
+
+  // TWO RING RESETS CLOSE TOGETHER
+  // A first ring reset withdraws nothing. The write to TAP_PRE1 is posted from first_gap ring cycles
+  // after it ends, so that at a slow tx_clk it is accepted while the tx half still sees the flush,
+  // and the second ring reset withdraws it second_gap ring cycles after its last byte. That second
+  // flush can end on the echo of the first one before any tx edge has sampled it.
+  task automatic withdraw_double_round(int first_gap, int second_gap, int tx_offset, int lane, bit trace);
+    byte_queue_t answer;
+    bit [31:0] value;
+    bit [31:0] first_value;
+    bit [31:0] second_value;
+    int first_reset_at;
+    int first_start;
+    int attempts;
+    int reset_at;
+    bit [15:0] first_address;
+    first_address = lane_address(lane, REG_TAP_PRE1);
+    first_value = 32'(random_range(STREAM_TEST, 1, 127));
+    second_value = 32'(random_range(STREAM_TEST, 1, 127));
+    wait_ring_idle();
+    poll_status(1, 1'b0, "the bridge idle before the first ring reset", value);
+
+    // first ring reset, then the write until the ring accepts it
+    // The reset starts at a fixed distance from a tx edge, so that each gap meets the flush and its
+    // echo at one phase of tx_clk.
+    @(negedge tx_clk);
+    first_reset_at = rcyc + 4;
+    set_ring_reset(first_reset_at, 8);
+    write_until_accepted(first_address, first_value, first_reset_at + 9 + first_gap, "the write after the first reset",
+                         first_start, attempts);
+
+    // second ring reset, never planned inside the coming two cycles
+    reset_at = first_start + 7 + second_gap;
+    if (reset_at < rcyc + 2) reset_at = rcyc + 2;
+    set_ring_reset(reset_at, 8);
+    wait_answer(first_start, answer);
+    resolve_acceptance(answer_status(answer));
+
+    withdraw_next(lane, first_value, second_value, reset_at, tx_offset, trace,
+                  $sformatf("period %0.1f ns: first ring reset from ring cycle %0d; first write (TAP_PRE1 = %0d) accepted at attempt %0d from ring cycle %0d (%0d after the reset ended); second ring reset from ring cycle %0d (%0d after its last byte)",
+                            tx_period, first_reset_at, first_value, attempts, first_start,
+                            first_start - first_reset_at - 9, reset_at, reset_at - first_start - 7));
+  endtask
+
   task automatic test_reset_withdraw();
     real periods [$];
     real period;
     int ring_last;
     int tx_last;
+    int first_last;
+    int second_last;
     int only_ring;
     int only_tx;
+    int only_first;
+    int only_second;
     int ring_stride;
     int tx_stride;
     int failures_before;
     int rounds_before;
     int lane;
     bit trace;
+    bit double_reset;
     if ($value$plusargs("tx_period_ns=%f", period)) periods.push_back(period);
     else periods = {100.0};
     if ($test$plusargs("all_periods")) periods = {100.0, 61.7, 37.3, 22.9, 13.7};
@@ -4102,7 +4169,10 @@ module txffe_tb;
     if (!$value$plusargs("tx_stride=%d", tx_stride)) tx_stride = 1;
     if (!$value$plusargs("only_ring=%d", only_ring)) only_ring = NEVER;
     if (!$value$plusargs("only_tx=%d", only_tx)) only_tx = NEVER;
-    trace = $test$plusargs("trace_withdraw") || only_ring != NEVER;
+    if (!$value$plusargs("only_first=%d", only_first)) only_first = NEVER;
+    if (!$value$plusargs("only_second=%d", only_second)) only_second = NEVER;
+    double_reset = $test$plusargs("double_reset");
+    trace = $test$plusargs("trace_withdraw") || only_ring != NEVER || only_first != NEVER;
     set_tx_period(periods[0]);
     start_up(8, 8);
     lane = 0;
@@ -4112,22 +4182,45 @@ module txffe_tb;
       wait_settled();
       set_tx_period(periods[p]);
       wait_tx(4);
-      ring_last = int'($ceil(12.0 * tx_period / RING_PERIOD)) + 14;
       tx_last = 12 + int'($ceil(14.0 * RING_PERIOD / tx_period));
       failures_before = withdraw_failures;
       rounds_before = withdraw_rounds;
-      /*verilator unroll_disable*/
-      for (int ring_offset = -2; ring_offset <= ring_last; ring_offset += ring_stride) begin
-        if (only_ring != NEVER && ring_offset != only_ring) continue;
+      if (!double_reset) begin
+        ring_last = int'($ceil(12.0 * tx_period / RING_PERIOD)) + 14;
         /*verilator unroll_disable*/
-        for (int tx_offset = -1; tx_offset <= tx_last; tx_offset += (tx_offset < 0) ? 1 : tx_stride) begin
-          if (only_tx != NEVER && tx_offset != only_tx) continue;
-          withdraw_round(ring_offset, tx_offset, lane, trace);
-          lane = (lane + 1) % LANES;
+        for (int ring_offset = -2; ring_offset <= ring_last; ring_offset += ring_stride) begin
+          if (only_ring != NEVER && ring_offset != only_ring) continue;
+          /*verilator unroll_disable*/
+          for (int tx_offset = -1; tx_offset <= tx_last; tx_offset += (tx_offset < 0) ? 1 : tx_stride) begin
+            if (only_tx != NEVER && tx_offset != only_tx) continue;
+            withdraw_round(ring_offset, tx_offset, lane, trace);
+            lane = (lane + 1) % LANES;
+          end
         end
+        $display("withdraw: period %0.1f ns, %0d rounds (ring offsets -2 to %0d, no tx reset and tx offsets 0 to %0d), %0d failures",
+                 tx_period, withdraw_rounds - rounds_before, ring_last, tx_last, withdraw_failures - failures_before);
+      end else begin
+        // The first flush lasts up to about five tx cycles at a slow tx_clk, and its echo two more.
+        first_last = int'($ceil(7.0 * tx_period / RING_PERIOD)) + 10;
+        second_last = int'($ceil(4.0 * tx_period / RING_PERIOD)) + 10;
+        /*verilator unroll_disable*/
+        for (int first_gap = 0; first_gap <= first_last; first_gap += ring_stride) begin
+          if (only_first != NEVER && first_gap != only_first) continue;
+          /*verilator unroll_disable*/
+          for (int second_gap = 1; second_gap <= second_last; second_gap += ring_stride) begin
+            if (only_second != NEVER && second_gap != only_second) continue;
+            /*verilator unroll_disable*/
+            for (int tx_offset = -1; tx_offset <= tx_last; tx_offset += (tx_offset < 0) ? 1 : tx_stride) begin
+              if (only_tx != NEVER && tx_offset != only_tx) continue;
+              withdraw_double_round(first_gap, second_gap, tx_offset, lane, trace);
+              lane = (lane + 1) % LANES;
+            end
+          end
+        end
+        $display("withdraw: period %0.1f ns, two ring resets, %0d rounds (gaps to the write 0 to %0d, to the second reset 1 to %0d, no tx reset and tx offsets 0 to %0d), %0d failures",
+                 tx_period, withdraw_rounds - rounds_before, first_last, second_last, tx_last,
+                 withdraw_failures - failures_before);
       end
-      $display("withdraw: period %0.1f ns, %0d rounds (ring offsets -2 to %0d, no tx reset and tx offsets 0 to %0d), %0d failures",
-               tx_period, withdraw_rounds - rounds_before, ring_last, tx_last, withdraw_failures - failures_before);
     end
   endtask
 
