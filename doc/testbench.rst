@@ -135,7 +135,10 @@ Runs outside the main list (``make bench-long``):
        Busy, and withdraws it by a second ring reset a swept gap after its last byte. The
        first reset starts at a fixed distance from a ``tx_clk`` edge, so that each gap meets
        the first flush and its echo at one phase. ``+ring_stride`` steps both gaps and
-       ``+tx_stride`` the tx offsets, and the checks are those of the single reset.
+       ``+tx_stride`` the tx offsets, and the checks are those of the single reset. Each
+       period ends with four writes that the ring has seen complete, each followed by a tx
+       reset 20 ring cycles after the bridge is idle, and the register must then hold its
+       reset value after the sweep.
 
 Results
 -------
@@ -236,8 +239,12 @@ Not run
   this ratio of clocks, the second write is loaded before the tx half can issue the withdrawn
   one, so the bus carries the second write's fields. The short run for the bench list is
   therefore not chosen yet.
-* ``reset_withdraw`` is not part of sign-off's bench, its gate-level simulation or its mutants.
-  Its periods other than 100 ns were run by hand with ``+tx_period_ns``.
+* ``reset_withdraw`` is not part of the released configuration's bench. The ECO's copy of the
+  bench list runs it at 100 ns with ``+ring_stride=3 +tx_stride=4`` (230 rounds and the four
+  late tx resets, 22 s), in sign-off's bench, gate-level simulation and mutants. Its periods
+  other than 100 ns were run by hand with ``+tx_period_ns``. The late tx resets were seen
+  failing on a copy of the patched RTL whose tx-side replay window synchronizer output is
+  held at 1 (``write completed before a tx reset applied again after the sweep``).
 * The handshake sweep of the main list takes every third tx cycle. Every tx cycle is taken only by
   ``reset_handshake`` in ``make bench-long``.
 * The figures above come from the top's configuration. For the tile's, only the design and bench

@@ -4144,6 +4144,40 @@ module txffe_tb;
                             first_start - first_reset_at - 9, reset_at, reset_at - first_start - 7));
   endtask
 
+  // A write that the ring has seen complete, then a tx reset once its replay window has
+  // closed: after the sweep the register holds its reset value.
+  task automatic withdraw_completed_round(int lane);
+    byte_queue_t answer;
+    bit [31:0] value;
+    bit [31:0] seen;
+    bit [15:0] address;
+    int start;
+    int attempts;
+    int tx_at;
+    address = lane_address(lane, REG_TAP_PRE1);
+    value = 32'(random_range(STREAM_TEST, 1, 127));
+    wait_ring_idle();
+    write_until_accepted(address, value, rcyc + 2, "the write before a late tx reset", start, attempts);
+    wait_answer(start, answer);
+    resolve_acceptance(answer_status(answer));
+    poll_status(1, 1'b0, "the bridge idle", seen);
+    wait_ring(20);
+    tx_at = cyc + 1;
+    set_tx_reset(tx_at, 8);
+    wait_tx_reset_done();
+    while (cyc < tx_release + SWEEP_CYCLES) @(negedge tx_clk);
+    poll_status(0, 1'b1, "tx_ready after the sweep", seen);
+    poll_status(1, 1'b0, "the bridge idle", seen);
+    withdraw_capture(address, seen);
+    withdraw_rounds++;
+    if (seen != 32'(DEFAULT_TAPS.pre1)) begin
+      withdraw_failures++;
+      mismatch($sformatf("write completed before a tx reset applied again after the sweep: period %0.1f ns, TAP_PRE1 = %0d written, %0d after the sweep",
+                         tx_period, value, seen));
+    end
+    staged_taps[lane].pre1 = seen[6:0];
+  endtask
+
   task automatic test_reset_withdraw();
     real periods [$];
     real period;
@@ -4221,6 +4255,16 @@ module txffe_tb;
                  tx_period, withdraw_rounds - rounds_before, first_last, second_last, tx_last,
                  withdraw_failures - failures_before);
       end
+
+      // completed writes and late tx resets
+      rounds_before = withdraw_rounds;
+      failures_before = withdraw_failures;
+      repeat (4) begin
+        withdraw_completed_round(lane);
+        lane = (lane + 1) % LANES;
+      end
+      $display("withdraw: period %0.1f ns, %0d completed writes with a late tx reset, %0d failures",
+               tx_period, withdraw_rounds - rounds_before, withdraw_failures - failures_before);
     end
   endtask
 
