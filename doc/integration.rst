@@ -446,6 +446,14 @@ functional ECO's database will need: ``TILE_HANDOFF_LAYOUT`` (final GDS and DEF)
 ``TILE_HANDOFF_VIEWS`` and ``TILE_HANDOFF_PARASITICS``, and the same four with ``TOP_`` for the
 top.
 
+Release 1.2 ships the top after the functional ECO of the bridge (see Functional ECO of the
+bridge), and the tile of release 1.1. ``make signoff`` and ``make handoff-functional-eco-top``
+hand off the ECO's top, from ``build/eco/txffe`` and its own views and extraction, and a plain
+``make handoff`` still hands off the frozen top of release 1.1. The ECO changes no pin, no
+pin order and no outline, so the abstract, the DAC pin order and the placement notes above
+hold for both. The ECO's top differs at the ports only in the ring's behaviour after a ring
+reset, which the Interface specification gives (Bridge).
+
 .. list-table::
    :header-rows: 1
 
