@@ -163,3 +163,10 @@ release-checks:
 	$(MAKE) --no-print-directory project-checks $(RELEASE_SETTINGS)
 release-power:
 	$(MAKE) --no-print-directory power-corners $(RELEASE_SETTINGS)
+
+# The README's picture of the routed top, drawn from the ECO's DEF.
+.PHONY: picture-routed-eco-top
+picture-routed-eco-top: functional-eco-top
+	PICTURE_LEFS="$(VIEW_DIR)/txffe_tile.lef $(SRAM_LEFS)" PICTURE_DEF=$(ECO_TOP_DIR)/final.def \
+	  PICTURE_PNG=doc/images/txffe_routed.png PICTURE_WIDTH=1200 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl
