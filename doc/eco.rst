@@ -25,7 +25,7 @@ passed), which the specification allows:
 The fix
 -------
 
-A ring reset now starts a flush, a level held through the reset:
+A ring reset now starts a flush, which runs as a four-phase handshake:
 
 .. list-table::
    :header-rows: 1
@@ -33,10 +33,13 @@ A ring reset now starts a flush, a level held through the reset:
    * - Register
      - Domain
      - Function
+   * - ``u_bridge_ring.reset_q``
+     - ``ring_clk``
+     - The ring reset one edge earlier, without a reset of its own, so that the first cycle
+       of a reset is known
    * - ``u_bridge_ring.flush_q``
      - ``ring_clk``
-     - Set by a ring reset, cleared when the echo is seen. ``bridge_busy`` is high while it
-       is set, so no tx-bound frame is accepted during the flush
+     - Set in the first cycle of a ring reset, cleared when the echo is seen
    * - ``u_bridge_tx.u_flush_sync``
      - ``tx_clk``
      - Two-flop synchronizer of the flush. While it reads 1, the tx half issues nothing and
@@ -45,13 +48,16 @@ A ring reset now starts a flush, a level held through the reset:
      - ``ring_clk``
      - Two-flop synchronizer of the echo
 
-An access is acknowledged only while the tx half's note of it stands and no flush is seen,
-so an access that the ring loads during the wait is issued after it. Because nothing is
-issued while the flush is seen, a note taken after the flush always belongs to an access
-that the ring still holds, and the ring need not wait for the echo to fall before it takes
-the next access. At 1.0 GHz the echo is back before a ring reset of the minimum length ends,
-so the ring side behaves as before. The patch is ``eco/bridge_flush.patch``. It also adds the
-short ``test=reset_withdraw`` run to the bench list of the ECO's copy.
+``bridge_busy`` is high while the flush or the echo is, so the ring accepts no tx-bound frame
+until the echo has risen and fallen again. An access is acknowledged only while the tx half's
+note of it stands and no flush is seen, so an access that the ring loads while a withdrawn
+one is still on the bus is issued after it. Because nothing is issued while the flush is
+seen, a note taken after it always belongs to an access that the ring still holds, and
+because the ring loads nothing while an echo is high, a second ring reset that ends on an
+earlier echo has nothing to withdraw. At 1.0 GHz the whole handshake runs inside a ring
+reset of the minimum length, so the ring side behaves as before. The patch is
+``eco/bridge_flush.patch``. It also adds the short ``test=reset_withdraw`` run to the bench
+list of the ECO's copy.
 
 The ECO stage
 -------------
@@ -87,7 +93,7 @@ chains, their order and the scan ports are those of release 1.1.
 Results
 -------
 
-Figures of the ECO stage in run r55:
+Figures of the ECO stage and of its sign-off in run r55 (round 4, commit 899476c):
 
 .. list-table::
    :header-rows: 1
@@ -95,27 +101,30 @@ Figures of the ECO stage in run r55:
    * - Figure
      - Release 1.1
      - ECO
-   * - Cells added, removed, moved
+   * - Registers added, endpoints changed
      - start
-     - 77, 49, 0
-   * - Changed endpoints, new registers
+     - 6, 16
+   * - Cells added by the patch, removed, released cells moved
      - start
-     - 16, 5
+     - 69, 46, 0
+   * - Cells added in all, as sign-off's frozen check counts them with the repair buffers
+     - start
+     - 105
    * - Released nets routed again
      - start
-     - 115
-   * - Setup and hold slack, the flow's own extraction
-     - +38.4 ps SS, +7.0 ps FF
-     - +38.4 ps SS, +7.0 ps FF
+     - 107
+   * - Setup and hold slack, sign-off
+     - +37.4 ps SS, +6.9 ps FF
+     - +37.6 ps SS, +6.5 ps FF
    * - Cell area, utilization
      - 3,411.8 um2, 52.04%
-     - 3,417.7 um2, 52.05%
+     - 3,417.3 um2, 52.05%
 
 The ECO has its own sign-off configuration, ``signoff/txffe_eco.toml``. It includes the
 top's locked limits through the shared part of the top's configuration, reads the patched
 copy and its netlist, adds the flush's two crossings, and holds the layout to the released
 one with a frozen table: ports, pins, pin order, outline, clock tree and the placement of
-every released cell, with the removed cells and the five new clock sinks listed as the
+every released cell, with the removed cells and the six new clock sinks listed as the
 exceptions, and goals of no cell moved, at most 150 added and at most 100 removed. The
 removed cells are listed by ``eco/frozen_except.py`` from the stage's own list.
 ``make equivalence-eco`` proves the ECO's final netlist equal to the patched RTL with

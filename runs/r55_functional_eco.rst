@@ -89,9 +89,9 @@ Result of round 4
    * - Power, sign-off, TT
      - 118.9 mW
      - 118.9 mW
-   * - Cells added, removed, moved
+   * - Cells added (patch and repair buffers), removed, moved, sign-off
      - start
-     - 69, 46, 0
+     - 105, 46, 0
 
 ``make equivalence-eco`` proved the final netlist of each round equal to its patched RTL
 (EQUIVALENT, exit 0, with ``scan_en`` held low). The bench list of the ECO's copy has a
