@@ -625,3 +625,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,417.3
      - 52.05%
      - 899476c
+   * - r56
+     - both
+     - clean-checkout make signoff at 8b6c614 with --release: SIGNOFF PASS of txffe_tile, txffe and txffe_eco, ECO top handed off, 20 project checks pass (release 1.2)
+     - +37.6 (ECO top)
+     - 0
+     - +6.5 (FF, ECO top)
+     - 0
+     - 0
+     - 3,417.3 (ECO top)
+     - 52.05%
+     - 8b6c614
