@@ -15,7 +15,6 @@ import sys
 # CELL CLASSES
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|DFFASR)")
 STANDARD_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
-DRIVE_SUFFIX = re.compile(r"(x\d+|xp\d+)?_ASAP7_75t_(R|L|SL)$")
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.([\w\[\]\\]+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
@@ -61,7 +60,7 @@ def read_netlist(path):
             elif net:
                 connections[pin] = clean(net)
         instances[clean(name)] = (master, connections)
-    if "assign" in body.split("endmodule")[0] and re.search(r"^\s*assign\s", body, re.M):
+    if re.search(r"^\s*assign\s", body, re.M):
         sys.exit(f"{path}: assign statements are not handled")
     return ports, instances
 
