@@ -94,7 +94,8 @@ Closed:
 - A formal proof of the accumulator pipeline against one-at-a-time updates (k-induction),
   passing at 4 entries and at the built 32 entries with both register files.
 - Both levels as released sign off in both modes with every project check passing, and the
-  pending list is empty (release runs of r56).
+  pending list holds no sign-off item, only the project's own row for `make bench-long`,
+  whose `reset_withdraw` fails on the frozen RTL of release 1.1 (release runs of r56).
 - The top's static drop, clock pin and tree, and port timing as closed in runs r40 to r45.
 - The hand-off: `make signoff` builds it from a clean checkout into `build/handoff`, with the
   ECO's top. Constraints per mode and corner as plain SDC, which with the hand-off files and
