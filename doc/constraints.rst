@@ -269,7 +269,7 @@ reaches its synchronizer, at the earliest. Data that arrives within one period o
 is therefore stable for at least one more period, however early the request arrives and
 however the first flop resolves. Capture data toward the ring has the same margin in
 ``ring_clk`` periods, which is ten times larger. The synchronizer inputs carry no such
-relation. Their bound is small against the 7 ``ring_clk`` cycles of a handshake that the
+relation. Their bound is small against the 7 to 10 ``ring_clk`` cycles of a handshake that the
 Interface specification (Bridge) states.
 
 The resets reach only their own synchronizer's two flops. The minimum reset is 8 cycles of

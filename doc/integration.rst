@@ -300,7 +300,7 @@ A ``ring_rst_n`` alone does the following:
   applied whole if it is, so software should issue it again. It is never applied after a
   later tx reset.
 * The bridge flushes its tx half's note of the last access and reads busy until the flush is
-  over, a few ``ring_clk`` cycles after the release at 1.0 GHz and up to about 6 ``tx_clk``
+  over, a few ``ring_clk`` cycles after the release at 1.0 GHz and up to about 8 ``tx_clk``
   cycles after it at a slow ``tx_clk``. Tx-bound frames meanwhile are answered Busy.
 
 The first accesses after a release are listed below. The release cycle is the cycle at whose

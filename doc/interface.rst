@@ -48,16 +48,36 @@ end of its sweep. From the start of the later of the two resets, every tx-bound 
 outcome given in this document for any other frame, whatever state the registers powered up
 in.
 
-The logic behind the ports sees each release four edges late, so a domain stays in reset
-for the cycle in which its reset is released and the three cycles after it. Let cycle r be
+The logic behind the ports sees each release four edges late (five when the synchronizer
+resolves late, see Synchronizer resolution), so a domain stays in reset for the cycle in
+which its reset is released and the three cycles after it. Let cycle r be
 the ``tx_clk`` cycle whose ending edge is the first to sample ``tx_rst_n`` high. Back-channel
 updates sampled on the edges ending cycles r to r + 3 meet an engine still in reset, so
 they are neither applied nor counted, like those sampled while ``tx_rst_n`` is low.
 ``BC_DROP_COUNT`` is 0 when the engine leaves reset, and it counts every update from cycle
 r + 4 until the tx domain is ready.
 
+Synchronizer resolution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal that crosses between the clocks, and each reset's release, passes a two-flop
+synchronizer. When its input changes close to an edge of the destination clock, the first
+flop can take the new value one destination cycle later than the edge that first samples
+it. Each synchronizer resolves on its own, so two signals that change on one edge of their
+source clock can reach the other domain one cycle apart, in either order. Every outcome in
+this document holds for either resolution of every synchronizer on its path:
+
+* A reset's release can be resolved one edge late. Every count from cycle r of that domain
+  (in this section, under Sweep and ready, and under Ring reset and frames in flight) then
+  holds from cycle r + 1 instead, all of them together. The assertion is asynchronous and
+  is never late.
+* A bound in cycles across the bridge already allows one more destination cycle for each
+  synchronizer on its path, and is given once for both resolutions.
+* Which accesses are applied and how often, the data that a ``CAPTURE`` returns, and the
+  answer to a frame where this document states it, do not depend on the resolution.
+
 A tx reset alone clears the taps, the adaptation state and the tx half of the bridge.
-``STATUS.tx_ready`` falls two ``ring_clk`` edges after the tx domain's flag,
+``STATUS.tx_ready`` falls two or three ``ring_clk`` edges after the tx domain's flag,
 ``STATUS.tx_reset_seen`` is set, and tx-bound frames are refused until the sweep has ended.
 A ring reset alone clears the ring node and the ring half of the bridge, and flushes the tx
 half's note of the last access (see Bridge). The datapath and adaptation go on, and ``STATUS.tx_ready`` reads the tx domain's flag in every access after
@@ -473,7 +493,7 @@ Ring registers
 
 ``tx_ready`` is the tx domain's ready flag, synchronized into ``ring_clk``. The
 synchronizer has no reset, so the bit has no reset value of its own. After a reset of both
-domains it reads 0 from at most 3 ``tx_clk`` cycles and 3 ``ring_clk`` cycles after
+domains it reads 0 from at most 3 ``tx_clk`` cycles and 4 ``ring_clk`` cycles after
 ``tx_rst_n`` falls until the sweep has ended, and ``bridge_busy`` can read 1 in that time
 while the tx half's acknowledge is still in its start state. A tx-bound frame that the ring accepts before
 then is an access in flight at the tx reset, and is applied after the sweep. After a ring reset alone it reads the tx
@@ -585,9 +605,12 @@ access and passes it with a four-phase request and acknowledge.
 * A ``CAPTURE`` clears ``capture_done`` when it is accepted. When the value has been written
   to ``CAPTURE_DATA``, ``capture_done`` is set.
 
-With ``tx_clk`` at 1.0 GHz a handshake takes at most 7 ``ring_clk`` cycles from the frame's
-last byte, so frames with the minimum spacing of one idle cycle always find the bridge idle.
-A slower ``tx_clk`` can make a following tx-bound frame find it busy.
+With ``tx_clk`` at 1.0 GHz a handshake takes at most 10 ``ring_clk`` cycles from the frame's
+last byte, so a tx-bound frame that follows another after at least four idle cycles always
+finds the bridge idle. With one to three idle cycles it is accepted or refused with Busy,
+depending on how the synchronizers resolve, and it is accepted when every synchronizer
+resolves on the first edge. ``capture_done`` is set within the same 10 cycles. A slower
+``tx_clk`` can make a following tx-bound frame find the bridge busy.
 
 Every tx-bound access is idempotent. An access in flight when either domain is reset is
 applied whole or not at all, and it may be applied twice:
@@ -598,7 +621,9 @@ applied whole or not at all, and it may be applied twice:
   its replay window closes, 4 ``ring_clk`` cycles after the handshake has returned to idle.
   If the ring sees ``tx_ready`` low before then, the window stays open until the sweep has
   ended and the access is applied again. The ring sees ``tx_ready`` low at most 3
-  ``tx_clk`` cycles and 3 ``ring_clk`` cycles after ``tx_rst_n`` falls. An access whose
+  ``tx_clk`` cycles and 4 ``ring_clk`` cycles after ``tx_rst_n`` falls, so for a tx reset
+  asserted in the last 3 ``tx_clk`` and 4 ``ring_clk`` cycles of the window either outcome
+  is correct. An access whose
   window has closed is complete, and a later tx reset clears its register as any other.
 * ring reset: the ring withdraws the access. The tx domain may or may not apply it, whole
   and at most once. If it does, the tx half has issued it to the configuration bus within 3
@@ -616,12 +641,14 @@ cycle r + 2, and from then on it falls on the first edge that sees the tx half's
 the one register of the ring domain that follows the synchronizer's output and not the two
 flops behind it. The tx half drops its note of the last access and issues nothing while it
 sees the flush, and echoes it. ``STATUS.bridge_busy`` stays high until the echo has fallen
-again, at most 6 ``tx_clk`` cycles and 8 ``ring_clk`` cycles after the end of ``ring_clk``
-cycle r + 1. With ``tx_clk`` at 1.0 GHz the bridge is idle from ``ring_clk`` cycle r + 5, in
-which the status byte of a frame whose first byte arrived in cycle r + 1 is decided, so the
-first tx-bound frame after a ring reset finds the bridge idle. With a slower ``tx_clk`` a
-tx-bound frame soon after a ring reset can be refused with Busy, for up to about 6
-``tx_clk`` cycles after the release.
+again, at most 8 ``tx_clk`` cycles and 10 ``ring_clk`` cycles after the end of ``ring_clk``
+cycle r + 1. With ``tx_clk`` at 1.0 GHz the bridge is idle from ``ring_clk`` cycle r + 6, in
+which the status byte of a frame whose first byte arrived in cycle r + 2 is decided, so a
+tx-bound frame whose first byte arrives in cycle r + 2 or later finds the bridge idle. A frame
+whose first byte arrives in cycle r + 1 finds it idle when the echo's synchronizer in the
+ring half resolves on the first edge, and is refused with Busy otherwise. With a slower
+``tx_clk`` a tx-bound frame soon after a ring reset can be refused with Busy, for up to
+about 8 ``tx_clk`` cycles after the release.
 
 Ring reset and frames in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

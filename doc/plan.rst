@@ -281,10 +281,11 @@ Changes to the function
   one ring register that follows the reset synchronizer's output rather than the two flops
   behind it, and the bridge's busy flag is decoded from it and the synchronized echo without
   a further register. With ``tx_clk`` at 1.0 GHz the echo has fallen by ``ring_clk`` cycle
-  r + 5, the cycle in which the status byte of the first frame that can be parsed after the
-  reset (first byte in cycle r + 1) is decided, so that frame still finds the bridge idle. At
-  a slower ``tx_clk`` the bridge stays busy for up to about 6 ``tx_clk`` cycles after the
-  release, where a ring reset of the minimum length, shorter than one such cycle, gave the
+  r + 6 for either resolution of its synchronizers, the cycle in which the status byte of a
+  frame whose first byte arrived in cycle r + 2 is decided, so that frame finds the bridge
+  idle. A frame from cycle r + 1 finds it idle only when the echo's ring synchronizer resolves
+  on the first edge (Interface specification, Synchronizer resolution). At a slower
+  ``tx_clk`` the bridge stays busy for up to about 8 ``tx_clk`` cycles after the release, where a ring reset of the minimum length, shorter than one such cycle, gave the
   ECO the same figure after assertion.
 * At power-up the ring reset must start no later than the tx reset ends, because a ring half
   that has not been reset can hold a request of power-up values, which the tx half would
