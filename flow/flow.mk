@@ -379,3 +379,16 @@ power-corners:
 	  --top SS=build/signoff/$(POWER_TOP)-power-SS --top TT=build/signoff/$(POWER_TOP) \
 	  --top FF=build/signoff/$(POWER_TOP)-power-FF \
 	  --tile SS=build/signoff/txffe_tile-power-SS --tile TT=build/signoff/txffe_tile --tile FF=build/signoff/txffe_tile-power-FF
+
+# POWER BREAKDOWN
+# Each level's power by group and class, from the instance tables that the sign-off power
+# runs above leave in POWER_BUILD/signoff. The target only reads them, so it runs as well on
+# a kept build of an earlier run, with POWER_RUN naming that run in the file's first line.
+POWER_BUILD ?= build
+POWER_RUN ?= the working build
+POWER_BREAKDOWN ?= build/signoff/power_breakdown.rst
+.PHONY: power-breakdown
+
+power-breakdown:
+	python3 flow/lib/power_breakdown.py --build $(POWER_BUILD) --limits signoff/txffe.limits.toml \
+	  --run '$(POWER_RUN)' --output $(POWER_BREAKDOWN)
