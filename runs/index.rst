@@ -669,3 +669,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,428.1 (top), 1,823.7 (tile)
      - 52.07%, 58.61%
      - 9626f3f
+   * - r60
+     - both
+     - power of release 2.0 by group and class from run r59's sign-off power tables at TT, and the LVT share of cells and leakage at SS, TT and FF (no tool run)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9626f3f
