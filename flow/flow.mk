@@ -382,8 +382,9 @@ power-corners:
 
 # POWER BREAKDOWN
 # Each level's power by group and class, from the instance tables that the sign-off power
-# runs above leave in POWER_BUILD/signoff. The target only reads them, so it runs as well on
-# a kept build of an earlier run, with POWER_RUN naming that run in the file's first line.
+# runs above leave in POWER_BUILD/signoff, with the flattened logic given to the groups that
+# it feeds in the netlists of POWER_BUILD/handoff. The target only reads them, so it runs as
+# well on a kept build of an earlier run, with POWER_RUN naming that run in the file's first line.
 POWER_BUILD ?= build
 POWER_RUN ?= the working build
 POWER_BREAKDOWN ?= build/signoff/power_breakdown.rst
