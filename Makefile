@@ -198,6 +198,19 @@ formal:
 	sby -f -d build/formal/prove_built formal/adapt_engine.sby prove_built
 	sby -f -d build/formal/cover formal/adapt_engine.sby cover
 
+# The ring bridge for either resolution of every synchronizer, each property set on its own
+# (up to 20 minutes each, so make -j4 runs four at once), outside CI. The clocks keep fixed
+# frequencies, and BRIDGE_CLOCKS=free also lets them stop or change frequency.
+BRIDGE_CLOCKS ?= steady
+BRIDGE_PROPERTIES := applied owner withdrawn capture replay ghost
+BRIDGE_TASKS := $(addsuffix $(if $(filter free,$(BRIDGE_CLOCKS)),,_steady),$(BRIDGE_PROPERTIES)) cover
+
+.PHONY: formal-bridge $(addprefix formal-bridge-,$(BRIDGE_TASKS))
+formal-bridge: $(addprefix formal-bridge-,$(BRIDGE_TASKS))
+
+$(addprefix formal-bridge-,$(BRIDGE_TASKS)): formal-bridge-%:
+	sby -f -d build/formal/bridge_$* formal/bridge.sby $*
+
 # Every step runs, so one failure does not hide the others, and the closing line counts them.
 CI_STEPS := model-tests lint signoff-function-top signoff-function-tile synth-tile synth-top equivalence-tile equivalence-top \
   $(CI_TARGETS) equivalence-placed-tile signoff-early-tile signoff-early-top
