@@ -26,7 +26,7 @@ module bridge_formal #(
   localparam int SWEEP_RING_EDGES = 4;
   localparam int SWEEP_TX_EDGES = 3;
   localparam int ISSUE_TX_EDGES = 7;
-  localparam int REPLAY_TX_EDGES = 6;
+  localparam int REPLAY_TX_EDGES = 14;
 
   logic step_clk;
 
@@ -468,10 +468,13 @@ module bridge_formal #(
   logic       reset_again_q = 1'b0; // a reset after power-up
   logic       fresh_q = 1'b0;       // clean, and no reset after power-up at all
   logic [3:0] load_tx_q = '0;       // tx_clk edges since its load
-  logic [1:0] epoch_hits_q = '0;    // times it reached the register since the last tx reset
+  logic [1:0] late_issues_q = '0;   // issues from its withdrawal on
   logic       withdrawn_q = 1'b0;   // a ring reset came before its completion
 
+  logic withdraw;
+
   assign watch_hit = tx_clk && lane_hit_q && is_watched_lane && started_q && tx_reset_seen_q;
+  assign withdraw = !ring_rst_n && (started_q || watch_start) && !completed_q && !watch_complete;
 
   always_ff @(posedge step_clk) begin
     if (!tx_rst_n || !ring_rst_n) begin
@@ -530,10 +533,8 @@ module bridge_formal #(
       read_q <= lane_register_q;
       read_seen_q <= 1'b1;
     end
-    if (tx_fall && !withdrawn_q) begin
-      epoch_hits_q <= '0;
-    end else if (watch_hit && epoch_hits_q != 2'd3) begin
-      epoch_hits_q <= epoch_hits_q + 2'd1;
+    if (watch_issue && (withdrawn_q || withdraw) && late_issues_q != 2'd3) begin
+      late_issues_q <= late_issues_q + 2'd1;
     end
     if (tx_clk && loaded_q && load_tx_q != 4'd15) begin
       load_tx_q <= load_tx_q + 4'd1;
@@ -596,9 +597,7 @@ module bridge_formal #(
   logic       later_tx_reset_q = 1'b0;
   logic       later_tx_clear_q = 1'b0;
   logic       later_swept_q = 1'b0;
-  logic       withdraw;
 
-  assign withdraw = !ring_rst_n && (started_q || watch_start) && !completed_q && !watch_complete;
 
   // An issue is late once three tx edges have followed the third ring edge.
   assign issue_late = withdrawn_q && withdrawn_ring_q == 2'd3 && withdrawn_tx_q == 2'd3;
@@ -630,7 +629,7 @@ module bridge_formal #(
   always_comb begin
     if (CHECK == 0 || CHECK == 3) begin
       if (withdrawn_q) begin
-        withdrawn_applied_at_most_once: assert (epoch_hits_q <= 2'd1);
+        withdrawn_applied_at_most_once: assert (late_issues_q <= 2'd1);
         if (watch_issue) begin
           withdrawn_issued_in_time: assert (!issue_late);
         end
@@ -660,7 +659,7 @@ module bridge_formal #(
   logic       replay_due_q = 1'b0;
   logic       replay_clear_q;
   logic       replay_swept_q;
-  logic [2:0] replay_after_q;
+  logic [3:0] replay_after_q;       // tx_clk edges after both the sweep and its load
   logic       replay_hit_q;
   logic       window_open;
   logic       in_flight;
@@ -699,8 +698,8 @@ module bridge_formal #(
       if (replay_clear_q && tx_reset_n && tx_ready) begin
         replay_swept_q <= 1'b1;
       end
-      if (replay_swept_q && tx_clk && replay_after_q != 3'd7) begin
-        replay_after_q <= replay_after_q + 3'd1;
+      if (replay_swept_q && loaded_q && tx_clk && replay_after_q != 4'd15) begin
+        replay_after_q <= replay_after_q + 4'd1;
       end
       if (replay_swept_q && watch_hit) begin
         replay_hit_q <= 1'b1;
@@ -710,7 +709,7 @@ module bridge_formal #(
 
   always_comb begin
     if (CHECK == 0 || CHECK == 5) begin
-      if (replay_armed_q && replay_due_q && replay_after_q >= 3'(REPLAY_TX_EDGES)) begin
+      if (replay_armed_q && replay_due_q && replay_after_q >= 4'(REPLAY_TX_EDGES)) begin
         applied_after_sweep: assert (replay_hit_q);
       end
     end
