@@ -680,3 +680,14 @@ SRAMs' typical-only views, so they are estimates.
      - n/a
      - n/a
      - 9626f3f
+   * - r62
+     - top
+     - proof of the bridge with every synchronizer free to resolve one edge late: two faults of the RTL at a slow ``tx_clk`` (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - f81a589
