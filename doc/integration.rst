@@ -321,14 +321,18 @@ closing edge the reset pin is first sampled high.
      - Updates are dropped until the ring sets ``ADAPT_CTRL.adapt_en`` again, which it can do
        once ``STATUS.tx_ready`` reads 1. Those sampled in the release cycle and the three
        cycles after it are not counted, because the back-channel input register is still held
-       by the reset pipeline. Later drops are counted.
+       by the reset pipeline, and one more cycle is uncounted where the reset synchronizer
+       resolves the release late. Later drops are counted.
    * - ``tx_rst_n``
      - ring, tx-bound frames
      - Once ``STATUS.tx_ready`` reads 1. Until then such frames are answered Busy.
    * - ``ring_rst_n``
      - ``ring_in_valid``, ``ring_in_data``
-     - A frame may start in the cycle after the release cycle, provided ``ring_in_valid`` is low
-       in the release cycle. A frame that starts earlier is forwarded cut and not parsed.
+     - A frame may start two cycles after the release cycle, provided ``ring_in_valid`` is low
+       in the cycle before. A frame that starts one cycle after the release cycle is parsed
+       only where the reset synchronizer resolves the release on the first edge, and one that
+       starts earlier is forwarded cut and not parsed. At 1.0 GHz a tx-bound frame that starts
+       two cycles after the release cycle is certain to find the bridge idle.
 
 Software should clear ``STATUS.tx_reset_seen`` (write 1 to bit 3) after either reset, so that a
 later tx reset shows.
