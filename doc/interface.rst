@@ -28,6 +28,11 @@ Clocks and resets
    * - ``ring_rst_n``
      - Asynchronous, active low. Resets the ring domain.
 
+Each clock keeps a fixed frequency while either domain is out of reset. A clock may stop or
+change its frequency only while both resets are asserted, because a ``tx_clk`` that pauses
+for several ``ring_clk`` cycles can let the tx half see the end of a ring reset's flush before
+the fall of the request that the reset withdrew, and issue it.
+
 Each reset is asserted asynchronously into a two-flop synchronizer and then passes two
 more flops before any logic sees it. Inside the block every other register is reset
 synchronously, so assertion and release both happen on clock edges.
