@@ -14,7 +14,9 @@ the specification, the RTL and the patch, working cases in simulation, which add
 F14. The plan of revision 2.0 (the flush in the RTL and held through the ring reset, the
 ``REVISION`` register and the spare cells) was read by a reviewer with only the requirements,
 the architecture, the plan and the specification, working cases by hand, which added G1 to
-G9.
+G9. H1 to H7 came from letting every synchronizer resolve one destination cycle late, in the
+testbench and in a proof of the bridge (run r62), and each bound that this moved was restated
+for either resolution.
 
 .. list-table::
    :header-rows: 1
@@ -388,4 +390,49 @@ G9.
      - minor
      - Plan corrected.
      - Integration notes, revision bits.
-
+   * - H1
+     - A reset's release resolved one edge late by its synchronizer. With the delay on, the
+       first ``STATUS`` read after the power-up ring reset, first byte in cycle r + 1
+       (``test=reset_withdraw`` at 1 ns), came back cut and unparsed, because for the node
+       the frame was still arriving.
+     - minor
+     - The specification counts every outcome from cycle r or from r + 1, all of them
+       together, and the integration notes start frames two cycles after the release cycle.
+     - Bench reset runs with ``+late_sync``.
+   * - H2
+     - At 1.0 GHz the handshake can take 10 ``ring_clk`` cycles, not 7, when the acknowledge
+       synchronizer resolves late on both edges and the tx half's return crosses a
+       ``ring_clk`` edge. With the delay on, a tx-bound write one idle cycle behind an
+       accepted one (``test=ring``, frame from ring cycle 5414) was answered Busy.
+     - minor
+     - The bound is 10 cycles. A tx-bound frame is certain to be accepted after four idle
+       cycles, and with one to three it may be refused.
+     - Bench runs ``test=ring`` and ``test=adapt`` with ``+late_sync``.
+   * - H3
+     - The ring sees ``tx_ready`` low up to one ``ring_clk`` cycle later than the 3
+       ``tx_clk`` and 3 ``ring_clk`` cycles stated, when its synchronizer resolves late.
+       Found by counting the synchronizers on the path.
+     - minor
+     - 3 ``tx_clk`` and 4 ``ring_clk`` cycles, in ``STATUS.tx_ready`` and in the replay
+       window's rule, where a tx reset in the window's last cycles may have either outcome.
+     - Bench reset runs with ``+late_sync``.
+   * - H4
+     - The flush's echo passes four synchronizers, so late resolutions lengthen its busy time
+       by up to 2 ``tx_clk`` and 2 ``ring_clk`` cycles. At 1.0 GHz the echo's ring
+       synchronizer alone, resolving late, keeps the bridge busy in cycle r + 5, where the
+       first frame after a ring reset (first byte in r + 1) is decided. Found by counting
+       the synchronizers on the path.
+     - minor
+     - 8 ``tx_clk`` and 10 ``ring_clk`` cycles after cycle r + 1. At 1.0 GHz the bridge is
+       idle from r + 6, so a frame from r + 2 on is certain to be accepted, and one from
+       r + 1 is accepted where that synchronizer resolves on the first edge.
+     - Bench runs ``test=reset_ring`` and ``test=reset_withdraw`` with ``+late_sync``.
+   * - H5
+     - ``tx_clk`` pausing for about eight ``ring_clk`` cycles with the domains out of reset.
+       The fall of a withdrawn request resolves late at the ``tx_clk`` edge where the end of
+       the flush resolves on time, so the tx half issues the withdrawn access after its flush
+       and acknowledges the next one with it (run r62, clocks free, property 2 at step 50).
+     - serious
+     - The specification now allows a clock to stop or change frequency only while both
+       resets are asserted.
+     - Bridge proof with clocks of fixed frequencies (``make formal-bridge``).
