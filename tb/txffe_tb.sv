@@ -96,6 +96,9 @@ module txffe_tb;
     $display("FIGURE cycles %0d", cyc);
     $display("checked %0d lane words and %0d ring output cycles, %0d corrections changed, %0d errors", words_checked,
              ring_bytes_checked, corrections_changed, errors);
+    if (late_requested)
+      $display("late resolution: %0d synchronizers bound, %0d changes taken one cycle late (seed %0d)", late_bound_count,
+               late_bridge_changes() + late_changes[LATE_TX_RESET] + late_changes[LATE_RING_RESET], late_sync_seed());
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -343,6 +346,7 @@ module txffe_tb;
   int ring_assert;
   int ring_release;
   bit ring_in_reset;
+  int ring_judged_from;                  // first cycle whose ring output is checked
 
   localparam int ANSWERS = 64;
   localparam int ANSWER_BYTES = 40;
@@ -387,6 +391,78 @@ module txffe_tb;
   bit busy_initial;
   bit done_initial;
   bit seen_initial;
+
+  // LATE SYNCHRONIZER RESOLUTION
+  // With +late_sync the binds in late_resolution.sv report every change that a synchronizer takes one
+  // cycle late. A late release of a reset moves every count from cycle r of its domain by one.
+  localparam int LATE_REQUEST = 0;
+  localparam int LATE_WINDOW = 1;
+  localparam int LATE_FLUSH = 2;
+  localparam int LATE_ACKNOWLEDGE = 3;
+  localparam int LATE_TX_READY = 4;
+  localparam int LATE_FLUSHED = 5;
+  localparam int LATE_TX_RESET = 6;
+  localparam int LATE_RING_RESET = 7;
+  localparam int LATE_KINDS = 8;
+  bit late_requested;
+  int late_bound_count = 0;              // counted by the binds before the bench starts
+  int late_changes [LATE_KINDS];
+  int late_ring_cycle [LATE_KINDS];      // ring cycle of the last late change
+  bit late_value [LATE_KINDS];           // the value that it held back
+  int tx_shift;                          // 1 when the last release was resolved one edge late
+  int ring_shift;
+
+  function automatic bit late_on();
+    return late_requested && late_bound_count > 0;
+  endfunction
+
+  function automatic int late_bind(string path);
+    string names [LATE_KINDS];
+    names = '{"u_request_sync", "u_window_sync", "u_flush_sync", "u_acknowledge_sync", "u_tx_ready_sync",
+              "u_flushed_sync", "u_tx_reset_sync", "u_ring_reset_sync"};
+    late_bound_count++;
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < LATE_KINDS; kind++) if (find_text(path, names[kind]) >= 0) return kind;
+    return -1;
+  endfunction
+
+  function automatic int late_bridge_changes();
+    return late_changes[LATE_REQUEST] + late_changes[LATE_WINDOW] + late_changes[LATE_FLUSH]
+         + late_changes[LATE_ACKNOWLEDGE] + late_changes[LATE_TX_READY] + late_changes[LATE_FLUSHED];
+  endfunction
+
+  // A late release is taken on the edge ending cycle r, which the cycle counter may or may not have
+  // passed yet in the same time step.
+  function automatic void late_change(int kind, bit value);
+    if (kind < 0) begin
+      bench_fault("a synchronizer of unknown name resolved late");
+      return;
+    end
+    late_changes[kind]++;
+    late_ring_cycle[kind] = rcyc;
+    late_value[kind] = value;
+    if (kind == LATE_TX_RESET && !tx_in_reset && cyc <= tx_release + 1 && tx_shift == 0) begin
+      tx_shift = 1;
+      $display("late resolution: the tx reset released in tx cycle %0d is seen from cycle %0d", tx_release, tx_release + 1);
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) if (check_from[lane] == tx_release + SETTLE_CYCLES) check_from[lane]++;
+    end
+    if (kind == LATE_RING_RESET && !ring_in_reset && rcyc <= ring_release + 1 && ring_shift == 0) begin
+      ring_shift = 1;
+      $display("late resolution: the ring reset released in ring cycle %0d is seen from cycle %0d", ring_release,
+               ring_release + 1);
+      stretch_ring_reset();
+    end
+  endfunction
+
+  // the release cycles r as the logic behind the ports has seen them
+  function automatic int resolved_tx_release();
+    return tx_release + tx_shift;
+  endfunction
+
+  function automatic int resolved_ring_release();
+    return ring_reset_at + ring_reset_length + ring_shift;
+  endfunction
 
   // TIME CONVERSION
   function automatic int ring_of_tx(int tx_cycle);
@@ -833,12 +909,12 @@ module txffe_tb;
 
     // Updates in the release cycle and the three after it meet an engine still in reset, and the
     // sweep drops every later one until its last write.
-    if (cyc < tx_release + RELEASE_DELAY) return;
+    if (cyc < resolved_tx_release() + RELEASE_DELAY) return;
     if (cyc >= probe_from && cyc <= probe_to) begin
       sweep_probes.push_back('{cycle: cyc, lane: 3'(lane), entry: 5'(entry), step: data[6:0]});
       return;
     end
-    if (cyc < tx_release + SWEEP_END) begin
+    if (cyc < resolved_tx_release() + SWEEP_END) begin
       count_drop();
       reset_drops++;
       return;
@@ -1042,7 +1118,7 @@ module txffe_tb;
         acc_unknown[lane][entry] = 1'b0;
       end
     end
-    adapt_at_assert = adapt_at(cyc) && cyc >= tx_release + SWEEP_END;
+    adapt_at_assert = adapt_at(cyc) && cyc >= resolved_tx_release() + SWEEP_END;
     adapt_register = 1'b0;
     adapt_before = 1'b0;
     adapt_after = 1'b0;
@@ -1054,11 +1130,13 @@ module txffe_tb;
     midscale_until = NEVER;
 
     tx_assert_ring = rcyc;
+    tx_shift = 0;
   endfunction
 
   function automatic void tx_reset_released();
     tx_release = cyc;
     tx_in_reset = 1'b0;
+    tx_shift = 0;
     midscale_until = cyc;
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++) check_from[lane] = cyc + SETTLE_CYCLES;
@@ -1071,7 +1149,7 @@ module txffe_tb;
 
   // after a tx reset, until the sweep has surely ended and a held access has been answered
   task automatic wait_tx_ready();
-    while (cyc < tx_release + SETTLE_CYCLES + 5 || rcyc <= planned_rise_by + hs_max + 1) @(negedge tx_clk);
+    while (cyc < resolved_tx_release() + SETTLE_CYCLES + 5 || rcyc <= planned_rise_by + hs_max + 1) @(negedge tx_clk);
   endtask
 
   task automatic set_tx_reset(int at, int length);
@@ -1086,9 +1164,9 @@ module txffe_tb;
     int fall;
     int rise_from;
     int rise_by;
-    // The reset reaches tx_ready within five tx cycles, and two ring flops follow.
+    // The ring sees tx_ready low at most 3 tx cycles and 4 ring cycles after tx_rst_n falls.
     assert_ring = ring_of_tx(at) - 1;
-    fall = ring_of_tx(at) + 4 + int'($ceil(5.0 * tx_period / RING_PERIOD));
+    fall = ring_of_tx(at) + 4 + int'($ceil(3.0 * tx_period / RING_PERIOD));
     rise_from = ring_of_tx(at + length + SWEEP_CYCLES) - 1;
     rise_by = ring_of_tx(at + length + SETTLE_CYCLES) + 4;
     ready_segments.push_back('{start_cycle: assert_ring, end_cycle: fall, value: 1'b0, force_unsure: 1'b0});
@@ -1188,11 +1266,11 @@ module txffe_tb;
     outcome = slot.outcome;
     out_slot = int'(slot.cycle) + 4;
     reset_from = ring_reset_at;
-    reset_to = ring_reset_at + ring_reset_length;
+    reset_to = resolved_ring_release();
     if (slot.valid && burst_start <= reset_to && int'(slot.cycle) > reset_to)
       outcome = '{mode: EXPECT_EXACT, valid: 1'b1, data: slot.data, mask: 8'hFF, frame: 32'(burst_start),
                   index: 6'(int'(slot.cycle) - burst_start)};
-    if (reset_from == 0 && out_slot <= 5)
+    if (out_slot < ring_judged_from)
       outcome.mode = EXPECT_NONE;
     else if (out_slot >= reset_from + 3 && out_slot <= reset_to + 4)
       outcome = '{mode: EXPECT_EXACT, valid: 1'b0, data: 8'd0, mask: 8'd0, frame: 32'd0, index: 6'd0};
@@ -1287,19 +1365,41 @@ module txffe_tb;
     ring_assert = rcyc;
     ring_release = NEVER;
     ring_in_reset = 1'b1;
+    ring_shift = 0;
   endfunction
 
   function automatic void ring_reset_released();
     ring_release = rcyc;
     ring_in_reset = 1'b0;
+    ring_shift = 0;
   endfunction
 
-  // The flush holds the bridge busy from the reset until its echo has fallen, at most 6 tx cycles and
-  // 8 ring cycles after the end of cycle r+1. At 1.0 GHz the bridge is idle from cycle r+5, where a
-  // frame whose first byte came in cycle r+1 is decided.
+  // The flush holds the bridge busy from the reset until its echo has fallen, at most 8 tx cycles and
+  // 10 ring cycles after the end of cycle r+1. At 1.0 GHz the bridge is idle from cycle r+6, where a
+  // frame whose first byte came in cycle r+2 is decided.
   function automatic int flush_idle_from(int release_cycle);
-    if (tx_period <= 1.0) return release_cycle + 5;
-    return release_cycle + 1 + 8 + int'($ceil(6.0 * tx_period / RING_PERIOD)) + 1;
+    if (tx_period <= 1.0) return release_cycle + 6;
+    return release_cycle + 1 + 10 + int'($ceil(8.0 * tx_period / RING_PERIOD)) + 1;
+  endfunction
+
+  // A late release moves the end of what the ring reset planned by one cycle.
+  function automatic void stretch_ring_reset();
+    int release_cycle;
+    int idle_end;
+    release_cycle = ring_reset_at + ring_reset_length;
+    idle_end = flush_idle_from(release_cycle) - 1;
+    /*verilator unroll_disable*/
+    foreach (busy_segments[i])
+      if (busy_segments[i].start_cycle == ring_reset_at && busy_segments[i].end_cycle == idle_end) busy_segments[i].end_cycle++;
+    /*verilator unroll_disable*/
+    foreach (refusal_windows[i])
+      if (refusal_windows[i].start_cycle == ring_reset_at && refusal_windows[i].end_cycle == idle_end) refusal_windows[i].end_cycle++;
+    /*verilator unroll_disable*/
+    foreach (done_segments[i])
+      if (done_segments[i].start_cycle == ring_reset_at && done_segments[i].end_cycle == release_cycle + 1) done_segments[i].end_cycle++;
+    /*verilator unroll_disable*/
+    foreach (seen_segments[i])
+      if (seen_segments[i].start_cycle == ring_reset_at && seen_segments[i].end_cycle == release_cycle + 1) seen_segments[i].end_cycle++;
   endfunction
 
   // Ring registers return to their reset values, and the bridge to idle once the flush is over.
@@ -1431,7 +1531,13 @@ module txffe_tb;
     last_access_end = frame_end;
     if (frame_end + hs_max >= planned_assert_ring && start <= planned_rise_by) hold_access(frame_end);
     if (tx_period > 1.0) accept_idle_after = frame_end + hs_max;
-    else if (accept_idle_after < frame_end) accept_idle_after = frame_end;
+    else if (accept_idle_after < frame_end + late_spacing()) accept_idle_after = frame_end + late_spacing();
+  endfunction
+
+  // At 1.0 GHz a tx-bound frame after four idle cycles finds the bridge idle, and one after fewer does
+  // only when every synchronizer has resolved on the first edge.
+  function automatic int late_spacing();
+    return late_on() ? 6 : 0;
   endfunction
 
   // TX REGISTER MODEL
@@ -1599,6 +1705,7 @@ module txffe_tb;
   localparam int FLAG_NO_MODEL = 1;       // the test models the tx-side effect itself
   localparam int FLAG_ANY_STATUS = 2;     // a reset may meet the frame, so Busy is allowed
   localparam int FLAG_EXACT_START = 4;    // the frame must start in the given cycle
+  localparam int FLAG_AFTER_RELEASE = 8;  // the cycle counts from a ring reset's release as resolved
 
   // Status, read data and model effects of an executed request.
   function automatic void execute_frame(bit [7:0] command, bit [15:0] address, bit [31:0] data, int start,
@@ -1674,6 +1781,7 @@ module txffe_tb;
 
   // FRAME BUILDER
   typedef bit [7:0] byte_queue_t [$];
+  typedef real real_queue_t [$];
 
   function automatic byte_queue_t request(bit [6:0] hop, bit [7:0] command, bit [15:0] address, bit [31:0] data);
     byte_queue_t bytes;
@@ -1729,15 +1837,21 @@ module txffe_tb;
       for (int i = 0; i < burst_length[slot]; i++) bytes.push_back(burst_bytes[slot][i]);
       lane = burst_lane(bytes, burst_flags[slot]);
       if (lane >= 0 && lane_change[lane].active && !lane_change[lane].optional) return;
+      if ((burst_flags[slot] & FLAG_AFTER_RELEASE) != 0 && rcyc <= ring_reset_at + ring_reset_length) return;
       void'(pending_bursts.pop_front());
       if (burst_at[slot] >= 0) begin
+        if ((burst_flags[slot] & FLAG_AFTER_RELEASE) != 0) burst_at[slot] += ring_shift;
         burst_gap[slot] = burst_at[slot] - ring_next_slot - ring_stream.size();
         if (burst_gap[slot] < 0 && (burst_flags[slot] & FLAG_EXACT_START) != 0)
           bench_fault($sformatf("a burst for ring cycle %0d was released too late", burst_at[slot]));
-        if (burst_gap[slot] < 1) burst_gap[slot] = 1;
+        if (burst_gap[slot] < 1 && !(burst_gap[slot] == 0 && !last_slot_valid())) burst_gap[slot] = 1;
       end
       burst_started[slot] = queue_burst(bytes, burst_gap[slot], burst_flags[slot]);
     end
+  endfunction
+
+  function automatic bit last_slot_valid();
+    return (ring_stream.size() > 0) ? ring_stream[$].valid : ring_previous_valid;
   endfunction
 
   task automatic ring_burst(input byte_queue_t bytes, input int gap, input int flags, output int start,
@@ -1791,9 +1905,16 @@ module txffe_tb;
     quiet = burst_quiet(bytes, flags);
     if (quiet && !(cyc >= quiet_from && cyc <= quiet_until)) quiet_from = cyc;
 
-    if (gap < 1 && (ring_stream.size() > 0 ? ring_stream[$].valid : ring_previous_valid))
-      bench_fault("a burst would join the one before it");
+    if (gap < 1 && last_slot_valid()) bench_fault("a burst would join the one before it");
     start = ring_next_slot + ring_stream.size() + gap;
+
+    // A modelled tx-bound frame that the bridge may refuse waits until its answer is sure.
+    if (executes && (flags & (FLAG_NO_MODEL | FLAG_EXACT_START)) == 0 && !bytes[0][7] && bytes[0][6:0] == 7'd0
+        && (command == CMD_WRITE || command == CMD_CAPTURE) && address >= 16'h1000 && address <= 16'h2FFF)
+      while (bridge_decision(start + 2, start + 7) == EITHER && gap < 100000) begin
+        gap++;
+        start++;
+      end
     frame_end = start + 7;
 
     /*verilator unroll_disable*/
@@ -2035,8 +2156,16 @@ module txffe_tb;
   endtask
 
   // STATUS read as the first frame after a reset, from the given ring cycle
-  task automatic post_status(input int at, output int start);
-    ring_burst(request(7'd0, CMD_READ, ADDR_STATUS, 32'd0), 1, FLAG_EXACT_START, start, at);
+  int status_ready_plan [int];           // tx_ready as the model held it when the read was planned
+
+  task automatic post_status(input int at, output int start, input int flags = FLAG_EXACT_START);
+    ring_burst(request(7'd0, CMD_READ, ADDR_STATUS, 32'd0), 1, flags, start, at);
+    status_ready_plan[start] = segment_value(ready_segments, ready_initial, start + 3, start + 8);
+  endtask
+
+  // from a cycle counted from the release of the ring reset, as the ring resolves it
+  task automatic post_status_after(input int at, output int start);
+    post_status(at, start, FLAG_EXACT_START | FLAG_AFTER_RELEASE);
   endtask
 
   // tx_ready has no reset of its own, and tx_reset_seen is set by every reset. With a slow tx_clk
@@ -2046,9 +2175,9 @@ module txffe_tb;
   task automatic check_first_status(input int start, input int ready, input string after, input bit idle = 1'b0);
     byte_queue_t answer;
     bit [31:0] value;
-    if (segment_value(ready_segments, ready_initial, start + 3, start + 8) != ready)
+    if (status_ready_plan[start] != ready)
       bench_fault($sformatf("the model does not hold tx_ready at %0d in the first STATUS read after %s", ready, after));
-    if (idle && start + 6 < flush_idle_from(ring_reset_at + ring_reset_length))
+    if (idle && start + 6 < flush_idle_from(resolved_ring_release()))
       bench_fault($sformatf("the first STATUS read after %s comes before the flush bound", after));
     wait_answer(start, answer);
     value = answer_data(answer);
@@ -2057,45 +2186,55 @@ module txffe_tb;
                          start, after, value[0], value[3], answer.size(), (ready == UNSURE) ? "either" : $sformatf("%0d", ready)));
     if (idle && answer.size() == 8 && value[1] !== 1'b0)
       mismatch($sformatf("STATUS read from ring cycle %0d, first after %s: bridge_busy %b, expected 0 once the flush is over (ring reset released in cycle %0d)",
-                         start, after, value[1], ring_reset_at + ring_reset_length));
+                         start, after, value[1], resolved_ring_release()));
   endtask
 
   // START OF EVERY RUN
   // Both resets are low from time zero, so nothing is judged before they have acted. In the reset
-  // runs the power-up case may start the tx reset later, and a tx-bound write follows the ring reset.
+  // runs the power-up case may start one of them later, and tx-bound writes follow each reset.
   task automatic start_up(int tx_length, int ring_length);
     bit [31:0] value;
     int start;
     int tx_at;
-    if (power_case) begin
-      if (power_ring_length > 0) ring_length = power_ring_length;
+    int ring_at;
+    tx_at = 0;
+    ring_at = 0;
+    if (power_case && power_ring_length > 0) ring_length = power_ring_length;
+    if (power_case && power_tx_first) begin
+      if (power_ring_lead < 0) power_ring_lead = ring_length + 20;
+      if (power_tx_release < 0)
+        power_tx_release = power_ring_lead + ((tx_period <= 2.5) ? 40 : int'($ceil(12.0 * tx_period / RING_PERIOD)) + 10);
+      tx_length = power_tx_cycle(power_tx_release);
+      ring_at = power_tx_release - power_ring_lead;
+    end else if (power_case) begin
       tx_at = power_tx_cycle(ring_length + power_tx_offset);
-    end else begin
-      tx_at = 0;
     end
     tx_reset_at = tx_at;
     tx_reset_length = tx_length;
+    ring_reset_at = ring_at;
     ring_reset_length = ring_length;
+    ring_judged_from = (ring_at > 0) ? ring_at + 3 : 6;
     plan_tx_reset(tx_at, tx_length);
-    plan_ring_reset(0, ring_length);
+    plan_ring_reset(ring_at, ring_length);
+    if (power_case && power_tx_first && ring_at + ring_length < tx_low_from)
+      bench_fault("the ring reset of the power-up case ends before the ring surely sees tx_ready low");
 
     // tx_ready and the acknowledge behind bridge_busy hold their start state until the tx reset
-    // has reached them, which with a slow tx_clk is after the ring reset has ended.
+    // has reached them, which with a slow tx_clk is after the ring reset has ended. The rest of
+    // bridge_busy holds its start state until the ring reset.
     ready_segments.push_front('{start_cycle: 0, end_cycle: tx_low_from - 1, value: 1'b0, force_unsure: 1'b1});
-    busy_segments.push_front('{start_cycle: 0, end_cycle: tx_low_from - 1, value: 1'b0, force_unsure: 1'b1});
+    busy_segments.push_front('{start_cycle: 0, end_cycle: (tx_low_from > ring_at) ? tx_low_from - 1 : ring_at, value: 1'b0,
+                               force_unsure: 1'b1});
 
-    // the first access, in the first ring cycle after the ring reset
-    if (power_case) begin
-      power_frames(ring_length + 1, start);
-    end else begin
-      post_status(ring_length + 1, start);
-    end
+    // the first accesses after the resets
+    if (power_case && power_tx_first) power_frames_tx_first(start);
+    else if (power_case) power_frames(ring_at + ring_length + 1, start);
+    else post_status_after(ring_length + 1, start);
     wait_tx_reset_done();
     wait_ring_reset_done();
-    check_first_status(start, (segment_value(ready_segments, ready_initial, start + 3, start + 8) == UNSURE) ? UNSURE : SURE_LOW,
-                       "both resets at power-up");
+    check_first_status(start, (status_ready_plan[start] == UNSURE) ? UNSURE : SURE_LOW, "both resets at power-up");
     if (power_case) resolve_power_frames();
-    while (cyc < tx_release + SETTLE_CYCLES + 8) @(negedge tx_clk);
+    while (cyc < resolved_tx_release() + SETTLE_CYCLES + 8) @(negedge tx_clk);
     wait_ring(8);
     ring_read(ADDR_ID, value);
     ring_read(ADDR_STATUS, value);
@@ -2106,21 +2245,27 @@ module txffe_tb;
   endtask
 
   // POWER-UP CASE
-  // The ring reset starts at time zero and the tx reset power_tx_offset ring cycles after the ring
-  // reset's release cycle r, or at time zero when that is not later. A write to TAP_PRE1 of one
-  // lane is posted from cycle r+1 and again on Busy while the ring may still see tx_ready high.
-  // The start state gives the bridge and the ready flag any value, so each attempt may be refused.
-  // An accepted one is in flight at the tx reset and must be applied after the sweep, and every
-  // other tx register must read its reset value then.
+  // In the ring reset first order, the ring reset starts at time zero and the tx reset
+  // power_tx_offset ring cycles after the ring reset's release cycle r, or at time zero when that is
+  // not later. A write to TAP_PRE1 of one lane is posted from cycle r+1 and again on Busy while the
+  // ring may still see tx_ready high. The start state gives the bridge and the ready flag any value,
+  // so each attempt may be refused. An accepted one is in flight at the tx reset and must be applied
+  // after the sweep, and every other tx register must read its reset value then.
   // At 1.0 GHz the ring sees tx_ready low about 3 ring cycles after tx_rst_n falls, sooner than a
   // frame's status byte is decided, so there the tx reset starts in cycle r+4, after the first
   // byte and before the status byte and the last byte.
+  // In the tx reset first order, the tx reset starts at time zero and ends in ring cycle
+  // power_tx_release, and the ring reset starts power_ring_lead ring cycles before that, so never
+  // after it. The ring has seen tx_ready low long before, so every write is refused.
   localparam int POWER_LANE = 3;
   bit power_case;
+  bit power_tx_first;
   real power_period;
   real run_period;                       // the run's own tx_clk period, after the power-up case
   int power_ring_length;
   int power_tx_offset;
+  int power_tx_release;
+  int power_ring_lead;
   int power_starts [$];
   bit [31:0] power_value;
   int power_failures;
@@ -2137,15 +2282,38 @@ module txffe_tb;
     power_value = 32'(random_range(STREAM_TEST, 1, 63));
     power_starts.delete();
     ring_burst(request(7'd0, CMD_WRITE, lane_address(POWER_LANE, REG_TAP_PRE1), power_value), 1,
-               FLAG_NO_MODEL | FLAG_ANY_STATUS | FLAG_EXACT_START, start, first_cycle);
+               FLAG_NO_MODEL | FLAG_ANY_STATUS | FLAG_EXACT_START | FLAG_AFTER_RELEASE, start, first_cycle);
     power_starts.push_back(start);
-    post_status(first_cycle + 9, status_start);
+    post_status_after(first_cycle + 9, status_start);
     forever begin
       wait_status_byte(start, status);
       if (status == STATUS_ACCEPTED || rcyc + 2 + 4 >= tx_low_from) break;
       ring_burst(request(7'd0, CMD_WRITE, lane_address(POWER_LANE, REG_TAP_PRE1), power_value), 1,
                  FLAG_NO_MODEL | FLAG_ANY_STATUS, start);
       power_starts.push_back(start);
+    end
+  endtask
+
+  // A write in the first ring cycle after the ring reset, and another in the first ring cycle after
+  // the tx reset where the ring reset has ended well before it, each followed by a STATUS read.
+  task automatic power_frames_tx_first(output int status_start);
+    int start;
+    int other_status;
+    int tx_end;
+    power_value = 32'(random_range(STREAM_TEST, 1, 63));
+    power_starts.delete();
+    tx_end = int'($floor((real'(tx_reset_length) * tx_period - ring_phase) / RING_PERIOD)) + 1;
+    ring_burst(request(7'd0, CMD_WRITE, lane_address(POWER_LANE, REG_TAP_PRE1), power_value), 1,
+               FLAG_NO_MODEL | FLAG_ANY_STATUS | FLAG_EXACT_START | FLAG_AFTER_RELEASE, start,
+               ring_reset_at + ring_reset_length + 1);
+    power_starts.push_back(start);
+    post_status_after(ring_reset_at + ring_reset_length + 10, status_start);
+    if (tx_end > resolved_ring_release() + 18) begin
+      ring_burst(request(7'd0, CMD_WRITE, lane_address(POWER_LANE, REG_TAP_PRE1), power_value), 1,
+                 FLAG_NO_MODEL | FLAG_ANY_STATUS | FLAG_EXACT_START, start, tx_end);
+      power_starts.push_back(start);
+      post_status(tx_end + 9, other_status);
+      check_first_status(other_status, SURE_LOW, "the tx reset at power-up");
     end
   endtask
 
@@ -2166,10 +2334,16 @@ module txffe_tb;
       end
     end
     if (accepted >= 0) staged_taps[POWER_LANE].pre1 = power_value[6:0];
-    $display("power-up: tx_clk %0.1f ns, ring reset released in ring cycle %0d, tx reset from tx cycle %0d (ring cycle %0d); TAP_PRE1 = %0d of lane %0d %0s after %0d attempts from ring cycle %0d",
-             tx_period, ring_reset_length, tx_reset_at, ring_of_tx(tx_reset_at), power_value, POWER_LANE,
-             (accepted >= 0) ? $sformatf("accepted from ring cycle %0d", accepted) : "refused", power_starts.size(),
-             power_starts[0]);
+    if (power_tx_first)
+      $display("power-up, tx reset first: tx_clk %0.1f ns, tx reset released in tx cycle %0d (ring cycle %0d), ring reset from ring cycle %0d to %0d; TAP_PRE1 = %0d of lane %0d %0s in %0d writes from ring cycle %0d",
+               tx_period, tx_reset_length, power_tx_release, ring_reset_at, resolved_ring_release(), power_value,
+               POWER_LANE, (accepted >= 0) ? $sformatf("accepted from ring cycle %0d", accepted) : "refused",
+               power_starts.size(), power_starts[0]);
+    else
+      $display("power-up: tx_clk %0.1f ns, ring reset released in ring cycle %0d, tx reset from tx cycle %0d (ring cycle %0d); TAP_PRE1 = %0d of lane %0d %0s after %0d attempts from ring cycle %0d",
+               tx_period, resolved_ring_release(), tx_reset_at, ring_of_tx(tx_reset_at), power_value, POWER_LANE,
+               (accepted >= 0) ? $sformatf("accepted from ring cycle %0d", accepted) : "refused", power_starts.size(),
+               power_starts[0]);
   endtask
 
   // A capture that must give the model's value, at any tx_clk.
@@ -3175,6 +3349,7 @@ module txffe_tb;
     wait_ring(hs_max);
     ring_read(ADDR_CAPTURE_DATA, value);
     ring_read(ADDR_STATUS, value);
+    if (late_on()) close_pairs();
 
     // a frame with no idle cycle before it belongs to the one in front and is never parsed
     first_value = random_word32();
@@ -3318,6 +3493,46 @@ module txffe_tb;
     ring_read(ADDR_STATUS, value);
   endtask
 
+  // Writes one to three idle cycles behind another write to the same register. Each may be refused
+  // once a synchronizer has resolved late, and an accepted one must be applied.
+  task automatic close_pairs();
+    byte_queue_t answer;
+    bit [31:0] value;
+    bit [31:0] second;
+    bit [15:0] address;
+    bit [7:0] status;
+    int start;
+    int lane;
+    int late_before;
+    int late_at_decision;
+    int refused;
+    refused = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++) begin
+      lane = random_below(STREAM_TEST, LANES);
+      address = lane_address(lane, REG_TAP_PRE2);
+      second = random_word32();
+      wait_ring_idle();
+      wait_ring(hs_max);
+      ring_post(CMD_WRITE, address, random_word32());
+      late_before = late_bridge_changes();
+      ring_burst(request(7'd0, CMD_WRITE, address, second), 1 + i % 3, FLAG_NO_MODEL | FLAG_ANY_STATUS, start);
+      while (rcyc < start + 4) @(negedge ring_clk);
+      late_at_decision = late_bridge_changes();
+      wait_answer(start, answer);
+      status = answer_status(answer);
+      resolve_acceptance(status);
+      if (status == STATUS_ACCEPTED) staged_taps[lane].pre2 = second[6:0];
+      else refused++;
+      if (status != STATUS_ACCEPTED && late_at_decision == late_before)
+        mismatch($sformatf("a write %0d idle cycles behind another got status %02h, though no synchronizer resolved late",
+                           1 + i % 3, status));
+      capture_check(address, {25'd0, staged_taps[lane].pre2});
+    end
+    $display("close pairs: %0d of 24 writes one to three idle cycles behind another refused", refused);
+    ring_write(ADDR_BUSY_COUNT, 32'd0);
+  endtask
+
   // TEST: RING WITH A SLOW TX CLOCK
   task automatic slow_write(bit [15:0] address, bit [31:0] data);
     ring_write(address, data);
@@ -3359,7 +3574,8 @@ module txffe_tb;
     /*verilator unroll_disable*/
     for (int i = 0; i < 10; i++) begin
       ring_post(CMD_WRITE, 16'h1F02, random_word32());
-      ring_transact(CMD_WRITE, 16'h1F03, random_word32(), random_range(STREAM_TEST, 1, hs_max + 4), FLAG_NO_MODEL, answer);
+      ring_transact(CMD_WRITE, 16'h1F03, random_word32(), random_range(STREAM_TEST, 1, hs_max + 4),
+                    FLAG_NO_MODEL | FLAG_ANY_STATUS, answer);
       resolve_acceptance(answer_status(answer));
       wait_ring(hs_max);
     end
@@ -3447,6 +3663,10 @@ module txffe_tb;
     end
   endfunction
 
+  // An ADAPT_CTRL write held through the sweep is issued in cycle r+260 and enables the updates
+  // sampled from the edge ending cycle r+262 on.
+  localparam int HELD_WRITE_FIRST = SWEEP_END + 3;
+
   // The probed accumulators show from which cycle on the updates were applied. The first must come
   // after the sweep, and each entry must have started from zero. The tile corrections are checked
   // through the codes once the main tap makes a correction of -1 visible.
@@ -3498,6 +3718,9 @@ module txffe_tb;
                          first - release_cycle));
     end else if (first > probe_to) begin
       mismatch($sformatf("no update from r+%0d to r+%0d was applied after the sweep", SWEEP_END - 9, probe_to - release_cycle));
+    end else if (first != release_cycle + HELD_WRITE_FIRST) begin
+      mismatch($sformatf("the first update applied after the sweep was sampled on the edge ending cycle r+%0d, expected r+%0d",
+                         first - release_cycle, HELD_WRITE_FIRST));
     end
     $display("end of sweep: updates sampled from the edge ending cycle r+%0d on were applied", first - release_cycle);
 
@@ -3606,7 +3829,7 @@ module txffe_tb;
       while (bc_timed.size() > 0) @(negedge tx_clk);
       wait_tx(8);
       bc_mode = BC_IDLE;
-      if (round == 0) resolve_sweep_probes(tx_release);
+      if (round == 0) resolve_sweep_probes(resolved_tx_release());
 
       // defaults after a tx reset, sticky tx_reset_seen, ring registers untouched
       /*verilator unroll_disable*/
@@ -3765,17 +3988,24 @@ module txffe_tb;
     return (lane + 4) % LANES;
   endfunction
 
-  // At 1.0 GHz a tx-bound frame from cycle r+1 finds the flush over. Its write is modelled here,
-  // because the bench's ring model keeps the flush open until the frame is decided.
+  // At 1.0 GHz a tx-bound frame from cycle r+1 finds the flush over unless the ring half's
+  // synchronizer took the echo's fall one cycle late, and is refused then. Its write is modelled
+  // here, because the bench's ring model keeps the flush open until the frame is decided.
   task automatic check_first_frame(input int start, input bit [15:0] address, input bit [31:0] data);
     byte_queue_t answer;
     bit [7:0] status;
+    bit [7:0] expected;
+    bit late_echo;
     wait_answer(start, answer);
     status = answer_status(answer);
     resolve_acceptance(status);
-    if (tx_period <= 1.0 && status != STATUS_ACCEPTED)
-      mismatch($sformatf("the tx-bound frame from ring cycle %0d, first after a ring reset released in cycle %0d, got status %02h, expected Accepted",
-                         start, ring_reset_at + ring_reset_length, status));
+    late_echo = late_changes[LATE_FLUSHED] > 0 && !late_value[LATE_FLUSHED]
+             && late_ring_cycle[LATE_FLUSHED] >= ring_reset_at && late_ring_cycle[LATE_FLUSHED] <= start + 5;
+    expected = late_echo ? STATUS_BUSY : STATUS_ACCEPTED;
+    if (tx_period <= 1.0 && status != expected)
+      mismatch($sformatf("the tx-bound frame from ring cycle %0d, first after a ring reset released in cycle %0d, got status %02h, expected %0s",
+                         start, resolved_ring_release(), status,
+                         late_echo ? "Busy after the echo's late fall" : "Accepted"));
     if (status == STATUS_ACCEPTED) tx_write_effect(address, data, tx_of_ring(start), deadline_of(start + 7));
   endtask
 
@@ -3813,7 +4043,7 @@ module txffe_tb;
         ring_post(CMD_READ, ADDR_ID, random_word32(), 1, FLAG_NO_MODEL | FLAG_EXACT_START, at - 4);
         ring_post(CMD_WRITE, lane_address(2, REG_LANE_CTRL), 32'd1, 1, FLAG_NO_MODEL | FLAG_EXACT_START, at + 5);
       end
-      post_status(at + length + 1, start);
+      post_status_after(at + length + 1, start);
       ring_post(CMD_READ, ADDR_BUSY_COUNT, 32'd0);
       wait_ring_reset_done();
       check_first_status(start, 1'b1, (round == 0) ? "a ring reset alone" : "a ring reset inside a frame", tx_period <= 1.0);
@@ -3864,10 +4094,11 @@ module txffe_tb;
       if (offset % 2 != 0) begin
         first_write = 32'(random_range(STREAM_TEST, -64, 63));
         ring_burst(request(7'd0, CMD_WRITE, lane_address(other_lane(lane), REG_TAP_PRE2), first_write), 1,
-                   FLAG_NO_MODEL | FLAG_ANY_STATUS | FLAG_EXACT_START, first_start, ring_reset_at + ring_reset_length + 1);
-        post_status(ring_reset_at + ring_reset_length + 10, start);
+                   FLAG_NO_MODEL | FLAG_ANY_STATUS | FLAG_EXACT_START | FLAG_AFTER_RELEASE, first_start,
+                   ring_reset_at + ring_reset_length + 1);
+        post_status_after(ring_reset_at + ring_reset_length + 10, start);
       end else begin
-        post_status(ring_reset_at + ring_reset_length + 1, start);
+        post_status_after(ring_reset_at + ring_reset_length + 1, start);
       end
       wait_ring_reset_done();
       check_first_status(start, 1'b1, "a ring reset during a bridge transfer", tx_period <= 1.0);
@@ -3912,7 +4143,7 @@ module txffe_tb;
       queue_reset_updates(tx_at + 8, tx_at + 8 + SWEEP_END + 8);
       set_ring_reset(ring_at, 8);
       set_tx_reset(tx_at, 8);
-      post_status(ring_at + 9, status_start);
+      post_status_after(ring_at + 9, status_start);
       ring_burst(request(7'd0, CMD_WRITE, lane_address(0, REG_TAP_PRE1), 32'h2A), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS,
                  start);
       wait_tx_reset_done();
@@ -4140,16 +4371,16 @@ module txffe_tb;
   localparam int DOUBLE_STRIDE = 3;
   localparam int DOUBLE_LOAD_STRIDE = 20;
 
-  // At 1.0 GHz the handshake ends within 7 ring cycles, so its tx side takes at most 70 tx cycles.
+  // At 1.0 GHz the handshake ends within 10 ring cycles, so its tx side takes at most 100 tx cycles.
   function automatic void set_tx_period(real period);
     tx_period = period;
     if (tx_period <= 1.0) begin
       hs_min = 0;
-      hs_max = 7;
+      hs_max = 10;
       capture_min = 0;
     end else begin
       hs_min = int'($floor(3.0 * tx_period / RING_PERIOD));
-      hs_max = int'($ceil(70.0 * tx_period / RING_PERIOD)) + 7;
+      hs_max = int'($ceil(100.0 * tx_period / RING_PERIOD)) + 10;
       capture_min = int'($floor(2.0 * tx_period / RING_PERIOD));
     end
   endfunction
@@ -4201,18 +4432,21 @@ module txffe_tb;
     ring_read(ADDR_CAPTURE_DATA, value);
   endtask
 
-  // A write posted from the given ring cycle, again until the ring accepts it. A frame decided
-  // from idle_from on, once a ring reset's flush is over, must not be refused.
+  // A write posted from the given ring cycle, again until the ring accepts it. After a ring reset the
+  // cycle counts from its release as resolved, and a frame decided once the flush is over must not
+  // be refused.
   task automatic write_until_accepted(input bit [15:0] address, input bit [31:0] data, input int at,
                                       input string what, output int start, output int attempts,
-                                      input int idle_from = NEVER);
+                                      input bit after_reset = 1'b0);
     byte_queue_t answer;
     bit [7:0] status;
     bit reported;
+    int idle_from;
     attempts = 0;
     reported = 1'b0;
-    ring_burst(request(7'd0, CMD_WRITE, address, data), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS | FLAG_EXACT_START, start,
-               at);
+    ring_burst(request(7'd0, CMD_WRITE, address, data), 1,
+               FLAG_NO_MODEL | FLAG_ANY_STATUS | FLAG_EXACT_START | (after_reset ? FLAG_AFTER_RELEASE : 0), start, at);
+    idle_from = after_reset ? flush_idle_from(resolved_ring_release()) : NEVER;
     forever begin
       attempts++;
       wait_status_byte(start, status);
@@ -4249,7 +4483,7 @@ module txffe_tb;
 
     // the next write from load_gap ring cycles after the first cycle after the reset
     write_until_accepted(second_address, second_value, reset_at + 9 + load_gap, "the write after its reset",
-                         second_start, attempts, flush_idle_from(reset_at + 8));
+                         second_start, attempts, 1'b1);
 
     // the tx reset while the second write is in flight
     tx_base = tx_of_ring(second_start + 7);
@@ -4352,7 +4586,7 @@ module txffe_tb;
     first_reset_at = rcyc + 4;
     set_ring_reset(first_reset_at, 8);
     write_until_accepted(first_address, first_value, first_reset_at + 9 + first_gap, "the write after the first reset",
-                         first_start, attempts, flush_idle_from(first_reset_at + 8));
+                         first_start, attempts, 1'b1);
 
     // second ring reset, never planned inside the coming two cycles
     reset_at = first_start + 7 + second_gap;
@@ -4465,8 +4699,24 @@ module txffe_tb;
   // The single-reset rounds run at each period. Unless +double_reset asks for the full two-reset
   // sweep at each period instead, a short one follows at double_period_ns, slower than 100 ns
   // because two resets close together meet the flush's echo only there.
+  // periods in ns, separated by commas
+  function automatic real_queue_t period_values(string text);
+    real_queue_t values;
+    int from;
+    from = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > from) values.push_back(text.substr(from, i - 1).atoreal());
+        from = i + 1;
+      end
+    end
+    return values;
+  endfunction
+
   task automatic test_reset_withdraw();
     real periods [$];
+    string period_list;
     real period;
     real double_period;
     int ring_last;
@@ -4483,7 +4733,8 @@ module txffe_tb;
     bit double_reset;
     if ($value$plusargs("tx_period_ns=%f", period)) periods.push_back(period);
     else periods = {100.0};
-    if ($test$plusargs("all_periods")) periods = {100.0, 61.7, 37.3, 22.9, 13.7};
+    if ($value$plusargs("tx_periods=%s", period_list)) periods = period_values(period_list);
+    if ($test$plusargs("all_periods")) periods = {100.0, 61.7, 37.3, 22.9, 13.7, 10.0};
     if (!$value$plusargs("double_period_ns=%f", double_period)) double_period = DOUBLE_PERIOD;
     if (!$value$plusargs("ring_stride=%d", ring_stride)) ring_stride = 1;
     if (!$value$plusargs("tx_stride=%d", tx_stride)) tx_stride = 1;
@@ -4768,9 +5019,9 @@ module txffe_tb;
     done_initial = 1'b0;
     seen_initial = 1'b1;
 
-    // inputs, with both resets asserted from time zero unless the power-up case starts the tx reset later
-    tx_rst_n = (power_case && power_ring_length + power_tx_offset > 0) ? 1'b1 : 1'b0;
-    ring_rst_n = 1'b0;
+    // inputs, with both resets asserted from time zero unless the power-up case starts one later
+    tx_rst_n = (power_case && !power_tx_first && power_ring_length + power_tx_offset > 0) ? 1'b1 : 1'b0;
+    ring_rst_n = (power_case && power_tx_first) ? 1'b1 : 1'b0;
     lane_data = '0;
     bc_valid = 1'b0;
     bc_data = 16'd0;
@@ -4830,6 +5081,19 @@ module txffe_tb;
       tx_in_reset = 1'b0;
       midscale_from = NEVER;
     end
+    if (ring_rst_n) begin
+      ring_in_reset = 1'b0;
+      ring_release = -NEVER;
+    end
+    ring_judged_from = 6;
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < LATE_KINDS; kind++) begin
+      late_changes[kind] = 0;
+      late_ring_cycle[kind] = -NEVER;
+      late_value[kind] = 1'b0;
+    end
+    tx_shift = 0;
+    ring_shift = 0;
   endfunction
 
   // TESTS
@@ -4979,6 +5243,9 @@ module txffe_tb;
     if (!$value$plusargs("power_ring_length=%d", power_ring_length)) power_ring_length = (power_period > 1.0) ? 25 : 0;
     if (!$value$plusargs("power_tx_offset=%d", power_tx_offset))
       power_tx_offset = (power_period <= 1.0) ? 4 : (test_name == "reset_both") ? -6 : -1;
+    power_tx_first = $test$plusargs("power_tx_first");
+    if (!$value$plusargs("power_tx_release=%d", power_tx_release)) power_tx_release = -1;
+    if (!$value$plusargs("power_ring_lead=%d", power_ring_lead)) power_ring_lead = -1;
     if (power_case) tx_period = power_period;
     set_tx_period(tx_period);
     // Counting BUSY_COUNT to its limit takes 65,535 frames of nine ring cycles, about 6 ms.
@@ -4988,8 +5255,9 @@ module txffe_tb;
       else watchdog_ns = (tx_period > 1.0) ? 4_000_000 : 400_000;
       if (power_case) watchdog_ns += 4_000_000;
     end
-    $display("test %s seed %0d tx_clk %0.3f ns ring_clk %0.1f ns phase %0.3f ns", test_name, seed, tx_period,
-             RING_PERIOD, ring_phase);
+    late_requested = $test$plusargs("late_sync");
+    $display("test %s seed %0d tx_clk %0.3f ns ring_clk %0.1f ns phase %0.3f ns %0s", test_name, seed, tx_period,
+             RING_PERIOD, ring_phase, late_requested ? $sformatf("late_sync seed %0d", late_sync_seed()) : "late_sync off");
     trace_ring = $test$plusargs("trace_ring");
     if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 30;
     init_state();

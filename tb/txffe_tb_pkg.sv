@@ -218,4 +218,32 @@ package txffe_tb_pkg;
     return z ^ (z >> 31);
   endfunction
 
+  // LATE SYNCHRONIZER RESOLUTION
+  // Each synchronizer draws from a stream of its own, seeded from the run's seed and its instance name.
+  function automatic int late_sync_seed();
+    int value;
+    if (!$value$plusargs("late_sync_seed=%d", value)) value = 1;
+    return value;
+  endfunction
+
+  function automatic longint unsigned late_stream(string path);
+    longint unsigned state;
+    state = 64'h1A7E_0000_0000_0000 ^ longint'(late_sync_seed());
+    /*verilator unroll_disable*/
+    for (int i = 0; i < path.len(); i++) state = (state ^ longint'(path.getc(i))) * 64'h0000_0100_0000_01B3;
+    return state;
+  endfunction
+
+  // The stream steps by the splitmix increment, and this gives the draw for each step.
+  localparam longint unsigned LATE_STEP = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic bit late_pick(longint unsigned state);
+    longint unsigned z;
+    z = state;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    z = z ^ (z >> 31);
+    return z[40];
+  endfunction
+
 endpackage
