@@ -4002,6 +4002,9 @@ module txffe_tb;
     late_echo = late_changes[LATE_FLUSHED] > 0 && !late_value[LATE_FLUSHED]
              && late_ring_cycle[LATE_FLUSHED] >= ring_reset_at && late_ring_cycle[LATE_FLUSHED] <= start + 5;
     expected = late_echo ? STATUS_BUSY : STATUS_ACCEPTED;
+    if (late_on())
+      $display("first tx-bound frame from ring cycle r+%0d of a ring reset released in cycle %0d%0s%0s: status %02h", start - ring_release,
+               ring_release, ring_shift ? ", release seen late" : "", late_echo ? ", echo's fall seen late" : "", status);
     if (tx_period <= 1.0 && status != expected)
       mismatch($sformatf("the tx-bound frame from ring cycle %0d, first after a ring reset released in cycle %0d, got status %02h, expected %0s",
                          start, resolved_ring_release(), status,
