@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 
-.PHONY: bench bench-long bench-4state
+.PHONY: bench bench-late bench-long bench-4state
 
 # KIT AND RTL
 FLOW_HOME ?= /opt/orfs/flow
@@ -13,14 +13,39 @@ MODEL_FILES ?= $(sort $(wildcard models/*.sv))
 # TESTBENCH
 # The runs are the bench's plusargs in design.json, each with the tx_clk period appended last.
 BENCH_TOP := txffe_tb
-BENCH_FILES := tb/txffe_tb_pkg.sv tb/txffe_tb.sv
+BENCH_FILES := tb/txffe_tb_pkg.sv tb/txffe_tb.sv tb/late_resolution.sv
 BENCH_DIR := build/bench
 BENCH_PERIOD_NS := 1
 BENCH_THREADS := 4
 BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-# Runs too long for the sign-off bench's time limit, each in quotes.
-BENCH_LONG_RUNS := '+test=busy_saturate +seed=1' '+test=reset_handshake +seed=1' '+test=reset_withdraw +seed=1'
+# The main runs again with late synchronizer resolution. Sign-off's bench takes no bind, so these
+# runs stand outside it, and the faults of signoff/txffe.toml run them.
+LATE_SYNC_SEED := 1
+BENCH_LATE_RUNS = $(BENCH_RUNS) | sed 's/$$/ +late_sync +late_sync_seed=$(LATE_SYNC_SEED)/'
+
+# Runs too long for the sign-off bench's time limit, each in quotes: the full sweeps, then more
+# late seeds, tx_clk periods and power-up orders.
+BENCH_LONG_RUNS := '+test=busy_saturate +seed=1' '+test=reset_handshake +seed=1' '+test=reset_withdraw +seed=1' \
+  '+test=reset_handshake +seed=1 +late_sync +late_sync_seed=2' \
+  '+test=reset_withdraw +seed=1 +all_periods +ring_stride=2 +tx_stride=2 +late_sync +late_sync_seed=3' \
+  '+test=reset_withdraw +seed=1 +tx_period_ns=1 +tx_stride=5 +single_only +late_sync +late_sync_seed=4' \
+  '+test=reset_tx +seed=2 +verilator+rand+reset+2 +verilator+seed+13 +tx_period_ns=10 +late_sync +late_sync_seed=7' \
+  '+test=reset_tx +seed=3 +verilator+rand+reset+1 +tx_period_ns=100 +late_sync +late_sync_seed=9' \
+  '+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+5 +late_sync +late_sync_seed=2' \
+  '+test=reset_sweep +seed=2 +verilator+rand+reset+1 +tx_period_ns=13.7 +late_sync +late_sync_seed=8' \
+  '+test=reset_ring +seed=1 +verilator+rand+reset+2 +verilator+seed+7 +late_sync +late_sync_seed=5' \
+  '+test=reset_ring +seed=2 +verilator+rand+reset+2 +verilator+seed+9 +tx_period_ns=10 +late_sync +late_sync_seed=3' \
+  '+test=reset_ring +seed=3 +verilator+rand+reset+1 +tx_period_ns=37.3 +late_sync +late_sync_seed=4' \
+  '+test=reset_both +seed=1 +verilator+rand+reset+1 +late_sync +late_sync_seed=2' \
+  '+test=reset_both +seed=2 +verilator+rand+reset+1 +power_tx_first +power_period_ns=1' \
+  '+test=reset_both +seed=2 +verilator+rand+reset+2 +verilator+seed+11 +power_tx_first +power_period_ns=1 +late_sync +late_sync_seed=5' \
+  '+test=reset_both +seed=2 +verilator+rand+reset+1 +power_tx_first +power_period_ns=1 +power_ring_lead=0 +late_sync +late_sync_seed=6' \
+  '+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+12 +power_tx_first +power_period_ns=100' \
+  '+test=reset_both +seed=3 +verilator+rand+reset+1 +power_tx_first +power_period_ns=100 +late_sync +late_sync_seed=7' \
+  '+test=reset_both +seed=3 +verilator+rand+reset+1 +power_tx_first +power_period_ns=10 +late_sync +late_sync_seed=6' \
+  '+test=reset_both +seed=4 +verilator+rand+reset+2 +verilator+seed+14 +power_tx_first +power_period_ns=37.3 +power_ring_lead=0' \
+  '+test=reset_both +seed=4 +verilator+rand+reset+2 +verilator+seed+14 +power_tx_first +power_period_ns=13.7 +late_sync +late_sync_seed=8'
 
 # BUILD IN VERILATOR, AS SIGN-OFF DOES
 # Unique initial values let a run choose its start state with +verilator+rand+reset, as the
@@ -59,6 +84,9 @@ endef
 
 bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP))
+
+bench-late: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+	$(call bench_runs,late,$(BENCH_DIR)/obj/V$(BENCH_TOP),$(BENCH_LATE_RUNS))
 
 bench-long: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' $(BENCH_LONG_RUNS))
