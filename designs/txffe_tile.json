@@ -57,9 +57,9 @@
    "+test=ring +seed=1",
    "+test=ring_slow +seed=1",
    "+test=reset_tx +seed=1 +verilator+rand+reset+1",
-   "+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
+   "+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+5 +power_tx_first",
    "+test=reset_ring +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=reset_both +seed=1 +verilator+rand+reset+1"
+   "+test=reset_both +seed=1 +verilator+rand+reset+1 +power_tx_first +power_ring_lead=0"
   ],
   "timescale": "1ns/1ps"
  },
