@@ -137,3 +137,17 @@ reason = "capture data held by the tx half while its acknowledge is high, taken 
 synth = "build/synth/txffe/txffe.v"
 def = "build/pnr/txffe/final.def"
 gds = "build/pnr/txffe/final.gds"
+
+# FAULTS
+# Two copies of the bridge that only a synchronizer resolving one cycle late exposes. The delay is
+# bound into the RTL's synchronizers, which sign-off's bench may not do, so make bench-late runs the
+# main runs with it, and it reaches no flattened netlist.
+[[fault]]
+patch = "tests/faults/flush_ended_in_reset.patch"
+command = "make bench-late"
+says = "FAIL"
+
+[[fault]]
+patch = "tests/faults/replay_window_one_cycle.patch"
+command = "make bench-late"
+says = "FAIL"
