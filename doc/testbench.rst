@@ -39,71 +39,161 @@ edge. The bench therefore holds:
 * Of a frame that is still arriving after cycle r, the bytes from cycle r+1 on are forwarded
   unchanged. A frame whose first byte comes in cycle r+1 or later, after a low cycle, is parsed.
 
-At power-up nothing is judged before the reset has acted, so the first five ring cycles are not
-checked.
+At power-up nothing is judged before the reset has acted. With the ring reset from time zero the
+first five ring cycles are not checked, and with the tx reset first the ring output is checked
+from cycle a+3.
 
 Bridge flush after a ring reset
 -------------------------------
 
-After a ring reset the bridge is busy until the flush is over, at most 6 ``tx_clk`` cycles and 8
-``ring_clk`` cycles after the end of cycle r+1, and at 1.0 GHz from cycle r+5 on. The bench
+After a ring reset the bridge is busy until the flush is over, at most 8 ``tx_clk`` cycles and 10
+``ring_clk`` cycles after the end of cycle r+1, and at 1.0 GHz from cycle r+6 on. The bench
 leaves ``bridge_busy`` and the outcome of a tx-bound frame open until that bound, and then holds
 them. Two checks meet the bound exactly:
 
 * At 1.0 GHz ``reset_ring`` reads ``STATUS`` from cycle r+1 after every ring reset, which the node
   takes in cycle r+7, and ``bridge_busy`` must read 0. In every other round of the transfer sweep
   a tx-bound write is the first frame after the reset, from cycle r+1, and its status byte,
-  decided in cycle r+5, must be Accepted.
+  decided in cycle r+5, must be Accepted. With late synchronizer resolution it must be Busy
+  instead when the ring half took the echo's fall one cycle late, and Accepted otherwise.
 * ``reset_withdraw`` retries each write after a ring reset on Busy, and a frame decided after the
   bound must not be refused.
+
+Late synchronizer resolution
+----------------------------
+
+In silicon the first flop of a two-flop synchronizer can take a change one cycle of its clock late
+when the change comes close to an edge, and the simulator always takes it on the first edge. With
+``+late_sync``, ``tb/late_resolution.sv`` binds a module into ``sync_2ff`` and one into
+``reset_sync``. Each forces the first flop (``meta_q``) for the whole run to a model of it, which
+takes its input on every rising edge but draws, on each change, whether to keep the old value for
+exactly one more edge. A reset synchronizer draws only on the release, and its assertion stays
+asynchronous. Each of the eight synchronizers draws from a stream of its own, seeded from the late
+seed and its instance name, so a run repeats exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``+late_sync``
+     - Every change may be taken one cycle late, with a chance of one half
+   * - ``+late_sync_seed=N``
+     - The seed of the draws, 1 unless given
+
+A run prints the seed in its first line (``late_sync seed N``, or ``late_sync off``), each reset
+release taken late when it happens, and in its last lines the number of synchronizers bound and of
+changes taken late. The binds report each late change to the bench, which holds the revised
+specification for either resolution:
+
+* A release taken late moves every count from cycle r of its domain by one cycle, all together.
+  This covers the sweep and its drops, the first update applied after a held ``ADAPT_CTRL``
+  write, the known codes, the ring output around a ring reset and the flush bound. The first
+  frame after a ring reset goes out in the first cycle after the release as the ring has taken it.
+* Bounds across the bridge are the revised ones, given for both resolutions. At 1.0 GHz the
+  handshake ends within 10 ring cycles, and a modelled tx-bound frame follows another after at
+  least four idle cycles, where with the delay off one idle cycle is enough. The ring sees
+  ``tx_ready`` low within 3 ``tx_clk`` and 4 ``ring_clk`` cycles of ``tx_rst_n`` falling.
+* Outcomes stay exact. ``ring`` sends writes one to three idle cycles behind another write to the
+  same register, and each must be applied if accepted and may be refused only after some
+  synchronizer has resolved late. Captures, withdrawn writes, every register after a sweep and
+  every Busy that the specification makes certain are held as with the delay off.
+
+Sign-off's design check rejects any ``bind`` in the files of the design's bench, so the file is
+not in ``design.json`` and sign-off never builds it into its bench, gate-level or mutant runs.
+``make`` builds one binary with it for three lists of runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Delay
+   * - ``make bench``
+     - The twelve main runs of ``design.json``
+     - off
+   * - ``make bench-late``
+     - The twelve main runs with ``+late_sync +late_sync_seed=1`` (``LATE_SYNC_SEED``)
+     - on
+   * - ``make bench-long``
+     - The full sweeps, and the reset runs with more seeds, ``tx_clk`` periods and power-up
+       orders
+     - mostly on
+
+The delay would reach no netlist even if sign-off built the file. The gate-level runs of release 2.0 (run r59)
+simulate a flattened netlist, ``gatesim/synth/flat.sv`` and ``gatesim/final/flat.sv``, that holds
+the single module ``txffe``, in which the eight first flops of the synchronizers are plain flops
+named only in comments. The mutant runs simulate ``mutants/mutated.v``, which holds ``txffe`` and
+the mutant selector and no names at all. Neither instantiates ``sync_2ff`` or ``reset_sync``, so a
+bind by module name attaches to nothing there.
+
+The file's comments give three ways in which the simulator was seen to break simpler forms of the
+model: a force released after one held edge, a random stream stepped through an ``inout``
+argument, and two force statements on one flop.
 
 Power-up
 --------
 
-The four reset runs start with a power-up case instead of a plain start. The ring reset is
-asserted from time zero and the tx reset later, and a write to ``TAP_PRE1`` of lane 3 is sent from
-cycle r+1, while the tx reset has not yet reached the ring, and again on Busy until the ring
-surely sees ``tx_ready`` low. The start state may give any answer. An accepted write is in
-flight at the tx reset and must hold after the sweep. Every readable tx register is then
-captured (the lane registers of every lane, ``ADAPT_CTRL``, ``BC_DROP_COUNT`` and all 256
-accumulators) and must hold its reset value, so a write that the tx half issued from stale bus
-fields shows. The captures are polled with ``tx_clk`` at 100 ns, where their many tx cycles cost
-little, and the run then goes on at its own period.
+The four reset runs start with a power-up case instead of a plain start, in one of the two orders
+that the specification allows.
+
+* Ring reset first. The ring reset is asserted from time zero and the tx reset later, and a write
+  to ``TAP_PRE1`` of lane 3 is sent from cycle r+1, while the tx reset has not yet reached the
+  ring, and again on Busy until the ring surely sees ``tx_ready`` low. The start state may give
+  any answer. An accepted write is in flight at the tx reset and must hold after the sweep.
+* Tx reset first (``+power_tx_first``). The tx reset is asserted from time zero, and the ring
+  reset starts ``+power_ring_lead`` ring cycles before the tx reset ends, so never after it. A
+  lead of 0 starts it in the ring cycle in which ``tx_rst_n`` rises, and the default of the ring
+  reset's length plus 20 ends it well before. A write follows in the first cycle after the ring
+  reset, and another in the first ring cycle after the tx reset where the ring reset has ended
+  by then, each with a ``STATUS`` read behind it. The ring has long seen ``tx_ready`` low, so
+  every write must be refused with Busy.
+
+Every readable tx register is then captured (the lane registers of every lane, ``ADAPT_CTRL``,
+``BC_DROP_COUNT`` and all 256 accumulators) and must hold its reset value, so a write that the tx
+half issued from stale bus fields shows. The captures are polled with ``tx_clk`` at 100 ns, where
+their many tx cycles cost little, and the run then goes on at its own period.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Order
      - ``tx_clk``
      - Ring reset
-     - tx reset asserted in ring cycle
+     - tx reset
      - Start state
    * - ``reset_both``
+     - tx first
      - 100 ns
-     - 25 cycles
-     - r-5, before the write
+     - 25 cycles from ring cycle 130
+     - from time zero to ring cycle 130
      - all ones
    * - ``reset_ring``
+     - ring first
      - 100 ns
      - 25 cycles
-     - r+5, after the first byte
+     - from ring cycle r+5, after the write's first byte
      - random, seed 7
    * - ``reset_tx``
+     - ring first
      - 1.0 GHz
      - 8 to 12 cycles
-     - r+4
+     - from ring cycle r+4
      - all ones
    * - ``reset_sweep``
+     - tx first
      - 1.0 GHz
-     - 8 to 12 cycles
-     - r+4
+     - 8 to 12 cycles from ring cycle 40
+     - from time zero to ring cycle 68
      - random, seed 5
 
 At 1.0 GHz the ring sees ``tx_ready`` low about 3 ring cycles after ``tx_rst_n`` falls, sooner
 than the status byte of a frame is decided, so a write sent after the tx reset has begun is always
 refused. There the tx reset starts in cycle r+4, after the write's first byte and before its
 status byte and last byte. ``+power_period_ns``, ``+power_ring_length`` and ``+power_tx_offset``
-choose another case, and ``+no_power_case`` gives the plain start.
+choose another case of the ring reset first, ``+power_tx_release`` the ring cycle in which the tx
+reset ends when it comes first, and ``+no_power_case`` gives the plain start.
 
 Runs
 ----
@@ -111,9 +201,11 @@ Runs
 The main runs are the bench plusargs of the design description, and sign-off appends
 ``+period_ns`` to each. The reset runs name their own start state with the simulator's
 plusargs, so that the RTL meets what the netlists meet in gate-level simulation, which adds
-three random starts and all ones after them. Times are in seconds, from ``make bench`` on
-revision 2.0 with the machine shared, where the twelve runs took 75.5 s together and the
-longest 24.0 s, against the 40 s that sign-off allows a run.
+three random starts and all ones after them. Times are in seconds, from ``make bench`` (delay
+off) and ``make bench-late`` (delay on) with the machine shared by other jobs (a load of about 7
+on 15 cores). The twelve runs took 61.1 s together with the delay off and 67.0 s with it on. The
+list before this change took 66.7 s in the same conditions, measured just before, and a second
+pair of measurements gave 65.4 s before and 60.5 s after.
 
 .. list-table::
    :header-rows: 1
@@ -121,92 +213,125 @@ longest 24.0 s, against the 40 s that sign-off allows a run.
    * - Run
      - Covers
      - Start state
-     - Time
+     - Off
+     - On
    * - ``workload``
      - Sustained traffic with an update every cycle, throughput and latency figures
      - zeros
-     - 1.8
+     - 1.3
+     - 1.4
    * - ``fir``
      - Taps over their whole range, every table entry, saturation at both ends
      - zeros
-     - 3.4
+     - 3.1
+     - 4.1
    * - ``vectors``
      - The vector files through the design, and ``BC_DROP_COUNT`` held at 65,535
      - zeros
-     - 6.6
+     - 6.9
+     - 7.9
    * - ``feeder``
      - Precoding and pattern playback switched on and off while the lanes run
      - zeros
-     - 2.9
+     - 1.8
+     - 2.3
    * - ``adapt``
      - Back-to-back updates at distances 1 and 2, saturation, drops, ring accesses among updates
      - zeros
      - 3.0
+     - 3.0
    * - ``ring``
      - Every command, error, runt, long frame, hop count and frame spacing, and ``REVISION``
-       read and written
+       read and written. With the delay, writes one to three idle cycles behind another
      - zeros
-     - 8.1
+     - 5.2
+     - 6.8
    * - ``ring_slow``
      - The bridge with ``tx_clk`` at 100 ns: busy refusals and ``capture_done``
      - zeros
-     - 1.0
+     - 0.9
+     - 0.9
    * - ``reset_tx``
      - The power-up case at 1.0 GHz. tx reset alone at the minimum length and longer, in
        mid-traffic. An update in every cycle from the release cycle r to past the sweep, with an
-       ``ADAPT_CTRL`` write held through the sweep so that updates are applied soon after it. The
+       ``ADAPT_CTRL`` write held through the sweep so that updates are applied from r+262. The
        first tx-bound frame after the release
      - all ones
-     - 5.8
+     - 4.3
+     - 5.3
    * - ``reset_sweep``
-     - The power-up case at 1.0 GHz. tx reset in each ring cycle of an accumulator set and of a
-       pattern write, and in every third tx cycle of a transfer, alone and with a ring reset just
-       before the last byte
+     - The power-up case at 1.0 GHz with the tx reset first. tx reset in each ring cycle of an
+       accumulator set and of a pattern write, and in every third tx cycle of a transfer, alone
+       and with a ring reset just before the last byte
      - random, seed 5
-     - 9.8
+     - 9.5
+     - 9.9
    * - ``reset_ring``
      - The power-up case at 100 ns. Ring reset alone at the minimum length and longer, inside a
        frame, in each ring cycle of a transfer, a ``STATUS`` read or a tx-bound write in the first
        cycle after it, and the flush bound
      - random, seed 7
-     - 5.5
+     - 4.4
+     - 4.4
    * - ``reset_both``
-     - The power-up case at 100 ns. Both resets at the minimum length, together and each first,
-       in mid-traffic, and the first access after them
+     - The power-up case at 100 ns with the tx reset first and the ring reset from the cycle in
+       which it ends. Both resets at the minimum length, together and each first, in
+       mid-traffic, and the first access after them
      - all ones
-     - 3.7
+     - 3.8
+     - 3.8
    * - ``reset_withdraw``
-     - At 100 ns, a write withdrawn by a ring reset in every third ring cycle of its handshake and
-       replay window, the next write, and a tx reset in every fourth tx cycle while it is in flight
-       or none (230 rounds). Four completed writes with a late tx reset. At 150 ns, 80 rounds of
-       two ring resets close together
+     - A write withdrawn by a ring reset in every fifth ring cycle of its handshake and replay
+       window, the next write, and a tx reset in every fourth tx cycle while it is in flight or
+       none, at 100 ns (140 rounds) and at 10 ns (48 rounds). Four completed writes with a late tx
+       reset at each period. At 150 ns, 80 rounds of two ring resets close together
      - zeros
-     - 24.0
+     - 17.1
+     - 17.3
 
-Every run starts with the ring reset held from time zero. Outside the reset runs the tx reset is
-held from time zero too, and ``STATUS`` is read in the first ring cycle after the ring reset.
+Every run starts with a reset held from time zero. Outside the reset runs both resets are held
+from time zero, and ``STATUS`` is read in the first ring cycle after the ring reset.
 
-Runs outside the main list (``make bench-long``):
+Runs outside the main list, in ``make bench-long`` (604 s, 22 runs, the delay off where no seed
+is given):
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Covers
+     - Time
    * - ``busy_saturate``
      - ``BUSY_COUNT`` counted to 65,535 and held there
+     - 17
    * - ``reset_handshake``
-     - tx reset in every tx cycle of a transfer, alone and with a ring reset
+     - tx reset in every tx cycle of a transfer, alone and with a ring reset, without and with
+       the delay (late seed 2)
+     - 20, 19
    * - ``reset_withdraw``
      - The main run's case at every ring and tx offset (2,192 rounds at 100 ns), then the same
        two-reset rounds as the main run
+     - 224
+   * - ``reset_withdraw``, delay on
+     - Every second ring and tx offset at 100, 61.7, 37.3, 22.9, 13.7 and 10 ns (621 to 221
+       rounds each, late seed 3), and every fifth tx offset at 1.0 GHz (608 rounds, late seed 4)
+     - 159, 94
+   * - ``reset_tx``, ``reset_sweep``, ``reset_ring``, delay on
+     - The main runs at ``tx_clk`` periods of 10, 13.7, 37.3 and 100 ns after their power-up
+       case, with other start states, and ``reset_sweep`` with the ring reset first at 1.0 GHz
+     - 3 to 10 each
+   * - ``reset_both``
+     - The power-up case with the tx reset first at 1.0 GHz, 100, 37.3, 13.7 and 10 ns, leads of
+       0 and of the ring reset's length plus 20, from all ones and random starts, with and
+       without the delay, and with the ring reset first at 100 ns with the delay
+     - about 4 each
 
 ``reset_withdraw`` withdraws a write by a ring reset in each ring cycle of its handshake and
 replay window, sends the next write as soon as the ring accepts it, then asserts a tx reset in
 each tx cycle while that write is in flight, or none. After the sweep the first register must
 hold its reset value and the second the new write. ``tx_clk`` is 100 ns unless
-``+tx_period_ns`` gives another period, and ``+all_periods`` runs 100, 61.7, 37.3, 22.9 and
-13.7 ns. Each period ends with four writes that the ring has seen complete, each followed by a
+``+tx_period_ns`` gives another period, ``+tx_periods=100,10`` a list, and ``+all_periods``
+runs 100, 61.7, 37.3, 22.9, 13.7 and 10 ns. Each period ends with four writes that the ring has seen complete, each followed by a
 tx reset 20 ring cycles after the bridge is idle, and the register must then hold its reset value
 after the sweep.
 
@@ -226,11 +351,71 @@ third and ``+tx_stride`` for the tx offsets, and the checks are those of the sin
 Results
 -------
 
-On revision 2.0 every main run passes from the start state in its plusargs, and each reset run
-also passes from all ones, from zeros and from a random start (``+verilator+rand+reset+2
-+verilator+seed+11``). ``make bench-long`` passes: ``busy_saturate`` (22 s),
-``reset_handshake`` (18 s) and ``reset_withdraw`` (255 s, 2,192 single-reset rounds and 80
-two-reset rounds without a failure).
+On revision 2.0 every main run passes from the start state in its plusargs with the delay off
+and on, and each reset run also passes from zeros and from a random start
+(``+verilator+rand+reset+2 +verilator+seed+11``), with the delay off and on. ``make bench-long``
+passes in all its 22 runs. Sign-off's ``design`` and ``bench`` items pass at both levels.
+
+Late resolution
+~~~~~~~~~~~~~~~
+
+Two copies of the bridge, each a plausible slip, pass every main run with the delay off and fail
+one with it on. They stand in ``tests/faults/`` and as ``[[fault]]`` entries of the top's sign-off
+configuration, which runs ``make bench-late`` on a patched copy of the project. Sign-off's faults
+check, run alone, passed both in 456 s, with its clean copy passing ``make bench-late`` in 70 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Delay off
+     - Delay on, late seed 1
+   * - The ring half ends the flush on the tx half's echo while the reset synchronizer's output
+       is still low (``flush_ended_in_reset.patch``)
+     - 12 of 12 pass
+     - ``reset_ring`` fails: ``the tx-bound frame from ring cycle 49245, first after a ring reset
+       released in cycle 49244, got status 01, expected Busy after the echo's late fall``
+   * - The replay window closes on the first idle cycle of the handshake
+       (``replay_window_one_cycle.patch``)
+     - 12 of 12 pass
+     - ``reset_sweep`` fails: ``a set in flight at a tx reset 20 tx cycles after its last byte
+       was lost``
+
+In the second copy the tx reset drops the acknowledge and ``tx_ready`` on one edge. When both
+reach the ring half together, ``tx_ready`` holds the window open through the idle cycle. When
+``tx_ready``'s synchronizer takes the fall one cycle later than the acknowledge's, the window
+closes in that cycle, and the set that was applied just before the reset is not replayed after
+the sweep.
+
+Other copies were tried and rejected as faults for the delay: the busy flag without the
+synchronized acknowledge or without the echo fails ``reset_withdraw`` with the delay off, and an
+issue not blocked by the flush, an acknowledge not gated by it and mutant 9 pass with the delay on
+as well as off.
+
+Mutant 9 of sign-off's mutant check (``rtl/bridge_tx.sv``, ``!acknowledge_q`` stuck at 1 in the
+clear term of ``recent_q``) cannot be caught with the delay either. The term differs only in a tx
+cycle in which the request and the window have dropped and the flush has not yet been seen. Only a
+ring reset drops them that way, and its flush is raised two ring cycles before them, so a late
+flush reaches the tx half at most one cycle after them. In that cycle the acknowledge falls, and in
+the next the flush clears the note in both copies, before anything reads it. A monitor on the RTL
+found the cycle 11 times in ``reset_withdraw`` with the delay on at 100 ns (late seeds 1 and 2) and
+once in a run at 37.3, 13.7 and 10 ns, never with the delay off, and each time followed by this
+trace (the mutant's column follows from its clear term)::
+
+  tx edge  request_sync window_sync flush_sync acknowledge_q recent_q (RTL)  recent_q (mutant)
+  n        0            0           0          1             1               1
+  n+1      0            0           1          0             1               0
+  n+2      0            0           1          0             0               0
+
+On the run list of that time the mutant passed the eight runs that use the bridge most
+(``adapt``, ``ring``, ``ring_slow``, the four reset runs and ``reset_withdraw``) with the delay off
+and with late seeds 1, 2 and 3.
+
+At 1.0 GHz the first tx-bound frame after a ring reset is refused exactly when the echo's fall was
+taken late. In 42 rounds of ``reset_ring`` (late seeds 1 to 6) it was accepted 13 times and refused
+29 times, and 21 of the rounds had the ring reset's release taken late. In 15 of those the frame
+went out in cycle r+2, counted from the cycle that first sampled ``ring_rst_n`` high, and was
+refused (see below, under Not run).
 
 The new checks were run on the RTL of each release and on changed copies in ``build/``:
 
@@ -376,30 +561,47 @@ The checks added before revision 2.0 were each seen failing once, on a changed c
 Not run
 -------
 
-* Sign-off's gate-level simulation, coverage and mutants were not run with these changes. The
-  reset runs each grew by about 1.5 s for the power-up captures, and ``reset_withdraw`` takes
-  about 25 s on the RTL.
+* Runs r58 (the working build at 29e50de) and r59 (release 2.0 at 9626f3f) ran sign-off's
+  gate-level simulation, coverage and mutants on revision 2.0 with the main runs of that time.
+  Every run passed on both netlists of both levels from three random starts and from all ones,
+  coverage reached 100% of lines and branches at both levels, and the mutants were caught in 29 of
+  30 and 19 of 20 at the top (survivors 9 and 105, the register file read enable that only the
+  power run catches) and in all of them at the tile. None of the three was run with the main runs
+  of this change (the tx reset first in ``reset_sweep`` and ``reset_both``, ``reset_withdraw`` at
+  100 and 10 ns), and only ``design`` and ``bench`` were run at both levels.
+* The delay is off in sign-off's bench, gate-level and mutant runs, for the reasons given under
+  Late synchronizer resolution. Sign-off reaches it only through the faults, which run
+  ``make bench-late`` on a clean and on a patched copy.
 * At 1.0 GHz no start state lets the frozen RTL keep a stale replay note, because the tx half
   runs free until its reset and clears the note within a few tx cycles. The power-up case was
   therefore seen failing at 1.0 GHz only on a changed copy.
 * At 100 ns the two-reset rounds on the two-phase flush passed with the main run's strides, so
   the main run takes them at 150 ns, and periods from 100 to 150 ns were not swept.
-* The power-up case keeps the ring reset at time zero and starts the tx reset later, so no run
-  asserts the ring reset after the tx reset, which the specification allows while the tx reset
-  lasts. ``+power_tx_offset`` down to minus the ring reset's length gives both at time zero.
+* With the tx reset first, a ring reset that ends up to 18 ring cycles before the tx reset gets no
+  frame in the first ring cycle after the tx reset, because its own frames take those cycles. The
+  runs use leads of 0 and of the ring reset's length plus 20, so this case was not run.
 * ``bridge_busy`` is not held high after a ring reset, because the specification gives the
-  flush an upper bound only.
+  flush an upper bound only. The handshake's 10 ring cycles at 1.0 GHz are likewise checked only
+  as an upper bound.
 * The power-up captures read every register that a capture can read. A stale write to
   ``TAP_LOAD`` or to the pattern registers would show only through the codes, and a pattern
   word only once it is played.
-* The ring's view of a tx reset is still modelled as at most 5 ``tx_clk`` and 4 ``ring_clk``
-  cycles after ``tx_rst_n`` falls. The specification gives 3 ``tx_clk`` and 3 ``ring_clk``
-  cycles for ``STATUS.tx_ready`` after a reset of both domains, and 6 and 3 for the replay
-  window under Bridge.
-* Sign-off's help asks for all runs under 40 s together, and the twelve runs take about 75 s on
-  the RTL. Release 1.2's ECO configuration passed sign-off with the same ``reset_withdraw`` run,
-  so the limit is taken as one for each run.
+* Some bounds of the specification cannot be seen at the ports, and the bench does not check
+  them: ``STATUS.tx_ready`` falling two or three ring edges after the tx domain's flag, and a
+  withdrawn access issued within 3 ``ring_clk`` and 3 ``tx_clk`` cycles of ``ring_rst_n``
+  falling. The replay window is held loosely. A set must be replayed after a tx reset within two
+  ring cycles of its last byte, and a write must not be replayed after a tx reset 20 ring cycles
+  after the bridge is idle, while the specification's either outcome covers only the last 3
+  ``tx_clk`` and 4 ``ring_clk`` cycles of the window.
+* The flush paragraph under Bridge counts from cycle r as defined under Ring reset and frames in
+  flight, but the list of sections whose counts move with a late release does not name Bridge.
+  The bench moves the flush bound with the release, which the RTL meets. Read without the move,
+  the RTL breaks it. In ``reset_ring`` with ``+late_sync +late_sync_seed=1``, the ring reset
+  released in ring cycle 49098 was taken from cycle 49099, the echo's fall was taken late too, the
+  bridge was idle from cycle r+7, and the tx-bound write from cycle r+2 was refused with Busy.
+* Sign-off's help asks for all runs under 40 s together. Its bench gave no note on the twelve runs
+  of this change, and ``make bench``, which runs them one after another, takes about 61 s.
 * The handshake sweep of the main list takes every third tx cycle. Every tx cycle is taken only by
   ``reset_handshake`` in ``make bench-long``.
-* For the tile's sign-off configuration, only the design and bench items were run before, and
-  coverage was run for neither.
+* The tile's sign-off configuration has no faults. The delay exercises the top's bridge, which is
+  bench code in the tile's configuration.
