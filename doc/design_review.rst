@@ -433,6 +433,8 @@ for either resolution.
        the flush resolves on time, so the tx half issues the withdrawn access after its flush
        and acknowledges the next one with it (run r62, clocks free, property 2 at step 50).
      - serious
-     - The specification now allows a clock to stop or change frequency only while both
-       resets are asserted.
-     - Bridge proof with clocks of fixed frequencies (``make formal-bridge``).
+     - The specification now holds ``tx_clk`` at its frequency from the assertion of
+       ``ring_rst_n`` until the flush after it is over. Every failing trace of the free-clock
+       proof pauses ``tx_clk`` inside that interval.
+     - Bridge proof with clocks of fixed frequencies (``make formal-bridge``). Frequency
+       changes outside a ring reset are exercised by the bench's period switches only.

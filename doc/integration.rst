@@ -270,8 +270,8 @@ further stages.
      - 8 ``ring_clk`` cycles
      - ring node, the bridge's ring half, the ring registers
 
-Either clock may stop or change its frequency only while both resets are asserted
-(Interface specification, Clocks and resets). At power-up both resets must be asserted, in either order, and ``ring_rst_n`` must fall no
+``tx_clk`` must keep its frequency from the assertion of ``ring_rst_n`` until
+``STATUS.bridge_busy`` reads 0 after its release (Interface specification, Clocks and resets). At power-up both resets must be asserted, in either order, and ``ring_rst_n`` must fall no
 later than ``tx_rst_n`` rises. After that any tx-bound frame has its usual outcome, whatever
 state the registers powered up in. Either reset can also be asserted alone, and the other
 domain keeps running.

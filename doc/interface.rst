@@ -28,10 +28,11 @@ Clocks and resets
    * - ``ring_rst_n``
      - Asynchronous, active low. Resets the ring domain.
 
-Each clock keeps a fixed frequency while either domain is out of reset. A clock may stop or
-change its frequency only while both resets are asserted, because a ``tx_clk`` that pauses
-for several ``ring_clk`` cycles can let the tx half see the end of a ring reset's flush before
-the fall of the request that the reset withdrew, and issue it.
+``tx_clk`` must keep its frequency, and must not stop, from the assertion of ``ring_rst_n``
+until ``STATUS.bridge_busy`` reads 0 after its release, because a ``tx_clk`` that pauses for
+several ``ring_clk`` cycles there can let the tx half see the end of the flush before the
+fall of the request that the ring reset withdrew, and issue it. Outside a ring reset and its
+flush either clock may change its frequency.
 
 Each reset is asserted asynchronously into a two-flop synchronizer and then passes two
 more flops before any logic sees it. Inside the block every other register is reset
@@ -72,8 +73,8 @@ it. Each synchronizer resolves on its own, so two signals that change on one edg
 source clock can reach the other domain one cycle apart, in either order. Every outcome in
 this document holds for either resolution of every synchronizer on its path:
 
-* A reset's release can be resolved one edge late. Every count from cycle r of that domain
-  (in this section, under Sweep and ready, and under Ring reset and frames in flight) then
+* A reset's release can be resolved one edge late. Every count from cycle r of that domain,
+  wherever this document uses one (the flush after a ring reset under Bridge included), then
   holds from cycle r + 1 instead, all of them together. The assertion is asynchronous and
   is never late.
 * A bound in cycles across the bridge already allows one more destination cycle for each
