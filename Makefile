@@ -212,7 +212,9 @@ $(addprefix formal-bridge-,$(BRIDGE_TASKS)): formal-bridge-%:
 	sby -f -d build/formal/bridge_$* formal/bridge.sby $*
 
 # Every step runs, so one failure does not hide the others, and the closing line counts them.
-CI_STEPS := model-tests lint signoff-function-top signoff-function-tile synth-tile synth-top equivalence-tile equivalence-top \
+# bench-late runs the main runs with late synchronizer resolution, which sign-off's bench cannot
+# carry because it takes no bind in the bench's files.
+CI_STEPS := model-tests lint signoff-function-top signoff-function-tile bench-late synth-tile synth-top equivalence-tile equivalence-top \
   $(CI_TARGETS) equivalence-placed-tile signoff-early-tile signoff-early-top
 
 ci:
