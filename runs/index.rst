@@ -680,17 +680,6 @@ SRAMs' typical-only views, so they are estimates.
      - n/a
      - n/a
      - 9626f3f
-   * - r62
-     - top
-     - proof of the bridge with every synchronizer free to resolve one edge late: two faults of the RTL at a slow ``tx_clk`` (no layout)
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - f81a589
    * - r61
      - top
      - bench with late synchronizer resolution: bounds restated for either resolution, exact outcomes held, two faults caught, mutant 9 shown equivalent (no layout)
@@ -702,3 +691,14 @@ SRAMs' typical-only views, so they are estimates.
      - n/a
      - n/a
      - 7c9c7fe
+   * - r62
+     - top
+     - proof of the bridge with every synchronizer free to resolve one edge late: two faults of the RTL at a slow ``tx_clk`` (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - f81a589
