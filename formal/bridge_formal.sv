@@ -2,7 +2,8 @@
 module bridge_formal #(
   parameter int CHECK = 0,   // property to assert, 0 for all
   parameter bit STEADY = 0,  // clocks of fixed frequencies
-  parameter int TX_PERIOD = 0  // ring_clk edges per tx_clk edge with steady clocks, 0 for any
+  parameter int TX_PERIOD = 0,  // ring_clk edges per tx_clk edge with steady clocks, 0 for any
+  parameter logic [7:0] LATE = 8'hFF  // synchronizers free to resolve late, one bit each as below
 ) (
   // A clock input is high in each proof step that holds one of its rising edges.
   input logic tx_clk,
@@ -138,7 +139,9 @@ module bridge_formal #(
   logic [1:0] ring_reset_pipe_q;
   logic       ring_reset_n;
 
-  reset_sync u_tx_reset_sync (
+  reset_sync #(
+    .LATE (LATE[6])
+  ) u_tx_reset_sync (
     .clk       (tx_clk),
     .rst_n_in  (tx_rst_n),
     .rst_n_out (tx_reset_sync_n)
@@ -151,7 +154,9 @@ module bridge_formal #(
 
   assign tx_reset_n = tx_reset_pipe_q[1];
 
-  reset_sync u_ring_reset_sync (
+  reset_sync #(
+    .LATE (LATE[7])
+  ) u_ring_reset_sync (
     .clk       (ring_clk),
     .rst_n_in  (ring_rst_n),
     .rst_n_out (ring_reset_sync_n)
@@ -291,6 +296,14 @@ module bridge_formal #(
     .flush              (flush),
     .flushed            (flushed)
   );
+
+  // BRIDGE SYNCHRONIZERS
+  defparam u_bridge_ring.u_acknowledge_sync.LATE = LATE[0];
+  defparam u_bridge_ring.u_tx_ready_sync.LATE = LATE[1];
+  defparam u_bridge_ring.u_flushed_sync.LATE = LATE[2];
+  defparam u_bridge_tx.u_request_sync.LATE = LATE[3];
+  defparam u_bridge_tx.u_window_sync.LATE = LATE[4];
+  defparam u_bridge_tx.u_flush_sync.LATE = LATE[5];
 
   logic        cfg_valid;
   logic        cfg_write;

@@ -1,5 +1,7 @@
 // Reset synchronizer for the bridge proof, whose release may be taken one edge late.
-module reset_sync (
+module reset_sync #(
+  parameter bit LATE = 1   // 0 takes the release on the first edge
+) (
   input  logic clk,
   input  logic rst_n_in,
   output logic rst_n_out
@@ -10,7 +12,7 @@ module reset_sync (
   logic deferred_q;
   logic defer;
 
-  assign defer = late & ~deferred_q & ~meta_q;
+  assign defer = (LATE ? late : 1'b0) & ~deferred_q & ~meta_q;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin

@@ -1,6 +1,7 @@
 // Two-flop synchronizer for the bridge proof, whose first flop may take a change one edge late.
 module sync_2ff #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit LATE = 1   // 0 takes every change on the first edge
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] d,
@@ -14,7 +15,7 @@ module sync_2ff #(
   logic [WIDTH-1:0] deferred_q;
   logic [WIDTH-1:0] defer;
 
-  assign defer = late & ~deferred_q & (d ^ meta_q);
+  assign defer = (LATE ? late : '0) & ~deferred_q & (d ^ meta_q);
 
   always_ff @(posedge clk) begin
     meta_q <= (meta_q & defer) | (d & ~defer);
