@@ -205,10 +205,17 @@ BRIDGE_CLOCKS ?= steady
 BRIDGE_PROPERTIES := applied owner withdrawn capture replay ghost
 BRIDGE_TASKS := $(addsuffix $(if $(filter free,$(BRIDGE_CLOCKS)),,_steady),$(BRIDGE_PROPERTIES)) cover
 
-.PHONY: formal-bridge $(addprefix formal-bridge-,$(BRIDGE_TASKS))
-formal-bridge: $(addprefix formal-bridge-,$(BRIDGE_TASKS))
+# Every property under the integration rules for ring reset spacing, power-up order and clock
+# changes, up to an hour each.
+BRIDGE_RULE_TASKS := rules_steady rules_slow5 rules_slow7 rules_slow9 rules_slow11 rules_slow13 rules_free
 
-$(addprefix formal-bridge-,$(BRIDGE_TASKS)): formal-bridge-%:
+BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS)
+
+.PHONY: formal-bridge formal-bridge-rules $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
+formal-bridge: $(addprefix formal-bridge-,$(BRIDGE_TASKS))
+formal-bridge-rules: $(addprefix formal-bridge-,$(BRIDGE_RULE_TASKS))
+
+$(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS)): formal-bridge-%:
 	sby -f -d build/formal/bridge_$* formal/bridge.sby $*
 
 # Every step runs, so one failure does not hide the others, and the closing line counts them.

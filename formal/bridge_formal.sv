@@ -3,7 +3,11 @@ module bridge_formal #(
   parameter int CHECK = 0,   // property to assert, 0 for all
   parameter bit STEADY = 0,  // clocks of fixed frequencies
   parameter int TX_PERIOD = 0,  // ring_clk edges per tx_clk edge with steady clocks, 0 for any
-  parameter logic [7:0] LATE = 8'hFF  // synchronizers free to resolve late, one bit each as below
+  parameter logic [7:0] LATE = 8'hFF,  // synchronizers free to resolve late, one bit each as below
+  parameter logic [2:0] RULES = '0,    // usage rules assumed: ring reset spacing, power-up order, clocks
+  parameter int SPACING_RING = 10,     // ring_clk and then tx_clk edges from the end of cycle r + 1
+  parameter int SPACING_TX = 8,        // of a ring reset to the next assertion of ring_rst_n
+  parameter int POWER_UP_TX = 4        // tx_clk edges with tx_rst_n low before ring_rst_n is first released
 ) (
   // A clock input is high in each proof step that holds one of its rising edges.
   input logic tx_clk,
@@ -81,6 +85,59 @@ module bridge_formal #(
     end
   end
 
+  // RING RESET SPACING
+  // Counted from the second ring_clk edge that samples ring_rst_n high, first in ring_clk edges
+  // and then in tx_clk edges, so that the wait is the sum of the two whatever the ratio.
+  logic       ring_released_q = 1'b0;
+  logic [3:0] ring_high_q = '0;
+  logic [3:0] spacing_ring_q = '0;
+  logic [3:0] spacing_tx_q = '0;
+  logic       spaced;
+
+  assign spaced = spacing_ring_q == 4'(SPACING_RING) && spacing_tx_q == 4'(SPACING_TX);
+
+  always_ff @(posedge step_clk) begin
+    if (!ring_rst_n) begin
+      ring_high_q <= '0;
+      spacing_ring_q <= '0;
+      spacing_tx_q <= '0;
+    end else begin
+      if (ring_clk && ring_high_q != 4'd2) begin
+        ring_high_q <= ring_high_q + 4'd1;
+      end
+      if (ring_clk && ring_high_q == 4'd2 && spacing_ring_q != 4'(SPACING_RING)) begin
+        spacing_ring_q <= spacing_ring_q + 4'd1;
+      end
+      if (tx_clk && spacing_ring_q == 4'(SPACING_RING) && spacing_tx_q != 4'(SPACING_TX)) begin
+        spacing_tx_q <= spacing_tx_q + 4'd1;
+      end
+      ring_released_q <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (RULES[0] && ring_released_q && ring_rst_n_q && !ring_rst_n) begin
+      assume (spaced);
+    end
+  end
+
+  // POWER-UP ORDER
+  // tx_rst_n is low from power-up for at least 8 tx_clk edges, so edges since power-up count
+  // those of the power-up reset.
+  logic [3:0] power_up_tx_q = '0;
+
+  always_ff @(posedge step_clk) begin
+    if (tx_clk && power_up_tx_q != 4'd15) begin
+      power_up_tx_q <= power_up_tx_q + 4'd1;
+    end
+  end
+
+  always_comb begin
+    if (RULES[1] && !ring_released_q && ring_rst_n) begin
+      assume (power_up_tx_q >= 4'(POWER_UP_TX));
+    end
+  end
+
   // STEADY CLOCKS
   // Two clocks of fixed periods see either g or g + 1 edges of one between two edges of the
   // other, for some g. This holds for every ratio, so it keeps every pair of fixed clocks and
@@ -93,29 +150,44 @@ module bridge_formal #(
   logic       tx_seen_q = 1'b0;
   logic [3:0] ring_per_tx_q;    // the g of each clock, chosen once
   logic [3:0] tx_per_ring_q;
+  (* anyseq *) logic [3:0] ring_per_tx_next;
+  (* anyseq *) logic [3:0] tx_per_ring_next;
+  logic       clocks_free;
+  logic       clocks_steady;
 
+  // Under the clock rule either clock may stop or take a new frequency while both reset pins
+  // are low, and the count of each gap starts again when the pins are no longer both low.
+  assign clocks_free = RULES[2] && !STEADY && !tx_rst_n && !ring_rst_n;
+  assign clocks_steady = STEADY || (RULES[2] && !clocks_free);
   assign ring_gap = ring_gap_q + 4'(ring_clk);
   assign tx_gap = tx_gap_q + 4'(tx_clk);
 
   always_ff @(posedge step_clk) begin
-    ring_per_tx_q <= ring_per_tx_q;
-    tx_per_ring_q <= tx_per_ring_q;
-    if (tx_clk) begin
+    ring_per_tx_q <= clocks_free ? ring_per_tx_next : ring_per_tx_q;
+    tx_per_ring_q <= clocks_free ? tx_per_ring_next : tx_per_ring_q;
+    if (clocks_free) begin
       ring_gap_q <= '0;
-      tx_seen_q <= 1'b1;
-    end else if (ring_clk && ring_gap_q != 4'd15) begin
-      ring_gap_q <= ring_gap_q + 4'd1;
-    end
-    if (ring_clk) begin
       tx_gap_q <= '0;
-      ring_seen_q <= 1'b1;
-    end else if (tx_clk && tx_gap_q != 4'd15) begin
-      tx_gap_q <= tx_gap_q + 4'd1;
+      tx_seen_q <= 1'b0;
+      ring_seen_q <= 1'b0;
+    end else begin
+      if (tx_clk) begin
+        ring_gap_q <= '0;
+        tx_seen_q <= 1'b1;
+      end else if (ring_clk && ring_gap_q != 4'd15) begin
+        ring_gap_q <= ring_gap_q + 4'd1;
+      end
+      if (ring_clk) begin
+        tx_gap_q <= '0;
+        ring_seen_q <= 1'b1;
+      end else if (tx_clk && tx_gap_q != 4'd15) begin
+        tx_gap_q <= tx_gap_q + 4'd1;
+      end
     end
   end
 
   always_comb begin
-    if (STEADY) begin
+    if (clocks_steady) begin
       assume (ring_per_tx_q < 4'd14 && tx_per_ring_q < 4'd14);
       if (TX_PERIOD != 0) begin
         assume (ring_per_tx_q == 4'(TX_PERIOD) && tx_per_ring_q == 4'd0);
