@@ -209,11 +209,23 @@ BRIDGE_TASKS := $(addsuffix $(if $(filter free,$(BRIDGE_CLOCKS)),,_steady),$(BRI
 # changes, up to an hour each.
 BRIDGE_RULE_TASKS := rules_steady rules_slow5 rules_slow7 rules_slow9 rules_slow11 rules_slow13 rules_free
 
-BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS)
+# Every property on a copy of the RTL with the candidate flush fix applied, with no usage rule.
+BRIDGE_CANDIDATE_TASKS := candidate_steady candidate_slow1 candidate_slow5 candidate_slow7 candidate_slow9 \
+  candidate_slow11 candidate_slow13
+BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS) $(BRIDGE_CANDIDATE_TASKS)
 
-.PHONY: formal-bridge formal-bridge-rules $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
+.PHONY: formal-bridge formal-bridge-rules formal-bridge-candidate $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
 formal-bridge: $(addprefix formal-bridge-,$(BRIDGE_TASKS))
 formal-bridge-rules: $(addprefix formal-bridge-,$(BRIDGE_RULE_TASKS))
+formal-bridge-candidate: $(addprefix formal-bridge-,$(BRIDGE_CANDIDATE_TASKS))
+
+$(addprefix formal-bridge-,$(BRIDGE_CANDIDATE_TASKS)): build/formal/candidate/rtl/bridge_ring.sv
+
+build/formal/candidate/rtl/bridge_ring.sv: rtl/bridge_ring.sv formal/candidate_flush.patch
+	rm -rf build/formal/candidate
+	mkdir -p build/formal/candidate
+	cp -r rtl build/formal/candidate/
+	patch -d build/formal/candidate -p1 < formal/candidate_flush.patch
 
 $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS)): formal-bridge-%:
 	sby -f -d build/formal/bridge_$* formal/bridge.sby $*
