@@ -212,10 +212,13 @@ BRIDGE_RULE_TASKS := rules_steady rules_slow5 rules_slow7 rules_slow9 rules_slow
 # Every property on a copy of the RTL with the candidate flush fix applied, with no usage rule.
 BRIDGE_CANDIDATE_TASKS := candidate_steady candidate_slow1 candidate_slow5 candidate_slow7 candidate_slow9 \
   candidate_slow11 candidate_slow13
-BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS) $(BRIDGE_CANDIDATE_TASKS)
+# The two faults of the RTL at fixed slow ratios, each expected to fail in a few minutes.
+BRIDGE_FAULT_TASKS := owner_slow ghost_slow
+BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS) $(BRIDGE_CANDIDATE_TASKS) $(BRIDGE_FAULT_TASKS)
 
-.PHONY: formal-bridge formal-bridge-rules formal-bridge-candidate $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
+.PHONY: formal-bridge formal-bridge-rules formal-bridge-candidate formal-bridge-faults $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
 formal-bridge: $(addprefix formal-bridge-,$(BRIDGE_TASKS))
+formal-bridge-faults: $(addprefix formal-bridge-,$(BRIDGE_FAULT_TASKS))
 formal-bridge-rules: $(addprefix formal-bridge-,$(BRIDGE_RULE_TASKS))
 formal-bridge-candidate: $(addprefix formal-bridge-,$(BRIDGE_CANDIDATE_TASKS))
 

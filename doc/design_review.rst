@@ -438,3 +438,35 @@ for either resolution.
        proof pauses ``tx_clk`` inside that interval.
      - Bridge proof with clocks of fixed frequencies (``make formal-bridge``). Frequency
        changes outside a ring reset are exercised by the bench's period switches only.
+   * - H6
+     - Three ring resets at the minimum length, close together, with ``tx_clk`` at 7 to 8
+       ``ring_clk`` cycles a period. The ring half ends each flush on the first edge that sees
+       the echo, and the echo of the previous flush is still high, so the third flush ends
+       before any ``tx_clk`` edge has taken it. The tx half keeps its note of the withdrawn
+       access X, issues X, and acknowledges the next write W with it. W is never applied, and a
+       ``CAPTURE`` as W returns X's data (run r62, ``owner_slow``, step 190). At 7 to 8 cycles
+       it needs ``u_flush_sync`` to resolve late; from 9 cycles on (``tx_clk`` below about
+       11 MHz) it needs no late resolution.
+     - serious
+     - None yet in the RTL or the layout; the metal-only fix is open. The candidate
+       ``formal/candidate_flush.patch`` (seven spare cells in the ring half) lets a flush end
+       only on an echo seen low since the release, and the owner property is proved on it at
+       7, 9 and 13 cycles a period. Until the fix, the integration notes' rules apply.
+     - ``make formal-bridge-faults`` (``owner_slow`` fails on the RTL, as ``owner_steady``
+       of ``make formal-bridge`` does), ``make formal-bridge-candidate``.
+   * - H7
+     - Power-up with ``tx_clk`` at 11 to 12 ``ring_clk`` cycles a period. The only ``tx_clk``
+       edge inside the power-up flush resolves late, and the flush ends on the power-up value
+       of the echo, so the tx half never sees it. Before its reset has passed the pipeline the
+       tx half issues a request made of power-up values, the tx reset turns the note into a
+       replay, and after the first sweep the bridge applies address 0x0000 with data
+       0x1000_0000 while the ring waits for its own access (run r62, ``ghost_slow``, step 189).
+       From 11 cycles on it needs no late resolution, because the whole ring reset and flush
+       can lie between two ``tx_clk`` edges.
+     - serious
+     - None yet in the RTL or the layout; the metal-only fix is open. On the candidate fix the
+       property has no counterexample to frames 197 to 268 at 9, 11 and 13 cycles, past the
+       RTL's failures at steps 162 to 224, but is not proved. Until the fix, the integration
+       notes' rules apply.
+     - ``make formal-bridge-faults`` (``ghost_slow`` fails on the RTL),
+       ``make formal-bridge-candidate``.

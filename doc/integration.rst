@@ -338,6 +338,34 @@ closing edge the reset pin is first sampled high.
 Software should clear ``STATUS.tx_reset_seen`` (write 1 to bit 3) after either reset, so that a
 later tx reset shows.
 
+Known faults of revision 2.0 at a slow ``tx_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proof of the bridge (runs r62 and r63, design review H6 and H7) found two faults of
+revision 2.0 with ``tx_clk`` slower than ``ring_clk`` by a factor of 7 or more, about 13 MHz
+and below. Both come from a flush that ends on an echo left from an earlier flush or from
+power-up, before the tx half has taken it. A metal-only fix is not yet made.
+
+* Three ring resets close together can make the bridge complete a later tx-bound write with
+  the acknowledge of a withdrawn one, so that write is lost, and a ``CAPTURE`` then returns the
+  withdrawn access's data.
+* At power-up, a request made of power-up values can be applied after the first sweep.
+
+Both are proved absent at 5 to 6 ``ring_clk`` cycles a period (about 17 MHz), the owner fault
+also at 3 to 4 and the power-up one at 1 to 2. ``tx_clk`` faster than ``ring_clk`` was covered
+by the proof only with clocks of any ratio, whose counterexamples were all at slow ratios, and
+by the bench at 1.0 GHz. Until the fix, the chip keeps to these rules
+whenever ``tx_clk`` runs below 20 MHz:
+
+* ``ring_rst_n`` is asserted again only after it has been high for 12 ``ring_clk`` cycles and
+  then 8 more ``tx_clk`` cycles.
+* At power-up ``ring_rst_n`` is released only after ``tx_rst_n`` has been low for 4 ``tx_clk``
+  cycles.
+
+With both rules the owner fault is proved absent at 7 to 8 ``ring_clk`` cycles a period. At the
+other ratios, and for the power-up fault, the proof found no counterexample as far as it ran
+(to frames 85 to 181), which is not yet a proof.
+
 Scan
 ----
 

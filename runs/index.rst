@@ -702,3 +702,14 @@ SRAMs' typical-only views, so they are estimates.
      - n/a
      - n/a
      - f81a589
+   * - r63
+     - top
+     - bridge proof: where the faults of r62 occur with and without late resolution, usage rules and a candidate flush fix (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d1bea37
