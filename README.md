@@ -20,11 +20,25 @@ southwest corner. Both levels carry spare cells for metal-only fixes, and the ri
 **Release 2.0 is commit 9626f3f (tag v2.0).** It is a new base layout of both levels that
 drops into the chip in place of release 1.2, with the same outline, pin shapes, pin positions
 and pin order. Its RTL freeze is commit 0a3d84f: the bridge fix of release 1.2's functional ECO
-is folded into the RTL, the flush after a ring reset can no longer be skipped from a power-up
-state, so the power-up restriction on tx-bound frames is gone, and a read-only `REVISION`
+is folded into the RTL, the flush is held for the whole ring reset, so the power-up
+restriction on tx-bound frames is gone, and a read-only `REVISION`
 register (`8'h20`) sits at ring address `0x0004`. A `make signoff` of a clean checkout of
 that commit, with the release bars, gave SIGNOFF PASS for `txffe_tile` and `txffe`, built the
 hand-off and passed all 22 project checks (run r59).
+
+**Found after release 2.0, not yet fixed.** The bench and a proof of the bridge now let every
+synchronizer resolve one destination cycle late, as silicon can. The specification states
+every outcome across the clocks for either resolution, and the RTL meets it in every bench
+run from 1 ns to 150 ns. The proof (runs r62 and r63) found two faults of revision 2.0's RTL
+with `tx_clk` slower than `ring_clk` by a factor of 7 or more (about 13 MHz and below): after
+three close ring resets a tx-bound write can be completed by a withdrawn access's acknowledge
+and lost, and at power-up a request made of power-up values can be applied after the first
+sweep. Both come from a flush that ends on a stale echo (design review H6 and H7). The
+metal-only fix that would make release 2.1 is not made: a candidate RTL change of seven
+spare cells in the ring half is in `formal/candidate_flush.patch`, proved for one of the two
+faults. Until then the integration notes give usage rules for a `tx_clk` below 20 MHz. At
+1.0 GHz, and down to about 17 MHz where both faults are proved absent, release 2.0 stands
+as signed off, and no release has been made since.
 
 | Release | Commit | What it ships |
 | --- | --- | --- |
@@ -41,7 +55,9 @@ reference.
 ## Targets and results
 
 Each figure names its run and commit. Run r59 is the clean-checkout release sign-off of
-commit 9626f3f with the project checks in it. Runs are recorded in `runs/index.rst`, and
+commit 9626f3f with the project checks in it. The RTL is unchanged since, and both levels
+rebuilt with the current layout scripts gave final DEFs and GDS byte-equal to release 2.0's
+(df35a9a), so the figures stand for the current commit. Runs are recorded in `runs/index.rst`, and
 `runs/r59_release_2_0.rst` compares release 2.0 with release 1.2 figure by figure. Sign-off is the
 installed `signoff` command, and only SIGNOFF PASS counts. Figures that involve the SRAMs
 rest on their typical-only views and are estimates.
@@ -82,11 +98,12 @@ which hold each abstract to release 1.2's pins (run r59).
 Closed:
 
 - Specification, bit-exact reference model, design review table (R1 to R11, S1 to S6, F1 to
-  F14, and G1 to G9 for revision 2.0), full-size RTL of both levels at 32 entries, frozen
+  F14, G1 to G9 for revision 2.0, and H1 to H7 from late synchronizer resolution), full-size RTL of both levels at 32 entries, frozen
   for revision 2.0 at 0a3d84f, and a self-checking testbench (`doc/testbench.rst`) of twelve
   runs and a power run, with mutants caught and full line and branch coverage.
 - Revision 2.0's function: the bridge flush in the RTL (F8 to F10), held for the whole ring
-  reset so that every ring reset, the power-up one included, drops the tx half's replay note.
+  reset so that every ring reset, the power-up one included, drops the tx half's replay note
+  with `tx_clk` at about 17 MHz or faster (below that, see H6 and H7 under Open).
   The power-up restriction on tx-bound frames is gone, and the specification asks only that
   the ring reset start before the tx reset ends. The write flag of the held access takes the
   ring reset. Nothing else in the function changed.
@@ -118,25 +135,49 @@ Closed:
   with no black box, and a physical netlist with every supply pin for LVS. Integration notes
   in `doc/integration.rst`, with the DAC pin order in `doc/dac_pin_order.csv`.
 - The top's power at each corner with every tile at its own corner, as the project's figure
-  beside sign-off's (run r59).
+  beside sign-off's (run r59), and where release 2.0's power goes, by hierarchy, tile stage
+  and class, with the LVT share of cells and leakage at each corner (`make power-breakdown`,
+  run r60).
+- Late synchronizer resolution in the bench (`tb/late_resolution.sv`, `+late_sync`): each
+  synchronizer's first flop may take a change one cycle late, from a printed seed.
+  `make bench-late` runs the twelve main runs with it and runs in CI, and `make bench-long`
+  adds delayed sweeps at `tx_clk` periods from 1 ns to 100 ns. Exact outcomes stay exact
+  under it, and sign-off's faults item catches two bridge slips that only a late
+  synchronizer exposes (run r61).
+- The specification across the bridge for either resolution: counts from a reset's release
+  move by one cycle together, and the handshake, frame spacing, `tx_ready`, flush and first
+  frame bounds are restated (design review H1 to H5). A clock keeps its frequency during a
+  ring reset and its flush.
+- Power-up with the tx reset first, from all ones and random starts, with and without the
+  delay, at 1.0 GHz and at slower `tx_clk` periods (main runs and `make bench-long`).
+- A proof of the bridge with every synchronizer free to resolve late and the clocks at fixed
+  frequencies (`make formal-bridge`, runs r62 and r63), which found the two faults above.
 
 Open:
 
-- Mutant 9 survives: the tx half's replay-note clear term (`!acknowledge_q` stuck at 1). It
-  differs only in the tx cycle after the request and the replay window have dropped while
-  the acknowledge is still high, which only a ring reset brings about. In revision 2.0 the
+- The two bridge faults of revision 2.0 at `tx_clk` of about 13 MHz and below (design review
+  H6 and H7, in the pending list): no metal-only ECO and no release 2.1 yet. The candidate
+  fix is proved for the owner fault only, its power-up property is open past the RTL's
+  failure depths, and it would lengthen the flush. The usage rules of the integration notes
+  are proved for the owner fault at one ratio and are otherwise open. The bench reproduces
+  neither fault.
+- The late synchronizer resolution is not in the design description's main runs, because
+  sign-off's design check takes no `bind` in the bench's files. Sign-off reaches it only
+  through its faults item, and its gate-level and mutant runs, which simulate flattened
+  netlists, never carry it.
+- Mutant 9 survives: the tx half's replay-note clear term (`!acknowledge_q` stuck at 1). The
   flush rises two `ring_clk` cycles before the ring reset drops the request and the window,
-  and it clears the note first, so no bench can tell the mutant apart (run r59). The
-  register file read enable that only the power run catches is a survivor at a release too.
-  The mutant items pass.
-- No bench run asserts the tx reset first at power-up, with the ring reset after it and
-  before its release, which the specification allows; the power-up case always starts the
-  ring reset at time zero.
+  and even when the flush resolves a cycle late it clears the note in the next cycle before
+  anything reads it, so the mutant is equivalent in the bench with the delay too (run r61,
+  cycle trace). The register file read enable that only the power run catches is a survivor
+  at a release too. The mutant items pass.
+- Sign-off's gate-level simulation, coverage and mutants were last run in full on the main
+  runs of release 2.0 (runs r58 and r59); CI runs coverage and mutants on the current ones.
 - The spare flops and any flop that a later metal fix builds from them are off the scan
   chains, and a metal fix must drop the spares that it uses from the layout's table of
   spares, or the later stages' checks fail on them.
-- The bench's twelve runs take 46 s on the RTL, over the 40 s that sign-off names as the
-  point where gate-level runs and mutants slow down.
+- The bench's twelve runs take about 61 s on the RTL on a shared machine (run r61), over the
+  40 s that sign-off names as the point where gate-level runs and mutants slow down.
 - The hand-off constraints come as one file per mode and corner, not one per mode, because
   the register nearest the mean clock arrival, to which every port budget refers, is a
   different one at each corner, as sign-off picks it.
@@ -147,7 +188,7 @@ Open:
 | --- | --- |
 | `rtl/`, `models/` | SystemVerilog RTL, one module per file, and simulation models of the SRAM macros |
 | `tb/`, `tests/`, `model/` | self-checking testbench, vectors and the Python reference model |
-| `formal/` | proof of the accumulator pipeline |
+| `formal/` | proofs of the accumulator pipeline and of the ring bridge |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout flow: shared Tcl library and setup, floorplan, spare cells, clock, route and ECO scripts per level |
 | `checks/` | the project's own checks beside sign-off, and release 1.2's pin tables |
@@ -169,5 +210,11 @@ command, which is the project's sign-off.
 - Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC): `make handoff`
 - The spare-cell table from the final layouts: `make spare-table`
 - The accumulator proof, outside CI: `make formal`
+- The twelve main runs with late synchronizer resolution: `make bench-late`; longer sweeps:
+  `make bench-long`
+- The bridge proof, outside CI: `make formal-bridge`; its two faults: `make formal-bridge-faults`;
+  under the usage rules and on the candidate fix: `make formal-bridge-rules`,
+  `make formal-bridge-candidate`
+- The power by hierarchy and class from a sign-off build: `make power-breakdown`
 
 `build/` holds every product and is never committed.
