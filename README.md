@@ -36,9 +36,10 @@ and lost, and at power-up a request made of power-up values can be applied after
 sweep. Both come from a flush that ends on a stale echo (design review H6 and H7). The
 metal-only fix that would make release 2.1 is not made: a candidate RTL change of seven
 spare cells in the ring half is in `formal/candidate_flush.patch`, proved for one of the two
-faults. Until then the integration notes give usage rules for a `tx_clk` below 20 MHz. At
-1.0 GHz, and down to about 17 MHz where both faults are proved absent, release 2.0 stands
-as signed off, and no release has been made since.
+faults. Until then the integration notes give usage rules for a `tx_clk` below 20 MHz. Both
+faults are proved absent at 5 to 6 `ring_clk` cycles a `tx_clk` period (about 17 MHz), and
+at 1.0 GHz neither the bench nor the proof found one, so there release 2.0 stands as signed
+off. No release has been made since.
 
 | Release | Commit | What it ships |
 | --- | --- | --- |
