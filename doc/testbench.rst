@@ -566,9 +566,12 @@ Not run
   Every run passed on both netlists of both levels from three random starts and from all ones,
   coverage reached 100% of lines and branches at both levels, and the mutants were caught in 29 of
   30 and 19 of 20 at the top (survivors 9 and 105, the register file read enable that only the
-  power run catches) and in all of them at the tile. None of the three was run with the main runs
-  of this change (the tx reset first in ``reset_sweep`` and ``reset_both``, ``reset_withdraw`` at
-  100 and 10 ns), and only ``design`` and ``bench`` were run at both levels.
+  power run catches) and in all of them at the tile. With the main runs of this change (the tx
+  reset first in ``reset_sweep`` and ``reset_both``, ``reset_withdraw`` at 100 and 10 ns), run r61
+  ran sign-off's ``design``, ``bench`` and ``gatesim`` at both levels on the netlists of release
+  2.0's layout (24 of 24 and 22 of 22 gate-level items passed), and CI ran coverage and mutants
+  at the top (100% of lines and branches, mutant 9 the only survivor of the first draw). Mutants
+  at the tile were not run with them.
 * The delay is off in sign-off's bench, gate-level and mutant runs, for the reasons given under
   Late synchronizer resolution. Sign-off reaches it only through the faults, which run
   ``make bench-late`` on a clean and on a patched copy.

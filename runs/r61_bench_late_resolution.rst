@@ -118,8 +118,13 @@ Not run or not seen:
   ``make bench-late``, which CI runs and which sign-off's faults item runs on a clean and on a
   patched copy. Sign-off's gate-level and mutant runs simulate flattened netlists without
   ``sync_2ff`` or ``reset_sync``, so the delay is off there too.
-* Gate-level simulation, coverage and mutants were not run with the new main run list; runs r58
-  and r59 ran them on the earlier list.
+* With the new main run list, sign-off's gate-level simulation passed at both levels on the
+  netlists of release 2.0's layout (24 of 24 items at the top, 22 of 22 at the tile), and CI ran
+  coverage and mutants at the top (100% of lines and branches, mutant 9 the only survivor of the
+  first draw). The tile's mutants were not run with it. The workload run now starts its window
+  30 ns later, so ``bench_cycles`` moved from 12,356 to 12,656, and ``signoff run --only bench
+  --record`` renewed the bench figures of both levels in ``runs/signoff.csv``; the power figures
+  there were not renewed.
 * The bench did not reproduce either fault of run r62: its two-reset rounds run at 150 ns, and
   no run gives three close ring resets below about 13 MHz or the power-up case at 11 to 12
   ``ring_clk`` cycles per ``tx_clk`` cycle with the echo's power-up value high.

@@ -1,9 +1,9 @@
 name,figure,value
-txffe,bench_cycles,12356
+txffe,bench_cycles,12656
 txffe,bench_lane_symbols_per_cycle,32
 txffe,bench_latency_cycles,7
-txffe,bench_workload_from_ns,6751
-txffe,bench_workload_to_ns,9751
+txffe,bench_workload_from_ns,6781
+txffe,bench_workload_to_ns,9781
 txffe,cell_area_um2,3428.06
 txffe,core_area_um2,70381.2
 txffe,die_area_um2,72424.9
@@ -17,11 +17,11 @@ txffe,setup_slack_ns,0.019236
 txffe,synth_cells,14027
 txffe,timed_endpoints,22252
 txffe,wire_length_um,245734
-txffe_tile,bench_cycles,12356
+txffe_tile,bench_cycles,12656
 txffe_tile,bench_lane_symbols_per_cycle,32
 txffe_tile,bench_latency_cycles,7
-txffe_tile,bench_workload_from_ns,6751
-txffe_tile,bench_workload_to_ns,9751
+txffe_tile,bench_workload_from_ns,6781
+txffe_tile,bench_workload_to_ns,9781
 txffe_tile,cell_area_um2,1823.67
 txffe_tile,core_area_um2,3133.53
 txffe_tile,die_area_um2,3362.78
