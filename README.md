@@ -172,8 +172,9 @@ Open:
   anything reads it, so the mutant is equivalent in the bench with the delay too (run r61,
   cycle trace). The register file read enable that only the power run catches is a survivor
   at a release too. The mutant items pass.
-- Sign-off's gate-level simulation, coverage and mutants were last run in full on the main
-  runs of release 2.0 (runs r58 and r59); CI runs coverage and mutants on the current ones.
+- Sign-off's full run was last made on release 2.0's main runs (runs r58 and r59). On the
+  current ones its gate-level simulation passed at both levels on release 2.0's netlists (run
+  r61), and CI runs coverage and the top's mutants; the tile's mutants were not run.
 - The spare flops and any flop that a later metal fix builds from them are off the scan
   chains, and a metal fix must drop the spares that it uses from the layout's table of
   spares, or the later stages' checks fail on them.
