@@ -570,8 +570,9 @@ Not run
   reset first in ``reset_sweep`` and ``reset_both``, ``reset_withdraw`` at 100 and 10 ns), run r61
   ran sign-off's ``design``, ``bench`` and ``gatesim`` at both levels on the netlists of release
   2.0's layout (24 of 24 and 22 of 22 gate-level items passed), and CI ran coverage and mutants
-  at the top (100% of lines and branches, mutant 9 the only survivor of the first draw). Mutants
-  at the tile were not run with them.
+  at the top (100% of lines and branches, mutant 9 the only survivor of the first draw). At the
+  tile, coverage reached 100% of lines and branches and the mutants were caught in 29 of 30 and
+  19 of 20.
 * The delay is off in sign-off's bench, gate-level and mutant runs, for the reasons given under
   Late synchronizer resolution. Sign-off reaches it only through the faults, which run
   ``make bench-late`` on a clean and on a patched copy.

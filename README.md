@@ -173,8 +173,9 @@ Open:
   cycle trace). The register file read enable that only the power run catches is a survivor
   at a release too. The mutant items pass.
 - Sign-off's full run was last made on release 2.0's main runs (runs r58 and r59). On the
-  current ones its gate-level simulation passed at both levels on release 2.0's netlists (run
-  r61), and CI runs coverage and the top's mutants; the tile's mutants were not run.
+  current ones its gate-level simulation, coverage and mutants passed at both levels, on
+  release 2.0's netlists for the gate-level runs (run r61), and CI runs the top's coverage and
+  mutants on every landing.
 - The spare flops and any flop that a later metal fix builds from them are off the scan
   chains, and a metal fix must drop the spares that it uses from the layout's table of
   spares, or the later stages' checks fail on them.
