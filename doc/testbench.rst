@@ -571,8 +571,8 @@ Not run
   ran sign-off's ``design``, ``bench`` and ``gatesim`` at both levels on the netlists of release
   2.0's layout (24 of 24 and 22 of 22 gate-level items passed), and CI ran coverage and mutants
   at the top (100% of lines and branches, mutant 9 the only survivor of the first draw). At the
-  tile, coverage reached 100% of lines and branches and the mutants were caught in 29 of 30 and
-  19 of 20.
+  tile, coverage reached 100% of lines and branches and every mutant was caught, 29 of 30
+  and 19 of 20 by the design's own bench without the power run.
 * The delay is off in sign-off's bench, gate-level and mutant runs, for the reasons given under
   Late synchronizer resolution. Sign-off reaches it only through the faults, which run
   ``make bench-late`` on a clean and on a patched copy.

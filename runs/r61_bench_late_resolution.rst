@@ -121,8 +121,8 @@ Not run or not seen:
 * With the new main run list, sign-off's gate-level simulation passed at both levels on the
   netlists of release 2.0's layout (24 of 24 items at the top, 22 of 22 at the tile), and CI ran
   coverage and mutants at the top (100% of lines and branches, mutant 9 the only survivor of the
-  first draw). At the tile, coverage reached 100% and the mutants were caught in 29 of 30 and 19
-  of 20. The workload run now starts its window
+  first draw). At the tile, coverage reached 100% and every mutant was caught, 29 of 30 and
+  19 of 20 by the design's own bench without the power run. The workload run now starts its window
   30 ns later, so ``bench_cycles`` moved from 12,356 to 12,656, and ``signoff run --only bench
   --record`` renewed the bench figures of both levels in ``runs/signoff.csv``; the power figures
   there were not renewed.
