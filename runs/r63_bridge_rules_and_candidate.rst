@@ -73,7 +73,8 @@ minutes. When the echo is still high at the release, the flush takes one more ec
 trip, so at 1.0 GHz the bridge would be idle from about ``ring_clk`` cycle r + 12 instead of
 r + 6 (estimated, not measured), and the specification's flush bounds would change with it.
 
-Not run: the candidate at any steady ratio, at 1 to 2 and 5, and all its properties at 7, 11
-and 13. No property proves that a flush ends (liveness). The harness covers at most 13 to 14
+All properties on the candidate at 1 to 2, 5 to 6 and 11 to 12 then ran for 50 minutes each
+and were stopped with no counterexample, PDR having closed 4, 2 and 3 of the assertions and left
+the rest open. Not run: the candidate at any steady ratio, and all its properties at 7 and 13. No property proves that a flush ends (liveness). The harness covers at most 13 to 14
 ``ring_clk`` cycles per ``tx_clk`` cycle, so ``tx_clk`` below about 7 MHz is not covered, and
 ``tx_clk`` faster than ``ring_clk`` only through the tasks with any ratio, which did not close.
