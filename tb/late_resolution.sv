@@ -30,7 +30,7 @@ module sync_late_resolution
   always @(posedge clk) begin
     late = 1'b0;
     if (enabled && d != first_q && !late_q) begin
-      stream += LATE_STEP;
+      stream += SPLITMIX_STEP;
       late = late_pick(stream);
     end
     if (late) begin
@@ -72,7 +72,7 @@ module reset_late_resolution
   always @(posedge clk or negedge rst_n_in) begin
     late = 1'b0;
     if (rst_n_in && enabled && !first_q && !late_q) begin
-      stream += LATE_STEP;
+      stream += SPLITMIX_STEP;
       late = late_pick(stream);
     end
     if (!rst_n_in) begin

@@ -209,13 +209,19 @@ package txffe_tb_pkg;
 
   // RANDOM NUMBERS
   // Each stream is a splitmix64 sequence, so runs repeat in every simulator.
-  function automatic longint unsigned splitmix(inout longint unsigned state);
+  localparam longint unsigned SPLITMIX_STEP = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic longint unsigned splitmix_output(longint unsigned state);
     longint unsigned z;
-    state = state + 64'h9E37_79B9_7F4A_7C15;
     z = state;
     z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
     z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
     return z ^ (z >> 31);
+  endfunction
+
+  function automatic longint unsigned splitmix(inout longint unsigned state);
+    state = state + SPLITMIX_STEP;
+    return splitmix_output(state);
   endfunction
 
   // LATE SYNCHRONIZER RESOLUTION
@@ -234,15 +240,10 @@ package txffe_tb_pkg;
     return state;
   endfunction
 
-  // The stream steps by the splitmix increment, and this gives the draw for each step.
-  localparam longint unsigned LATE_STEP = 64'h9E37_79B9_7F4A_7C15;
-
+  // The stream steps by SPLITMIX_STEP in the bound process, and this gives the draw for each step.
   function automatic bit late_pick(longint unsigned state);
     longint unsigned z;
-    z = state;
-    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
-    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
-    z = z ^ (z >> 31);
+    z = splitmix_output(state);
     return z[40];
   endfunction
 
