@@ -153,6 +153,8 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
+include eco/eco.mk
+
 layout: $(LAYOUT_TARGETS)
 	@test -n '$(LAYOUT_TARGETS)' || { echo 'layout: no layout fragment (flow/flow.mk) in this checkout' >&2; exit 1; }
 # The hand-off, the power per corner and the project's checks run after the sign-off runs even
