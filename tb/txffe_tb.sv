@@ -4374,6 +4374,12 @@ module txffe_tb;
   localparam int DOUBLE_STRIDE = 3;
   localparam int DOUBLE_LOAD_STRIDE = 20;
 
+  // Three ring resets (design review H6) at 113.7 and 126.1 ns unless +tx_periods gives others.
+  localparam int TRIPLE_LEAD_GAPS = 6;
+  localparam int TRIPLE_FIRST_LAST = 6;
+  localparam int TRIPLE_SECOND_LAST = 7;
+  localparam int TRIPLE_SECOND_STRIDE = 2;
+
   // At 1.0 GHz the handshake ends within 10 ring cycles, so its tx side takes at most 100 tx cycles.
   function automatic void set_tx_period(real period);
     tx_period = period;
@@ -4566,7 +4572,10 @@ module txffe_tb;
   // flush can end on the echo of the first one before any tx edge has sampled it. The tx half may
   // then issue the withdrawn write once it sees the flush fall, so the next write is posted from
   // load_gap ring cycles after the second reset, to be loaded while that issue is on the bus.
-  task automatic withdraw_double_round(int first_gap, int second_gap, int load_gap, int tx_offset, int lane, bit trace);
+  // With lead_gap at 0 or above, a lead ring reset comes first and the first reset follows it
+  // lead_gap ring cycles after its release, so that three flushes meet the echo of the one before.
+  task automatic withdraw_double_round(int first_gap, int second_gap, int load_gap, int tx_offset, int lane, bit trace,
+                                       int lead_gap = -1);
     byte_queue_t answer;
     bit [31:0] value;
     bit [31:0] first_value;
@@ -4587,6 +4596,11 @@ module txffe_tb;
     // echo at one phase of tx_clk.
     @(negedge tx_clk);
     first_reset_at = rcyc + 4;
+    if (lead_gap >= 0) begin
+      set_ring_reset(first_reset_at, 8);
+      wait_ring_reset_done();
+      first_reset_at = first_reset_at + 8 + lead_gap;
+    end
     set_ring_reset(first_reset_at, 8);
     write_until_accepted(first_address, first_value, first_reset_at + 9 + first_gap, "the write after the first reset",
                          first_start, attempts, 1'b1);
@@ -4599,8 +4613,9 @@ module txffe_tb;
     resolve_acceptance(answer_status(answer));
 
     withdraw_next(lane, first_value, second_value, reset_at, load_gap, tx_offset, trace,
-                  $sformatf("period %0.1f ns: first ring reset from ring cycle %0d; first write (TAP_PRE1 = %0d) accepted at attempt %0d from ring cycle %0d (%0d after the reset ended); second ring reset from ring cycle %0d (%0d after its last byte)",
-                            tx_period, first_reset_at, first_value, attempts, first_start,
+                  $sformatf("period %0.1f ns: %0sfirst ring reset from ring cycle %0d; first write (TAP_PRE1 = %0d) accepted at attempt %0d from ring cycle %0d (%0d after the reset ended); second ring reset from ring cycle %0d (%0d after its last byte)",
+                            tx_period, (lead_gap >= 0) ? $sformatf("lead ring reset released %0d ring cycles before the ", lead_gap) : "",
+                            first_reset_at, first_value, attempts, first_start,
                             first_start - first_reset_at - 9, reset_at, reset_at - first_start - 7));
   endtask
 
@@ -4685,6 +4700,35 @@ module txffe_tb;
              withdraw_failures - failures_before);
   endtask
 
+  // THREE RING RESETS CLOSE TOGETHER
+  // With tx_clk slower than about 10 ring cycles, a lead reset whose flush the tx half samples at two
+  // edges, and a first reset released about two tx cycles later, let the first flush end on the lead
+  // echo. A write accepted in the short idle time after it is withdrawn by the second reset, whose
+  // flush ends on the first one's echo between two tx edges. The lead gaps are counted from the
+  // period, because only those near two tx cycles less five ring cycles meet both echoes.
+  task automatic triple_sweep(inout int lane, input bit trace);
+    int lead_first;
+    int failures_before;
+    int rounds_before;
+    failures_before = withdraw_failures;
+    rounds_before = withdraw_rounds;
+    lead_first = int'($floor(2.0 * tx_period / RING_PERIOD)) - 6;
+    /*verilator unroll_disable*/
+    for (int lead_gap = lead_first; lead_gap <= lead_first + TRIPLE_LEAD_GAPS - 1; lead_gap++) begin
+      /*verilator unroll_disable*/
+      for (int first_gap = 0; first_gap <= TRIPLE_FIRST_LAST; first_gap++) begin
+        /*verilator unroll_disable*/
+        for (int second_gap = 1; second_gap <= TRIPLE_SECOND_LAST; second_gap += TRIPLE_SECOND_STRIDE) begin
+          withdraw_double_round(first_gap, second_gap, LOAD_FIRST, -1, lane, trace, lead_gap);
+          lane = (lane + 1) % LANES;
+        end
+      end
+    end
+    $display("withdraw: period %0.1f ns, three ring resets, %0d rounds (lead gaps %0d to %0d, gaps to the write 0 to %0d, to the second reset 1 to %0d by %0d, next write %0d after it, no tx reset), %0d failures",
+             tx_period, withdraw_rounds - rounds_before, lead_first, lead_first + TRIPLE_LEAD_GAPS - 1, TRIPLE_FIRST_LAST,
+             TRIPLE_SECOND_LAST, TRIPLE_SECOND_STRIDE, LOAD_FIRST, withdraw_failures - failures_before);
+  endtask
+
   // Writes that the ring has seen complete, each with a late tx reset.
   task automatic completed_rounds(inout int lane);
     int failures_before;
@@ -4746,9 +4790,23 @@ module txffe_tb;
     if (!$value$plusargs("only_tx=%d", only_tx)) only_tx = NEVER;
     double_reset = $test$plusargs("double_reset");
     trace = $test$plusargs("trace_withdraw") || only_ring != NEVER || $test$plusargs("only_first");
+    if ($test$plusargs("triple_reset") && !$test$plusargs("tx_period_ns") && !$test$plusargs("tx_periods"))
+      periods = {113.7, 126.1};
     set_tx_period(periods[0]);
     start_up(8, 8);
     lane = 0;
+
+    // +triple_reset runs the three-reset rounds alone
+    if ($test$plusargs("triple_reset")) begin
+      /*verilator unroll_disable*/
+      foreach (periods[p]) begin
+        wait_settled();
+        set_tx_period(periods[p]);
+        wait_tx(4);
+        triple_sweep(lane, trace);
+      end
+      return;
+    end
 
     /*verilator unroll_disable*/
     foreach (periods[p]) begin
