@@ -30,6 +30,7 @@ BENCH_LONG_RUNS := '+test=busy_saturate +seed=1' '+test=reset_handshake +seed=1'
   '+test=reset_handshake +seed=1 +late_sync +late_sync_seed=2' \
   '+test=reset_withdraw +seed=1 +all_periods +ring_stride=2 +tx_stride=2 +late_sync +late_sync_seed=3' \
   '+test=reset_withdraw +seed=1 +tx_period_ns=1 +tx_stride=5 +single_only +late_sync +late_sync_seed=4' \
+  '+test=reset_withdraw +seed=1 +triple_reset' \
   '+test=reset_tx +seed=2 +verilator+rand+reset+2 +verilator+seed+13 +tx_period_ns=10 +late_sync +late_sync_seed=7' \
   '+test=reset_tx +seed=3 +verilator+rand+reset+1 +tx_period_ns=100 +late_sync +late_sync_seed=9' \
   '+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+5 +late_sync +late_sync_seed=2' \
