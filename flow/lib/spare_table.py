@@ -70,8 +70,11 @@ def cluster_of(name):
     fail(f"{name} does not name its cluster")
 
 
-def rows_of(level, spares, sizes):
+def rows_of(level, spares, sizes, used):
     clusters = {}
+    taken = {}
+    for name in used:
+        taken[cluster_of(name)] = taken.get(cluster_of(name), 0) + 1
     for name, master, x, y, orient in spares:
         if master not in sizes:
             fail(f"no size for {master}")
@@ -81,8 +84,9 @@ def rows_of(level, spares, sizes):
         clusters.setdefault(cluster_of(name), []).append((master, x, y, x + width, y + height))
     rows = []
     for cluster, cells in sorted(clusters.items(), key=lambda item: (item[0].startswith("revision"), item[0])):
-        if not cluster.startswith("revision") and len(cells) != CLUSTER_CELLS:
-            fail(f"{level} cluster {cluster} has {len(cells)} cells, expected {CLUSTER_CELLS}")
+        expected = CLUSTER_CELLS - taken.get(cluster, 0)
+        if not cluster.startswith("revision") and len(cells) != expected:
+            fail(f"{level} cluster {cluster} has {len(cells)} cells, expected {expected}")
         flops = sum(1 for cell in cells if cell[0].startswith("DFF"))
         x_min = min(cell[1] for cell in cells)
         y_min = min(cell[2] for cell in cells)
@@ -99,16 +103,28 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="defs", action="append", required=True, metavar="LEVEL=DEF")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--used", help="spares that an ECO wired in, one name a line")
     parser.add_argument("out")
     arguments = parser.parse_args()
     sizes = read_sizes(arguments.lef)
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as lines:
+            used = {line.strip() for line in lines if line.strip()}
+    found = set()
     rows = []
     for item in arguments.defs:
         level, _, path = item.partition("=")
         spares = read_spares(path)
         if not spares:
             fail(f"{path} holds no spare cell")
-        rows.extend(rows_of(level, spares, sizes))
+        names = {spare[0] for spare in spares}
+        level_used = used & names
+        found |= level_used
+        spares = [spare for spare in spares if spare[0] not in level_used]
+        rows.extend(rows_of(level, spares, sizes, level_used))
+    if used - found:
+        fail(f"used spares not found in any DEF: {', '.join(sorted(used - found))}")
     write_table(arguments.out, COLUMNS, rows, HEADER)
     print(f"spare_table: {len(rows)} clusters and pairs written to {arguments.out}")
 
