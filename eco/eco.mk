@@ -104,18 +104,26 @@ spare-table-eco: $(TILE_DIR)/final.def $(ECO_TOP_DIR)/final.sum flow/lib/spare_t
 
 # EQUIVALENCE
 # The ECO's final netlist against the patched RTL, with scan_en held low and without the scan
-# outputs, guided by the patched synthesis.
+# outputs, guided by the patched synthesis. The proof pairs registers by name first, and a
+# spare flop keeps its spare's name in the layout, so the proof reads a copy of the netlist in
+# which each used spare flop bears the name of the register that it holds. Without that the
+# search ended undecided.
 ECO_EQUIVALENCE := $(ECO_DIR)/equivalence
+ECO_NAMED_NETLIST := $(ECO_EQUIVALENCE)/named/txffe.v
 
 .PHONY: equivalence-eco
 equivalence-eco: $(ECO_EQUIVALENCE)/pass
 
-$(ECO_EQUIVALENCE)/inputs.sha256: $(ECO_TOP_DIR)/final.sum $(ECO_SYNTH)/txffe.v FORCE
-	$(call stamp,$(ECO_TOP_DIR)/final.v $(ECO_SYNTH)/txffe.v $(ECO_RTL) $(EQUIVALENCE_SCRIPTS) tools/tools.mk,$(EQUIVALENCE_SETTINGS) txffe $(CLOCKS.txffe) $(BLACKBOXES.txffe) $(SCAN_OUTPUTS))
+$(ECO_NAMED_NETLIST): $(ECO_TOP_DIR)/final.sum eco/register_names.txt eco/name_registers.py
+	@mkdir -p $(@D)
+	python3 eco/name_registers.py $(ECO_TOP_DIR)/final.v eco/register_names.txt $@
+
+$(ECO_EQUIVALENCE)/inputs.sha256: $(ECO_NAMED_NETLIST) $(ECO_SYNTH)/txffe.v FORCE
+	$(call stamp,$(ECO_NAMED_NETLIST) $(ECO_SYNTH)/txffe.v $(ECO_RTL) $(EQUIVALENCE_SCRIPTS) tools/tools.mk,$(EQUIVALENCE_SETTINGS) txffe $(CLOCKS.txffe) $(BLACKBOXES.txffe) $(SCAN_OUTPUTS))
 
 $(ECO_EQUIVALENCE)/pass: $(ECO_EQUIVALENCE)/inputs.sha256
 	rm -f $@
-	$(call prove_equivalence,txffe,$(@D),$(ECO_TOP_DIR)/final.v,$(ECO_RTL),$(BLACKBOXES.txffe),$(CLOCKS.txffe),$(ECO_SYNTH),1,$(SCAN_OUTPUTS))
+	$(call prove_equivalence,txffe,$(@D),$(ECO_NAMED_NETLIST),$(ECO_RTL),$(BLACKBOXES.txffe),$(CLOCKS.txffe),$(ECO_SYNTH),1,$(SCAN_OUTPUTS))
 	touch $@
 
 # CI

@@ -22,22 +22,26 @@ global_route -start_incremental
 # CONNECTIONS
 # Each line moves one pin to a net: a released net, or a new one named eco_*. The spares of the
 # ring cluster build the echo note and its two uses, and bit 0 of REVISION moves from its tie
-# cell to the opposite one beside it.
-#   echo_low_q: DFFHQNx1 storing its complement, so that QN is the note itself
-#   D = ~((~flushed_sync | echo_low_q) & ring_reset_sync_n)
+# cell to the opposite one beside it. The note's flop holds the note itself, as the RTL's
+# register does, so that the equivalence proof pairs it without a change of polarity.
+#   echo_low_q: D = ~((echo & ~echo_low_q) | ~ring_reset_sync_n)
 #   flush_q's AO21 takes flush_q | ~echo_low_q where it took flush_q
 #   the bridge's idle term (~bridge_busy) is ANDed with echo_low_q before its four loads
 set connections {
   {spare_ring_0_dffhqnx1_0   D  eco_echo_low_next}
-  {spare_ring_0_dffhqnx1_0   QN eco_echo_low}
-  {spare_ring_0_oai21xp5_0   A1 _03674_}
-  {spare_ring_0_oai21xp5_0   A2 eco_echo_low}
-  {spare_ring_0_oai21xp5_0   B  _14102_}
-  {spare_ring_0_oai21xp5_0   Y  eco_echo_low_next}
-  {spare_ring_0_nand2xp5_0   A  net11699}
-  {spare_ring_0_nand2xp5_0   B  eco_echo_low}
-  {spare_ring_0_nand2xp5_0   Y  eco_flush_hold}
+  {spare_ring_0_dffhqnx1_0   QN eco_echo_low_n}
+  {spare_ring_0_invx1_0      A  _03674_}
+  {spare_ring_0_invx1_0      Y  eco_echo}
+  {spare_ring_0_aoi21xp5_0   A1 eco_echo}
+  {spare_ring_0_aoi21xp5_0   A2 eco_echo_low_n}
+  {spare_ring_0_aoi21xp5_0   B  net10148}
+  {spare_ring_0_aoi21xp5_0   Y  eco_echo_low_next}
+  {spare_ring_0_or2x2_0      A  _14752_}
+  {spare_ring_0_or2x2_0      B  eco_echo_low_n}
+  {spare_ring_0_or2x2_0      Y  eco_flush_hold}
   {_25022_                   A1 eco_flush_hold}
+  {spare_ring_0_invx1_1      A  eco_echo_low_n}
+  {spare_ring_0_invx1_1      Y  eco_echo_low}
   {spare_ring_0_and2x2_0     A  _13782_}
   {spare_ring_0_and2x2_0     B  eco_echo_low}
   {spare_ring_0_and2x2_0     Y  eco_bridge_idle}
@@ -53,11 +57,13 @@ set connections {
 # written against another database stops here.
 set expected_before {
   spare_ring_0_dffhqnx1_0/D spare_ring_0_low
-  spare_ring_0_oai21xp5_0/A1 spare_ring_0_low
-  spare_ring_0_oai21xp5_0/A2 spare_ring_0_low
-  spare_ring_0_oai21xp5_0/B spare_ring_0_low
-  spare_ring_0_nand2xp5_0/A spare_ring_0_low
-  spare_ring_0_nand2xp5_0/B spare_ring_0_low
+  spare_ring_0_invx1_0/A spare_ring_0_low
+  spare_ring_0_aoi21xp5_0/A1 spare_ring_0_low
+  spare_ring_0_aoi21xp5_0/A2 spare_ring_0_low
+  spare_ring_0_aoi21xp5_0/B spare_ring_0_low
+  spare_ring_0_or2x2_0/A spare_ring_0_low
+  spare_ring_0_or2x2_0/B spare_ring_0_low
+  spare_ring_0_invx1_1/A spare_ring_0_low
   spare_ring_0_and2x2_0/A spare_ring_0_low
   spare_ring_0_and2x2_0/B spare_ring_0_low
   _25022_/A1 _14752_

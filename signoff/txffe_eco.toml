@@ -16,10 +16,12 @@ def = "build/eco/txffe/final.def"
 gds = "build/eco/txffe/final.gds"
 
 # Every released cell keeps its master, place and orientation, fill included, and the clock tree
-# keeps its cells and sinks: the ECO reconnects spares and one revision tie pair in metal.
+# keeps its cells and sinks: the ECO reconnects spares and one revision tie pair on M1 to M5,
+# and the layers from V5 up keep every wire, via and strap.
 [frozen]
 start = "build/pnr/txffe/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "metal-only ECO on release 2.0: spare cells are wired in and nothing below M1 changes"
 
 # The frozen check's netlists count the revision swap as one cell added and one removed: the

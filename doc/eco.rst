@@ -1,0 +1,108 @@
+Metal-only ECO of revision 2.1
+==============================
+
+Revision 2.1 is release 2.0's layout with one change to the flush of the register ring's
+bridge, made in metal on the top's final database. The tile, every cell's master, place and
+orientation, the fill, the clock tree and every layer from V5 up are those of release 2.0. The
+released RTL and layout scripts stay as they are, so make still rebuilds release 2.0's
+databases byte for byte, and the ECO is a scripted stage on them.
+
+The faults
+----------
+
+A proof of the bridge with every synchronizer free to resolve one destination cycle late (run
+r62) found two faults of release 2.0, both at a ``tx_clk`` slower than ``ring_clk``, which the
+specification allows for bring-up (design review H6 and H7):
+
+* Three ring resets of the minimum length close together, with ``tx_clk`` at 7 or more
+  ``ring_clk`` cycles a period. The ring half ended each flush on the first edge that saw the
+  echo high, and the echo of the previous flush was still high, so the third flush ended before
+  any ``tx_clk`` edge had sampled it. The tx half kept its note of the withdrawn write, issued
+  it, and acknowledged the next write with it, which was lost.
+* Power-up with ``tx_clk`` at 11 or more ``ring_clk`` cycles a period. The flush ended on the
+  echo's power-up value, the tx half never saw it, and a request made of power-up values was
+  replayed after the first sweep.
+
+Both come from a flush that ends on an echo produced before the flush began.
+
+The fix
+-------
+
+A flush now ends only on an echo that the ring half has seen low since the reset
+synchronizer's output rose. One register is added in the ring half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Function
+   * - ``u_bridge_ring.echo_low_q``
+     - ``ring_clk``
+     - The echo has been seen low since the release. Cleared while the reset synchronizer's
+       output is low, with no reset of its own
+   * - ``u_bridge_ring.flush_q``
+     - ``ring_clk``
+     - Set while the reset synchronizer's output is low. After the release it falls on a high
+       echo, and rises again on a low echo while ``echo_low_q`` is still clear
+
+When the echo is high at the release, ``flush_q`` therefore falls, the tx half lets the echo
+fall, ``flush_q`` rises again and the flush ends on the next echo. That takes one more echo
+round trip, and the tx half is certain to have seen a flush that no earlier reset raised.
+``bridge_busy`` also holds while ``echo_low_q`` is clear, so the bridge stays busy through the
+cycle between the echo's fall and the second rise of ``flush_q``. The flush port is still the
+register ``flush_q``, so the crossing keeps one register into each synchronizer. The RTL
+change is ``eco/bridge_flush.patch``, and ``eco/revision.patch`` sets ``REVISION`` to
+``8'h21``.
+
+Cells of the change
+-------------------
+
+The fix takes four cells of the ring spare cluster ``ring_0`` beside the bridge's ring half, and
+bit 0 of ``REVISION`` moves to the tie cell beside it. Names are those of release 2.0's final
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Connections
+   * - ``spare_ring_0_dffhqnx1_0`` (``DFFHQNx1``)
+     - ``echo_low_q``, stored as its complement so that QN is the note itself
+     - CLK on ``clknet_leaf_2_ring_clk`` as placed, D from the OAI21
+   * - ``spare_ring_0_oai21xp5_0``
+     - Next state of the note, ``~((~echo | note) & reset_sync_n)``
+     - A1 the echo synchronizer's QN (``_03674_``), A2 the note, B the reset synchronizer's
+       output (``_14102_``)
+   * - ``spare_ring_0_nand2xp5_0``
+     - ``flush_q | ~note``, in place of ``flush_q`` at the AO21 of its next state (``_25022_``)
+     - A ``flush_q``'s QN (``net11699``), B the note
+   * - ``spare_ring_0_and2x2_0``
+     - The bridge's idle term and the note, in place of the idle term at its four loads
+     - A ``_13782_``, B the note, Y to ``_24060_``, ``_24071_``, ``_25013_``, ``_24152_``
+   * - ``spare_revision_0_tiehi``
+     - Bit 0 of ``REVISION``, now 1
+     - H drives ``_13864_``. The released ``TIELOx1`` of bit 0 is left with its output open
+
+The new flop is not on a scan chain, as no spare flop is.
+
+The ECO stage
+-------------
+
+``make metal-eco-top`` reads release 2.0's final database (``build/pnr/txffe/final.odb``),
+moves the 19 pins that the table above lists, and stops if any pin is not on the net that
+release 2.0 gives it, so the script applies to that database alone. It then stops if any cell
+is new, removed, moved or of another master, routes the changed nets again with the released
+router settings, checks antennas and the supply grid, extracts the layout and times it at the
+three corners. The used spares leave the spare table, which the stage writes as
+``build/eco/txffe/place.spares.tsv``, and every remaining spare is checked as in the released
+final stage. ``make spare-table-eco`` writes ``doc/spare_cells_2_1.csv``, the clusters of
+revision 2.1.
+
+``make gds-metal-eco-top`` streams the GDS as the released top's, and ``make equivalence-eco``
+proves the ECO's final netlist equal to the patched RTL, with ``scan_en`` held low. The ECO's
+sign-off configuration is ``signoff/txffe_eco.toml``. It reads the patched copy of the RTL and
+the testbench (``make eco-source`` builds it in ``build/eco/src``), the synthesis of the
+patched RTL for its equivalence check, and the ECO's DEF and GDS, with the same locked limits
+as the released top.
