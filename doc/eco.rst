@@ -58,9 +58,9 @@ change is ``eco/bridge_flush.patch``, and ``eco/revision.patch`` sets ``REVISION
 Cells of the change
 -------------------
 
-The fix takes four cells of the ring spare cluster ``ring_0`` beside the bridge's ring half, and
-bit 0 of ``REVISION`` moves to the tie cell beside it. Names are those of release 2.0's final
-netlist.
+The fix takes six cells of the ring spare cluster ``ring_0`` beside the bridge's ring half, and
+bit 0 of ``REVISION`` moves to the tie cell beside it. The note's flop holds the note itself,
+as the RTL's register does. Names are those of release 2.0's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -69,15 +69,22 @@ netlist.
      - Function
      - Connections
    * - ``spare_ring_0_dffhqnx1_0`` (``DFFHQNx1``)
-     - ``echo_low_q``, stored as its complement so that QN is the note itself
-     - CLK on ``clknet_leaf_2_ring_clk`` as placed, D from the OAI21
-   * - ``spare_ring_0_oai21xp5_0``
-     - Next state of the note, ``~((~echo | note) & reset_sync_n)``
-     - A1 the echo synchronizer's QN (``_03674_``), A2 the note, B the reset synchronizer's
-       output (``_14102_``)
-   * - ``spare_ring_0_nand2xp5_0``
+     - ``echo_low_q``
+     - CLK on ``clknet_leaf_2_ring_clk`` as placed (the leaf of ``flush_q``), D from the AOI21,
+       QN is the note's complement
+   * - ``spare_ring_0_invx1_0``
+     - The echo, from its synchronizer's QN (``_03674_``)
+     - Y to the AOI21
+   * - ``spare_ring_0_aoi21xp5_0``
+     - Next state of the note, ``~((echo & ~note) | ~reset_sync_n)``
+     - A1 the echo, A2 the note's complement, B the reset synchronizer's inverted output
+       (``net10148``)
+   * - ``spare_ring_0_or2x2_0``
      - ``flush_q | ~note``, in place of ``flush_q`` at the AO21 of its next state (``_25022_``)
-     - A ``flush_q``'s QN (``net11699``), B the note
+     - A ``flush_q`` (``_14752_``), B the note's complement
+   * - ``spare_ring_0_invx1_1``
+     - The note, from the flop's QN
+     - Y to the AND2
    * - ``spare_ring_0_and2x2_0``
      - The bridge's idle term and the note, in place of the idle term at its four loads
      - A ``_13782_``, B the note, Y to ``_24060_``, ``_24071_``, ``_25013_``, ``_24152_``
@@ -91,7 +98,7 @@ The ECO stage
 -------------
 
 ``make metal-eco-top`` reads release 2.0's final database (``build/pnr/txffe/final.odb``),
-moves the 19 pins that the table above lists, and stops if any pin is not on the net that
+moves the 23 pins that the table above lists, and stops if any pin is not on the net that
 release 2.0 gives it, so the script applies to that database alone. It then stops if any cell
 is new, removed, moved or of another master, routes the changed nets again with the released
 router settings, checks antennas and the supply grid, extracts the layout and times it at the

@@ -43,6 +43,12 @@ bench-late-eco: eco-source
 bench-long-eco: eco-source
 	$(ECO_BENCH) bench-long
 
+# The three close ring resets of design review H6 alone, which the fault of the ECO's sign-off
+# runs on a copy of the patched bridge taken back to release 2.0's flush.
+.PHONY: bench-triple-eco
+bench-triple-eco: eco-source
+	$(ECO_BENCH) bench-long BENCH_LONG_RUNS="'+test=reset_withdraw +seed=1 +triple_reset'"
+
 # SYNTHESIS OF THE PATCHED RTL
 # For the equivalence proof's guidance and sign-off's equiv check only: the layout keeps the
 # released cells and takes no cell from this netlist.
@@ -127,8 +133,9 @@ $(ECO_EQUIVALENCE)/pass: $(ECO_EQUIVALENCE)/inputs.sha256
 	touch $@
 
 # CI
-# The ECO's function checks on the patched copy, beside those of the released design.
-CI_TARGETS += signoff-function-eco
+# The ECO's function checks on the patched copy, beside those of the released design, and its
+# main runs with late synchronizer resolution.
+CI_TARGETS += signoff-function-eco bench-late-eco
 .PHONY: signoff-function-eco
 signoff-function-eco: eco-source
 	signoff run signoff/txffe_eco.toml --only lock,design,bench --out build/signoff/ci-function-txffe_eco

@@ -41,3 +41,12 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# FAULTS
+# The patched bridge taken back to release 2.0's flush, in a copy of the patched sources of its
+# own: the three close ring resets of design review H6 then lose the next write again.
+[[fault]]
+name = "eco_unfixed"
+build = "make eco-source ECO_DIR=build/eco-fault && patch -d build/eco-fault/src -p4 < tests/faults/eco_unfixed.patch"
+command = "make bench-triple-eco ECO_DIR=build/eco-fault"
+says = "FAIL"
