@@ -120,7 +120,7 @@
      bit [31:0] value;
      byte_queue_t bytes;
      byte_queue_t embedded;
-@@ -4049,7 +4069,8 @@
+@@ -4049,8 +4069,10 @@
        post_status_after(at + length + 1, start);
        ring_post(CMD_READ, ADDR_BUSY_COUNT, 32'd0);
        wait_ring_reset_done();
@@ -128,9 +128,11 @@
 +      check_first_status(start, 1'b1, (round == 0) ? "a ring reset alone" : "a ring reset inside a frame",
 +                         (tx_period <= 1.0) ? SURE_HIGH : UNSURE);
        wait_ring_idle();
++      while (rcyc + 6 < flush_idle_from(resolved_ring_release())) @(negedge ring_clk);
        ring_read(ADDR_STATUS, value);
        if (value[3:0] !== 4'b1001) mismatch($sformatf("STATUS after a ring reset is %h, expected 9", value[3:0]));
-@@ -4073,7 +4094,7 @@
+       ring_write(ADDR_STATUS, 32'h0000_0008);
+@@ -4073,7 +4095,7 @@
      set_ring_reset(start + 2, 8);
      post_status(start + bytes.size() + 1, start);
      wait_ring_reset_done();
@@ -139,7 +141,7 @@
      wait_ring_idle();
      wait_tx(300);
      ring_capture(lane_address(2, REG_LANE_CTRL), value);
-@@ -4093,19 +4114,24 @@
+@@ -4093,19 +4115,24 @@
        while (rcyc < start + 6 + offset) @(negedge ring_clk);
        set_ring_reset(rcyc + 2, 8);
  
