@@ -453,7 +453,9 @@ for either resolution.
        only on an echo seen low since the release, and the owner property is proved on it at
        7, 9 and 13 cycles a period. Until the fix, the integration notes' rules apply.
      - ``make formal-bridge-faults`` (``owner_slow`` fails on the RTL, as ``owner_steady``
-       of ``make formal-bridge`` does), ``make formal-bridge-candidate``.
+       of ``make formal-bridge`` does), ``make formal-bridge-candidate``. Bench run
+       ``test=reset_withdraw +triple_reset`` in ``make bench-long``, which fails on release 2.0
+       with no late resolution at 113.7 and 126.1 ns and passes on revision 2.1.
    * - H7
      - Power-up with ``tx_clk`` at 11 to 12 ``ring_clk`` cycles a period. The only ``tx_clk``
        edge inside the power-up flush resolves late, and the flush ends on the power-up value

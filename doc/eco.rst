@@ -106,3 +106,94 @@ sign-off configuration is ``signoff/txffe_eco.toml``. It reads the patched copy 
 the testbench (``make eco-source`` builds it in ``build/eco/src``), the synthesis of the
 patched RTL for its equivalence check, and the ECO's DEF and GDS, with the same locked limits
 as the released top.
+
+Testbench
+---------
+
+The bench runs on the patched copy with ``eco/tb_bounds.patch`` applied after the two RTL
+patches. It changes only the bounds of the flush after a ring reset, because the fix makes the
+flush longer where the echo is still high at the release, which is the usual case at 1.0 GHz.
+Which accesses are applied, the withdrawn access, capture data and the Busy answers that the
+specification makes certain stay exact.
+
+We counted the bounds from the RTL with every synchronizer free to resolve one cycle late, as
+for release 2.0. With the echo high at the release, ``flush_q`` falls, the echo falls,
+``flush_q`` rises, the echo rises, ``flush_q`` falls and the echo falls, so the flush crosses to
+the tx half and back three times after cycle r + 1 where release 2.0 needed two. A crossing
+takes at most 4 ``tx_clk`` and 4 ``ring_clk`` cycles, and each change of ``flush_q`` one more
+``ring_clk`` edge. At 1.0 GHz the tx half turns the echo within one ``ring_clk`` cycle, and the
+ring half sees each change 3 cycles after it, or 4 when its synchronizer resolves late. With an
+echo that is low at the release the flush makes one crossing fewer and ends sooner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound after a ring reset
+     - Release 2.0
+     - Revision 2.1
+   * - Bridge idle, any ``tx_clk``
+     - 8 ``tx_clk`` and 10 ``ring_clk`` cycles after the end of cycle r + 1
+     - 12 ``tx_clk`` and 15 ``ring_clk`` cycles after the end of cycle r + 1
+   * - Bridge idle at 1.0 GHz
+     - from cycle r + 6
+     - from cycle r + 14
+   * - Bridge busy at 1.0 GHz
+     - not held
+     - up to cycle r + 10 at least
+   * - Tx-bound write from cycle r + 1 at 1.0 GHz
+     - Accepted, or Busy where the echo's fall resolved late
+     - Busy
+   * - The same write again from cycle r + 10 at 1.0 GHz
+     - not sent
+     - Accepted, decided in cycle r + 14
+
+In ``reset_ring`` at 1.0 GHz a ``STATUS`` read from cycle r + 1, which the node takes in cycle
+r + 7, must therefore show ``bridge_busy`` 1, and the first tx-bound write of a transfer round
+is sent again from cycle r + 10 and must be accepted. The interface specification still gives
+release 2.0's figures. The ones above are counted, not proved.
+
+The three-reset rounds of ``reset_withdraw`` (``+triple_reset``, in ``make bench-long``) hold
+the case of design review H6 at 113.7 and 126.1 ns. A lead ring reset is followed by a first
+reset about two ``tx_clk`` cycles after its release, a write accepted just after that, a second
+reset that withdraws it and a next write, and the next write must be applied and captured with
+its own data. On release 2.0, 7 of 168 rounds at 113.7 ns and 16 of 168 at 126.1 ns lose the
+next write with every synchronizer resolving on its first edge, and revision 2.1 passes them
+all. ``tests/faults/eco_unfixed.patch`` takes the patched copy's bridge back to release 2.0's
+flush and fails the run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Result
+     - Time
+   * - ``make bench-eco``
+     - 12
+     - pass
+     - 60.0 s
+   * - ``make bench-late-eco``
+     - 12
+     - pass
+     - 89.7 s
+   * - ``make bench-long-eco``
+     - 23
+     - pass
+     - 630.5 s
+
+The times were taken with other jobs on the machine. A first form of the patch failed
+``reset_ring`` at 37.3 ns in ``make bench-long-eco``, because a ``STATUS`` read after a ring reset
+alone expected ``bridge_busy`` 0 before the longer flush was over, so that read now waits for the
+bound.
+
+Sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks of
+``signoff/txffe_eco.toml`` pass on the patched copy with that first form of the patch, which
+differs only at a slower ``tx_clk`` than the main runs use. Coverage is 100% of lines and
+branches. The mutants were caught in 29 of 30 and 20 of 20, and the survivor is mutant 9
+(``!acknowledge_q`` stuck at 1 in the clear term of ``u_bridge_tx.recent_q``), which release
+2.0 leaves too (testbench notes, Late resolution). No mutant of the draw falls in the new logic
+of the ring half.
+
+The power-up case of H7 was not reproduced in the bench. A replayed access made of power-up
+values is a ``CAPTURE`` unless the tx half issues it before the ring reset has cleared the held
+write flag, and a write shows only where its random address decodes to a readable register.

@@ -292,8 +292,8 @@ pair of measurements gave 65.4 s before and 60.5 s after.
 Every run starts with a reset held from time zero. Outside the reset runs both resets are held
 from time zero, and ``STATUS`` is read in the first ring cycle after the ring reset.
 
-Runs outside the main list, in ``make bench-long`` (604 s, 22 runs, the delay off where no seed
-is given):
+Runs outside the main list, in ``make bench-long`` (23 runs, the first 22 in 604 s, the delay off
+where no seed is given):
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +325,10 @@ is given):
        0 and of the ring reset's length plus 20, from all ones and random starts, with and
        without the delay, and with the ring reset first at 100 ns with the delay
      - about 4 each
+   * - ``reset_withdraw``, ``+triple_reset``
+     - Three ring resets close together at 113.7 and 126.1 ns (336 rounds, design review H6).
+       Fails on release 2.0
+     - 5
 
 ``reset_withdraw`` withdraws a write by a ring reset in each ring cycle of its handshake and
 replay window, sends the next write as soon as the ring accepts it, then asserts a tx reset in
@@ -348,13 +352,35 @@ two-phase flush passed every round with these steps. ``+double_reset`` runs the 
 each period instead, with ``+ring_stride`` for the first two gaps, ``+load_stride`` for the
 third and ``+tx_stride`` for the tx offsets, and the checks are those of the single reset.
 
+``+triple_reset`` runs three-reset rounds instead, at 113.7 and 126.1 ns unless ``+tx_periods``
+gives others. A lead ring reset comes before the first one, which starts 6 to 1 ring cycles short
+of two ``tx_clk`` cycles after the lead reset's release. The first write is posted from 0 to 6
+ring cycles after the first reset, the second reset withdraws it 1 to 7 cycles after its last
+byte (in steps of 2), and the next write follows 10 cycles after that, with no tx reset. Only lead
+gaps near two ``tx_clk`` cycles let the tx half sample the lead flush at two edges and then miss
+both later flushes, each of which ends on the echo of the one before. The next write must be
+applied, and the capture of its register returns its data. On release 2.0 the tx half issues the
+withdrawn access and acknowledges the next write with its completion, so that write is lost in 7 of
+168 rounds at 113.7 ns and 16 of 168 at 126.1 ns, with every synchronizer resolving on its first
+edge::
+
+  accepted write after a ring reset was not applied: period 113.7 ns: lead ring reset released 18
+  ring cycles before the first ring reset from ring cycle 36209; first write (TAP_PRE1 = 50)
+  accepted at attempt 1 from ring cycle 36218 (0 after the reset ended); second ring reset from
+  ring cycle 36230 (5 after its last byte); second write (TAP_POST1 = 42) accepted at attempt 1
+  from ring cycle 36249 (10 after the reset ended), no tx reset
+
+Revision 2.1 passes every round. With the delay on (late seeds 1 to 3) at 73.7, 86.3 and 97.1 ns
+no round failed on release 2.0, because the sweep's lead gaps follow the slow-clock trace.
+
 Results
 -------
 
 On revision 2.0 every main run passes from the start state in its plusargs with the delay off
 and on, and each reset run also passes from zeros and from a random start
 (``+verilator+rand+reset+2 +verilator+seed+11``), with the delay off and on. ``make bench-long``
-passes in all its 22 runs. Sign-off's ``design`` and ``bench`` items pass at both levels.
+passed in all its 22 runs before the three-reset rounds were added, which fail on revision 2.0
+(design review H6). Sign-off's ``design`` and ``bench`` items pass at both levels.
 
 Late resolution
 ~~~~~~~~~~~~~~~
