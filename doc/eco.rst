@@ -187,9 +187,8 @@ alone expected ``bridge_busy`` 0 before the longer flush was over, so that read 
 bound.
 
 Sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks of
-``signoff/txffe_eco.toml`` pass on the patched copy with that first form of the patch, which
-differs only at a slower ``tx_clk`` than the main runs use. Coverage is 100% of lines and
-branches. The mutants were caught in 29 of 30 and 20 of 20, and the survivor is mutant 9
+``signoff/txffe_eco.toml`` pass on the patched copy, with the first form of the patch and again
+with the committed one. Coverage is 100% of lines and branches. The mutants were caught in 29 of 30 and 20 of 20, and the survivor is mutant 9
 (``!acknowledge_q`` stuck at 1 in the clear term of ``u_bridge_tx.recent_q``), which release
 2.0 leaves too (testbench notes, Late resolution). No mutant of the draw falls in the new logic
 of the ring half.
