@@ -338,33 +338,30 @@ closing edge the reset pin is first sampled high.
 Software should clear ``STATUS.tx_reset_seen`` (write 1 to bit 3) after either reset, so that a
 later tx reset shows.
 
-Known faults of revision 2.0 at a slow ``tx_clk``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Faults of revision 2.0 at a slow ``tx_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The proof of the bridge (runs r62 and r63, design review H6 and H7) found two faults of
 revision 2.0 with ``tx_clk`` slower than ``ring_clk`` by a factor of 7 or more, about 13 MHz
 and below. Both come from a flush that ends on an echo left from an earlier flush or from
-power-up, before the tx half has taken it. A metal-only fix is not yet made.
+power-up, before the tx half has taken it.
 
 * Three ring resets close together can make the bridge complete a later tx-bound write with
   the acknowledge of a withdrawn one, so that write is lost, and a ``CAPTURE`` then returns the
   withdrawn access's data.
 * At power-up, a request made of power-up values can be applied after the first sweep.
 
-Both are proved absent at 5 to 6 ``ring_clk`` cycles a period (about 17 MHz), the owner fault
-also at 3 to 4 and the power-up one at 1 to 2. ``tx_clk`` faster than ``ring_clk`` was covered
-by the proof only with clocks of any ratio, whose counterexamples were all at slow ratios, and
-by the bench at 1.0 GHz. Until the fix, the chip keeps to these rules
-whenever ``tx_clk`` runs below 20 MHz:
+Revision 2.1 fixes both by a metal-only ECO (ECO notes, and Revision 2.1 below). A chip that
+carries revision 2.0 keeps to these rules whenever ``tx_clk`` runs below 20 MHz:
 
 * ``ring_rst_n`` is asserted again only after it has been high for 12 ``ring_clk`` cycles and
   then 8 more ``tx_clk`` cycles.
 * At power-up ``ring_rst_n`` is released only after ``tx_rst_n`` has been low for 4 ``tx_clk``
   cycles.
 
-With both rules the owner fault is proved absent at 7 to 8 ``ring_clk`` cycles a period. At the
-other ratios, and for the power-up fault, the proof found no counterexample as far as it ran
-(to frames 85 to 181), which is not yet a proof.
+With both rules the owner fault is proved absent on revision 2.0 at 7 to 8 ``ring_clk`` cycles
+a period. At the other ratios, and for the power-up fault, the proof found no counterexample
+as far as it ran (to frames 85 to 181), which is not a proof.
 
 Scan
 ----
@@ -642,6 +639,40 @@ it: the ``REVISION`` register at ring address ``0x0004``, the end of the flush a
 reset, and the rule that the ring reset must start before the tx reset ends at power-up.
 Release 1.2 itself, whose top carries a functional ECO of release 1.1's layout, is built and
 handed off from its own commit, 8b6c614.
+
+Revision 2.1
+~~~~~~~~~~~~
+
+Revision 2.1 is revision 2.0 with one metal-only change of the top, and ``make signoff`` and
+``make handoff`` hand off its top (``build/eco/txffe``) beside release 2.0's tile. On a chip
+whose base layers carry revision 2.0, it is a change of these masks alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 2.1
+   * - Layers changed
+     - M1, M2, M3, M4 and M5 and the vias V1 to V4 between them, in 12 nets at the ring node
+       near the west end of the top (``spare_ring_0`` and revision bit 0, within x = 55 to 80 um and
+       y = 52 to 76 um). V5 and every layer above it, every cell, the fill and the tile are
+       unchanged.
+   * - Spare cells used
+     - ``spare_ring_0_dffhqnx1_0``, ``spare_ring_0_invx1_0``, ``spare_ring_0_aoi21xp5_0``,
+       ``spare_ring_0_or2x2_0``, ``spare_ring_0_invx1_1``, ``spare_ring_0_and2x2_0`` and
+       ``spare_revision_0_tiehi``. They leave the spare table, which is
+       ``doc/spare_cells_2_1.csv`` for revision 2.1.
+   * - ``REVISION``
+     - ``8'h21``. Bit 0 is driven by ``spare_revision_0_tiehi``, and the released
+       ``TIELOx1`` of bit 0 stands beside it with its output open, as the opposite tie for a
+       later change.
+   * - Function
+     - The flush after a ring reset ends only on an echo seen low since the release (design
+       review H6, H7). It takes longer where the echo is still high at the release, so the
+       bridge reads busy for longer after a ring reset (Interface specification, Ring reset).
+
+The spare ring cluster keeps 15 cells, 3 of them flops. Its spare inputs stay on
+``spare_ring_0_low``. The pins, outline, abstract and DAC pin order are those of revision 2.0.
 
 .. list-table::
    :header-rows: 1
