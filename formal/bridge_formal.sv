@@ -3,11 +3,14 @@ module bridge_formal #(
   parameter int CHECK = 0,   // property to assert, 0 for all
   parameter bit STEADY = 0,  // clocks of fixed frequencies
   parameter int TX_PERIOD = 0,  // ring_clk edges per tx_clk edge with steady clocks, 0 for any
+  parameter int RING_PERIOD = 0,  // tx_clk edges per ring_clk edge with steady clocks, 0 for any
   parameter logic [7:0] LATE = 8'hFF,  // synchronizers free to resolve late, one bit each as below
   parameter logic [2:0] RULES = '0,    // usage rules assumed: ring reset spacing, power-up order, clocks
   parameter int SPACING_RING = 10,     // ring_clk and then tx_clk edges from the end of cycle r + 1
   parameter int SPACING_TX = 8,        // of a ring reset to the next assertion of ring_rst_n
-  parameter int POWER_UP_TX = 4        // tx_clk edges with tx_rst_n low before ring_rst_n is first released
+  parameter int POWER_UP_TX = 4,       // tx_clk edges with tx_rst_n low before ring_rst_n is first released
+  parameter int FLUSH_RING = 18,       // ring_clk and then tx_clk edges, counted as the spacing is,
+  parameter int FLUSH_TX = 10          // within which the flush after a ring reset is over
 ) (
   // A clock input is high in each proof step that holds one of its rising edges.
   input logic tx_clk,
@@ -191,6 +194,9 @@ module bridge_formal #(
       assume (ring_per_tx_q < 4'd14 && tx_per_ring_q < 4'd14);
       if (TX_PERIOD != 0) begin
         assume (ring_per_tx_q == 4'(TX_PERIOD) && tx_per_ring_q == 4'd0);
+      end
+      if (RING_PERIOD != 0) begin
+        assume (tx_per_ring_q == 4'(RING_PERIOD) && ring_per_tx_q == 4'd0);
       end
       assume (ring_gap <= ring_per_tx_q + 4'd1 && tx_gap <= tx_per_ring_q + 4'd1);
       if (tx_clk && tx_seen_q) begin
@@ -813,6 +819,38 @@ module bridge_formal #(
       if (tx_clk && (u_bridge_tx.issue_request || u_bridge_tx.issue_replay) && tx_reset_seen_q && node_reset_q) begin
         issued_access_was_loaded: assert (issued_address == REGISTER_ADDRESS && issued_data != 32'd0
                                           && issued_data < 32'(tag_q));
+      end
+    end
+  end
+
+  // (7) FLUSH LENGTH
+  // Counted like the ring reset spacing. The flush's part of bridge_busy is what remains with the
+  // access and handshake terms masked, so that the same check reads the released RTL too.
+  logic [4:0] flush_ring_q = '0;
+  logic [4:0] flush_tx_q = '0;
+  logic       flush_busy;
+
+  assign flush_busy = bridge_busy & ~u_bridge_ring.pending_q & ~u_bridge_ring.request_q
+                      & ~u_bridge_ring.acknowledge_sync;
+
+  always_ff @(posedge step_clk) begin
+    if (!ring_rst_n) begin
+      flush_ring_q <= '0;
+      flush_tx_q <= '0;
+    end else begin
+      if (ring_clk && ring_high_q == 4'd2 && flush_ring_q != 5'(FLUSH_RING)) begin
+        flush_ring_q <= flush_ring_q + 5'd1;
+      end
+      if (tx_clk && flush_ring_q == 5'(FLUSH_RING) && flush_tx_q != 5'(FLUSH_TX)) begin
+        flush_tx_q <= flush_tx_q + 5'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (CHECK == 7) begin
+      if (ring_rst_n && flush_ring_q == 5'(FLUSH_RING) && flush_tx_q == 5'(FLUSH_TX)) begin
+        flush_over: assert (!flush_busy);
       end
     end
   end
