@@ -211,26 +211,34 @@ BRIDGE_TASKS := $(addsuffix $(if $(filter free,$(BRIDGE_CLOCKS)),,_steady),$(BRI
 # changes, up to an hour each.
 BRIDGE_RULE_TASKS := rules_steady rules_slow5 rules_slow7 rules_slow9 rules_slow11 rules_slow13 rules_free
 
-# Every property on a copy of the RTL with the candidate flush fix applied, with no usage rule.
-BRIDGE_CANDIDATE_TASKS := candidate_steady candidate_slow1 candidate_slow5 candidate_slow7 candidate_slow9 \
-  candidate_slow11 candidate_slow13
+# Every property, and the flush length, on a copy of the RTL with the bridge fix of eco/ applied, at
+# fixed ratios of either clock to the other and at any steady ratio, up to 25 minutes each.
+BRIDGE_FIX_CHECKS := applied owner withdrawn capture replay ghost flush
+BRIDGE_FIX_CLOCKS := slow1 slow5 slow7 slow9 slow11 slow13 steady fast9 fast10
+BRIDGE_FIX_TASKS := $(foreach check,$(BRIDGE_FIX_CHECKS),$(addprefix fix_$(check)_,$(BRIDGE_FIX_CLOCKS)))
+# The released RTL's flush length under the same count, for comparison, and the flush bounds one
+# cycle short of those proved, each expected to fail within a minute.
+BRIDGE_RELEASE_TASKS := $(addprefix release_flush_,$(BRIDGE_FIX_CLOCKS))
+BRIDGE_FLUSH_BOUND_TASKS := fix_flush_steady_17_10 fix_flush_steady_18_9 fix_flush_fast10_12_0 fix_flush_fast10_13_0 \
+  release_flush_fast10_4_0 release_flush_fast10_5_0
+
 # The two faults of the RTL at fixed slow ratios, each expected to fail in a few minutes.
 BRIDGE_FAULT_TASKS := owner_slow ghost_slow
-BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS) $(BRIDGE_CANDIDATE_TASKS) $(BRIDGE_FAULT_TASKS)
+BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS) $(BRIDGE_FIX_TASKS) $(BRIDGE_RELEASE_TASKS) $(BRIDGE_FLUSH_BOUND_TASKS) $(BRIDGE_FAULT_TASKS)
 
-.PHONY: formal-bridge formal-bridge-rules formal-bridge-candidate formal-bridge-faults $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
+.PHONY: formal-bridge formal-bridge-rules formal-bridge-fix formal-bridge-faults $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
 formal-bridge: $(addprefix formal-bridge-,$(BRIDGE_TASKS))
 formal-bridge-faults: $(addprefix formal-bridge-,$(BRIDGE_FAULT_TASKS))
 formal-bridge-rules: $(addprefix formal-bridge-,$(BRIDGE_RULE_TASKS))
-formal-bridge-candidate: $(addprefix formal-bridge-,$(BRIDGE_CANDIDATE_TASKS))
+formal-bridge-fix: $(addprefix formal-bridge-,$(BRIDGE_FIX_TASKS))
 
-$(addprefix formal-bridge-,$(BRIDGE_CANDIDATE_TASKS)): build/formal/candidate/rtl/bridge_ring.sv
+$(addprefix formal-bridge-,$(BRIDGE_FIX_TASKS) $(filter fix_%,$(BRIDGE_FLUSH_BOUND_TASKS))): build/formal/eco/rtl/bridge_ring.sv
 
-build/formal/candidate/rtl/bridge_ring.sv: rtl/bridge_ring.sv formal/candidate_flush.patch
-	rm -rf build/formal/candidate
-	mkdir -p build/formal/candidate
-	cp -r rtl build/formal/candidate/
-	patch -d build/formal/candidate -p1 < formal/candidate_flush.patch
+build/formal/eco/rtl/bridge_ring.sv: $(wildcard rtl/*.sv) eco/bridge_flush.patch
+	rm -rf build/formal/eco
+	mkdir -p build/formal/eco
+	cp -r rtl build/formal/eco/
+	patch -d build/formal/eco -p1 < eco/bridge_flush.patch
 
 $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS)): formal-bridge-%:
 	sby -f -d build/formal/bridge_$* formal/bridge.sby $*
