@@ -216,21 +216,22 @@ BRIDGE_RULE_TASKS := rules_steady rules_slow5 rules_slow7 rules_slow9 rules_slow
 BRIDGE_FIX_CHECKS := applied owner withdrawn capture replay ghost flush
 BRIDGE_FIX_CLOCKS := slow1 slow5 slow7 slow9 slow11 slow13 steady fast9 fast10
 BRIDGE_FIX_TASKS := $(foreach check,$(BRIDGE_FIX_CHECKS),$(addprefix fix_$(check)_,$(BRIDGE_FIX_CLOCKS)))
-# The released RTL's flush length under the same count, for comparison, and the flush bounds one
-# cycle short of those proved, each expected to fail within a minute.
-BRIDGE_RELEASE_TASKS := $(addprefix release_flush_,$(BRIDGE_FIX_CLOCKS))
-BRIDGE_FLUSH_BOUND_TASKS := fix_flush_steady_17_10 fix_flush_steady_18_9 fix_flush_fast10_12_0 fix_flush_fast10_13_0 \
-  release_flush_fast10_4_0 release_flush_fast10_5_0
+
+# The flush bounds one cycle short of those proved, each expected to fail within a minute, the bound
+# at 10 tx_clk cycles a ring_clk cycle, and the released RTL's flush length under the same count.
+BRIDGE_FLUSH_BOUND_TASKS := fix_flush_steady_17_10 fix_flush_steady_18_9 fix_flush_fast10_13_0 fix_flush_fast10_12_0 \
+  release_flush_steady_10_8 release_flush_fast10_5_0 release_flush_fast10_4_0
 
 # The two faults of the RTL at fixed slow ratios, each expected to fail in a few minutes.
 BRIDGE_FAULT_TASKS := owner_slow ghost_slow
-BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS) $(BRIDGE_FIX_TASKS) $(BRIDGE_RELEASE_TASKS) $(BRIDGE_FLUSH_BOUND_TASKS) $(BRIDGE_FAULT_TASKS)
+BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS) $(BRIDGE_FIX_TASKS) $(BRIDGE_FLUSH_BOUND_TASKS) $(BRIDGE_FAULT_TASKS)
 
-.PHONY: formal-bridge formal-bridge-rules formal-bridge-fix formal-bridge-faults $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
+.PHONY: formal-bridge formal-bridge-rules formal-bridge-fix formal-bridge-flush-bounds formal-bridge-faults $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
 formal-bridge: $(addprefix formal-bridge-,$(BRIDGE_TASKS))
 formal-bridge-faults: $(addprefix formal-bridge-,$(BRIDGE_FAULT_TASKS))
 formal-bridge-rules: $(addprefix formal-bridge-,$(BRIDGE_RULE_TASKS))
 formal-bridge-fix: $(addprefix formal-bridge-,$(BRIDGE_FIX_TASKS))
+formal-bridge-flush-bounds: $(addprefix formal-bridge-,$(BRIDGE_FLUSH_BOUND_TASKS))
 
 $(addprefix formal-bridge-,$(BRIDGE_FIX_TASKS) $(filter fix_%,$(BRIDGE_FLUSH_BOUND_TASKS))): build/formal/eco/rtl/bridge_ring.sv
 
