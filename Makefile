@@ -212,7 +212,7 @@ BRIDGE_TASKS := $(addsuffix $(if $(filter free,$(BRIDGE_CLOCKS)),,_steady),$(BRI
 BRIDGE_RULE_TASKS := rules_steady rules_slow5 rules_slow7 rules_slow9 rules_slow11 rules_slow13 rules_free
 
 # Every property, and the flush length, on a copy of the RTL with the bridge fix of eco/ applied, at
-# fixed ratios of either clock to the other and at any steady ratio, up to 25 minutes each.
+# fixed ratios of either clock to the other and at any steady ratio, up to 40 minutes each.
 BRIDGE_FIX_CHECKS := applied owner withdrawn capture replay ghost flush
 BRIDGE_FIX_CLOCKS := slow1 slow5 slow7 slow9 slow11 slow13 steady fast9 fast10
 BRIDGE_FIX_TASKS := $(foreach check,$(BRIDGE_FIX_CHECKS),$(addprefix fix_$(check)_,$(BRIDGE_FIX_CLOCKS)))
