@@ -713,3 +713,14 @@ SRAMs' typical-only views, so they are estimates.
      - n/a
      - n/a
      - d1bea37
+   * - r64
+     - top
+     - bridge proof on revision 2.1's fix with every synchronizer free to be late: both faults gone at their settings, properties by clock ratio, and the longer flush bound (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - de472ac
