@@ -16,7 +16,7 @@ F14. The plan of revision 2.0 (the flush in the RTL and held through the ring re
 the architecture, the plan and the specification, working cases by hand, which added G1 to
 G9. H1 to H7 came from letting every synchronizer resolve one destination cycle late, in the
 testbench and in a proof of the bridge (run r62), and each bound that this moved was restated
-for either resolution.
+for either resolution. H8 and H9 came from the proof of revision 2.1's fix (run r64).
 
 .. list-table::
    :header-rows: 1
@@ -448,14 +448,15 @@ for either resolution.
        it needs ``u_flush_sync`` to resolve late; from 9 cycles on (``tx_clk`` below about
        11 MHz) it needs no late resolution.
      - serious
-     - None yet in the RTL or the layout; the metal-only fix is open. The candidate
-       ``formal/candidate_flush.patch`` (seven spare cells in the ring half) lets a flush end
-       only on an echo seen low since the release, and the owner property is proved on it at
-       7, 9 and 13 cycles a period. Until the fix, the integration notes' rules apply.
-     - ``make formal-bridge-faults`` (``owner_slow`` fails on the RTL, as ``owner_steady``
-       of ``make formal-bridge`` does), ``make formal-bridge-candidate``. Bench run
+     - Revision 2.1, a metal-only ECO of the top (ECO notes): a flush ends only on an echo
+       that the ring half has seen low since the release, and is lowered and raised again
+       while a stale echo is high. Six spare cells of the ring cluster. Revision 2.0 keeps the
+       integration notes' usage rules.
+     - ``make formal-bridge-fix`` (owner property proved at every fixed ratio of 1 to 13, run
+       r64); ``make formal-bridge-faults`` still fails on revision 2.0. Bench run
        ``test=reset_withdraw +triple_reset`` in ``make bench-long``, which fails on release 2.0
-       with no late resolution at 113.7 and 126.1 ns and passes on revision 2.1.
+       with no late resolution at 113.7 and 126.1 ns and passes on revision 2.1
+       (``make bench-long-eco``), and the ECO sign-off's fault ``eco_unfixed``.
    * - H7
      - Power-up with ``tx_clk`` at 11 to 12 ``ring_clk`` cycles a period. The only ``tx_clk``
        edge inside the power-up flush resolves late, and the flush ends on the power-up value
@@ -466,9 +467,36 @@ for either resolution.
        From 11 cycles on it needs no late resolution, because the whole ring reset and flush
        can lie between two ``tx_clk`` edges.
      - serious
-     - None yet in the RTL or the layout; the metal-only fix is open. On the candidate fix the
-       property has no counterexample to frames 197 to 268 at 9, 11 and 13 cycles, past the
-       RTL's failures at steps 162 to 224, but is not proved. Until the fix, the integration
-       notes' rules apply.
-     - ``make formal-bridge-faults`` (``ghost_slow`` fails on the RTL),
-       ``make formal-bridge-candidate``.
+     - Revision 2.1, the same ECO as H6: the power-up value of the echo ends no flush.
+     - ``make formal-bridge-fix`` (property proved at 1, 5, 7, 11 and 13 ``ring_clk`` cycles a
+       period and with ``tx_clk`` 9 and 10 times faster, run r64; open at 9 in the make
+       target after 40 minutes); ``make formal-bridge-faults`` still fails on revision 2.0.
+       The bench does not reproduce it: a replayed ``CAPTURE`` changes nothing at the ports.
+   * - H8
+     - The fix of H6 and H7 takes one more echo round trip where the echo is still high at the
+       release, the usual case at 1.0 GHz. A ``STATUS`` read from cycle r + 1 then shows
+       ``bridge_busy`` 1 and a tx-bound frame from r + 1 to r + 9 can be refused, where
+       revision 2.0 was idle from r + 6.
+     - minor
+     - The specification gives revision 2.1's bounds: at most 18 ``ring_clk`` and then 10
+       ``tx_clk`` cycles after the end of cycle r + 1, and at 1.0 GHz idle from r + 14 and a
+       frame from r + 1 refused.
+     - ``make formal-bridge-fix`` (flush length proved at every fixed ratio and at any steady
+       ratio, one cycle less fails, run r64); ``eco/tb_bounds.patch`` in the bench runs
+       ``test=reset_ring`` and ``test=reset_withdraw`` of the ECO's copy.
+   * - H9
+     - A write in flight at a tx reset whose sweep ends as ``ring_rst_n`` falls, with
+       ``tx_clk`` faster than ``ring_clk``: the tx half replays it, the replay is not
+       acknowledged because of the flush, and the request still held by the ring half for the
+       one to three ``ring_clk`` cycles of its reset pipeline is issued again. The withdrawn
+       write is applied twice, against the specification's "at most once" (run r64,
+       ``fix_withdrawn_fast10`` step 745, ``fix_withdrawn_fast9`` step 283, and release 2.0's
+       RTL at step 380).
+     - minor
+     - None in revision 2.1. Every tx-bound access is idempotent, and the ring loads no other
+       access until the flush after the reset is over, so the second application should leave
+       the registers as the first did. That is reasoned from the RTL, not proved, and the
+       specification's "at most once" for a withdrawn access stays open against both
+       revisions.
+     - Found by ``make formal-bridge-fix`` (property 3 at ``fast9`` and ``fast10``). No bench
+       run reproduces it.

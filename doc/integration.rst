@@ -301,8 +301,9 @@ A ``ring_rst_n`` alone does the following:
   applied whole if it is, so software should issue it again. It is never applied after a
   later tx reset.
 * The bridge flushes its tx half's note of the last access and reads busy until the flush is
-  over, a few ``ring_clk`` cycles after the release at 1.0 GHz and up to about 8 ``tx_clk``
-  cycles after it at a slow ``tx_clk``. Tx-bound frames meanwhile are answered Busy.
+  over, 14 ``ring_clk`` cycles after the release at 1.0 GHz and up to about 10 ``tx_clk``
+  cycles after it at a slow ``tx_clk`` (revision 2.1; revision 2.0 took 6 and 8). Tx-bound
+  frames meanwhile are answered Busy.
 
 The first accesses after a release are listed below. The release cycle is the cycle at whose
 closing edge the reset pin is first sampled high.
@@ -333,7 +334,8 @@ closing edge the reset pin is first sampled high.
        in the cycle before. A frame that starts one cycle after the release cycle is parsed
        only where the reset synchronizer resolves the release on the first edge, and one that
        starts earlier is forwarded cut and not parsed. At 1.0 GHz a tx-bound frame that starts
-       two cycles after the release cycle is certain to find the bridge idle.
+       ten cycles after the release cycle is certain to find the bridge idle (two on
+       revision 2.0).
 
 Software should clear ``STATUS.tx_reset_seen`` (write 1 to bit 3) after either reset, so that a
 later tx reset shows.

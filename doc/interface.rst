@@ -643,18 +643,27 @@ still waiting for the access that is applied.
 A ring reset also starts a flush. With the ``ring_clk`` cycles a and r of a ring reset as
 defined under Ring reset and frames in flight, the flush register is set in every cycle in
 which the reset synchronizer's output is low, so it is high from cycle a + 1 to at least
-cycle r + 2, and from then on it falls on the first edge that sees the tx half's echo. It is
-the one register of the ring domain that follows the synchronizer's output and not the two
-flops behind it. The tx half drops its note of the last access and issues nothing while it
-sees the flush, and echoes it. ``STATUS.bridge_busy`` stays high until the echo has fallen
-again, at most 8 ``tx_clk`` cycles and 10 ``ring_clk`` cycles after the end of ``ring_clk``
-cycle r + 1. With ``tx_clk`` at 1.0 GHz the bridge is idle from ``ring_clk`` cycle r + 6, in
-which the status byte of a frame whose first byte arrived in cycle r + 2 is decided, so a
-tx-bound frame whose first byte arrives in cycle r + 2 or later finds the bridge idle. A frame
-whose first byte arrives in cycle r + 1 finds it idle when the echo's synchronizer in the
-ring half resolves on the first edge, and is refused with Busy otherwise. With a slower
-``tx_clk`` a tx-bound frame soon after a ring reset can be refused with Busy, for up to
-about 8 ``tx_clk`` cycles after the release.
+cycle r + 2. It is the one register of the ring domain that follows the synchronizer's
+output and not the two flops behind it. The tx half drops its note of the last access and
+issues nothing while it sees the flush, and echoes it. From revision 2.1 on, the flush ends
+only on an echo that the ring half has seen low since the synchronizer's output rose: the
+flush register falls on a high echo, and while the echo has not yet been seen low it rises
+again on the first edge that sees the echo low, so an echo left from an earlier flush or from
+power-up ends no flush. ``STATUS.bridge_busy`` stays high until the echo that ends the flush
+has fallen again, at most 18 ``ring_clk`` cycles and then 10 ``tx_clk`` cycles after the end
+of ``ring_clk`` cycle r + 1. A tx reset does not lengthen it. With ``tx_clk`` at 1.0 GHz the
+echo is usually still high at the release, the bridge is busy up to cycle r + 10 at least and
+idle from cycle r + 14, in which the status byte of a frame whose first byte arrived in cycle
+r + 10 is decided, so a tx-bound frame whose first byte arrives in cycle r + 10 or later
+finds the bridge idle, one that arrives in cycle r + 1 is refused with Busy, and one that
+arrives in between can have either answer.
+With a slower ``tx_clk`` a tx-bound frame soon after a ring reset can be refused with Busy,
+for up to about 10 ``tx_clk`` cycles after the release.
+
+Revision 2.0 ended the flush on the first edge that saw the echo high after the release, at
+most 8 ``tx_clk`` cycles and 10 ``ring_clk`` cycles after the end of cycle r + 1, and at
+1.0 GHz the bridge was idle from cycle r + 6. With ``tx_clk`` at 7 or more ``ring_clk``
+cycles a period that could end a flush on an old echo (design review H6 and H7).
 
 Ring reset and frames in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

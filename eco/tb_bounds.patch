@@ -11,9 +11,9 @@
 -  // frame whose first byte came in cycle r+2 is decided.
 +  // The flush holds the bridge busy from the reset until its echo has fallen. An echo that is still
 +  // high when the reset synchronizer's output rises must fall and rise again before it ends the flush,
-+  // so the flush crosses to the tx half and back up to three times after cycle r+1. A crossing takes
-+  // at most 4 tx cycles and 4 ring cycles with either resolution, and each change of the flush one ring
-+  // edge, so the bridge is idle at most 12 tx cycles and 15 ring cycles after the end of cycle r+1.
++  // so the flush crosses to the tx half and back up to three times after cycle r+1. The bridge proof
++  // bounds it at 18 ring cycles and then 10 tx cycles after the end of cycle r+1, with either resolution.
++  // The counts below are the bench's own, which the proof also gives at 1.0 GHz.
 +  // At 1.0 GHz the tx half turns the echo within one ring cycle, and the ring sees it 3 or 4 cycles
 +  // after each change: low from cycle r+5 or r+6, high 3 or 4 cycles later, and low again 3 or 4
 +  // cycles after that. The bridge is busy up to cycle r+10 at least and idle from cycle r+14, where a
@@ -22,7 +22,7 @@
 -    if (tx_period <= 1.0) return release_cycle + 6;
 -    return release_cycle + 1 + 10 + int'($ceil(8.0 * tx_period / RING_PERIOD)) + 1;
 +    if (tx_period <= 1.0) return release_cycle + 14;
-+    return release_cycle + 1 + 15 + int'($ceil(12.0 * tx_period / RING_PERIOD)) + 1;
++    return release_cycle + 1 + 18 + int'($ceil(10.0 * tx_period / RING_PERIOD)) + 1;
 +  endfunction
 +
 +  // the last cycle in which the flush surely holds the bridge busy
