@@ -724,3 +724,14 @@ SRAMs' typical-only views, so they are estimates.
      - n/a
      - n/a
      - de472ac
+   * - r65
+     - top
+     - metal-only ECO of revision 2.1 on release 2.0's final database (seven spares, 12 nets on M1 to M5), its equivalence proof, and SIGNOFF PASS of txffe_eco with --record on the working build
+     - +19.2
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 3,428.1
+     - 52.07%
+     - 3a40159

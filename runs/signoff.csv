@@ -17,6 +17,24 @@ txffe,setup_slack_ns,0.019236
 txffe,synth_cells,14027
 txffe,timed_endpoints,22252
 txffe,wire_length_um,245734
+txffe_eco,bench_cycles,12656
+txffe_eco,bench_lane_symbols_per_cycle,32
+txffe_eco,bench_latency_cycles,7
+txffe_eco,bench_workload_from_ns,6781
+txffe_eco,bench_workload_to_ns,9781
+txffe_eco,cell_area_um2,3428.06
+txffe_eco,core_area_um2,70381.2
+txffe_eco,die_area_um2,72424.9
+txffe_eco,excepted_endpoints,364
+txffe_eco,exceptions,18
+txffe_eco,hold_slack_ns,0.004637
+txffe_eco,max_delays_ns,1
+txffe_eco,period_ns,1
+txffe_eco,power_mw,118.71
+txffe_eco,setup_slack_ns,0.019236
+txffe_eco,synth_cells,14097
+txffe_eco,timed_endpoints,22254
+txffe_eco,wire_length_um,245766
 txffe_tile,bench_cycles,12656
 txffe_tile,bench_lane_symbols_per_cycle,32
 txffe_tile,bench_latency_cycles,7

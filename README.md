@@ -17,6 +17,19 @@ with the feeders, the engine and the SRAMs in the band above them. `tx_clk` ente
 southwest corner. Both levels carry spare cells for metal-only fixes, and the ring's
 `REVISION` register reads a value that a metal-only change can alter.
 
+**Revision 2.1** is release 2.0's layout with a metal-only ECO of the top, which fixes two
+faults of the bridge flush at a slow `tx_clk` (design review H6 and H7) and sets `REVISION`
+to `8'h21`. The tile, every cell's master, place and orientation, the fill, the clock tree
+and every layer from V5 up are release 2.0's: six spare cells of the ring cluster and one
+revision tie cell are wired in on M1 to M5 (doc/eco.rst, integration notes, Revision 2.1).
+The released RTL stays frozen, and the fix is a patch in `eco/` that make applies to a copy.
+A proof of the bridge with every synchronizer free to resolve a cycle late shows both faults
+gone at their settings (run r64), the bench's three-reset rounds lose a write on release 2.0
+and none on revision 2.1, and the ECO's own sign-off configuration, with release 2.0's
+final layout as its frozen start, passed on the working build (run r65). The flush after a
+ring reset takes longer: at 1.0 GHz the bridge is idle from `ring_clk` cycle r + 14 instead
+of r + 6. The release run of revision 2.1 is not yet recorded here.
+
 **Release 2.0 is commit 9626f3f (tag v2.0).** It is a new base layout of both levels that
 drops into the chip in place of release 1.2, with the same outline, pin shapes, pin positions
 and pin order. Its RTL freeze is commit 0a3d84f: the bridge fix of release 1.2's functional ECO
@@ -24,22 +37,9 @@ is folded into the RTL, the flush is held for the whole ring reset, so the power
 restriction on tx-bound frames is gone, and a read-only `REVISION`
 register (`8'h20`) sits at ring address `0x0004`. A `make signoff` of a clean checkout of
 that commit, with the release bars, gave SIGNOFF PASS for `txffe_tile` and `txffe`, built the
-hand-off and passed all 22 project checks (run r59).
-
-**Found after release 2.0, not yet fixed.** The bench and a proof of the bridge now let every
-synchronizer resolve one destination cycle late, as silicon can. The specification states
-every outcome across the clocks for either resolution, and the RTL meets it in every bench
-run from 1 ns to 150 ns. The proof (runs r62 and r63) found two faults of revision 2.0's RTL
-with `tx_clk` slower than `ring_clk` by a factor of 7 or more (about 13 MHz and below): after
-three close ring resets a tx-bound write can be completed by a withdrawn access's acknowledge
-and lost, and at power-up a request made of power-up values can be applied after the first
-sweep. Both come from a flush that ends on a stale echo (design review H6 and H7). The
-metal-only fix that would make release 2.1 is not made: a candidate RTL change of seven
-spare cells in the ring half is in `formal/candidate_flush.patch`, proved for one of the two
-faults. Until then the integration notes give usage rules for a `tx_clk` below 20 MHz. Both
-faults are proved absent at 5 to 6 `ring_clk` cycles a `tx_clk` period (about 17 MHz), and
-at 1.0 GHz neither the bench nor the proof found one, so there release 2.0 stands as signed
-off. No release has been made since.
+hand-off and passed all 22 project checks (run r59). Its faults H6 and H7 at `tx_clk` of about
+13 MHz and below are fixed in revision 2.1; a chip that carries release 2.0 keeps the usage
+rules of the integration notes.
 
 | Release | Commit | What it ships |
 | --- | --- | --- |
@@ -50,8 +50,9 @@ off. No release has been made since.
 
 Each release is built from its own commit: `git checkout COMMIT && make signoff` rebuilds it
 from a clean checkout, release 1.2 with its ECO stage. Main's `make signoff` builds release
-2.0 alone. Tags do not travel with every copy of the repository, so the commits above are the
-reference.
+2.0's two levels, signs them off, applies revision 2.1's ECO to the top and signs that off
+too, and hands off the tile and the ECO's top. Tags do not travel with every copy of the
+repository, so the commits above are the reference.
 
 ## Targets and results
 
@@ -152,16 +153,44 @@ Closed:
 - Power-up with the tx reset first, from all ones and random starts, with and without the
   delay, at 1.0 GHz and at slower `tx_clk` periods (main runs and `make bench-long`).
 - A proof of the bridge with every synchronizer free to resolve late and the clocks at fixed
-  frequencies (`make formal-bridge`, runs r62 and r63), which found the two faults above.
+  frequencies (`make formal-bridge`, runs r62 and r63), which found faults H6 and H7 of
+  revision 2.0.
+- Revision 2.1's metal-only ECO of the top (`make gds-metal-eco-top`, doc/eco.rst): the fix
+  of H6 and H7 in `eco/bridge_flush.patch`, wired from six spare cells of the ring cluster
+  with bit 0 of `REVISION` moved to its opposite tie cell, on release 2.0's final database. No
+  cell is added, removed, moved or resized, and sign-off's frozen check holds placement, base
+  layers, clock tree and every layer from V5 up. `make equivalence-eco` proves the ECO's
+  netlist equal to the patched RTL (EQUIVALENT, and NOT-EQUIVALENT on a copy with one input
+  of the change inverted). The bench of the patched copy checks `8'h21` and the restated
+  flush bounds (`eco/tb_bounds.patch`), and its three-reset rounds reproduce H6 on release
+  2.0. `signoff/txffe_eco.toml` passed every check on the working build (run r65), with a
+  fault that takes the copy's bridge back to release 2.0's flush and fails the bench.
+- The fix proved on the bridge's own harness (`make formal-bridge-fix`, run r64): the owner
+  property at every fixed ratio from 1 to 13, the power-up property at 1, 5, 7, 11 and 13 and
+  with `tx_clk` 9 and 10 times faster, and the flush length at every fixed ratio and any
+  steady ratio (18 `ring_clk` and then 10 `tx_clk` cycles after cycle r + 1; idle from
+  r + 14 at 1.0 GHz). The specification gives revision 2.1's bounds (design review H8).
 
 Open:
 
-- The two bridge faults of revision 2.0 at `tx_clk` of about 13 MHz and below (design review
-  H6 and H7, in the pending list): no metal-only ECO and no release 2.1 yet. The candidate
-  fix is proved for the owner fault only, its power-up property is open past the RTL's
-  failure depths, and it would lengthen the flush. The usage rules of the integration notes
-  are proved for the owner fault at one ratio and are otherwise open. The bench reproduces
-  neither fault.
+- Release 2.1 itself: its clean-checkout release run is not recorded here yet.
+- Revision 2.0's RTL keeps H6 and H7 (in the pending list), so `make bench-long` on it fails
+  its three-reset run by design and `make formal-bridge-faults` fails. The usage rules of the
+  integration notes, for chips that carry revision 2.0, are proved for the owner fault at one
+  ratio and are otherwise open.
+- The fix's proof leaves open: the power-up property at 9 in the make target (40 minutes; a
+  run outside the repository proved it in about 32), properties 1, 4 and 5 at several ratios,
+  every property but the owner one at any steady ratio, clocks that stop or change
+  frequency, and `tx_clk` below about 7 MHz (more than 13 `ring_clk` cycles a period). No
+  property proves that a flush ends other than by its bound. H7 is not reproduced in the
+  bench, since a replayed `CAPTURE` changes nothing at the ports.
+- Design review H9: with `tx_clk` faster than `ring_clk`, a write in flight at a tx reset whose
+  sweep ends as a ring reset starts can be applied twice (run r64, on both revisions),
+  against the specification's "at most once" for a withdrawn access. Every access is
+  idempotent, so the registers should end as after one, which is reasoned, not proved.
+- A probe of the bench outside its lists, `test=reset_ring +seed=4 +tx_period_ns=61.7
+  +late_sync +late_sync_seed=13`, stops on the bench's own error "lane 5 plays pattern address
+  0, which was never written" on both revisions. It was not investigated.
 - The late synchronizer resolution is not in the design description's main runs, because
   sign-off's design check takes no `bind` in the bench's files. Sign-off reaches it only
   through its faults item, and its gate-level and mutant runs, which simulate flattened
@@ -176,9 +205,7 @@ Open:
   current ones its gate-level simulation, coverage and mutants passed at both levels, on
   release 2.0's netlists for the gate-level runs (run r61), and CI runs the top's coverage and
   mutants on every landing.
-- The spare flops and any flop that a later metal fix builds from them are off the scan
-  chains, and a metal fix must drop the spares that it uses from the layout's table of
-  spares, or the later stages' checks fail on them.
+- The spare flops, and revision 2.1's note flop built from one, are off the scan chains.
 - The bench's twelve runs take about 61 s on the RTL on a shared machine (run r61), over the
   40 s that sign-off names as the point where gate-level runs and mutants slow down.
 - The hand-off constraints come as one file per mode and corner, not one per mode, because
@@ -192,6 +219,7 @@ Open:
 | `rtl/`, `models/` | SystemVerilog RTL, one module per file, and simulation models of the SRAM macros |
 | `tb/`, `tests/`, `model/` | self-checking testbench, vectors and the Python reference model |
 | `formal/` | proofs of the accumulator pipeline and of the ring bridge |
+| `eco/` | revision 2.1's metal-only ECO of the top: RTL and bench patches, the ECO stage and its equivalence aids |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout flow: shared Tcl library and setup, floorplan, spare cells, clock, route and ECO scripts per level |
 | `checks/` | the project's own checks beside sign-off, and release 1.2's pin tables |
@@ -216,8 +244,11 @@ command, which is the project's sign-off.
 - The twelve main runs with late synchronizer resolution: `make bench-late`; longer sweeps:
   `make bench-long`
 - The bridge proof, outside CI: `make formal-bridge`; its two faults: `make formal-bridge-faults`;
-  under the usage rules and on the candidate fix: `make formal-bridge-rules`,
-  `make formal-bridge-candidate`
+  under the usage rules: `make formal-bridge-rules`; on revision 2.1's fix:
+  `make formal-bridge-fix`, and its flush bounds one cycle short: `make formal-bridge-flush-bounds`
+- Revision 2.1's ECO: the patched copy `make eco-source`, its bench `make bench-eco`,
+  `bench-late-eco`, `bench-long-eco`, the layout `make gds-metal-eco-top`, its equivalence
+  proof `make equivalence-eco`, and its spare table `make spare-table-eco`
 - The power by hierarchy and class from a sign-off build: `make power-breakdown`
 
 `build/` holds every product and is never committed.
