@@ -610,8 +610,15 @@ Not run
 * With the tx reset first, a ring reset that ends up to 18 ring cycles before the tx reset gets no
   frame in the first ring cycle after the tx reset, because its own frames take those cycles. The
   runs use leads of 0 and of the ring reset's length plus 20, so this case was not run.
-* ``bridge_busy`` is not held high after a ring reset, because the specification gives the
-  flush an upper bound only. The handshake's 10 ring cycles at 1.0 GHz are likewise checked only
+* Run r65 ran sign-off's bench, gate-level simulation (on the patched synthesis and the ECO's
+  final netlist, 24 of 24), coverage (100% of lines and branches) and mutants (29 of 30 and 20
+  of 20, survivor 9) on revision 2.1's patched copy, with the first form of the general flush
+  bound. The committed bound was run in ``make bench-eco``, ``bench-late-eco`` and
+  ``bench-long-eco`` only, until the release run. On revision 2.0's RTL ``make bench-long`` fails
+  its three-reset run by design (design review H6).
+* On revision 2.0 ``bridge_busy`` is not held high after a ring reset, because the
+  specification gives that flush an upper bound only. Revision 2.1's bench holds it high in a
+  ``STATUS`` read from cycle r + 1 at 1.0 GHz. The handshake's 10 ring cycles at 1.0 GHz are likewise checked only
   as an upper bound.
 * The power-up captures read every register that a capture can read. A stale write to
   ``TAP_LOAD`` or to the pattern registers would show only through the codes, and a pattern
