@@ -182,8 +182,8 @@ RELEASE_SETTINGS := TOP_HANDOFF_LAYOUT=$(ECO_TOP_DIR) TOP_HANDOFF_VIEWS=$(ECO_VI
 handoff-metal-eco-top: gds-metal-eco-top views-metal-eco-top $(ECO_PARASITICS)/SS.spef
 	$(MAKE) --no-print-directory handoff-top $(RELEASE_SETTINGS)
 
-# A hand-off of the ECO's top needs its GDS and views first.
-handoff-top: $(if $(filter $(ECO_TOP_DIR),$(TOP_HANDOFF_LAYOUT)),gds-metal-eco-top views-metal-eco-top)
+# A hand-off of the ECO's top needs its GDS and views before its inputs are summed.
+$(TOP_HANDOFF)/inputs.sha256: $(if $(filter $(ECO_TOP_DIR),$(TOP_HANDOFF_LAYOUT)),gds-metal-eco-top views-metal-eco-top)
 
 # The project's checks and the power per corner of the levels that the release ships.
 .PHONY: release-checks release-power
