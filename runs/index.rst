@@ -735,3 +735,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,428.1
      - 52.07%
      - 3a40159
+   * - r66
+     - both
+     - clean-checkout make signoff at 5c7e8a5 with --release: SIGNOFF PASS of txffe_tile, txffe and txffe_eco; the top's hand-off and project checks again at 4c55672 after a make fix (release 2.1)
+     - +19.2 (top)
+     - 0
+     - +4.6 (FF, top)
+     - 0
+     - 0
+     - 3,428.1 (top), 1,823.7 (tile)
+     - 52.07%, 58.61%
+     - 4c55672

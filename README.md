@@ -17,18 +17,20 @@ with the feeders, the engine and the SRAMs in the band above them. `tx_clk` ente
 southwest corner. Both levels carry spare cells for metal-only fixes, and the ring's
 `REVISION` register reads a value that a metal-only change can alter.
 
-**Revision 2.1** is release 2.0's layout with a metal-only ECO of the top, which fixes two
-faults of the bridge flush at a slow `tx_clk` (design review H6 and H7) and sets `REVISION`
-to `8'h21`. The tile, every cell's master, place and orientation, the fill, the clock tree
-and every layer from V5 up are release 2.0's: six spare cells of the ring cluster and one
-revision tie cell are wired in on M1 to M5 (doc/eco.rst, integration notes, Revision 2.1).
-The released RTL stays frozen, and the fix is a patch in `eco/` that make applies to a copy.
-A proof of the bridge with every synchronizer free to resolve a cycle late shows both faults
-gone at their settings (run r64), the bench's three-reset rounds lose a write on release 2.0
-and none on revision 2.1, and the ECO's own sign-off configuration, with release 2.0's
-final layout as its frozen start, passed on the working build (run r65). The flush after a
-ring reset takes longer: at 1.0 GHz the bridge is idle from `ring_clk` cycle r + 14 instead
-of r + 6. The release run of revision 2.1 is not yet recorded here.
+**Release 2.1 is commit 4c55672 (tag v2.1).** It is release 2.0's layout with a metal-only
+ECO of the top, which fixes two faults of the bridge flush at a slow `tx_clk` (design review
+H6 and H7) and sets `REVISION` to `8'h21`. The tile, every cell's master, place and
+orientation, the fill, the clock tree and every layer from V5 up are release 2.0's: six spare
+cells of the ring cluster and one revision tie cell are wired in on M1 to M5 (doc/eco.rst,
+integration notes, Revision 2.1). The released RTL stays frozen, and the fix is a patch in
+`eco/` that make applies to a copy. A proof of the bridge with every synchronizer free to
+resolve a cycle late shows both faults gone at their settings (run r64), and the bench's
+three-reset rounds lose a write on release 2.0 and none on revision 2.1. A `make signoff` of a
+clean checkout of 5c7e8a5 with the release bars gave SIGNOFF PASS for `txffe_tile`, for
+release 2.0's `txffe` and for the ECO's `txffe_eco`, whose frozen start is release 2.0's final
+layout; the top's hand-off and three project checks then needed a make fix (4c55672) and were
+run again in the same build (run r66). The flush after a ring reset takes longer: at 1.0 GHz
+the bridge is idle from `ring_clk` cycle r + 14 instead of r + 6.
 
 **Release 2.0 is commit 9626f3f (tag v2.0).** It is a new base layout of both levels that
 drops into the chip in place of release 1.2, with the same outline, pin shapes, pin positions
@@ -43,6 +45,7 @@ rules of the integration notes.
 
 | Release | Commit | What it ships |
 | --- | --- | --- |
+| 2.1 | 4c55672 | the tile of 2.0 and the top after a metal-only ECO of the bridge flush, `REVISION` `8'h21` (run r66) |
 | 2.0 | 9626f3f | both levels rebuilt from the revised RTL with spare cells and the `REVISION` register (run r59) |
 | 1.2 | 8b6c614 | the tile of 1.1 and the top after a functional ECO of the bridge (run r56) |
 | 1.1 | 954fb82 | both levels with the checked hand-off (constraints per mode and corner, guarded timing views) and the corrected reset specification (run r52) |
@@ -50,16 +53,19 @@ rules of the integration notes.
 
 Each release is built from its own commit: `git checkout COMMIT && make signoff` rebuilds it
 from a clean checkout, release 1.2 with its ECO stage. Main's `make signoff` builds release
-2.0's two levels, signs them off, applies revision 2.1's ECO to the top and signs that off
-too, and hands off the tile and the ECO's top. Tags do not travel with every copy of the
+2.0's two levels, signs them off, applies release 2.1's ECO to the top and signs that off
+too, and hands off the tile and the ECO's top, which is release 2.1. Tags do not travel with every copy of the
 repository, so the commits above are the reference.
 
 ## Targets and results
 
 Each figure names its run and commit. Run r59 is the clean-checkout release sign-off of
-commit 9626f3f with the project checks in it. The RTL is unchanged since, and both levels
-rebuilt with the current layout scripts gave final DEFs and GDS byte-equal to release 2.0's
-(df35a9a), so the figures stand for the current commit. Runs are recorded in `runs/index.rst`, and
+commit 9626f3f with the project checks in it. Release 2.1's run r66 (5c7e8a5 and 4c55672)
+rebuilt release 2.0's layout byte-equal, and its ECO changes wires only, so the layout figures
+below stand for release 2.1 too; its sign-off slack, drop, area and cells read the same, and
+sign-off's
+power at TT read 118.97 mW at the top and 5.79 mW for the tile there, within 0.7% of r59's,
+because the bench's main runs changed in between. Runs are recorded in `runs/index.rst`, and
 `runs/r59_release_2_0.rst` compares release 2.0 with release 1.2 figure by figure. Sign-off is the
 installed `signoff` command, and only SIGNOFF PASS counts. Figures that involve the SRAMs
 rest on their typical-only views and are estimates.
@@ -163,7 +169,7 @@ Closed:
   netlist equal to the patched RTL (EQUIVALENT, and NOT-EQUIVALENT on a copy with one input
   of the change inverted). The bench of the patched copy checks `8'h21` and the restated
   flush bounds (`eco/tb_bounds.patch`), and its three-reset rounds reproduce H6 on release
-  2.0. `signoff/txffe_eco.toml` passed every check on the working build (run r65), with a
+  2.0. `signoff/txffe_eco.toml` passed every check on the working build (run r65) and with the release bars (run r66), with a
   fault that takes the copy's bridge back to release 2.0's flush and fails the bench.
 - The fix proved on the bridge's own harness (`make formal-bridge-fix`, run r64): the owner
   property at every fixed ratio from 1 to 13, the power-up property at 1, 5, 7, 11 and 13 and
@@ -173,7 +179,8 @@ Closed:
 
 Open:
 
-- Release 2.1 itself: its clean-checkout release run is not recorded here yet.
+- Release 2.1's run r66 was not one make call from end to end: the top's hand-off and the
+  project checks that read it ran in a second call after the make fix of 4c55672.
 - Revision 2.0's RTL keeps H6 and H7 (in the pending list), so `make bench-long` on it fails
   its three-reset run by design and `make formal-bridge-faults` fails. The usage rules of the
   integration notes, for chips that carry revision 2.0, are proved for the owner fault at one
