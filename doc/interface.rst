@@ -631,6 +631,12 @@ applied whole or not at all, and it may be applied twice:
   asserted in the last 3 ``tx_clk`` and 4 ``ring_clk`` cycles of the window either outcome
   is correct. An access whose
   window has closed is complete, and a later tx reset clears its register as any other.
+  A ``CAPTURE`` is taken again by the ring half, because a replay returns nothing to it.
+  When the ring sees ``tx_ready`` low while the capture's window is open, ``capture_done``
+  is cleared. Once it sees ``tx_ready`` high again, the capture is issued once more after the
+  replay, ``CAPTURE_DATA`` takes the value read then, and ``capture_done`` is set when it
+  lands. Until then ``STATUS.bridge_busy`` stays high, so a capture in flight at a tx reset
+  ends with the value that its register holds after the sweep.
 * ring reset: the ring withdraws the access. The tx domain may or may not apply it, whole
   and at most once. If it does, the tx half has issued it to the configuration bus within 3
   ``ring_clk`` cycles and 3 ``tx_clk`` cycles of the assertion of ``ring_rst_n``, and it then

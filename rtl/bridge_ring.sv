@@ -61,18 +61,28 @@ module bridge_ring (
   // FLUSH AFTER A RING RESET
   // A ring reset withdraws the held access, so the tx half must drop its replay note before the
   // ring loads another. The flush is set for as long as the reset synchronizer's output is low,
-  // so every ring reset raises it whatever state the registers powered up in, and it falls on the
-  // tx half's echo only after that output has risen. The bridge stays busy until the echo has
-  // fallen again. An echo still high from an earlier flush ends a flush at once, which is
-  // harmless because the ring loads nothing while an echo is high. The synchronizer's output
-  // falls asynchronously, so the first edge may sample it late; the next edge sets the flush.
+  // so every ring reset raises it whatever state the registers powered up in. After that output
+  // has risen, the flush ends only on an echo that the ring has seen low since then, because an
+  // echo still high from an earlier flush, or from power-up, can come from a tx_clk edge that
+  // never sampled this flush. While such a stale echo is high the flush is lowered, so that the
+  // tx half lets the echo fall even where it has seen the earlier flush without a break, and it
+  // is raised again once the echo has been seen low. The bridge stays busy until the echo that
+  // ends the flush has fallen again. The synchronizer's output falls asynchronously, so the first
+  // edge may sample it late; the next edge sets the flush.
   logic flush_q;
+  logic echo_low_q;   // the echo has been seen low since the release; no reset, cleared by it
+
+  always_ff @(posedge ring_clk) begin
+    echo_low_q <= ring_reset_sync_n & (~flushed_sync | echo_low_q);
+  end
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_sync_n) begin
       flush_q <= 1'b1;
     end else if (flushed_sync) begin
       flush_q <= 1'b0;
+    end else if (!echo_low_q) begin
+      flush_q <= 1'b1;
     end
   end
 
@@ -85,10 +95,15 @@ module bridge_ring (
   logic load;
   logic complete;
 
+  logic retake_q;
+  logic retake;
+  logic take_again;
+
   assign handshake_idle = ~request_q & ~acknowledge_sync;
   assign load = start & handshake_idle;
   assign complete = request_q & acknowledge_sync;
-  assign bridge_busy = pending_q | request_q | acknowledge_sync | flush_q | flushed_sync;
+  assign bridge_busy = pending_q | request_q | acknowledge_sync | retake_q | flush_q | flushed_sync
+                     | ~echo_low_q;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -103,7 +118,7 @@ module bridge_ring (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       request_q <= 1'b0;
-    end else if (load) begin
+    end else if (load || retake) begin
       request_q <= 1'b1;
     end else if (complete) begin
       request_q <= 1'b0;
@@ -145,7 +160,7 @@ module bridge_ring (
       window_q <= 1'b1;
       window_count_q <= WINDOW_CYCLES;
     end else if (window_q) begin
-      if (request_q || acknowledge_sync || !tx_ready_sync) begin
+      if (request_q || acknowledge_sync || retake_q || !tx_ready_sync) begin
         window_count_q <= WINDOW_CYCLES;
       end else if (window_count_q == 3'd1) begin
         window_q <= 1'b0;
@@ -157,9 +172,35 @@ module bridge_ring (
 
   assign replay_window = window_q;
 
+  // CAPTURE AFTER A TX RESET
+  // The tx half replays an access in flight at a tx reset, but a replay returns nothing to the
+  // ring, so a CAPTURE is taken again by the ring half. When the ring sees tx_ready low while
+  // the replay window of a held CAPTURE is open, it clears capture_done and notes the retake.
+  // Once it sees tx_ready high again and the handshake is idle, it raises the request again,
+  // and the tx half issues it after its replay. Only a completion seen with tx_ready high lands:
+  // one seen with tx_ready low carries a value read before the reset, and the retake follows it.
+  // An acknowledge from before the reset is seen no later than one edge after tx_ready is seen
+  // low, and tx_ready stays low for the whole sweep, so a completion with tx_ready seen high
+  // after the retake was noted comes from an issue after the sweep and ends the retake.
+  logic landed;
+
+  assign take_again = window_q & ~tx_ready_sync & ~request_write;
+  assign retake = retake_q & handshake_idle & tx_ready_sync;
+  assign landed = complete & ~request_write & tx_ready_sync;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      retake_q <= 1'b0;
+    end else if (take_again) begin
+      retake_q <= 1'b1;
+    end else if (retake || landed) begin
+      retake_q <= 1'b0;
+    end
+  end
+
   // CAPTURE RESULT
   always_ff @(posedge ring_clk) begin
-    if (complete && !request_write) begin
+    if (landed) begin
       capture_data <= return_data;
     end
   end
@@ -167,7 +208,9 @@ module bridge_ring (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       capture_done <= 1'b0;
-    end else if (complete && !request_write) begin
+    end else if (take_again) begin
+      capture_done <= 1'b0;
+    end else if (landed) begin
       capture_done <= 1'b1;
     end else if (clear_capture_done || (load && !start_write)) begin
       capture_done <= 1'b0;
