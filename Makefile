@@ -153,16 +153,14 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
-include eco/eco.mk
-
 layout: $(LAYOUT_TARGETS)
 	@test -n '$(LAYOUT_TARGETS)' || { echo 'layout: no layout fragment (flow/flow.mk) in this checkout' >&2; exit 1; }
 # The hand-off, the power per corner and the project's checks run after the sign-off runs even
 # when a verdict is FAIL, because they read what those runs wrote, and make still fails at the
-# end if anything failed. RELEASE_SETTINGS points them at the levels that the release ships.
+# end if anything failed.
 signoff:
 	@test -n '$(SIGNOFF_TARGETS)' || { echo 'signoff: no layout fragment (flow/flow.mk) in this checkout' >&2; exit 1; }
-	$(MAKE) --no-print-directory -k $(SIGNOFF_TARGETS) handoff power-corners project-checks $(RELEASE_SETTINGS)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_TARGETS) handoff power-corners project-checks
 handoff: $(HANDOFF_TARGETS)
 	@test -n '$(HANDOFF_TARGETS)' || { echo 'handoff: no layout fragment (flow/flow.mk) in this checkout' >&2; exit 1; }
 # SIGN-OFF GROUPS FOR CI

@@ -1,4 +1,7 @@
 # METAL-ONLY ECO OF THE TOP (REVISION 2.1)
+# Revision 2.2 carries this fix in the RTL and is laid out anew, so nothing includes this file
+# any more. It runs at commit 4c55672 (v2.1), where the Makefile includes it and its sign-off
+# configurations and fault patch stand at signoff/txffe_eco*.toml and tests/faults/.
 # The released RTL and layout scripts stay as they are, so that make rebuilds release 2.0's
 # databases. The patches in eco/ are applied to a copy of the RTL, the testbench and
 # design.json; the copy is synthesized for the equivalence proof and for sign-off's equiv
