@@ -75,6 +75,8 @@ check-utilization-tile:
 check-utilization-top:
 	@$(call run_check,txffe,utilization,utilization)
 
+# Delay cells count as hold cells by the pattern that synthesis reports them with.
+check-cell-mix-tile check-cell-mix-top: export CHECK_DELAY_CELLS = $(DELAY_CELLS)
 check-cell-mix-tile:
 	@$(call run_check,txffe_tile,cell_mix,cell_mix)
 check-cell-mix-top:
