@@ -44,8 +44,8 @@ Checks and limits
      - Design plan, Floorplan, the specification's channel target, and the tolerance of
        Floorplan and placement
    * - ``check-cell-mix-tile``, ``-top``
-     - SLVT share of the cells and hold-buffer share of the cell area, on each level's routed
-       layout
+     - SLVT share of the cells and the share of the cell area that stands for hold, on each
+       level's routed layout
      - at most 35%, under 8%
      - Design plan, Implementation, and the specification's hold-buffer target
    * - ``check-clock-slew-tile``, ``-top``
@@ -158,8 +158,22 @@ Cell mix
 ~~~~~~~~
 
 Cells are the level's own standard cells, without macros, taps, fillers and decaps. SLVT
-cells are those of the ``_SL`` flavour. Hold repair names each buffer that it inserts
-``hold`` followed by a number, and the check counts exactly those instances.
+cells are those of the ``_SL`` flavour.
+
+The hold share is the area of every cell that stands in the layout for hold, over the area
+of all cells. Three kinds are counted:
+
+* Hold-repair buffers, which repair names ``hold`` followed by a number, at their whole
+  area whatever their master.
+* Delay cells that drive a port, at their area beyond the port buffer. Sign-off asks for a
+  buffer at every port, so only the rest of a delay cell there is spent on hold. The top's
+  2,048 ``dac_code`` buffers are of this kind.
+* Every other delay cell at its whole area, whatever its name.
+
+Delay cells are the masters that match ``DELAY_CELLS`` of the Makefile (the kit's ``HB``
+cells), which make passes in. The port buffer is ``port_buffer`` of the top's layout
+settings, and its area is read from the kit's LEF. The check fails when either is missing.
+The verdict line gives the count and counted area of each kind.
 
 Clock-path slew
 ~~~~~~~~~~~~~~~
@@ -273,7 +287,7 @@ release 1.0, and every figure below equals that of run r46.
    * - Channels
      -
      - 8.376 um
-   * - SLVT, hold buffers
+   * - SLVT, hold-repair buffers
      - 0.22%, 1.50%
      - 0.19%, 3.76%
    * - Clock-path slew
@@ -304,6 +318,12 @@ release 1.0, and every figure below equals that of run r46.
 The last two rows came after release 1.1. They ran on the hand-off built again from the same
 layout, with its logical netlists, and the hand-off constraints met run r52's sign-off figures
 within 0.01 ps again.
+
+Run r52's hold shares count the hold-repair buffers alone, as the check did then. On the
+layout built from commit fdcd626, the check as it now stands gives the tile 1.47% (301
+hold-repair buffers in 26.7 of 1,823.7 um2 and no delay cell) and the top 5.34% (1,446
+hold-repair buffers in 124.3 um2, the 2,048 ``dac_code`` delay cells at 59.7 um2 beyond
+their port buffers and 9 other delay cells in 0.6 um2, of 3,453.8 um2).
 
 The tile's insertion and skew are its own share. The limits hold for the flat design from
 the top's ``tx_clk`` pin at the southwest corner. The insertion is counted with the port's
@@ -347,8 +367,13 @@ variables ``CHECK_SIGNOFF_DIR``, ``CHECK_DEF.LEVEL``, ``CHECK_NETLIST.LEVEL``,
      - ``FAIL utilization: 55.38% ...`` and ``FAIL channels: ... widest channel 11.424 um``
    * - Cell mix
      - Tile DEF with every RVT cell made SLVT, and one with the rebuffer cells renamed as
-       hold buffers and every hold buffer made an x24 buffer
+       hold buffers and every hold buffer made an x24 buffer. Final top DEF of the layout
+       built from commit fdcd626 with a ``BUFx2_ASAP7_75t_R`` put between every ``dac_code``
+       port and its delay cell, on which the count of hold-repair buffers alone gives 3.45%
      - ``FAIL slvt: 10036 of 10491 cells (95.66%)`` and ``FAIL hold buffers: ... 17.42%``
+       (before delay cells were counted), and ``FAIL hold cells: repair buffers 1446 (124.3
+       um2), delay cells at ports 0 (0.0 um2 beyond the port buffer), other delay cells 2057
+       (209.6 um2), 333.9 of 3603.1 um2 (9.27%) against under 8%``
    * - Clock-path slew
      - Constraints with ``set_max_transition 20 -clock_path`` on ``tx_clk`` in functional
        mode (with 60 it passes, 43.9 ps at SS)
