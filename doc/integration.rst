@@ -288,7 +288,8 @@ A ``tx_rst_n`` alone does the following:
 * The ring keeps running. Ring registers can be read, ``STATUS.tx_reset_seen`` is set, and
   tx-bound frames are answered Busy and counted in ``BUSY_COUNT``. An access that was in flight
   is applied after the sweep, possibly a second time, which is harmless because every tx-bound
-  access is idempotent.
+  access is idempotent. A ``CAPTURE`` that was in flight is taken again after the sweep, and
+  ``CAPTURE_DATA`` then holds the value read after it.
 
 A ``ring_rst_n`` alone does the following:
 
@@ -301,9 +302,8 @@ A ``ring_rst_n`` alone does the following:
   applied whole if it is, so software should issue it again. It is never applied after a
   later tx reset.
 * The bridge flushes its tx half's note of the last access and reads busy until the flush is
-  over, 14 ``ring_clk`` cycles after the release at 1.0 GHz and up to about 10 ``tx_clk``
-  cycles after it at a slow ``tx_clk`` (revision 2.1; revision 2.0 took 6 and 8). Tx-bound
-  frames meanwhile are answered Busy.
+  over, for as long as the Interface specification gives under Bridge. Tx-bound frames
+  meanwhile are answered Busy.
 
 The first accesses after a release are listed below. The release cycle is the cycle at whose
 closing edge the reset pin is first sampled high.
@@ -321,13 +321,14 @@ closing edge the reset pin is first sampled high.
    * - ``tx_rst_n``
      - ``bc_valid``, ``bc_data``
      - Updates are dropped until the ring sets ``ADAPT_CTRL.adapt_en`` again, which it can do
-       once ``STATUS.tx_ready`` reads 1. Those sampled in the release cycle and the three
+       once ``STATUS`` reads ``tx_ready`` 1 and ``bridge_busy`` 0. Those sampled in the release cycle and the three
        cycles after it are not counted, because the back-channel input register is still held
        by the reset pipeline, and one more cycle is uncounted where the reset synchronizer
        resolves the release late. Later drops are counted.
    * - ``tx_rst_n``
      - ring, tx-bound frames
-     - Once ``STATUS.tx_ready`` reads 1. Until then such frames are answered Busy.
+     - Once ``STATUS`` reads ``tx_ready`` 1 and ``bridge_busy`` 0. Until then such frames are
+       answered Busy.
    * - ``ring_rst_n``
      - ``ring_in_valid``, ``ring_in_data``
      - A frame may start two cycles after the release cycle, provided ``ring_in_valid`` is low
@@ -340,8 +341,8 @@ closing edge the reset pin is first sampled high.
 Software should clear ``STATUS.tx_reset_seen`` (write 1 to bit 3) after either reset, so that a
 later tx reset shows.
 
-Faults of revision 2.0 at a slow ``tx_clk``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Faults of earlier revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The proof of the bridge (runs r62 and r63, design review H6 and H7) found two faults of
 revision 2.0 with ``tx_clk`` slower than ``ring_clk`` by a factor of 7 or more, about 13 MHz
@@ -353,8 +354,9 @@ power-up, before the tx half has taken it.
   withdrawn access's data.
 * At power-up, a request made of power-up values can be applied after the first sweep.
 
-Revision 2.1 fixes both by a metal-only ECO (ECO notes, and Revision 2.1 below). A chip that
-carries revision 2.0 keeps to these rules whenever ``tx_clk`` runs below 20 MHz:
+Revision 2.1 fixed both by a metal-only ECO (ECO notes), and revision 2.2 carries the fix in
+its RTL. A chip that carries revision 2.0 keeps to these rules whenever ``tx_clk`` runs below
+20 MHz:
 
 * ``ring_rst_n`` is asserted again only after it has been high for 12 ``ring_clk`` cycles and
   then 8 more ``tx_clk`` cycles.
@@ -364,6 +366,11 @@ carries revision 2.0 keeps to these rules whenever ``tx_clk`` runs below 20 MHz:
 With both rules the owner fault is proved absent on revision 2.0 at 7 to 8 ``ring_clk`` cycles
 a period. At the other ratios, and for the power-up fault, the proof found no counterexample
 as far as it ran (to frames 85 to 181), which is not a proof.
+
+On chips of revisions 2.0 and 2.1, a ``CAPTURE`` in flight at a tx reset can end with the value
+read before the reset and ``capture_done`` set. Software on such chips repeats a ``CAPTURE``
+whose window a tx reset may have met (``STATUS.tx_reset_seen`` set since it was sent) once
+``STATUS`` reads ``tx_ready`` 1 and ``bridge_busy`` 0.
 
 Scan
 ----

@@ -152,6 +152,9 @@ modulo 256, so ``PB_END`` below ``PB_START`` plays across address 255.
   place at a word boundary some cycles after the register write. The exact cycle is not
   specified.
 * When playback is switched off, lane data replaces the pattern at a word boundary.
+* When one ``LANE_CTRL`` write changes both ``precode_en`` and ``playback_en``, precoding
+  switches three words before the pattern does.
+* A write that leaves ``playback_en`` at 1 does not restart playback.
 * ``PB_START`` and ``PB_END`` may be changed only while playback is off. A change while
   playback is on takes effect at an unspecified word.
 * The pattern memory is written through ``PAT_WRITE`` only while playback is off. A
@@ -231,7 +234,8 @@ After a tx reset the staged and applied taps are ``pre2 = 0``, ``pre1 = 0``,
 Reset state of the datapath
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the tiles are in reset every ``dac_code`` bit pattern is 128 (``8'h80``). The other
+``dac_code`` reads 128 (``8'h80``) from cycle a + 5 to cycle r + 6, where a is the
+``tx_clk`` cycle whose ending edge first samples ``tx_rst_n`` low. The other
 datapath registers have no reset, and the pipeline keeps moving during a reset, so words
 driven during the reset come out after it with the default taps. The correction tables are
 not reset either. They are cleared by the sweep described under Adaptation, and the codes
@@ -338,7 +342,7 @@ table entry, one entry a cycle, 8 x ``CORR_ENTRIES`` cycles in all. The tx domai
 resets) until then, back-channel updates are dropped and counted, and the bridge refuses
 and does not acknowledge ring requests.
 
-At 32 entries, with cycle r as in Clocks and resets:
+With cycle r as in Clocks and resets, and E = 8 x ``CORR_ENTRIES`` (256 at 32 entries):
 
 .. list-table::
    :header-rows: 1
@@ -347,16 +351,16 @@ At 32 entries, with cycle r as in Clocks and resets:
      - Outcome
    * - up to r + 3
      - Neither applied nor counted
-   * - r + 4 to r + 258
+   * - r + 4 to r + 2 + E
      - Dropped and counted in ``BC_DROP_COUNT``
-   * - r + 259 and later
+   * - r + 3 + E and later
      - Applied, or dropped for one of the other reasons above
 
-The tx domain's ready flag rises on the edge ending cycle r + 259. Because a tx reset also
-clears ``ADAPT_CTRL.adapt_en``, an update is applied only once a later write has set it. A
-write that was in flight at the tx reset is issued in cycle r + 260 and enables updates
-sampled from the edge ending cycle r + 262 on, the first that can be applied after a tx
-reset. Any update applied after the sweep enters the pipeline after the sweep's last write
+The tx domain's ready flag rises on the edge ending cycle r + 3 + E (r + 259 at 32
+entries). Because a tx reset also clears ``ADAPT_CTRL.adapt_en``, an update is applied only
+once a later write has set it. A write that was in flight at the tx reset is issued in cycle
+r + 4 + E and enables updates sampled from the edge ending cycle r + 6 + E on, the first
+that can be applied after a tx reset. Any update applied after the sweep enters the pipeline after the sweep's last write
 (lane 7, entry 31), so it finds a zero accumulator. The codes equal
 the model with a zero table for every word driven 8 x ``CORR_ENTRIES`` + 72 cycles or more
 after the release of ``tx_rst_n`` (328 cycles at 32 entries).
@@ -367,7 +371,8 @@ Ring access to accumulators
 The ring can set an accumulator (``WRITE`` to an ``ACC`` address) and read it (``CAPTURE``).
 Both pass through the update pipeline, so they take the order of the updates around them.
 A set also writes ``acc[23:17]`` into the tile, so the accumulator and the tile table stay
-equal. A ring access is meant for use while ``adapt_en`` is 0. When ``adapt_en`` is 1 it
+equal. A set changes the tile's correction with the write-back timing of an update in its
+cycle. A ring access is meant for use while ``adapt_en`` is 0. When ``adapt_en`` is 1 it
 still takes effect, and an update that arrives in the same cycle is dropped and counted.
 
 Rules where events meet on one edge:
@@ -389,8 +394,9 @@ Frames
 The ring is a byte stream with a valid bit (``ring_in_valid``, ``ring_in_data``), sampled on
 ``ring_clk``. A frame starts on a cycle with valid high after a cycle with valid low, and
 lasts while valid stays high. Only its first 8 bytes are parsed. Frames must be separated
-by at least one idle cycle. A frame longer than 8 bytes is forwarded as it is, and its extra
-bytes are never parsed, so a second frame sent with no idle cycle before it is lost.
+by at least one idle cycle. A request longer than 8 bytes is executed on its first 8 bytes
+and answered in them, and its further bytes are forwarded unchanged and never parsed, so a
+second frame sent with no idle cycle before it is lost.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +421,9 @@ A node passes every byte to ``ring_out_valid`` and ``ring_out_data`` four ``ring
 cycles after it arrives. For a request frame with hop above zero it decrements the hop
 count and forwards the rest unchanged. A request with hop zero is executed here and
 replaced by its answer in the same cycles. A frame with bit 7 of byte 0 set is an answer
-and is forwarded unchanged. A frame of fewer than 8 bytes is not executed, and its answer
-ends where the frame ends. The bytes of such a cut answer carry no meaning. An answer with
+and is forwarded unchanged. A frame of fewer than 8 bytes is not executed and has no other
+effect: it is not counted in ``BUSY_COUNT`` and clears no ``capture_done``. Its answer ends
+where the frame ends. The bytes of such a cut answer carry no meaning. An answer with
 Error carries the data bytes as received.
 
 Commands:
@@ -436,6 +443,8 @@ Commands:
    * - ``8'h03``
      - ``CAPTURE``
      - Copy a tx-domain register into ``CAPTURE_DATA`` through the bridge.
+
+A ``READ`` returns the register as it stands in the cycle in which byte 6 arrives.
 
 Status byte of the answer:
 
@@ -493,9 +502,12 @@ Ring registers
      - read, any write clears
    * - ``0x0004``
      - ``REVISION``
-     - 7:0, ``8'h20`` (major 2, minor 0 in the high and low nibble)
+     - 7:0, major and minor revision in the high and low nibble: ``8'h22`` for revision
+       2.2, ``8'h21`` for revision 2.1, ``8'h20`` for revision 2.0
      - constant
      - read
+
+Bits that the table does not list read 0.
 
 ``tx_ready`` is the tx domain's ready flag, synchronized into ``ring_clk``. The
 synchronizer has no reset, so the bit has no reset value of its own. After a reset of both
@@ -610,13 +622,30 @@ access and passes it with a four-phase request and acknowledge.
   and after a ring reset until its flush is over.
 * A ``CAPTURE`` clears ``capture_done`` when it is accepted. When the value has been written
   to ``CAPTURE_DATA``, ``capture_done`` is set.
+* A ``WRITE`` has taken effect, in its register and in every word driven from then on, by
+  the time its handshake has returned to idle.
 
-With ``tx_clk`` at 1.0 GHz a handshake takes at most 10 ``ring_clk`` cycles from the frame's
-last byte, so a tx-bound frame that follows another after at least four idle cycles always
-finds the bridge idle. With one to three idle cycles it is accepted or refused with Busy,
-depending on how the synchronizers resolve, and it is accepted when every synchronizer
-resolves on the first edge. ``capture_done`` is set within the same 10 cycles. A slower
-``tx_clk`` can make a following tx-bound frame find the bridge busy.
+Handshake lengths, counted from the edge on which the frame's last byte arrives, and for
+either resolution of every synchronizer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - At most
+     - With every synchronizer on its first edge
+   * - ``capture_done`` set
+     - 9 ``tx_clk`` plus 4 ``ring_clk`` cycles
+     - 8 ``tx_clk`` plus 3 ``ring_clk`` cycles
+   * - Handshake back to idle
+     - 13 ``tx_clk`` plus 7 ``ring_clk`` cycles
+     - 11 ``tx_clk`` plus 5 ``ring_clk`` cycles
+
+With ``tx_clk`` at 1.0 GHz a handshake therefore takes at most 10 ``ring_clk`` cycles, so a
+tx-bound frame that follows another after at least four idle cycles always finds the bridge
+idle. With one to three idle cycles it is accepted or refused with Busy, depending on how the
+synchronizers resolve, and it is accepted when every synchronizer resolves on the first
+edge. A slower ``tx_clk`` can make a following tx-bound frame find the bridge busy.
 
 Every tx-bound access is idempotent. An access in flight when either domain is reset is
 applied whole or not at all, and it may be applied twice:
@@ -629,47 +658,66 @@ applied whole or not at all, and it may be applied twice:
   ended and the access is applied again. The ring sees ``tx_ready`` low at most 3
   ``tx_clk`` cycles and 4 ``ring_clk`` cycles after ``tx_rst_n`` falls, so for a tx reset
   asserted in the last 3 ``tx_clk`` and 4 ``ring_clk`` cycles of the window either outcome
-  is correct. An access whose
-  window has closed is complete, and a later tx reset clears its register as any other.
-  A ``CAPTURE`` is taken again by the ring half, because a replay returns nothing to it.
-  When the ring sees ``tx_ready`` low while the capture's window is open, ``capture_done``
-  is cleared. Once it sees ``tx_ready`` high again, the capture is issued once more after the
-  replay, ``CAPTURE_DATA`` takes the value read then, and ``capture_done`` is set when it
-  lands. Until then ``STATUS.bridge_busy`` stays high, so a capture in flight at a tx reset
-  ends with the value that its register holds after the sweep.
+  is correct. An access whose window has closed is complete, and a later tx reset clears its
+  register as any other.
 * ring reset: the ring withdraws the access. The tx domain may or may not apply it, whole
   and at most once. If it does, the tx half has issued it to the configuration bus within 3
   ``ring_clk`` cycles and 3 ``tx_clk`` cycles of the assertion of ``ring_rst_n``, and it then
   takes effect as any access does. A withdrawn access is never applied after a later tx
-  reset's sweep, at any ``tx_clk`` frequency.
+  reset's sweep, at any ``tx_clk`` frequency. A withdrawn ``CAPTURE`` can still write
+  ``CAPTURE_DATA`` up to the end of cycle a + 2, and ``capture_done`` reads 0 after the
+  reset.
 
 So after a tx reset's sweep every tx register holds its reset value unless the ring is
 still waiting for the access that is applied.
+
+After a tx reset the tx half replays its last access in the first cycle after the sweep
+(cycle r + 4 + E under Sweep and ready). An access that it had issued before the reset, and
+whose handshake the ring had not completed, is then issued again 6 ``tx_clk`` cycles later
+(cycles r + 260 and r + 266 at 32 entries), so a ``BC_DROP_COUNT`` clear also clears the
+drops counted in between. Its handshake returns to idle at most 16 ``tx_clk`` plus 7
+``ring_clk`` cycles after the end of the sweep (15 ``tx_clk`` plus 5 ``ring_clk`` cycles with
+every synchronizer on its first edge).
+
+A replay returns nothing to the ring, so a ``CAPTURE`` in flight at a tx reset is taken again
+by the ring half. When the ring sees ``tx_ready`` low while the capture's replay window is
+open, it clears ``capture_done``. Once it sees ``tx_ready`` high again, it issues the capture
+once more, after the replay. ``CAPTURE_DATA`` takes the value read then, and
+``capture_done`` is set when it lands, at most 16 ``tx_clk`` plus 11 ``ring_clk`` cycles
+after the end of the sweep. ``STATUS.bridge_busy`` stays high until then. A capture in
+flight at a tx reset therefore ends with the value that its register holds after the sweep,
+for lane and engine registers and accumulators alike.
 
 A ring reset also starts a flush. With the ``ring_clk`` cycles a and r of a ring reset as
 defined under Ring reset and frames in flight, the flush register is set in every cycle in
 which the reset synchronizer's output is low, so it is high from cycle a + 1 to at least
 cycle r + 2. It is the one register of the ring domain that follows the synchronizer's
 output and not the two flops behind it. The tx half drops its note of the last access and
-issues nothing while it sees the flush, and echoes it. From revision 2.1 on, the flush ends
-only on an echo that the ring half has seen low since the synchronizer's output rose: the
-flush register falls on a high echo, and while the echo has not yet been seen low it rises
-again on the first edge that sees the echo low, so an echo left from an earlier flush or from
-power-up ends no flush. ``STATUS.bridge_busy`` stays high until the echo that ends the flush
-has fallen again, at most 18 ``ring_clk`` cycles and then 10 ``tx_clk`` cycles after the end
-of ``ring_clk`` cycle r + 1. A tx reset does not lengthen it. With ``tx_clk`` at 1.0 GHz the
-echo is usually still high at the release, the bridge is busy up to cycle r + 10 at least and
-idle from cycle r + 14, in which the status byte of a frame whose first byte arrived in cycle
-r + 10 is decided, so a tx-bound frame whose first byte arrives in cycle r + 10 or later
-finds the bridge idle, one that arrives in cycle r + 1 is refused with Busy, and one that
-arrives in between can have either answer.
-With a slower ``tx_clk`` a tx-bound frame soon after a ring reset can be refused with Busy,
-for up to about 10 ``tx_clk`` cycles after the release.
+issues nothing while it sees the flush, and echoes it. The flush ends only on an echo that
+the ring half has seen low since the synchronizer's output rose: the flush register falls on
+a high echo, and while the echo has not yet been seen low it rises again on the first edge
+that sees the echo low, so an echo left from an earlier flush or from power-up ends no
+flush. ``STATUS.bridge_busy`` stays high until the echo that ends the flush has fallen again,
+at most 18 ``ring_clk`` cycles and then 10 ``tx_clk`` cycles after the end of ``ring_clk``
+cycle r + 1. A tx reset does not lengthen the flush, but after a reset of both domains
+``bridge_busy`` can also read 1 until the sweep has ended.
 
-Revision 2.0 ended the flush on the first edge that saw the echo high after the release, at
-most 8 ``tx_clk`` cycles and 10 ``ring_clk`` cycles after the end of cycle r + 1, and at
-1.0 GHz the bridge was idle from cycle r + 6. With ``tx_clk`` at 7 or more ``ring_clk``
-cycles a period that could end a flush on an old echo (design review H6 and H7).
+With ``tx_clk`` at 1.0 GHz the echo is always high when the synchronizer's output rises,
+because the ring reset lasts at least 8 ``ring_clk`` cycles and the echo follows the flush
+within 4. The bridge is then busy up to cycle r + 10 at least and idle from cycle r + 14.
+The status byte of a frame is decided in the fourth cycle after its byte 0, so a tx-bound
+frame whose first byte arrives in cycle r + 6 or earlier is refused with Busy, one from
+cycle r + 10 on is accepted, and one from r + 7 to r + 9 can have either answer. With a
+slower ``tx_clk`` a tx-bound frame soon after a ring reset can be refused with Busy for up to
+the flush bound above.
+
+Earlier revisions differ in two points. Revisions 2.0 and 2.1 complete a ``CAPTURE`` in
+flight at a tx reset with the value read before the reset when the ring has completed its
+handshake before it sees ``tx_ready`` low. Revision 2.0 ends the flush on the first edge that
+sees the echo high after the release, at most 8 ``tx_clk`` cycles and 10 ``ring_clk`` cycles
+after the end of cycle r + 1, and at 1.0 GHz its bridge is idle from cycle r + 6. With
+``tx_clk`` at 7 or more ``ring_clk`` cycles a period that can end a flush on an old echo
+(design review H6 and H7).
 
 Ring reset and frames in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
