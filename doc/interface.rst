@@ -619,7 +619,8 @@ access and passes it with a four-phase request and acknowledge.
 * Otherwise the frame is refused: the answer has Busy set, ``BUSY_COUNT`` counts it, and
   nothing is done.
 * ``STATUS.bridge_busy`` is high from acceptance until the handshake has returned to idle,
-  and after a ring reset until its flush is over.
+  for a ``CAPTURE`` until its replay window has closed 4 ``ring_clk`` cycles later (see the
+  tx reset below), and after a ring reset until its flush is over.
 * A ``CAPTURE`` clears ``capture_done`` when it is accepted. When the value has been written
   to ``CAPTURE_DATA``, ``capture_done`` is set.
 * A ``WRITE`` has taken effect, in its register and in every word driven from then on, by
@@ -642,10 +643,11 @@ either resolution of every synchronizer:
      - 11 ``tx_clk`` plus 5 ``ring_clk`` cycles
 
 With ``tx_clk`` at 1.0 GHz a handshake therefore takes at most 10 ``ring_clk`` cycles, so a
-tx-bound frame that follows another after at least four idle cycles always finds the bridge
-idle. With one to three idle cycles it is accepted or refused with Busy, depending on how the
-synchronizers resolve, and it is accepted when every synchronizer resolves on the first
-edge. A slower ``tx_clk`` can make a following tx-bound frame find the bridge busy.
+tx-bound frame that follows a ``WRITE`` after at least four idle cycles always finds the
+bridge idle. With one to three idle cycles it is accepted or refused with Busy, depending on
+how the synchronizers resolve, and it is accepted when every synchronizer resolves on the
+first edge. A frame that follows a ``CAPTURE`` needs four idle cycles more. A slower
+``tx_clk`` can make a following tx-bound frame find the bridge busy.
 
 Every tx-bound access is idempotent. An access in flight when either domain is reset is
 applied whole or not at all, and it may be applied twice:
@@ -684,9 +686,10 @@ by the ring half. When the ring sees ``tx_ready`` low while the capture's replay
 open, it clears ``capture_done``. Once it sees ``tx_ready`` high again, it issues the capture
 once more, after the replay. ``CAPTURE_DATA`` takes the value read then, and
 ``capture_done`` is set when it lands, at most 16 ``tx_clk`` plus 11 ``ring_clk`` cycles
-after the end of the sweep. ``STATUS.bridge_busy`` stays high until then. A capture in
-flight at a tx reset therefore ends with the value that its register holds after the sweep,
-for lane and engine registers and accumulators alike.
+after the end of the sweep. ``STATUS.bridge_busy`` stays high until then and through the
+capture's new replay window. Because no other access is accepted while a capture's window is
+open, a capture in flight at a tx reset therefore ends with the value that its register holds
+after the sweep, for lane and engine registers and accumulators alike.
 
 A ring reset also starts a flush. With the ``ring_clk`` cycles a and r of a ring reset as
 defined under Ring reset and frames in flight, the flush register is set in every cycle in
@@ -763,8 +766,8 @@ Where requests meet
      - ``PAT_WRITE`` and playback
      - ``PAT_WRITE`` ignored while playback is on
    * - Bridge
-     - A tx-bound frame while an access is in flight, before ready, or during the flush after a
-       ring reset
+     - A tx-bound frame while ``STATUS.bridge_busy`` is high: an access's handshake, a
+       ``CAPTURE``'s replay window, before ready, or the flush after a ring reset
      - Refused with Busy and counted
    * - Tx registers
      - An access withdrawn by a ring reset, then a tx reset

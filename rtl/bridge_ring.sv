@@ -98,12 +98,13 @@ module bridge_ring (
   logic retake_q;
   logic retake;
   logic take_again;
+  logic capture_window;
 
   assign handshake_idle = ~request_q & ~acknowledge_sync;
   assign load = start & handshake_idle;
   assign complete = request_q & acknowledge_sync;
-  assign bridge_busy = pending_q | request_q | acknowledge_sync | retake_q | flush_q | flushed_sync
-                     | ~echo_low_q;
+  assign bridge_busy = pending_q | request_q | acknowledge_sync | retake_q | capture_window | flush_q
+                     | flushed_sync | ~echo_low_q;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -171,6 +172,10 @@ module bridge_ring (
   end
 
   assign replay_window = window_q;
+
+  // A CAPTURE holds the bridge busy until its window has closed. Its retake reissues the held
+  // fields, so no other access may be loaded while a tx reset can still call for it.
+  assign capture_window = window_q & ~request_write;
 
   // CAPTURE AFTER A TX RESET
   // The tx half replays an access in flight at a tx reset, but a replay returns nothing to the
