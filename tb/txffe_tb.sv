@@ -370,6 +370,7 @@ module txffe_tb;
   int capture_land_from;
   int capture_land_by;
   int accept_idle_after;                 // no refusal for being busy after this ring cycle
+  int window_refuse_until;               // refusal for a capture's replay window up to this ring cycle
 
   // A status bit moves to its value between the two cycles and is unsure meanwhile.
   typedef struct packed {
@@ -387,6 +388,8 @@ module txffe_tb;
   int planned_assert_ring;               // the last tx reset planned, in ring cycles
   int planned_rise_by;
   int last_access_end;                   // last byte of the last tx-bound frame that may be in flight
+  int last_access_window;                // ring cycles that its replay window holds the bridge
+  int held_window;                       // the same for the access held through the last tx reset
   bit ready_initial;
   bit busy_initial;
   bit done_initial;
@@ -1149,7 +1152,8 @@ module txffe_tb;
 
   // after a tx reset, until the sweep has surely ended and a held access has been answered
   task automatic wait_tx_ready();
-    while (cyc < resolved_tx_release() + SETTLE_CYCLES + 5 || rcyc <= planned_rise_by + hs_max + 1) @(negedge tx_clk);
+    while (cyc < resolved_tx_release() + SETTLE_CYCLES + 5 || rcyc <= planned_rise_by + hs_max + held_window + 1)
+      @(negedge tx_clk);
   endtask
 
   task automatic set_tx_reset(int at, int length);
@@ -1175,14 +1179,19 @@ module txffe_tb;
     refusal_windows.push_back('{start_cycle: assert_ring, end_cycle: rise_by, value: 1'b0, force_unsure: 1'b1});
     planned_assert_ring = assert_ring;
     planned_rise_by = rise_by;
-    if (last_access_end + hs_max >= assert_ring) hold_access(last_access_end);
+    held_window = 0;
+    if (last_access_end + hs_max + last_access_window >= assert_ring) hold_access(last_access_end);
     tx_low_from = fall + 1;
   endfunction
 
-  // An access in flight at a tx reset waits for the end of the sweep.
+  // An access in flight at a tx reset waits for the end of the sweep. A CAPTURE is taken again after
+  // it and holds the bridge through the retake's replay window as well.
   function automatic void hold_access(int frame_end);
-    busy_segments.push_back('{start_cycle: frame_end, end_cycle: planned_rise_by + hs_max, value: 1'b0, force_unsure: 1'b1});
-    refusal_windows.push_back('{start_cycle: frame_end, end_cycle: planned_rise_by + hs_max, value: 1'b0, force_unsure: 1'b1});
+    held_window = last_access_window;
+    busy_segments.push_back('{start_cycle: frame_end, end_cycle: planned_rise_by + hs_max + held_window, value: 1'b0,
+                              force_unsure: 1'b1});
+    refusal_windows.push_back('{start_cycle: frame_end, end_cycle: planned_rise_by + hs_max + held_window, value: 1'b0,
+                                force_unsure: 1'b1});
   endfunction
 
   task automatic wait_tx_reset_done();
@@ -1524,6 +1533,7 @@ module txffe_tb;
     busy = segment_value(busy_segments, busy_initial, d0, d1);
     if (busy == SURE_HIGH) return REFUSE;
     if (segment_value(refusal_windows, 1'b0, d0, d1) != SURE_LOW) return EITHER;
+    if (d0 <= window_refuse_until) return REFUSE;
     if (ready == SURE_HIGH && d0 > accept_idle_after) return ACCEPT;
     return EITHER;
   endfunction
@@ -1532,25 +1542,37 @@ module txffe_tb;
     if (busy_count < 16'(COUNT_MAX)) busy_count++;
   endfunction
 
-  // an accepted tx-bound frame holds the bridge
-  function automatic void occupy_bridge(int start, int frame_end, bit sure);
+  // An accepted tx-bound frame holds the bridge, and a CAPTURE holds it for the ring cycles of its
+  // replay window after the handshake as well, which move both bounds of the handshake's end. A frame
+  // behind a surely accepted capture needs that many idle cycles more than the one that the handshake
+  // needs with every synchronizer on its first edge, so one with fewer is refused at any tx_clk.
+  // Bounds count from d0, the third cycle of the frame.
+  function automatic void occupy_bridge(int start, int frame_end, bit sure, int window);
     if (hs_min > 0 && sure) begin
       busy_segments.push_back('{start_cycle: start + 2, end_cycle: frame_end + 1, value: 1'b1, force_unsure: 1'b0});
-      busy_segments.push_back('{start_cycle: frame_end + hs_min + 1, end_cycle: frame_end + hs_max, value: 1'b0, force_unsure: 1'b0});
+      busy_segments.push_back('{start_cycle: frame_end + hs_min + window + 1, end_cycle: frame_end + hs_max + window,
+                                value: 1'b0, force_unsure: 1'b0});
     end else begin
-      busy_segments.push_back('{start_cycle: start + 2, end_cycle: frame_end + hs_max, value: 1'b0, force_unsure: 1'b1});
+      busy_segments.push_back('{start_cycle: start + 2, end_cycle: frame_end + hs_max + window, value: 1'b0,
+                                force_unsure: 1'b1});
     end
     last_access_end = frame_end;
-    if (frame_end + hs_max >= planned_assert_ring && start <= planned_rise_by) hold_access(frame_end);
-    if (tx_period > 1.0) accept_idle_after = frame_end + hs_max;
-    else if (accept_idle_after < frame_end + late_spacing()) accept_idle_after = frame_end + late_spacing();
+    last_access_window = window;
+    if (frame_end + hs_max + window >= planned_assert_ring && start <= planned_rise_by) hold_access(frame_end);
+    if (tx_period > 1.0) accept_idle_after = frame_end + hs_max + window;
+    else if (accept_idle_after < frame_end + late_spacing() + window) accept_idle_after = frame_end + late_spacing() + window;
+    if (sure && window > 0) window_refuse_until = frame_end + 3 + window;
   endfunction
 
   // At 1.0 GHz a tx-bound frame after four idle cycles finds the bridge idle, and one after fewer does
-  // only when every synchronizer has resolved on the first edge.
+  // only when every synchronizer has resolved on the first edge. A frame after n idle cycles has its
+  // d0 in cycle frame_end + 3 + n, so one idle cycle is enough with the delay off.
   function automatic int late_spacing();
-    return late_on() ? 6 : 0;
+    return late_on() ? 6 : 3;
   endfunction
+
+  // A CAPTURE keeps the bridge busy this many ring cycles after its handshake is idle.
+  localparam int CAPTURE_WINDOW = 4;
 
   // TX REGISTER MODEL
   bit uniform_open;                      // an accumulator fed by a uniform stream, resolved by capture
@@ -1772,14 +1794,14 @@ module txffe_tb;
       status_mask = 8'hFC;
       busy_unresolved++;
       busy_count_known = 1'b0;
-      occupy_bridge(start, frame_end, 1'b0);
+      occupy_bridge(start, frame_end, 1'b0, (command == CMD_CAPTURE) ? CAPTURE_WINDOW : 0);
       if (command == CMD_CAPTURE) begin
         capture_effect(32'd0, 1'b0, start, frame_end);
         done_segments.push_back('{start_cycle: start, end_cycle: frame_end + hs_max, value: 1'b1, force_unsure: 1'b1});
       end
       return;
     end
-    occupy_bridge(start, frame_end, 1'b1);
+    occupy_bridge(start, frame_end, 1'b1, (command == CMD_CAPTURE) ? CAPTURE_WINDOW : 0);
     if (command == CMD_CAPTURE && power_checking && visible_lane(address) >= 0 && is_acc_register(address))
       capture_reads.push_back(8'(address - ADDR_ACC_BASE));
     if (command == CMD_CAPTURE) begin
@@ -3346,7 +3368,7 @@ module txffe_tb;
       ring_capture(address, value);
     end
 
-    // frames at the minimum spacing are all accepted
+    // frames at the minimum spacing, refused only inside a capture's replay window
     /*verilator unroll_disable*/
     for (int i = 0; i < 24; i++) begin
       lane = random_below(STREAM_TEST, LANES);
@@ -3365,6 +3387,7 @@ module txffe_tb;
     ring_read(ADDR_CAPTURE_DATA, value);
     ring_read(ADDR_STATUS, value);
     if (late_on()) close_pairs();
+    capture_pairs();
 
     // a frame with no idle cycle before it belongs to the one in front and is never parsed
     first_value = random_word32();
@@ -3545,6 +3568,54 @@ module txffe_tb;
       capture_check(address, {25'd0, staged_taps[lane].pre2});
     end
     $display("close pairs: %0d of 24 writes one to three idle cycles behind another refused", refused);
+    ring_write(ADDR_BUSY_COUNT, 32'd0);
+  endtask
+
+  // Writes one to eight idle cycles behind a CAPTURE of the same register. Up to four meet its replay
+  // window and must be refused. From five on an accepted write must be applied, and a refusal needs a
+  // synchronizer resolved late and fewer than eight idle cycles.
+  task automatic capture_pairs();
+    byte_queue_t answer;
+    bit [31:0] second;
+    bit [15:0] address;
+    bit [7:0] status;
+    int start;
+    int lane;
+    int idle;
+    int late_before;
+    int late_at_decision;
+    int refused;
+    int sure_idle;
+    refused = 0;
+    sure_idle = 4 + CAPTURE_WINDOW;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2 * sure_idle; i++) begin
+      idle = 1 + i % sure_idle;
+      lane = random_below(STREAM_TEST, LANES);
+      address = lane_address(lane, REG_TAP_PRE2);
+      second = random_word32();
+      wait_ring_idle();
+      wait_ring(hs_max);
+      ring_post(CMD_CAPTURE, address, random_word32());
+      late_before = late_bridge_changes();
+      ring_burst(request(7'd0, CMD_WRITE, address, second), idle, FLAG_NO_MODEL | FLAG_ANY_STATUS, start);
+      while (rcyc < start + 4) @(negedge ring_clk);
+      late_at_decision = late_bridge_changes();
+      wait_answer(start, answer);
+      status = answer_status(answer);
+      resolve_acceptance(status);
+      if (status == STATUS_ACCEPTED) staged_taps[lane].pre2 = second[6:0];
+      else refused++;
+      if (status == STATUS_ACCEPTED && idle <= CAPTURE_WINDOW)
+        mismatch($sformatf("a write %0d idle cycles behind a CAPTURE was accepted inside its replay window", idle));
+      if (status != STATUS_ACCEPTED && idle > CAPTURE_WINDOW && (late_at_decision == late_before || idle >= sure_idle))
+        mismatch($sformatf("a write %0d idle cycles behind a CAPTURE got status %02h, %0s", idle, status,
+                           (idle >= sure_idle) ? "though its replay window has surely closed"
+                                               : "though no synchronizer resolved late"));
+      capture_check(address, {25'd0, staged_taps[lane].pre2});
+    end
+    $display("capture pairs: %0d of %0d writes one to %0d idle cycles behind a CAPTURE refused", refused, 2 * sure_idle,
+             sure_idle);
     ring_write(ADDR_BUSY_COUNT, 32'd0);
   endtask
 
@@ -5093,6 +5164,7 @@ module txffe_tb;
     capture_land_from = 0;
     capture_land_by = 0;
     accept_idle_after = -1;
+    window_refuse_until = -NEVER;
     ready_segments.delete();
     busy_segments.delete();
     done_segments.delete();
@@ -5102,6 +5174,8 @@ module txffe_tb;
     planned_assert_ring = -NEVER;
     planned_rise_by = -NEVER;
     last_access_end = -NEVER;
+    last_access_window = 0;
+    held_window = 0;
     ready_initial = 1'b0;
     busy_initial = 1'b0;
     done_initial = 1'b0;
