@@ -99,6 +99,19 @@ specification for either resolution:
   synchronizer has resolved late. Captures, withdrawn writes, every register after a sweep and
   every Busy that the specification makes certain are held as with the delay off.
 
+A ``CAPTURE`` holds ``bridge_busy`` high for its replay window, 4 ring cycles after its handshake is
+idle. The window counts ``ring_clk`` cycles, so the model moves both bounds of the handshake's end,
+and each spacing above, by 4 cycles. At 1.0 GHz a tx-bound frame behind an accepted capture must be
+accepted after five idle cycles with the delay off and after eight with it on. With four idle cycles
+or fewer it must be refused with Busy at any ``tx_clk`` period, and with five to seven it may be
+refused only after a synchronizer has resolved late. A capture held through a tx reset keeps the
+bridge busy 4 cycles past the bench's bound for its retake. ``ring`` sends a write one to eight idle
+cycles behind a capture of the same register, twice at each spacing. On a copy of the RTL whose
+``bridge_busy`` leaves out the window, ``ring`` fails with the delay off and on. With it off the
+first failing line is ``ring_out_data is 01, expected 02 under mask ff (byte 1 of the burst from
+ring cycle 5955)``, a write one idle cycle behind a capture, and the pairs with one to four idle
+cycles fail with ``a write 1 idle cycles behind a CAPTURE was accepted inside its replay window``.
+
 Sign-off's design check rejects any ``bind`` in the files of the design's bench, so the file is
 not in ``design.json`` and sign-off never builds it into its bench, gate-level or mutant runs.
 ``make`` builds one binary with it for three lists of runs:
@@ -242,7 +255,8 @@ pair of measurements gave 65.4 s before and 60.5 s after.
      - 3.0
    * - ``ring``
      - Every command, error, runt, long frame, hop count and frame spacing, and ``REVISION``
-       read and written. With the delay, writes one to three idle cycles behind another
+       read and written. Writes one to eight idle cycles behind a ``CAPTURE``. With the delay,
+       writes one to three idle cycles behind another
      - zeros
      - 5.2
      - 6.8
