@@ -4,19 +4,19 @@ txffe,bench_lane_symbols_per_cycle,32
 txffe,bench_latency_cycles,7
 txffe,bench_workload_from_ns,6781
 txffe,bench_workload_to_ns,9781
-txffe,cell_area_um2,3428.06
+txffe,cell_area_um2,3447.97
 txffe,core_area_um2,70381.2
 txffe,die_area_um2,72424.9
 txffe,excepted_endpoints,364
 txffe,exceptions,18
-txffe,hold_slack_ns,0.004637
+txffe,hold_slack_ns,0.005262
 txffe,max_delays_ns,1
 txffe,period_ns,1
-txffe,power_mw,118.706
-txffe,setup_slack_ns,0.019236
-txffe,synth_cells,14027
-txffe,timed_endpoints,22252
-txffe,wire_length_um,245734
+txffe,power_mw,119.446
+txffe,setup_slack_ns,0.043869
+txffe,synth_cells,14048
+txffe,timed_endpoints,22260
+txffe,wire_length_um,249335
 txffe_eco,bench_cycles,12656
 txffe_eco,bench_lane_symbols_per_cycle,32
 txffe_eco,bench_latency_cycles,7
@@ -47,7 +47,7 @@ txffe_tile,excepted_endpoints,0
 txffe_tile,exceptions,2
 txffe_tile,hold_slack_ns,0.011486
 txffe_tile,period_ns,1
-txffe_tile,power_mw,5.75211
+txffe_tile,power_mw,5.78509
 txffe_tile,setup_slack_ns,0.125183
 txffe_tile,synth_cells,11750
 txffe_tile,timed_endpoints,7196
