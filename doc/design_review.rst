@@ -448,15 +448,15 @@ for either resolution. H8 and H9 came from the proof of revision 2.1's fix (run 
        it needs ``u_flush_sync`` to resolve late; from 9 cycles on (``tx_clk`` below about
        11 MHz) it needs no late resolution.
      - serious
-     - Revision 2.1, a metal-only ECO of the top (ECO notes): a flush ends only on an echo
-       that the ring half has seen low since the release, and is lowered and raised again
-       while a stale echo is high. Six spare cells of the ring cluster. Revision 2.0 keeps the
-       integration notes' usage rules.
-     - ``make formal-bridge-fix`` (owner property proved at every fixed ratio of 1 to 13, run
-       r64); ``make formal-bridge-faults`` still fails on revision 2.0. Bench run
-       ``test=reset_withdraw +triple_reset`` in ``make bench-long``, which fails on release 2.0
-       with no late resolution at 113.7 and 126.1 ns and passes on revision 2.1
-       (``make bench-long-eco``), and the ECO sign-off's fault ``eco_unfixed``.
+     - Revision 2.1, a metal-only ECO of the top (ECO notes), and the RTL of revision 2.2: a
+       flush ends only on an echo that the ring half has seen low since the release, and is
+       lowered and raised again while a stale echo is high. Revision 2.0 keeps the integration
+       notes' usage rules.
+     - ``make formal-bridge-fix`` (owner property proved at every fixed ratio of 1 to 13, runs
+       r64 and r67); ``make formal-bridge-faults`` fails on revision 2.0's flush. Bench run
+       ``test=reset_withdraw +triple_reset`` in ``make bench-long``, which fails with revision
+       2.0's flush with no late resolution at 113.7 and 126.1 ns, and sign-off's fault
+       ``tests/faults/flush_on_old_echo.patch``.
    * - H7
      - Power-up with ``tx_clk`` at 11 to 12 ``ring_clk`` cycles a period. The only ``tx_clk``
        edge inside the power-up flush resolves late, and the flush ends on the power-up value
@@ -467,23 +467,23 @@ for either resolution. H8 and H9 came from the proof of revision 2.1's fix (run 
        From 11 cycles on it needs no late resolution, because the whole ring reset and flush
        can lie between two ``tx_clk`` edges.
      - serious
-     - Revision 2.1, the same ECO as H6: the power-up value of the echo ends no flush.
+     - Revisions 2.1 and 2.2, the same fix as H6: the power-up value of the echo ends no flush.
      - ``make formal-bridge-fix`` (property proved at 1, 5, 7, 11 and 13 ``ring_clk`` cycles a
        period and with ``tx_clk`` 9 and 10 times faster, run r64; open at 9 in the make
-       target after 40 minutes); ``make formal-bridge-faults`` still fails on revision 2.0.
-       The bench does not reproduce it: a replayed ``CAPTURE`` changes nothing at the ports.
+       target after 40 minutes); ``make formal-bridge-faults`` still fails on revision 2.0's
+       flush. The bench does not reproduce it.
    * - H8
      - The fix of H6 and H7 takes one more echo round trip where the echo is still high at the
        release, the usual case at 1.0 GHz. A ``STATUS`` read from cycle r + 1 then shows
        ``bridge_busy`` 1 and a tx-bound frame from r + 1 to r + 9 can be refused, where
        revision 2.0 was idle from r + 6.
      - minor
-     - The specification gives revision 2.1's bounds: at most 18 ``ring_clk`` and then 10
+     - The specification gives the fix's bounds: at most 18 ``ring_clk`` and then 10
        ``tx_clk`` cycles after the end of cycle r + 1, and at 1.0 GHz idle from r + 14 and a
-       frame from r + 1 refused.
+       frame up to r + 6 refused.
      - ``make formal-bridge-fix`` (flush length proved at every fixed ratio and at any steady
-       ratio, one cycle less fails, run r64); ``eco/tb_bounds.patch`` in the bench runs
-       ``test=reset_ring`` and ``test=reset_withdraw`` of the ECO's copy.
+       ratio, one cycle less fails, run r64); the bench's flush bounds in
+       ``test=reset_ring`` and ``test=reset_withdraw``.
    * - H9
      - A write in flight at a tx reset whose sweep ends as ``ring_rst_n`` falls, with
        ``tx_clk`` faster than ``ring_clk``: the tx half replays it, the replay is not

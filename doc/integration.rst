@@ -649,39 +649,24 @@ reset, and the rule that the ring reset must start before the tx reset ends at p
 Release 1.2 itself, whose top carries a functional ECO of release 1.1's layout, is built and
 handed off from its own commit, 8b6c614.
 
-Revision 2.1
+Revision 2.2
 ~~~~~~~~~~~~
 
-Revision 2.1 is revision 2.0 with one metal-only change of the top, and ``make signoff`` and
-``make handoff`` hand off its top (``build/eco/txffe``) beside release 2.0's tile. On a chip
-whose base layers carry revision 2.0, it is a change of these masks alone:
+Revision 2.2 is a new layout of the top from revised RTL, beside release 2.0's tile, which is
+unchanged. ``make signoff`` and ``make handoff`` build and hand off both levels. Every mask of
+the top changes, and its outline, every pin shape, position and layer, and the DAC pin order
+are those of release 1.2, as ``make check-pins-top`` holds the abstract to. At the ports it
+differs from revision 2.1 only in what the Interface specification gives for it:
 
-.. list-table::
-   :header-rows: 1
+* ``REVISION`` reads ``8'h22``.
+* A ``CAPTURE`` in flight at a tx reset is taken again after the sweep and returns the value
+  read then, and ``STATUS.bridge_busy`` stays high through a ``CAPTURE``'s replay window, so a
+  tx-bound frame that follows a ``CAPTURE`` needs four idle cycles more (Interface
+  specification, Bridge).
+* The flush after a ring reset is revision 2.1's, now in the RTL.
 
-   * - Item
-     - Revision 2.1
-   * - Layers changed
-     - M1, M2, M3, M4 and M5 and the vias V1 to V4 between them, in 12 nets at the ring node
-       near the west end of the top (``spare_ring_0`` and revision bit 0, within x = 55 to 80 um and
-       y = 52 to 76 um). V5 and every layer above it, every cell, the fill and the tile are
-       unchanged.
-   * - Spare cells used
-     - ``spare_ring_0_dffhqnx1_0``, ``spare_ring_0_invx1_0``, ``spare_ring_0_aoi21xp5_0``,
-       ``spare_ring_0_or2x2_0``, ``spare_ring_0_invx1_1``, ``spare_ring_0_and2x2_0`` and
-       ``spare_revision_0_tiehi``. They leave the spare table, which is
-       ``doc/spare_cells_2_1.csv`` for revision 2.1.
-   * - ``REVISION``
-     - ``8'h21``. Bit 0 is driven by ``spare_revision_0_tiehi``, and the released
-       ``TIELOx1`` of bit 0 stands beside it with its output open, as the opposite tie for a
-       later change.
-   * - Function
-     - The flush after a ring reset ends only on an echo seen low since the release (design
-       review H6, H7). It takes longer where the echo is still high at the release, so the
-       bridge reads busy for longer after a ring reset (Interface specification, Ring reset).
-
-The spare ring cluster keeps 15 cells, 3 of them flops. Its spare inputs stay on
-``spare_ring_0_low``. The pins, outline, abstract and DAC pin order are those of revision 2.0.
+The spare cells stand where the new placement put them, in ``doc/spare_cells.csv``. Revision
+2.1's metal change and its spare table (ECO notes) apply to release 2.0's top alone.
 
 .. list-table::
    :header-rows: 1
