@@ -201,8 +201,8 @@ formal:
 	sby -f -d build/formal/cover formal/adapt_engine.sby cover
 
 # The ring bridge for either resolution of every synchronizer, each property set on its own
-# (up to 20 minutes each, so make -j4 runs four at once), outside CI. The clocks keep fixed
-# frequencies, and BRIDGE_CLOCKS=free also lets them stop or change frequency.
+# (up to 20 minutes each), outside CI. The clocks keep fixed frequencies, and
+# BRIDGE_CLOCKS=free also lets them stop or change frequency.
 BRIDGE_CLOCKS ?= steady
 BRIDGE_PROPERTIES := applied owner withdrawn capture replay ghost
 BRIDGE_TASKS := $(addsuffix $(if $(filter free,$(BRIDGE_CLOCKS)),,_steady),$(BRIDGE_PROPERTIES)) cover
@@ -211,35 +211,56 @@ BRIDGE_TASKS := $(addsuffix $(if $(filter free,$(BRIDGE_CLOCKS)),,_steady),$(BRI
 # changes, up to an hour each.
 BRIDGE_RULE_TASKS := rules_steady rules_slow5 rules_slow7 rules_slow9 rules_slow11 rules_slow13 rules_free
 
-# Every property, and the flush length, on a copy of the RTL with the bridge fix of eco/ applied, at
-# fixed ratios of either clock to the other and at any steady ratio, up to 40 minutes each.
-BRIDGE_FIX_CHECKS := applied owner withdrawn capture replay ghost flush
+# Every property of the RTL, the flush length, and the capture taken again after a tx reset with
+# the bound on its landing, at fixed ratios of either clock to the other and at any steady ratio,
+# up to 40 minutes each. Run at most three at once (make -j3).
+BRIDGE_FIX_CHECKS := retake applied owner withdrawn capture replay ghost flush landing
 BRIDGE_FIX_CLOCKS := slow1 slow5 slow7 slow9 slow11 slow13 steady fast9 fast10
 BRIDGE_FIX_TASKS := $(foreach check,$(BRIDGE_FIX_CHECKS),$(addprefix fix_$(check)_,$(BRIDGE_FIX_CLOCKS)))
+BRIDGE_RETAKE_TASKS := $(addprefix fix_retake_,$(BRIDGE_FIX_CLOCKS)) $(addprefix fix_landing_,$(BRIDGE_FIX_CLOCKS))
+
+# A bounded search of the retake property to 48 steps with 1 to 2 ring_clk cycles a tx_clk cycle,
+# five past revision 2.1's counterexample. PDR was slow to find that one, and the search proves
+# nothing beyond its depth.
+BRIDGE_RETAKE_SEARCH_TASKS := search_retake_slow1
 
 # The flush bounds one cycle short of those proved, each expected to fail within a minute, the bound
-# at 10 tx_clk cycles a ring_clk cycle, and the released RTL's flush length under the same count.
+# at 10 tx_clk cycles a ring_clk cycle, and revision 2.0's flush length under the same count.
 BRIDGE_FLUSH_BOUND_TASKS := fix_flush_steady_17_10 fix_flush_steady_18_9 fix_flush_fast10_13_0 fix_flush_fast10_12_0 \
   release_flush_steady_10_8 release_flush_fast10_5_0 release_flush_fast10_4_0
 
-# The two faults of the RTL at fixed slow ratios, each expected to fail in a few minutes.
+# The two faults of revision 2.0's flush at fixed slow ratios, each expected to fail in a few
+# minutes, and the capture of revision 2.1, which keeps a value read before a tx reset.
 BRIDGE_FAULT_TASKS := owner_slow ghost_slow
-BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS) $(BRIDGE_FIX_TASKS) $(BRIDGE_FLUSH_BOUND_TASKS) $(BRIDGE_FAULT_TASKS)
+BRIDGE_RETAKE_FAULT_TASKS := capture21_retake_slow1 capture21_retake_slow1_written
+BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS) $(BRIDGE_FIX_TASKS) $(BRIDGE_RETAKE_SEARCH_TASKS) \
+  $(BRIDGE_FLUSH_BOUND_TASKS) $(BRIDGE_FAULT_TASKS) $(BRIDGE_RETAKE_FAULT_TASKS)
 
-.PHONY: formal-bridge formal-bridge-rules formal-bridge-fix formal-bridge-flush-bounds formal-bridge-faults $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
+.PHONY: formal-bridge formal-bridge-rules formal-bridge-fix formal-bridge-retake formal-bridge-retake-search formal-bridge-flush-bounds \
+  formal-bridge-faults formal-bridge-retake-fault $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
 formal-bridge: $(addprefix formal-bridge-,$(BRIDGE_TASKS))
 formal-bridge-faults: $(addprefix formal-bridge-,$(BRIDGE_FAULT_TASKS))
+formal-bridge-retake-fault: $(addprefix formal-bridge-,$(BRIDGE_RETAKE_FAULT_TASKS))
 formal-bridge-rules: $(addprefix formal-bridge-,$(BRIDGE_RULE_TASKS))
 formal-bridge-fix: $(addprefix formal-bridge-,$(BRIDGE_FIX_TASKS))
+formal-bridge-retake: $(addprefix formal-bridge-,$(BRIDGE_RETAKE_TASKS))
+formal-bridge-retake-search: $(addprefix formal-bridge-,$(BRIDGE_RETAKE_SEARCH_TASKS))
 formal-bridge-flush-bounds: $(addprefix formal-bridge-,$(BRIDGE_FLUSH_BOUND_TASKS))
 
-$(addprefix formal-bridge-,$(BRIDGE_FIX_TASKS) $(filter fix_%,$(BRIDGE_FLUSH_BOUND_TASKS))): build/formal/eco/rtl/bridge_ring.sv
+# REVERTED COPIES
+# The fault demonstrations read a copy of bridge_ring.sv taken back by a patch of formal/.
+BRIDGE_REVERTS := revision_2_0_flush revision_2_1_capture
 
-build/formal/eco/rtl/bridge_ring.sv: $(wildcard rtl/*.sv) eco/bridge_flush.patch
-	rm -rf build/formal/eco
-	mkdir -p build/formal/eco
-	cp -r rtl build/formal/eco/
-	patch -d build/formal/eco -p1 < eco/bridge_flush.patch
+$(addprefix formal-bridge-,$(BRIDGE_FAULT_TASKS) $(filter release_%,$(BRIDGE_FLUSH_BOUND_TASKS))): \
+  build/formal/revision_2_0_flush/bridge_ring.sv
+$(addprefix formal-bridge-,$(BRIDGE_RETAKE_FAULT_TASKS)): build/formal/revision_2_1_capture/bridge_ring.sv
+
+$(foreach revert,$(BRIDGE_REVERTS),build/formal/$(revert)/bridge_ring.sv): build/formal/%/bridge_ring.sv: \
+  rtl/bridge_ring.sv formal/%.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp rtl/bridge_ring.sv $@
+	patch --no-backup-if-mismatch $@ < formal/$*.patch
 
 $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS)): formal-bridge-%:
 	sby -f -d build/formal/bridge_$* formal/bridge.sby $*

@@ -10,7 +10,11 @@ module bridge_formal #(
   parameter int SPACING_TX = 8,        // of a ring reset to the next assertion of ring_rst_n
   parameter int POWER_UP_TX = 4,       // tx_clk edges with tx_rst_n low before ring_rst_n is first released
   parameter int FLUSH_RING = 18,       // ring_clk and then tx_clk edges, counted as the spacing is,
-  parameter int FLUSH_TX = 10          // within which the flush after a ring reset is over
+  parameter int FLUSH_TX = 10,         // within which the flush after a ring reset is over
+  parameter int RETAKE_RING = 4,       // ring_clk, then tx_clk, then ring_clk edges after the sweep
+  parameter int RETAKE_TX = 13,        // within which a capture taken again has landed
+  parameter int RETAKE_LAND = 4,
+  parameter bit RETAKE_WRITTEN = 0     // the watched capture finds the register written
 ) (
   // A clock input is high in each proof step that holds one of its rising edges.
   input logic tx_clk,
@@ -825,13 +829,19 @@ module bridge_formal #(
 
   // (7) FLUSH LENGTH
   // Counted like the ring reset spacing. The flush's part of bridge_busy is what remains with the
-  // access and handshake terms masked, so that the same check reads the released RTL too.
+  // access and handshake terms masked, so that the same check reads revision 2.0's flush too.
+  // The term of a capture taken again is masked only here, because the copy with revision 2.1's
+  // capture has no such register.
   logic [4:0] flush_ring_q = '0;
   logic [4:0] flush_tx_q = '0;
   logic       flush_busy;
 
-  assign flush_busy = bridge_busy & ~u_bridge_ring.pending_q & ~u_bridge_ring.request_q
-                      & ~u_bridge_ring.acknowledge_sync;
+  if (CHECK == 7) begin : g_flush_busy
+    assign flush_busy = bridge_busy & ~u_bridge_ring.pending_q & ~u_bridge_ring.request_q
+                        & ~u_bridge_ring.acknowledge_sync & ~u_bridge_ring.retake_q;
+  end else begin : g_no_flush_busy
+    assign flush_busy = 1'b0;
+  end
 
   always_ff @(posedge step_clk) begin
     if (!ring_rst_n) begin
@@ -855,6 +865,147 @@ module bridge_formal #(
     end
   end
 
+  // (8) CAPTURE TAKEN AGAIN AFTER A TX RESET, AND (9) ITS LANDING IN TIME
+  // The window of the watched access as the specification defines it, kept apart from the
+  // bridge's own: open from acceptance until 4 ring_clk edges have found its handshake idle and
+  // tx_ready seen high. An edge on which the bridge holds another access counts as idle.
+  logic       watch_capture_q = 1'b0;
+  logic [1:0] window_idle_q = '0;
+  logic       window_closed_q = 1'b0;
+  logic       watch_busy;
+
+  assign watch_busy = is_watched_request && (u_bridge_ring.request_q || u_bridge_ring.acknowledge_sync);
+
+  always_ff @(posedge step_clk) begin
+    if (watch_accept && !started_q) begin
+      watch_capture_q <= !frame_write;
+    end
+    if (watch_load) begin
+      window_idle_q <= '0;
+      window_closed_q <= 1'b0;
+    end else if (ring_clk && loaded_q && !window_closed_q) begin
+      if (watch_busy || !tx_ready_sync) begin
+        window_idle_q <= '0;
+      end else if (window_idle_q == 2'd3) begin
+        window_closed_q <= 1'b1;
+      end else begin
+        window_idle_q <= window_idle_q + 2'd1;
+      end
+    end
+  end
+
+  // Armed at each assertion of tx_rst_n while the watched capture is in flight, and due when its
+  // window is still open three tx_clk edges and then four ring_clk edges later. A second tx reset
+  // arms the check again from its own assertion. One during the sweep keeps tx_ready low, so the
+  // ring's view of it carries over; one after the sweep starts that view again.
+  logic       retake_in_flight;
+  logic       retake_armed_q = 1'b0;
+  logic       retake_due_q = 1'b0;
+  logic [1:0] retake_fall_tx_q;
+  logic [2:0] retake_fall_ring_q;
+  logic       retake_cleared_q;     // the tx reset has reached the bridge
+  logic       retake_swept_q;       // and its sweep has ended
+  logic       retake_low_q = 1'b0;  // the ring has seen tx_ready low with the capture loaded
+  logic       retake_stale_q;       // capture_done seen without the value read after the sweep
+  logic       retake_landed_q;
+  logic       retake_read_q;        // a capture has read the register since the sweep
+  logic [7:0] retake_value_q;
+  logic [2:0] retake_ring_q;        // liveness count after the sweep
+  logic [4:0] retake_tx_q;
+  logic [2:0] retake_land_q;
+  logic       retake_value_ok;
+  logic       retake_checked;
+  logic       retake_late;
+
+  // For a trace whose stale value differs from the one read after the sweep.
+  always_comb begin
+    if (RETAKE_WRITTEN && watch_accept) begin
+      assume (lane_register_q != 8'd0);
+    end
+  end
+
+  assign retake_in_flight = (pending_q || started_q || watch_accept) && !ring_reset_q && ring_rst_n
+                            && (!loaded_q || !window_closed_q) && (watch_accept ? !frame_write : watch_capture_q);
+  assign retake_value_ok = retake_read_q && capture_data == 32'(retake_value_q);
+
+  // capture_done is checked once the ring has seen tx_ready low, or after the sweep once the
+  // capture is loaded. Before its last byte it still belongs to the access before.
+  assign retake_checked = retake_low_q || (retake_swept_q && loaded_q);
+  assign retake_late = retake_ring_q == 3'(RETAKE_RING) && retake_tx_q == 5'(RETAKE_TX)
+                       && retake_land_q == 3'(RETAKE_LAND);
+
+  always_ff @(posedge step_clk) begin
+    if (tx_fall) begin
+      retake_armed_q <= retake_in_flight;
+      retake_due_q <= 1'b0;
+      retake_fall_tx_q <= tx_clk ? 2'd1 : 2'd0;
+      retake_fall_ring_q <= '0;
+      retake_cleared_q <= 1'b0;
+      retake_swept_q <= 1'b0;
+      retake_low_q <= retake_low_q && !retake_swept_q && retake_in_flight;
+      retake_stale_q <= 1'b0;
+      retake_landed_q <= 1'b0;
+      retake_read_q <= 1'b0;
+      retake_ring_q <= '0;
+      retake_tx_q <= '0;
+      retake_land_q <= '0;
+    end else if (retake_armed_q) begin
+      if (tx_clk && retake_fall_tx_q != 2'd3) begin
+        retake_fall_tx_q <= retake_fall_tx_q + 2'd1;
+      end
+      if (ring_clk && retake_fall_tx_q == 2'd3 && retake_fall_ring_q != 3'd4) begin
+        retake_fall_ring_q <= retake_fall_ring_q + 3'd1;
+      end
+      if (retake_fall_ring_q == 3'd4 && !retake_due_q) begin
+        retake_due_q <= !loaded_q || !window_closed_q;
+        retake_armed_q <= !loaded_q || !window_closed_q;
+      end
+      if (!ring_rst_n || ring_reset_q || !(pending_q || started_q)) begin
+        retake_armed_q <= 1'b0;
+      end
+      if (!tx_reset_n) begin
+        retake_cleared_q <= 1'b1;
+      end
+      if (retake_cleared_q && tx_reset_n && tx_ready) begin
+        retake_swept_q <= 1'b1;
+      end
+      if (ring_clk && loaded_q && !tx_ready_sync) begin
+        retake_low_q <= 1'b1;
+      end
+      if (retake_swept_q && tx_clk && lane_hit_q && !lane_write_q) begin
+        retake_read_q <= 1'b1;
+        retake_value_q <= lane_register_q;
+      end
+      if (!retake_landed_q && capture_done && retake_checked) begin
+        retake_stale_q <= retake_stale_q || !retake_value_ok;
+        retake_landed_q <= retake_value_ok && retake_swept_q;
+      end
+      if (retake_swept_q) begin
+        if (ring_clk && retake_ring_q != 3'(RETAKE_RING)) begin
+          retake_ring_q <= retake_ring_q + 3'd1;
+        end
+        if (tx_clk && retake_ring_q == 3'(RETAKE_RING) && retake_tx_q != 5'(RETAKE_TX)) begin
+          retake_tx_q <= retake_tx_q + 5'd1;
+        end
+        if (ring_clk && retake_tx_q == 5'(RETAKE_TX) && retake_land_q != 3'(RETAKE_LAND)) begin
+          retake_land_q <= retake_land_q + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (retake_armed_q && retake_due_q) begin
+      if (CHECK == 0 || CHECK == 8) begin
+        retake_capture_after_sweep: assert (!retake_stale_q && !(!retake_landed_q && capture_done && retake_checked
+                                                                 && !retake_value_ok));
+      end
+      if ((CHECK == 0 || CHECK == 9) && retake_late) begin
+        retake_landed_in_time: assert (retake_landed_q || (capture_done && retake_value_ok));
+      end
+    end
+  end
+
   // REACHED CASES
   always_comb begin
     if (CHECK == 0) begin
@@ -864,6 +1015,7 @@ module bridge_formal #(
       cover (withdrawn_q && later_swept_q && tx_ready);
       cover (replay_armed_q && replay_due_q && replay_hit_q);
       cover (watch_complete && tx_reset_q && !ring_reset_q && hits_q == 2'd2);
+      cover (retake_armed_q && retake_due_q && retake_low_q && retake_landed_q);
     end
   end
 

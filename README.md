@@ -250,9 +250,12 @@ command, which is the project's sign-off.
 - The accumulator proof, outside CI: `make formal`
 - The twelve main runs with late synchronizer resolution: `make bench-late`; longer sweeps:
   `make bench-long`
-- The bridge proof, outside CI: `make formal-bridge`; its two faults: `make formal-bridge-faults`;
-  under the usage rules: `make formal-bridge-rules`; on revision 2.1's fix:
-  `make formal-bridge-fix`, and its flush bounds one cycle short: `make formal-bridge-flush-bounds`
+- The bridge proof, outside CI: `make formal-bridge`; under the usage rules:
+  `make formal-bridge-rules`; every property by clock ratio: `make formal-bridge-fix`, of which
+  the capture taken again after a tx reset: `make formal-bridge-retake`; the flush bounds one
+  cycle short: `make formal-bridge-flush-bounds`; the faults on copies taken back to revision
+  2.0's flush and to revision 2.1's capture: `make formal-bridge-faults` and
+  `make formal-bridge-retake-fault`
 - Revision 2.1's ECO: the patched copy `make eco-source`, its bench `make bench-eco`,
   `bench-late-eco`, `bench-long-eco`, the layout `make gds-metal-eco-top`, its equivalence
   proof `make equivalence-eco`, and its spare table `make spare-table-eco`
