@@ -746,3 +746,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,428.1 (top), 1,823.7 (tile)
      - 52.07%, 58.61%
      - 4c55672
+   * - r67
+     - top
+     - bridge proof on revision 2.2: the make targets read rtl/ and take revision 2.0's flush and revision 2.1's capture back by patches of formal/; the new retake property fails on revision 2.1 (steps 43 and 63) and stays open on revision 2.2 (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1839f92
