@@ -289,7 +289,9 @@ A ``tx_rst_n`` alone does the following:
   tx-bound frames are answered Busy and counted in ``BUSY_COUNT``. An access that was in flight
   is applied after the sweep, possibly a second time, which is harmless because every tx-bound
   access is idempotent. A ``CAPTURE`` that was in flight is taken again after the sweep, and
-  ``CAPTURE_DATA`` then holds the value read after it.
+  ``CAPTURE_DATA`` then holds the value read after it. Until the ring has seen the reset,
+  ``capture_done`` can read 1 with the value from before it, so software reads
+  ``CAPTURE_DATA`` once ``STATUS`` reads ``capture_done`` 1 and ``bridge_busy`` 0.
 
 A ``ring_rst_n`` alone does the following:
 
