@@ -377,6 +377,32 @@ for either resolution. H8 and H9 came from the proof of revision 2.1's fix (run 
      - minor
      - The plan now states about 26 um along rows and columns, measured on the layout.
      - Spare table of the integration notes.
+   * - H10
+     - A ``CAPTURE`` that the ring half completes just before it sees ``tx_ready`` low at a tx
+       reset. The tx half replays it after the sweep, but a replay returns nothing to the
+       ring, so ``CAPTURE_DATA`` keeps the value read before the reset with ``capture_done``
+       set, though the register has been cleared (revisions 2.0 and 2.1, at 1.0 GHz and at
+       slower ``tx_clk``, for lane and engine registers and accumulators).
+     - serious
+     - Revision 2.2: the ring half notes a retake when it sees ``tx_ready`` low while a held
+       ``CAPTURE``'s replay window is open, clears ``capture_done``, raises the request again
+       once it sees ``tx_ready`` high, and lands only a completion seen with ``tx_ready`` high.
+     - Bench ``test=reset_capture`` (a main run, and five sweeps in ``make bench-long``), which
+       fails on revision 2.1; sign-off's fault ``tests/faults/capture_not_retaken.patch``;
+       property 8 of the bridge proof fails on revision 2.1 (run r67) and is undecided on
+       revision 2.2.
+   * - H11
+     - With H10's retake alone, a tx-bound frame accepted after the capture's handshake but
+       inside its replay window loads over the held fields. A tx reset that the ring sees
+       after that load re-issues the other access, and the capture never lands
+       (``capture_done`` 0, ``CAPTURE_DATA`` stale), or lands stale when the other access is a
+       ``WRITE`` loaded before the ring saw the reset.
+     - serious
+     - ``STATUS.bridge_busy`` also covers a ``CAPTURE``'s replay window, so no other access is
+       accepted while a tx reset can still call for the retake. A frame that follows a
+       ``CAPTURE`` needs four idle cycles more.
+     - Bench ``test=ring`` (capture pairs at one to eight idle cycles), which fails on a copy
+       without the window in ``bridge_busy``; property 9 of the bridge proof fails on that copy.
    * - G8
      - Non-scan spare flops off the chains broke the specification's scan rule and the chain
        check, which allowed only the reset synchronizers off the chains.
