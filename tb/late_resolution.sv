@@ -29,7 +29,7 @@ module sync_late_resolution
   // unchanged in this process.
   always @(posedge clk) begin
     late = 1'b0;
-    if (enabled && d != first_q && !late_q) begin
+    if (enabled && !txffe_tb.late_paused && d != first_q && !late_q) begin
       stream += SPLITMIX_STEP;
       late = late_pick(stream);
     end

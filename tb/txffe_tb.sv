@@ -51,6 +51,7 @@ module txffe_tb;
   int hs_min;                            // ring cycles a handshake surely stays busy
   int hs_max;                            // ring cycles by which it has surely ended
   int capture_min;                       // ring cycles before a capture can land
+  localparam int REPLAY_WINDOW = 4;      // ring cycles from the handshake's return to idle to the window's close
   int watchdog_ns;
   int error_limit;                       // mismatches printed
   bit trace_ring;
@@ -387,6 +388,9 @@ module txffe_tb;
   int planned_assert_ring;               // the last tx reset planned, in ring cycles
   int planned_rise_by;
   int last_access_end;                   // last byte of the last tx-bound frame that may be in flight
+  bit last_access_capture;               // that frame is a CAPTURE, which the ring takes again after a tx reset
+  int hold_until;                        // a held CAPTURE may keep the bridge busy up to this ring cycle
+  int planned_rise_from;                 // the first ring cycle that may see tx_ready rise after the last tx reset
   bit ready_initial;
   bit busy_initial;
   bit done_initial;
@@ -406,6 +410,7 @@ module txffe_tb;
   localparam int LATE_KINDS = 8;
   bit late_requested;
   int late_bound_count = 0;              // counted by the binds before the bench starts
+  bit late_paused = 1'b0;                // the binds take every change on its first edge while set
   int late_changes [LATE_KINDS];
   int late_ring_cycle [LATE_KINDS];      // ring cycle of the last late change
   bit late_value [LATE_KINDS];           // the value that it held back
@@ -1085,6 +1090,13 @@ module txffe_tb;
   // TX RESET
   int tx_assert_ring;
 
+  // A reset queued here is planned when the current one is released.
+  typedef struct packed {
+    int at;
+    int length;
+  } tx_reset_t;
+  tx_reset_t tx_reset_queue [$];
+
   function automatic void control_tx_reset();
     if (cyc == tx_reset_at) begin
       tx_rst_n = 1'b0;
@@ -1093,6 +1105,13 @@ module txffe_tb;
     if (cyc == tx_reset_at + tx_reset_length) begin
       tx_rst_n = 1'b1;
       tx_reset_released();
+      if (tx_reset_queue.size() > 0) begin
+        tx_reset_at = tx_reset_queue[0].at;
+        tx_reset_length = tx_reset_queue[0].length;
+        void'(tx_reset_queue.pop_front());
+        if (tx_reset_at <= cyc) bench_fault($sformatf("a queued tx reset for tx cycle %0d comes too late", tx_reset_at));
+        plan_tx_reset(tx_reset_at, tx_reset_length);
+      end
     end
     port_reset[cyc % POWER_LOG] = !tx_rst_n;
   endfunction
@@ -1164,6 +1183,7 @@ module txffe_tb;
     int fall;
     int rise_from;
     int rise_by;
+    int window;
     // The ring sees tx_ready low at most 3 tx cycles and 4 ring cycles after tx_rst_n falls.
     assert_ring = ring_of_tx(at) - 1;
     fall = ring_of_tx(at) + 4 + int'($ceil(3.0 * tx_period / RING_PERIOD));
@@ -1174,15 +1194,26 @@ module txffe_tb;
     seen_segments.push_back('{start_cycle: assert_ring, end_cycle: fall, value: 1'b1, force_unsure: 1'b0});
     refusal_windows.push_back('{start_cycle: assert_ring, end_cycle: rise_by, value: 1'b0, force_unsure: 1'b1});
     planned_assert_ring = assert_ring;
+    planned_rise_from = rise_from;
     planned_rise_by = rise_by;
-    if (last_access_end + hs_max >= assert_ring) hold_access(last_access_end);
+    // A CAPTURE is taken again while its replay window is open, and again at a reset during that retake.
+    window = last_access_capture ? REPLAY_WINDOW + 1 : 0;
+    if (last_access_end + hs_max + window >= assert_ring || (last_access_capture && assert_ring <= hold_until))
+      hold_access(last_access_end);
     tx_low_from = fall + 1;
   endfunction
 
-  // An access in flight at a tx reset waits for the end of the sweep.
+  // An access in flight at a tx reset waits for the end of the sweep. A CAPTURE lands only once it has
+  // been taken again after the sweep, with the value that its register holds then.
   function automatic void hold_access(int frame_end);
     busy_segments.push_back('{start_cycle: frame_end, end_cycle: planned_rise_by + hs_max, value: 1'b0, force_unsure: 1'b1});
     refusal_windows.push_back('{start_cycle: frame_end, end_cycle: planned_rise_by + hs_max, value: 1'b0, force_unsure: 1'b1});
+    if (last_access_capture) begin
+      done_segments.push_back('{start_cycle: frame_end, end_cycle: planned_rise_by + hs_max, value: 1'b1, force_unsure: 1'b1});
+      capture_new_known = 1'b0;
+      capture_land_by = planned_rise_by + hs_max;
+      hold_until = planned_rise_by + hs_max + REPLAY_WINDOW + 1;
+    end
   endfunction
 
   task automatic wait_tx_reset_done();
@@ -1541,7 +1572,9 @@ module txffe_tb;
       busy_segments.push_back('{start_cycle: start + 2, end_cycle: frame_end + hs_max, value: 1'b0, force_unsure: 1'b1});
     end
     last_access_end = frame_end;
-    if (frame_end + hs_max >= planned_assert_ring && start <= planned_rise_by) hold_access(frame_end);
+    if (frame_end + hs_max + (last_access_capture ? REPLAY_WINDOW + 1 : 0) >= planned_assert_ring
+        && start <= planned_rise_by)
+      hold_access(frame_end);
     if (tx_period > 1.0) accept_idle_after = frame_end + hs_max;
     else if (accept_idle_after < frame_end + late_spacing()) accept_idle_after = frame_end + late_spacing();
   endfunction
@@ -1772,14 +1805,14 @@ module txffe_tb;
       status_mask = 8'hFC;
       busy_unresolved++;
       busy_count_known = 1'b0;
-      occupy_bridge(start, frame_end, 1'b0);
       if (command == CMD_CAPTURE) begin
         capture_effect(32'd0, 1'b0, start, frame_end);
         done_segments.push_back('{start_cycle: start, end_cycle: frame_end + hs_max, value: 1'b1, force_unsure: 1'b1});
       end
+      last_access_capture = command == CMD_CAPTURE;
+      occupy_bridge(start, frame_end, 1'b0);
       return;
     end
-    occupy_bridge(start, frame_end, 1'b1);
     if (command == CMD_CAPTURE && power_checking && visible_lane(address) >= 0 && is_acc_register(address))
       capture_reads.push_back(8'(address - ADDR_ACC_BASE));
     if (command == CMD_CAPTURE) begin
@@ -1789,6 +1822,10 @@ module txffe_tb;
     end else if ((flags & FLAG_NO_MODEL) == 0) begin
       tx_write_effect(address, data, tx_of_ring(start), deadline_of(frame_end));
     end
+
+    // A hold at a tx reset planned already leaves a capture open, so it comes after its effect.
+    last_access_capture = command == CMD_CAPTURE;
+    occupy_bridge(start, frame_end, 1'b1);
   endfunction
 
   // FRAME BUILDER
@@ -4873,6 +4910,565 @@ module txffe_tb;
     end
   endtask
 
+  // TEST: CAPTURE IN FLIGHT AT A TX RESET
+  // A CAPTURE of a register that holds another value than the sweep leaves in it, then a tx reset whose
+  // fall is stepped in tx cycles from the edge that takes the capture's last byte to past the close of
+  // its replay window. A capture in flight is taken again after the sweep and returns the register's
+  // value then. In the window's last 3 tx and 4 ring cycles either value is right, and after the
+  // window has closed the capture is complete and keeps the value read before the reset.
+  localparam int CAPTURE_KINDS = 6;
+  localparam int KIND_TAP_PRE2 = 0;
+  localparam int KIND_TAP_MAIN = 1;
+  localparam int KIND_PB_START = 2;
+  localparam int KIND_ADAPT_CTRL = 3;
+  localparam int KIND_DROP_COUNT = 4;
+  localparam int KIND_ACC = 5;
+  localparam int ZONE_IN_FLIGHT = 0;
+  localparam int ZONE_EITHER = 1;
+  localparam int ZONE_CLOSED = 2;
+  localparam int CAPTURE_FLAGS = FLAG_NO_MODEL | FLAG_ANY_STATUS | FLAG_EXACT_START;
+
+  // The four crossings of a handshake each pass a two-flop synchronizer, which takes a change on the
+  // second destination edge after it at the earliest, so the ring half cannot see the handshake idle
+  // before the edge that ends cycle L+4.
+  localparam int IDLE_EARLIEST = 4;
+
+  int capture_failures;
+  int capture_rounds;
+  int zone_rounds [3];
+  int fresh_outcomes;
+  int stale_outcomes;
+  real last_fresh_ns;                    // latest fall that gave the value after the sweep, in this sweep
+  real first_stale_ns;                   // earliest fall that kept the value from before the reset
+  int idle_low [int];                    // ring edges after the last byte, by kind and phase
+  int idle_high [int];
+  int phase_cycles;                      // ring cycles after which ring and tx edges repeat their phase
+  int phase_list [$];
+  bit trace_capture;
+
+  function automatic bit [15:0] kind_address(int kind, int lane, int entry);
+    case (kind)
+      KIND_TAP_PRE2: return lane_address(lane, REG_TAP_PRE2);
+      KIND_TAP_MAIN: return lane_address(lane, REG_TAP_MAIN);
+      KIND_PB_START: return lane_address(lane, REG_PB_START);
+      KIND_ADAPT_CTRL: return ADDR_ADAPT_CTRL;
+      KIND_DROP_COUNT: return ADDR_BC_DROP_COUNT;
+      default: return acc_address(lane, entry);
+    endcase
+  endfunction
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_TAP_PRE2: return "TAP_PRE2";
+      KIND_TAP_MAIN: return "TAP_MAIN";
+      KIND_PB_START: return "PB_START";
+      KIND_ADAPT_CTRL: return "ADAPT_CTRL";
+      KIND_DROP_COUNT: return "BC_DROP_COUNT";
+      default: return "ACC";
+    endcase
+  endfunction
+
+  function automatic int greatest_divisor(int a, int b);
+    int rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // Late resolution can end a handshake one destination cycle later at each of its four crossings.
+  function automatic real late_handshake_ns();
+    if (!late_on()) return 0.0;
+    return RING_PERIOD * (2.0 + 2.0 * $ceil(tx_period / RING_PERIOD));
+  endfunction
+
+  // the first start from which a frame's last byte falls in the given phase
+  function automatic int phase_start(int phase);
+    int start;
+    start = ring_next_slot + ring_stream.size() + 3 + int'($ceil(tx_period / RING_PERIOD));
+    while ((start + 7) % phase_cycles != phase) start++;
+    return start;
+  endfunction
+
+  task automatic wait_burst(input int id, output int start);
+    while (burst_started[id % BURSTS] < 0) @(negedge ring_clk);
+    start = burst_started[id % BURSTS];
+  endtask
+
+  // The tx edges repeat their phase against the ring edges after the least common multiple of the periods.
+  task automatic measure_phase_cycles();
+    real first;
+    int period_ps;
+    @(negedge tx_clk);
+    first = $realtime;
+    @(negedge tx_clk);
+    period_ps = int'($rtoi(($realtime - first) * 1000.0 + 0.5));
+    phase_cycles = period_ps / greatest_divisor(period_ps, int'($rtoi(RING_PERIOD * 1000.0)));
+    if (phase_cycles > 4000)
+      bench_fault($sformatf("tx_clk of %0d ps repeats its phase only every %0d ring cycles", period_ps, phase_cycles));
+  endtask
+
+  // Gives the register a value other than the one that the sweep leaves, and returns it.
+  task automatic load_capture_value(input int kind, input int lane, input int entry, output bit [31:0] value);
+    bit known;
+    int drops;
+    case (kind)
+      KIND_TAP_PRE2: ring_post(CMD_WRITE, kind_address(kind, lane, entry), 32'(random_range(STREAM_TEST, 1, 127)));
+      KIND_TAP_MAIN: ring_post(CMD_WRITE, kind_address(kind, lane, entry), 32'(random_range(STREAM_TEST, 33, 127)));
+      KIND_PB_START: ring_post(CMD_WRITE, kind_address(kind, lane, entry), 32'(random_range(STREAM_TEST, 1, 255)));
+      KIND_ADAPT_CTRL: ring_post(CMD_WRITE, ADDR_ADAPT_CTRL, 32'd1);
+      KIND_DROP_COUNT: begin
+        if (adapt_register) bench_fault("updates meant to be dropped are sent with adaptation on");
+        drops = random_range(STREAM_TEST, 1, 6);
+        /*verilator unroll_disable*/
+        for (int i = 0; i < drops; i++)
+          bc_timed.push_back('{at: cyc + 20 + 3 * i, data: update_word(random_below(STREAM_TEST, LANES),
+                                                                     random_below(STREAM_TEST, ENTRIES),
+                                                                     random_below(STREAM_TEST, 2) != 0,
+                                                                     random_range(STREAM_TEST, 1, 127))});
+        while (bc_timed.size() > 0) @(negedge tx_clk);
+      end
+      default: set_accumulator(lane, entry, visible_accumulator());
+    endcase
+    wait_settled();
+    value = tx_register_value(kind_address(kind, lane, entry), known);
+    if (!known) bench_fault($sformatf("the bench does not know %0s before its capture", kind_name(kind)));
+  endtask
+
+  // A CAPTURE whose last byte comes in cycle L of the phase, and a second one from cycle L+gap, which is
+  // accepted only if the bridge is idle in cycle L+gap+4, where its status byte is decided.
+  task automatic probe_handshake(input bit [15:0] address, input int phase, input int gap, output bit accepted);
+    byte_queue_t answer;
+    bit [31:0] value;
+    int start;
+    int capture_id;
+    int probe_id;
+    int capture_start;
+    int probe_start;
+    wait_ring_idle();
+    poll_status(1, 1'b0, "the bridge idle before a handshake probe", value);
+    wait_ring(REPLAY_WINDOW + 2);
+    start = phase_start(phase);
+    capture_id = post_burst(request(7'd0, CMD_CAPTURE, address, 32'd0), 1, CAPTURE_FLAGS, start);
+    probe_id = post_burst(request(7'd0, CMD_CAPTURE, address, 32'd0), 1, CAPTURE_FLAGS, start + 7 + gap);
+    wait_burst(capture_id, capture_start);
+    wait_burst(probe_id, probe_start);
+    wait_answer(capture_start, answer);
+    resolve_acceptance(answer_status(answer));
+    if (answer_status(answer) != STATUS_ACCEPTED)
+      mismatch($sformatf("capture of %04h with the bridge idle got status %02h", address, answer_status(answer)));
+    wait_answer(probe_start, answer);
+    resolve_acceptance(answer_status(answer));
+    accepted = answer_status(answer) == STATUS_ACCEPTED;
+  endtask
+
+  // The edge on which the handshake of a capture returns to idle, with every synchronizer on its first
+  // edge: the first probe gap that is accepted, found by doubling from the gap of the last kind
+  // calibrated at this phase, then trying the gap below and halving.
+  int phase_gap [int];
+
+  task automatic calibrate_handshake(int kind, int lane, int phase);
+    bit [31:0] value;
+    bit [15:0] address;
+    bit accepted;
+    int key;
+    int refused_gap;
+    int accepted_gap;
+    int gap;
+    key = kind * 65536 + phase;
+    if (idle_low.exists(key)) return;
+    address = kind_address(kind, lane, 0);
+    late_paused = 1'b1;
+    refused_gap = 1;
+    accepted_gap = 0;
+    gap = phase_gap.exists(phase) ? phase_gap[phase] : 2;
+    while (accepted_gap == 0) begin
+      probe_handshake(address, phase, gap, accepted);
+      if (accepted) begin
+        accepted_gap = gap;
+      end else begin
+        refused_gap = gap;
+        gap = 2 * gap - 1;
+        if (gap > hs_max + 8) begin
+          mismatch($sformatf("no capture of %04h was accepted within %0d ring cycles of another's last byte", address, gap));
+          accepted_gap = gap;
+        end
+      end
+    end
+    if (accepted_gap - refused_gap > 1) begin
+      probe_handshake(address, phase, accepted_gap - 1, accepted);
+      if (accepted) accepted_gap--;
+      else refused_gap = accepted_gap - 1;
+    end
+    while (accepted_gap - refused_gap > 1) begin
+      gap = (accepted_gap + refused_gap) / 2;
+      probe_handshake(address, phase, gap, accepted);
+      if (accepted) accepted_gap = gap;
+      else refused_gap = gap;
+    end
+    wait_ring_idle();
+    poll_status(1, 1'b0, "the bridge idle after the probes", value);
+    late_paused = 1'b0;
+    phase_gap[phase] = accepted_gap;
+    idle_high[key] = accepted_gap + 3;
+    idle_low[key] = (refused_gap >= 2) ? accepted_gap + 3 : IDLE_EARLIEST;
+    $display("capture: period %0.1f ns, %0s, phase %0d of %0d: the handshake is idle from the edge ending cycle L+%0d%0s",
+             tx_period, kind_name(kind), phase, phase_cycles, idle_high[key],
+             (idle_low[key] < idle_high[key]) ? $sformatf(" or L+%0d", idle_low[key]) : "");
+  endtask
+
+  // The reads of one round, STATUS then CAPTURE_DATA, in the ring cycles in which the node takes them.
+  bit [3:0] round_status [$];
+  bit [31:0] round_data [$];
+  int round_sample [$];
+
+  // STATUS and CAPTURE_DATA in turn behind the capture, one pair queued ahead, until STATUS shows tx_ready
+  // 1 and the bridge idle after the last sweep. The pair behind that one must agree with it.
+  task automatic poll_capture(input int capture_id, input int first_assert, output bit [7:0] capture_status,
+                              output int first_low, output bit [3:0] final_status, output bit [31:0] final_data);
+    byte_queue_t answer;
+    bit [31:0] status;
+    bit [31:0] data;
+    int status_id;
+    int data_id;
+    int next_status_id;
+    int next_data_id;
+    int start;
+    bit stop;
+    round_status.delete();
+    round_data.delete();
+    round_sample.delete();
+    first_low = -1;
+    status_id = post_burst(request(7'd0, CMD_READ, ADDR_STATUS, 32'd0), 1, 0, -1);
+    data_id = post_burst(request(7'd0, CMD_READ, ADDR_CAPTURE_DATA, 32'd0), 1, 0, -1);
+    wait_burst(capture_id, start);
+    wait_answer(start, answer);
+    capture_status = answer_status(answer);
+    resolve_acceptance(capture_status);
+    stop = 1'b0;
+    while (!stop) begin
+      next_status_id = post_burst(request(7'd0, CMD_READ, ADDR_STATUS, 32'd0), 1, 0, -1);
+      next_data_id = post_burst(request(7'd0, CMD_READ, ADDR_CAPTURE_DATA, 32'd0), 1, 0, -1);
+      wait_burst(status_id, start);
+      wait_answer(start, answer);
+      status = answer_data(answer);
+      round_sample.push_back(start + 6);
+      wait_burst(data_id, start);
+      wait_answer(start, answer);
+      data = answer_data(answer);
+      round_status.push_back(status[3:0]);
+      round_data.push_back(data);
+      if (!status[0] && round_sample[$] >= first_assert && first_low < 0) first_low = round_status.size() - 1;
+      stop = first_low >= 0 && status[0] && !status[1] && round_sample[$] >= planned_rise_from
+          && tx_reset_queue.size() == 0 && !tx_in_reset;
+      if (!stop && rcyc > planned_rise_by + hs_max + 400) begin
+        mismatch("STATUS never showed tx_ready 1 with the bridge idle after the sweep");
+        stop = 1'b1;
+      end
+      status_id = next_status_id;
+      data_id = next_data_id;
+    end
+    final_status = status[3:0];
+    final_data = data;
+    wait_burst(status_id, start);
+    wait_answer(start, answer);
+    status = answer_data(answer);
+    wait_burst(data_id, start);
+    wait_answer(start, answer);
+    data = answer_data(answer);
+    if (status[2:0] !== 3'b101 || data !== final_data)
+      mismatch($sformatf("the reads behind the last gave STATUS %h and CAPTURE_DATA %08h, expected capture_done 1, the bridge idle, tx_ready 1 and %08h",
+                         status[3:0], data, final_data));
+  endtask
+
+  // The reads of a round that is to end with the value after the sweep: once STATUS has shown tx_ready 0,
+  // the capture lands only after the sweep, and the bridge stays busy until it has. In a round that kept
+  // the value from before the reset, the capture had landed before it and capture_done never fell.
+  // Returns 1 at the first read that breaks this.
+  function automatic bit capture_reads_fail(int first_low, bit fresh_outcome, bit [31:0] fresh, bit [31:0] stale,
+                                            string head);
+    int first_done;
+    first_done = -1;
+    /*verilator unroll_disable*/
+    foreach (round_status[k]) begin
+      if (round_status[k][2] && first_done < 0) first_done = k;
+      if (fresh_outcome && k > first_low && round_status[k][2] && round_data[k] != fresh) begin
+        mismatch($sformatf("%0s: STATUS from ring cycle %0d showed capture_done 1 after tx_ready 0, and CAPTURE_DATA then read %08h, not the value after the sweep %08h",
+                           head, round_sample[k] - 6, round_data[k], fresh));
+        return 1'b1;
+      end
+      if (fresh_outcome && k > first_low && !round_status[k][1] && !round_status[k][2]) begin
+        mismatch($sformatf("%0s: STATUS from ring cycle %0d showed the bridge idle with capture_done 0 after tx_ready 0",
+                           head, round_sample[k] - 6));
+        return 1'b1;
+      end
+      if (!fresh_outcome && first_done >= 0 && (!round_status[k][2] || round_data[k] != stale)) begin
+        mismatch($sformatf("%0s: STATUS from ring cycle %0d showed capture_done %b and CAPTURE_DATA %08h, after the capture had landed with %08h",
+                           head, round_sample[k] - 6, round_status[k][2], round_data[k], stale));
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // One round: tx_rst_n falls on the tx edge fall_index edges after the first one at or after the edge that
+  // takes the capture's last byte. With second_after above 0, another tx reset comes second_after tx
+  // cycles after the first one ends.
+  task automatic capture_round(input int kind, input int lane, input int phase, input int fall_index,
+                               input int second_after, output int zone, output real fall_ns);
+    bit [31:0] stale;
+    bit [31:0] fresh;
+    bit [31:0] value;
+    bit [31:0] final_data;
+    bit [3:0] final_status;
+    bit [7:0] capture_status;
+    bit [15:0] address;
+    bit known;
+    bit fresh_outcome;
+    bit failed;
+    int entry;
+    int key;
+    int start;
+    int last_byte;
+    int capture_id;
+    int tx_edge;
+    int edges;
+    int at;
+    int length;
+    int first_assert;
+    int first_low;
+    real last_byte_time;
+    real edge_time;
+    real fall_time;
+    real in_flight_before;
+    real closed_from;
+    string head;
+    entry = random_below(STREAM_TEST, ENTRIES);
+    address = kind_address(kind, lane, entry);
+    key = kind * 65536 + phase;
+    load_capture_value(kind, lane, entry, stale);
+
+    // At 1.0 GHz the write's handshake has surely ended 10 ring cycles after its last byte.
+    if (tx_period > 1.0) poll_status(1, 1'b0, "the bridge idle before the capture", value);
+    wait_ring(REPLAY_WINDOW + 2);
+    wait_ring_idle();
+
+    // The last byte comes on the edge ending cycle L, half a ring period after this falling edge. The tx
+    // reset is planned before the capture is queued, so that the reads behind it are modelled with it.
+    start = phase_start(phase);
+    last_byte = start + 7;
+    last_byte_time = $realtime + RING_PERIOD * (0.5 + real'(last_byte - rcyc));
+    @(negedge tx_clk);
+    tx_edge = cyc;
+    edge_time = $realtime;
+    edges = int'($ceil((last_byte_time - edge_time) / tx_period - 1.0e-6));
+    if (edges < 1) bench_fault("the tx reset of a capture round is planned too late");
+    at = tx_edge + edges + fall_index;
+    fall_time = edge_time + real'(edges + fall_index) * tx_period;
+    fall_ns = fall_time - last_byte_time;
+    length = random_range(STREAM_TEST, 8, 10);
+    set_tx_reset(at, length);
+    first_assert = planned_assert_ring;
+    if (second_after > 0) tx_reset_queue.push_back('{at: at + length + second_after, length: 8});
+
+    // The window may close 4 ring cycles after the handshake's idle edge, and the ring sees tx_ready
+    // low up to 3 tx and 4 ring cycles after the fall.
+    in_flight_before = last_byte_time + RING_PERIOD * real'(idle_low[key]) - 3.0 * tx_period;
+    closed_from = last_byte_time + RING_PERIOD * real'(idle_high[key] + REPLAY_WINDOW) + late_handshake_ns();
+    zone = (fall_time < in_flight_before) ? ZONE_IN_FLIGHT : (fall_time < closed_from) ? ZONE_EITHER : ZONE_CLOSED;
+    head = $sformatf("capture of %04h (%0s) at %0.1f ns from ring cycle %0d, tx_rst_n falling %0.1f ns after its last byte%0s",
+                     address, kind_name(kind), tx_period, start, fall_ns,
+                     (second_after > 0) ? $sformatf(" and again %0d tx cycles after the end of that reset", second_after) : "");
+
+    capture_id = post_burst(request(7'd0, CMD_CAPTURE, address, 32'd0), 1, CAPTURE_FLAGS, start);
+    poll_capture(capture_id, first_assert, capture_status, first_low, final_status, final_data);
+    if (capture_status != STATUS_ACCEPTED)
+      mismatch($sformatf("%0s: the capture got status %02h with the bridge idle", head, capture_status));
+    if (first_low < 0) bench_fault($sformatf("%0s: no STATUS read saw tx_ready 0", head));
+
+    // the value after the sweep, and the reads against the outcome
+    fresh = tx_register_value(address, known);
+    if (!known || fresh == stale) bench_fault($sformatf("%0s: the value after the sweep is not known apart", head));
+    fresh_outcome = final_data == fresh;
+    capture_rounds++;
+    zone_rounds[zone]++;
+    if (fresh_outcome) begin
+      fresh_outcomes++;
+      if (fall_ns > last_fresh_ns) last_fresh_ns = fall_ns;
+    end else if (final_data == stale) begin
+      stale_outcomes++;
+      if (fall_ns < first_stale_ns) first_stale_ns = fall_ns;
+    end
+    failed = 1'b0;
+    if (!final_status[2]) begin
+      failed = 1'b1;
+      mismatch($sformatf("%0s: capture_done 0 with the bridge idle after the sweep", head));
+    end
+    if (zone == ZONE_IN_FLIGHT && !fresh_outcome) begin
+      failed = 1'b1;
+      mismatch($sformatf("%0s, in flight: CAPTURE_DATA %08h after the sweep, expected %08h, the register's value then (%08h before)",
+                         head, final_data, fresh, stale));
+    end else if (zone == ZONE_CLOSED && final_data != stale) begin
+      failed = 1'b1;
+      mismatch($sformatf("%0s, after its window closed: CAPTURE_DATA %08h after the sweep, expected %08h, the value before the reset",
+                         head, final_data, stale));
+    end else if (zone == ZONE_EITHER && !fresh_outcome && final_data != stale) begin
+      failed = 1'b1;
+      mismatch($sformatf("%0s: CAPTURE_DATA %08h after the sweep, neither %08h before the reset nor %08h after",
+                         head, final_data, stale, fresh));
+    end
+    if (capture_reads_fail(first_low, fresh_outcome || zone == ZONE_IN_FLIGHT, fresh, stale, head)) failed = 1'b1;
+    if (failed) capture_failures++;
+    if (trace_capture)
+      $display("capture: %0s: %0s, CAPTURE_DATA %08h (%0s), %0d read pairs", head,
+               (zone == ZONE_IN_FLIGHT) ? "in flight" : (zone == ZONE_EITHER) ? "either" : "window closed", final_data,
+               fresh_outcome ? "after the sweep" : (final_data == stale) ? "before the reset" : "neither",
+               round_status.size());
+  endtask
+
+  // the next register and lane to capture
+  function automatic void next_capture_kind(inout int kind, inout int lane);
+    kind = (kind + 1) % CAPTURE_KINDS;
+    if (kind == 0) lane = (lane + 5) % LANES;
+  endfunction
+
+  // Falls from the last byte to past the latest close of the window, every kind calibrated at each phase.
+  task automatic capture_sweep(input int stride, input int phase_count, input bit every_kind, inout int kind,
+                               inout int lane);
+    int zone;
+    int failures_before;
+    int rounds_before;
+    int zones_before [3];
+    int key;
+    int kinds;
+    int phase;
+    bit taken;
+    real fall_ns;
+    real last_ns;
+    measure_phase_cycles();
+    idle_low.delete();
+    idle_high.delete();
+    phase_gap.delete();
+    phase_list.delete();
+    if (phase_cycles == 1 || phase_count <= 0) phase_list.push_back(0);
+    /*verilator unroll_disable*/
+    while (phase_list.size() < phase_count && phase_list.size() < phase_cycles) begin
+      phase = random_below(STREAM_TEST, phase_cycles);
+      taken = 1'b0;
+      /*verilator unroll_disable*/
+      foreach (phase_list[p]) if (phase_list[p] == phase) taken = 1'b1;
+      if (!taken) phase_list.push_back(phase);
+    end
+    /*verilator unroll_disable*/
+    foreach (phase_list[p]) begin
+      last_ns = 0.0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < CAPTURE_KINDS; k++) begin
+        calibrate_handshake(k, lane, phase_list[p]);
+        key = k * 65536 + phase_list[p];
+        if (RING_PERIOD * real'(idle_high[key] + REPLAY_WINDOW) > last_ns)
+          last_ns = RING_PERIOD * real'(idle_high[key] + REPLAY_WINDOW);
+      end
+      last_ns = last_ns + late_handshake_ns() + ((tx_period > 10.0) ? 2.0 * tx_period : 20.0);
+      kinds = every_kind ? CAPTURE_KINDS : 1;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < kinds; k++) begin
+        failures_before = capture_failures;
+        rounds_before = capture_rounds;
+        zones_before = zone_rounds;
+        last_fresh_ns = -1.0;
+        first_stale_ns = 1.0e9;
+        /*verilator unroll_disable*/
+        for (int fall = 0; real'(fall) * tx_period <= last_ns; fall += stride) begin
+          capture_round(kind, lane, phase_list[p], fall, 0, zone, fall_ns);
+          if (!every_kind) next_capture_kind(kind, lane);
+        end
+        $display("capture: period %0.1f ns, phase %0d of %0d, %0s, %0d rounds (tx_rst_n falling from the last byte to %0.1f ns after it, every %0d tx cycles): %0d in flight, %0d in the window's last cycles, %0d after it; %0s, %0s; %0d failures",
+                 tx_period, phase_list[p], phase_cycles, every_kind ? kind_name(kind) : "every kind in turn",
+                 capture_rounds - rounds_before, last_ns, stride, zone_rounds[ZONE_IN_FLIGHT] - zones_before[ZONE_IN_FLIGHT],
+                 zone_rounds[ZONE_EITHER] - zones_before[ZONE_EITHER], zone_rounds[ZONE_CLOSED] - zones_before[ZONE_CLOSED],
+                 (last_fresh_ns >= 0.0) ? $sformatf("the value after the sweep up to a fall at %0.1f ns", last_fresh_ns)
+                                        : "never the value after the sweep",
+                 (first_stale_ns < 1.0e9) ? $sformatf("the value before the reset from %0.1f ns", first_stale_ns)
+                                          : "never the value before the reset",
+                 capture_failures - failures_before);
+        if (every_kind) next_capture_kind(kind, lane);
+      end
+    end
+  endtask
+
+  // A first tx reset while the capture is surely in flight, and a second one from the first cycle after
+  // it to past the retake after the sweep, every given number of tx cycles or at a few points.
+  task automatic second_reset_sweep(input int stride, inout int kind, inout int lane);
+    int offsets [$];
+    int zone;
+    int key;
+    int fall;
+    int failures_before;
+    int rounds_before;
+    int last_offset;
+    real fall_ns;
+    last_offset = SWEEP_END + RELEASE_DELAY + int'($ceil(RING_PERIOD * real'(hs_max + 8) / tx_period));
+    if (stride > 0) begin
+      /*verilator unroll_disable*/
+      for (int offset = 1; offset <= last_offset; offset += stride) offsets.push_back(offset);
+    end else begin
+      offsets = {1, SWEEP_END, SWEEP_END + int'($ceil(60.0 / tx_period))};
+    end
+    failures_before = capture_failures;
+    rounds_before = capture_rounds;
+    /*verilator unroll_disable*/
+    foreach (offsets[i]) begin
+      calibrate_handshake(kind, lane, phase_list[0]);
+      key = kind * 65536 + phase_list[0];
+      fall = int'($floor((RING_PERIOD * real'(idle_low[key]) - 3.0 * tx_period) / tx_period)) - 2;
+      if (fall < 0) fall = 0;
+      capture_round(kind, lane, phase_list[0], fall, offsets[i], zone, fall_ns);
+      if (zone != ZONE_IN_FLIGHT) bench_fault("the first tx reset of a two-reset round may miss the capture in flight");
+      next_capture_kind(kind, lane);
+    end
+    $display("capture: period %0.1f ns, %0d rounds with a second tx reset from 1 to %0d tx cycles after the first %0s, %0d failures",
+             tx_period, capture_rounds - rounds_before, offsets[$],
+             (stride > 0) ? $sformatf("every %0d", stride) : "at three points", capture_failures - failures_before);
+  endtask
+
+  task automatic test_reset_capture();
+    real periods [$];
+    string period_list;
+    int fall_stride;
+    int phase_count;
+    int second_stride;
+    int kind;
+    int lane;
+    bit every_kind;
+    if ($value$plusargs("tx_periods=%s", period_list)) periods = period_values(period_list);
+    else periods = {tx_period};
+    if (!$value$plusargs("fall_stride=%d", fall_stride)) fall_stride = 1;
+    if (!$value$plusargs("phases=%d", phase_count)) phase_count = 2;
+    if (!$value$plusargs("second_stride=%d", second_stride)) second_stride = 0;
+    every_kind = $test$plusargs("every_kind");
+    trace_capture = $test$plusargs("trace_capture");
+    set_tx_period(periods[0]);
+    start_up(8, 8);
+
+    // the reported case comes first: TAP_PRE2 of lane 7
+    kind = KIND_TAP_PRE2;
+    lane = 7;
+    /*verilator unroll_disable*/
+    foreach (periods[p]) begin
+      wait_settled();
+      set_tx_period(periods[p]);
+      wait_tx(4);
+      capture_sweep(fall_stride, phase_count, every_kind, kind, lane);
+      if (!$test$plusargs("single_only")) second_reset_sweep(second_stride, kind, lane);
+    end
+    $display("capture: %0d rounds, %0d in flight, %0d in the window's last cycles, %0d after it; %0d gave the value after the sweep, %0d the value before the reset; %0d failures",
+             capture_rounds, zone_rounds[ZONE_IN_FLIGHT], zone_rounds[ZONE_EITHER], zone_rounds[ZONE_CLOSED],
+             fresh_outcomes, stale_outcomes, capture_failures);
+  endtask
+
   // TEST: POWER INTENT
   // Needs the monitors of the power run, which record the register files' ports and the tiles'
   // clock gates. Updates and captures read their file, forwarded ones and sets do not, and the
@@ -5102,6 +5698,10 @@ module txffe_tb;
     planned_assert_ring = -NEVER;
     planned_rise_by = -NEVER;
     last_access_end = -NEVER;
+    last_access_capture = 1'b0;
+    hold_until = -NEVER;
+    planned_rise_from = -NEVER;
+    tx_reset_queue.delete();
     ready_initial = 1'b0;
     busy_initial = 1'b0;
     done_initial = 1'b0;
@@ -5152,6 +5752,17 @@ module txffe_tb;
     reset_drops = 0;
     withdraw_failures = 0;
     withdraw_rounds = 0;
+    capture_failures = 0;
+    capture_rounds = 0;
+    zone_rounds = '{0, 0, 0};
+    fresh_outcomes = 0;
+    stale_outcomes = 0;
+    idle_low.delete();
+    idle_high.delete();
+    phase_gap.delete();
+    phase_cycles = 1;
+    phase_list.delete();
+    trace_capture = 1'b0;
     sweep_probes.delete();
     probe_from = NEVER;
     probe_to = -NEVER;
@@ -5302,6 +5913,14 @@ module txffe_tb;
 
   initial begin
     wait (settings_ready);
+    if (test_name == "reset_capture") begin
+      test_reset_capture();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
     if (test_name == "power") begin
       test_power();
       test_done = 1'b1;
@@ -5339,7 +5958,7 @@ module txffe_tb;
     // Counting BUSY_COUNT to its limit takes 65,535 frames of nine ring cycles, about 6 ms.
     if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) begin
       if (test_name == "busy_saturate") watchdog_ns = 12_000_000;
-      else if (test_name == "reset_withdraw") watchdog_ns = 1_500_000_000;
+      else if (test_name == "reset_withdraw" || test_name == "reset_capture") watchdog_ns = 1_500_000_000;
       else watchdog_ns = (tx_period > 1.0) ? 4_000_000 : 400_000;
       if (power_case) watchdog_ns += 4_000_000;
     end
@@ -5365,6 +5984,7 @@ module txffe_tb;
         test_name != "busy_saturate" &&
         test_name != "reset_handshake" &&
         test_name != "reset_withdraw" &&
+        test_name != "reset_capture" &&
         test_name != "power") begin
       mismatch($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
