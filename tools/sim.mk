@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 
-.PHONY: bench bench-late bench-long bench-4state
+.PHONY: bench bench-late bench-long bench-triple bench-4state
 
 # KIT AND RTL
 FLOW_HOME ?= /opt/orfs/flow
@@ -46,7 +46,12 @@ BENCH_LONG_RUNS := '+test=busy_saturate +seed=1' '+test=reset_handshake +seed=1'
   '+test=reset_both +seed=3 +verilator+rand+reset+1 +power_tx_first +power_period_ns=100 +late_sync +late_sync_seed=7' \
   '+test=reset_both +seed=3 +verilator+rand+reset+1 +power_tx_first +power_period_ns=10 +late_sync +late_sync_seed=6' \
   '+test=reset_both +seed=4 +verilator+rand+reset+2 +verilator+seed+14 +power_tx_first +power_period_ns=37.3 +power_ring_lead=0' \
-  '+test=reset_both +seed=4 +verilator+rand+reset+2 +verilator+seed+14 +power_tx_first +power_period_ns=13.7 +late_sync +late_sync_seed=8'
+  '+test=reset_both +seed=4 +verilator+rand+reset+2 +verilator+seed+14 +power_tx_first +power_period_ns=13.7 +late_sync +late_sync_seed=8' \
+  '+test=reset_capture +seed=2 +every_kind' \
+  '+test=reset_capture +seed=3 +tx_periods=4,10,13.7,37.3,100 +phases=2' \
+  '+test=reset_capture +seed=4 +fall_stride=2 +second_stride=8 +late_sync +late_sync_seed=2' \
+  '+test=reset_capture +seed=5 +tx_periods=4,13.7,37.3,100 +phases=2 +late_sync +late_sync_seed=3' \
+  '+test=reset_capture +seed=6 +tx_periods=10,37.3 +phases=1 +fall_stride=3 +second_stride=4'
 
 # BUILD IN VERILATOR, AS SIGN-OFF DOES
 # Unique initial values let a run choose its start state with +verilator+rand+reset, as the
@@ -91,6 +96,11 @@ bench-late: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 bench-long: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' $(BENCH_LONG_RUNS))
+
+# The three close ring resets of design review H6 alone, for the fault that takes the flush back to
+# revision 2.0's.
+bench-triple: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' '+test=reset_withdraw +seed=1 +triple_reset')
 
 # FOUR-STATE RUNS IN POPPY
 $(BENCH_DIR)/files.f: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
