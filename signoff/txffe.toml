@@ -27,3 +27,17 @@ says = "FAIL"
 patch = "tests/faults/replay_window_one_cycle.patch"
 command = "make bench-late"
 says = "FAIL"
+
+# The capture retake of revision 2.2 taken out, which the main run of reset_capture finds with every
+# synchronizer on its first edge.
+[[fault]]
+patch = "tests/faults/capture_not_retaken.patch"
+command = "make bench"
+says = "FAIL"
+
+# The flush of revision 2.0 with the retake kept, which the three-reset rounds of design review H6
+# find.
+[[fault]]
+patch = "tests/faults/flush_on_old_echo.patch"
+command = "make bench-triple"
+says = "FAIL"
