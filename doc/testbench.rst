@@ -59,6 +59,97 @@ them. Two checks meet the bound exactly:
 * ``reset_withdraw`` retries each write after a ring reset on Busy, and a frame decided after the
   bound must not be refused.
 
+Capture in flight at a tx reset
+-------------------------------
+
+A ``CAPTURE`` that is in flight when ``tx_rst_n`` falls must end with the value that its register
+holds after the sweep, because the ring takes it again once it sees ``tx_ready`` high. Its replay
+window closes 4 ``ring_clk`` cycles after the handshake has returned to idle, and a reset in the
+window's last 3 ``tx_clk`` and 4 ``ring_clk`` cycles may give either value. After the window
+the capture is complete, so ``CAPTURE_DATA`` keeps the value read before the reset and
+``capture_done`` stays 1. ``reset_capture`` checks these three outcomes.
+
+Each round gives one register a value other than its reset value, captures it with the bridge
+idle, and lets ``tx_rst_n`` fall on a tx edge counted from the edge that takes the capture's last
+byte (the edge ending ring cycle L). The falls are stepped by ``+fall_stride`` tx cycles from that
+edge to past the latest close of the window. The registers take turns: ``TAP_PRE2``, ``TAP_MAIN``
+and ``PB_START`` of a lane, ``ADAPT_CTRL``, ``BC_DROP_COUNT`` (counted up by updates sent with
+adaptation off) and one ``ACC`` entry. The sweep returns every one of them to its reset value.
+
+The window's close depends on the edge on which the handshake returned to idle, and the ports show
+that edge only through the bridge's answers. Before the rounds of a phase, the bench finds it for
+each register with a second ``CAPTURE`` from cycle L+g. Its status byte is decided in cycle L+g+4,
+so the smallest g that is accepted puts the idle edge at the end of cycle L+g+3. The smallest g
+is found one probe pair at a time, with the late draws held off: from the gap found for the register
+before at the same phase, doubled until a probe is accepted, then one less, then halved. No frame
+can start before cycle L+2, so the earliest edge that can be told is the one ending cycle L+5. A
+handshake passes four two-flop synchronizers and cannot end before the edge ending cycle L+4,
+so where L+2 is accepted the edge is taken as either of the two. A phase is the position of L
+among the ``ring_clk`` cycles after which the two clocks repeat their edges (1 at 1.0 GHz and
+10 ns, 2 at 4 ns, 10 at 100 ns, 137 at 13.7 ns and 373 at 37.3 ns). ``+phases`` sets how many
+phases each period takes.
+
+With the idle edge between t_early and t_late, a fall at time t is judged as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fall
+     - Outcome required
+   * - Before t_early less 3 ``tx_clk`` cycles
+     - In flight. ``CAPTURE_DATA`` ends with the value after the sweep
+   * - From then up to t_late plus 4 ``ring_clk`` cycles
+     - Either value
+   * - Later
+     - The window has closed. ``CAPTURE_DATA`` keeps the value from before the reset
+
+With late resolution each crossing of the handshake may take one more destination cycle, so t_late
+moves by 2 ``ring_clk`` cycles and by 2 ``tx_clk`` cycles rounded up to ``ring_clk`` cycles.
+
+From cycle L+2 the bench reads ``STATUS`` and ``CAPTURE_DATA`` in turn, with one pair queued
+ahead, until ``STATUS`` shows ``tx_ready`` 1 and ``bridge_busy`` 0 after the last sweep. There
+``capture_done`` must be 1, ``CAPTURE_DATA`` must hold the value required, and the pair behind must
+agree. The reads on the way are held as well:
+
+* In a round that is in flight, or that ends with the value after the sweep, every ``STATUS``
+  after the first that showed ``tx_ready`` 0 may show ``capture_done`` 1 only with the value
+  after the sweep in the ``CAPTURE_DATA`` read behind it, and may show ``bridge_busy`` 0 only
+  with ``capture_done`` 1. The first such ``STATUS`` itself is free, because the ring clears
+  ``capture_done`` on the edge after it sees ``tx_ready`` low.
+* In a round that keeps the value from before the reset, ``capture_done`` must stay 1 and
+  ``CAPTURE_DATA`` unchanged once the capture has landed.
+
+Two-reset rounds take the last fall that is surely in flight, less two tx cycles, and a second tx
+reset from the first tx cycle after the first one ends to past the retake: during the sweep, at
+its end, and while the capture is taken again. The value after the last sweep is required. For
+these rounds a tx reset can be queued behind the current one, and is planned when that one is
+released.
+
+The bench's own model leaves ``bridge_busy``, ``capture_done`` and ``CAPTURE_DATA`` open while a
+``CAPTURE`` may be held by a tx reset, until the ring surely sees the sweep's end and a handshake
+has passed, and a later tx reset in that time holds it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``+fall_stride=N``
+     - Falls every N tx cycles, 1 unless given
+   * - ``+tx_periods=P1,P2``
+     - The ``tx_clk`` periods in ns, the run's own period unless given
+   * - ``+phases=N``
+     - Phases taken at each period, 2 unless given
+   * - ``+every_kind``
+     - Every register takes every fall, instead of the registers taking turns
+   * - ``+second_stride=N``
+     - Second resets every N tx cycles, instead of at three points (1 cycle, the sweep's end,
+       and 60 ns later)
+   * - ``+single_only``
+     - No two-reset rounds
+   * - ``+trace_capture``
+     - A line for each round
+
 Late synchronizer resolution
 ----------------------------
 
@@ -68,8 +159,10 @@ when the change comes close to an edge, and the simulator always takes it on the
 ``reset_sync``. Each forces the first flop (``meta_q``) for the whole run to a model of it, which
 takes its input on every rising edge but draws, on each change, whether to keep the old value for
 exactly one more edge. A reset synchronizer draws only on the release, and its assertion stays
-asynchronous. Each of the eight synchronizers draws from a stream of its own, seeded from the late
-seed and its instance name, so a run repeats exactly.
+asynchronous. While the bench sets ``late_paused``, which only the handshake probes of
+``reset_capture`` do, the six signal synchronizers take every change on its first edge and draw
+nothing. Each of the eight synchronizers draws from a stream of its own, seeded from the late seed
+and its instance name, so a run repeats exactly.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +194,7 @@ specification for either resolution:
 
 Sign-off's design check rejects any ``bind`` in the files of the design's bench, so the file is
 not in ``design.json`` and sign-off never builds it into its bench, gate-level or mutant runs.
-``make`` builds one binary with it for three lists of runs:
+``make`` builds one binary with it for four lists of runs:
 
 .. list-table::
    :header-rows: 1
@@ -110,15 +203,18 @@ not in ``design.json`` and sign-off never builds it into its bench, gate-level o
      - Runs
      - Delay
    * - ``make bench``
-     - The twelve main runs of ``design.json``
+     - The thirteen main runs of ``design.json``
      - off
    * - ``make bench-late``
-     - The twelve main runs with ``+late_sync +late_sync_seed=1`` (``LATE_SYNC_SEED``)
+     - The thirteen main runs with ``+late_sync +late_sync_seed=1`` (``LATE_SYNC_SEED``)
      - on
    * - ``make bench-long``
      - The full sweeps, and the reset runs with more seeds, ``tx_clk`` periods and power-up
        orders
      - mostly on
+   * - ``make bench-triple``
+     - The three-reset rounds of ``reset_withdraw`` alone
+     - off
 
 The delay would reach no netlist even if sign-off built the file. The gate-level runs of release 2.0 (run r59)
 simulate a flattened netlist, ``gatesim/synth/flat.sv`` and ``gatesim/final/flat.sv``, that holds
@@ -202,10 +298,11 @@ The main runs are the bench plusargs of the design description, and sign-off app
 ``+period_ns`` to each. The reset runs name their own start state with the simulator's
 plusargs, so that the RTL meets what the netlists meet in gate-level simulation, which adds
 three random starts and all ones after them. Times are in seconds, from ``make bench`` (delay
-off) and ``make bench-late`` (delay on) with the machine shared by other jobs (a load of about 7
-on 15 cores). The twelve runs took 61.1 s together with the delay off and 67.0 s with it on. The
-list before this change took 66.7 s in the same conditions, measured just before, and a second
-pair of measurements gave 65.4 s before and 60.5 s after.
+off) and ``make bench-late`` (delay on) with the machine shared by other jobs. Up to
+``reset_withdraw`` they were taken at a load of about 7 on 15 cores, where the twelve runs took
+61.1 s together with the delay off and 67.0 s with it on. ``reset_capture`` was added later and
+timed at the same load with a bench build beside it. There the thirteen runs took 92.8 s with the
+delay off and 99.7 s with it on, of which ``reset_capture`` took 3.6 and 4.8 s.
 
 .. list-table::
    :header-rows: 1
@@ -288,12 +385,20 @@ pair of measurements gave 65.4 s before and 60.5 s after.
      - zeros
      - 17.1
      - 17.3
+   * - ``reset_capture``
+     - A ``CAPTURE`` of each kind of tx register in turn at 1.0 GHz, with ``tx_rst_n`` falling every
+       6 ns from its last byte to 110 ns after it (19 rounds, 7 in flight, 8 either way, 4 after
+       the window), and 3 rounds with a second tx reset 1, 259 and 319 tx cycles after the first
+     - zeros
+     - 3.6
+     - 4.8
 
 Every run starts with a reset held from time zero. Outside the reset runs both resets are held
 from time zero, and ``STATUS`` is read in the first ring cycle after the ring reset.
 
-Runs outside the main list, in ``make bench-long`` (23 runs, the first 22 in 604 s, the delay off
-where no seed is given):
+Runs outside the main list, in ``make bench-long`` (28 runs, the delay off where no seed is given).
+The first 22 took 604 s at a load of about 7. All 28 took 1,140 s at the same load with a bench
+build beside them, of which the five ``reset_capture`` runs took 232 s:
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +434,19 @@ where no seed is given):
      - Three ring resets close together at 113.7 and 126.1 ns (336 rounds, design review H6).
        Fails on release 2.0
      - 5
+   * - ``reset_capture``, ``+every_kind``
+     - Every register through every fall at 1.0 GHz, 1 ns apart (669 rounds)
+     - 105
+   * - ``reset_capture``, ``+tx_periods=4,10,13.7,37.3,100``
+     - Two phases at each period but 10 ns, a fall on every tx edge (205 rounds)
+     - 32
+   * - ``reset_capture``, delay on
+     - At 1.0 GHz every 2 ns, with second resets every 8 tx cycles (132 rounds, late seed 2), and at
+       4, 13.7, 37.3 and 100 ns on every tx edge (219 rounds, late seed 3)
+     - 22, 36
+   * - ``reset_capture``, ``+second_stride=4``
+     - Second resets every 4 tx cycles at 10 and 37.3 ns (200 rounds)
+     - 37
 
 ``reset_withdraw`` withdraws a write by a ring reset in each ring cycle of its handshake and
 replay window, sends the next write as soon as the ring accepts it, then asserts a tx reset in
@@ -382,11 +500,214 @@ and on, and each reset run also passes from zeros and from a random start
 passed in all its 22 runs before the three-reset rounds were added, which fail on revision 2.0
 (design review H6). Sign-off's ``design`` and ``bench`` items pass at both levels.
 
+Capture retake
+~~~~~~~~~~~~~~
+
+Revision 2.2 (the RTL of fdcd626) passes ``make bench`` (13 of 13), ``make bench-late`` (13 of 13)
+and ``make bench-long`` (28 of 28). With every synchronizer on its first edge the ring took the
+capture again up to a fall inside the window's last cycles at every period, and gave the value
+from before the reset from the next tx edge on. The figures below come from the two
+``reset_capture`` runs of ``make bench-long`` with the delay off, ``+every_kind`` at 1.0 GHz (the
+six registers gave the same figures) and ``+tx_periods=4,10,13.7,37.3,100``. Times are in ns from
+the edge that takes the last byte, and the phase is the run's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tx_clk``
+     - Phase
+     - Idle edge, end of cycle
+     - In flight before
+     - Closed from
+     - After the sweep up to
+     - Before the reset from
+   * - 1.0 ns
+     - 0 of 1
+     - L+4 or L+5
+     - 37
+     - 90
+     - 66.8
+     - 67.8
+   * - 4 ns
+     - 0 of 2
+     - L+9
+     - 78
+     - 130
+     - 97.3
+     - 101.3
+   * - 4 ns
+     - 1 of 2
+     - L+8
+     - 68
+     - 120
+     - 87.3
+     - 91.3
+   * - 10 ns
+     - 0 of 1
+     - L+14
+     - 110
+     - 180
+     - 130.3
+     - 140.3
+   * - 13.7 ns
+     - 104 of 137
+     - L+17
+     - 128.9
+     - 210
+     - 151.0
+     - 164.7
+   * - 13.7 ns
+     - 59 of 137
+     - L+18
+     - 138.9
+     - 220
+     - 162.6
+     - 176.3
+   * - 37.3 ns
+     - 222 of 373
+     - L+42
+     - 308.1
+     - 460
+     - 309.6
+     - 346.9
+   * - 37.3 ns
+     - 255 of 373
+     - L+42
+     - 308.1
+     - 460
+     - 315.3
+     - 352.6
+   * - 100 ns
+     - 2 of 10
+     - L+106
+     - 760
+     - 1,100
+     - 795.4
+     - 895.4
+   * - 100 ns
+     - 7 of 10
+     - L+111
+     - 810
+     - 1,150
+     - 845.4
+     - 945.4
+
+At 37.3 ns the last fall that gave the value after the sweep is 1.5 and 7.2 ns past the end of the
+in-flight range. With the delay on, the switch moves with the draws: at 1.0 GHz (late seed 2) the
+value after the sweep came up to a fall at 86.8 ns and the value from before the reset from
+68.8 ns, both inside the wider range of that run.
+
+Revision 2.1 was built in ``build/`` from this bench and a copy of the RTL in which
+``bridge_ring.sv`` is that of da62986 with ``eco/bridge_flush.patch`` applied and ``REVISION``
+reads 8'h21, the bench expecting 8'h21 as well. Its ``make bench`` fails ``reset_capture`` alone,
+and every ``reset_capture`` run fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failing rounds
+     - Where
+   * - Main run
+     - 8 of 22
+     - Falls from 12.6 to 36.6 ns, and all three two-reset rounds. The falls at 0.6 and 6.6 ns,
+       before the tx half has answered, give the value after the sweep
+   * - ``+every_kind``
+     - 183 of 669
+     - For each register the 30 falls from 7.8 to 36.8 ns, and the three two-reset rounds.
+       ``TAP_PRE2`` of lane 7 (``0x10E0``) at 14.8 and 15.8 ns is the reported case
+   * - ``+tx_periods=4,10,13.7,37.3,100``
+     - 58 of 204
+     - 27 at 4 ns, 8 at 10 ns, 12 at 13.7 ns, 4 at 37.3 ns and 7 at 100 ns. At 37.3 ns the
+       two-reset rounds pass, because their first reset comes before the tx half answers
+   * - Delay on, 1.0 GHz and second resets every 8 tx cycles
+     - 69 of 132
+     - 13 single rounds from 8.8 ns on, and all 56 two-reset rounds
+   * - Delay on, 4 to 100 ns
+     - 42 of 217
+     - At every period
+   * - ``+second_stride=4``
+     - 191 of 200
+     - Every two-reset round, and 3 of the 12 single rounds
+
+Every failing round gives two lines, for the value after the sweep and for the reads during it.
+The first of the main run::
+
+  capture of 10e6 (PB_START) at 1.0 ns from ring cycle 799, tx_rst_n falling 12.6 ns after its
+  last byte, in flight: CAPTURE_DATA 00000099 after the sweep, expected 00000000, the register's
+  value then (00000099 before)
+  capture of 10e6 (PB_START) at 1.0 ns from ring cycle 799, tx_rst_n falling 12.6 ns after its
+  last byte: STATUS from ring cycle 826 showed capture_done 1 after tx_ready 0, and CAPTURE_DATA
+  then read 00000099, not the value after the sweep 00000000
+
+Copies of the project with one patch of ``tests/faults/`` each, built from scratch and run with
+the command that sign-off's faults check gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Command
+     - Patched
+     - First failing line
+   * - ``capture_not_retaken.patch``: completions land whatever ``tx_ready`` shows, and no retake
+     - ``make bench``
+     - ``reset_capture`` fails, 8 of 22 rounds, the other 12 runs pass
+     - As revision 2.1's main run above
+   * - ``flush_on_old_echo.patch``: revision 2.0's flush with the retake kept
+     - ``make bench-triple``
+     - Fails, 7 of 168 rounds at 113.7 ns and 16 of 168 at 126.1 ns. ``make bench`` fails
+       ``reset_ring`` as well, on revision 2.1's flush bound (``bridge_busy 0, expected 1 while the
+       flush is on``)
+     - ``accepted write after a ring reset was not applied: period 113.7 ns: lead ring reset
+       released 18 ring cycles before the first ring reset from ring cycle 36209; first write
+       (TAP_PRE1 = 50) accepted at attempt 1 from ring cycle 36218 (0 after the reset ended);
+       second ring reset from ring cycle 36230 (5 after its last byte); second write (TAP_POST1 =
+       42) accepted at attempt 1 from ring cycle 36249 (10 after the reset ended), no tx reset``
+   * - ``flush_ended_in_reset.patch``, regenerated for revision 2.2's flush
+     - ``make bench-late``
+     - ``reset_ring`` fails, and ``make bench`` passes 13 of 13
+     - ``STATUS read from ring cycle 48155, first after a ring reset inside a frame: bridge_busy 0,
+       expected 1 while the flush is on (ring reset released in cycle 48154)``
+   * - ``replay_window_one_cycle.patch``, line numbers only
+     - ``make bench-late``
+     - ``reset_sweep`` and ``reset_capture`` (2 of 29 rounds) fail, and ``make bench`` passes 13
+       of 13
+     - ``a set in flight at a tx reset 20 tx cycles after its last byte was lost``
+
+The clean worktree passes ``make bench``, ``make bench-late`` and ``make bench-triple``.
+
+The checks of the reads during the sweep were seen failing on two more copies in ``build/``, which
+are not kept as faults. They ran the main run with an earlier build of this bench, whose only
+difference is the wording of the message for the reads behind the last pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Failing rounds
+     - First failing lines
+   * - The window closes 7 cycles after the idle edge, and ``bridge_busy`` leaves out the note
+       of the retake
+     - 13 of 22
+     - ``capture of 10e6 (PB_START) at 1.0 ns from ring cycle 799, tx_rst_n falling 12.6 ns after
+       its last byte: STATUS from ring cycle 826 showed the bridge idle with capture_done 0 after
+       tx_ready 0``, and after the window ``capture of 1f00 (ADAPT_CTRL) at 1.0 ns from ring cycle
+       2363, tx_rst_n falling 90.6 ns after its last byte, after its window closed: CAPTURE_DATA
+       00000000 after the sweep, expected 00000001, the value before the reset``
+   * - ``capture_done`` falls whenever the ring sees ``tx_ready`` low
+     - 7 of 22, from 72.6 ns on
+     - ``capture of 1020 (TAP_PRE2) at 1.0 ns from ring cycle 2001, tx_rst_n falling 72.6 ns after
+       its last byte: capture_done 0 with the bridge idle after the sweep`` and ``... STATUS from
+       ring cycle 2028 showed capture_done 0 and CAPTURE_DATA 00000041, after the capture had
+       landed with 00000041``. The bench's model of ``STATUS`` fails the same reads
+
 Late resolution
 ~~~~~~~~~~~~~~~
 
 Two copies of the bridge, each a plausible slip, pass every main run with the delay off and fail
-one with it on. They stand in ``tests/faults/`` and as ``[[fault]]`` entries of the top's sign-off
+one with it on. The table below gives their figures on revision 2.0, and the table above those of
+the patches refreshed for revision 2.2 (under Capture retake). They stand in ``tests/faults/`` and as ``[[fault]]`` entries of the top's sign-off
 configuration, which runs ``make bench-late`` on a patched copy of the project. Sign-off's faults
 check, run alone, passed both in 456 s, with its clean copy passing ``make bench-late`` in 70 s.
 
@@ -626,10 +947,11 @@ Not run
 * Some bounds of the specification cannot be seen at the ports, and the bench does not check
   them: ``STATUS.tx_ready`` falling two or three ring edges after the tx domain's flag, and a
   withdrawn access issued within 3 ``ring_clk`` and 3 ``tx_clk`` cycles of ``ring_rst_n``
-  falling. The replay window is held loosely. A set must be replayed after a tx reset within two
-  ring cycles of its last byte, and a write must not be replayed after a tx reset 20 ring cycles
-  after the bridge is idle, while the specification's either outcome covers only the last 3
-  ``tx_clk`` and 4 ``ring_clk`` cycles of the window.
+  falling. The replay window of a write or a set is held loosely. A set must be replayed after a
+  tx reset within two ring cycles of its last byte, and a write must not be replayed after a tx
+  reset 20 ring cycles after the bridge is idle, while the specification's either outcome covers
+  only the last 3 ``tx_clk`` and 4 ``ring_clk`` cycles of the window. ``reset_capture`` holds the
+  window of a ``CAPTURE`` as closely as the ports show it.
 * The flush paragraph under Bridge counts from cycle r as defined under Ring reset and frames in
   flight, but the list of sections whose counts move with a late release does not name Bridge.
   The bench moves the flush bound with the release, which the RTL meets. Read without the move,
@@ -637,8 +959,21 @@ Not run
   released in ring cycle 49098 was taken from cycle 49099, the echo's fall was taken late too, the
   bridge was idle from cycle r+7, and the tx-bound write from cycle r+2 was refused with Busy.
 * Sign-off's help asks for all runs under 40 s together. Its bench gave no note on the twelve runs
-  of this change, and ``make bench``, which runs them one after another, takes about 61 s.
+  of that time, and ``make bench``, which runs them one after another, took about 61 s. With
+  ``reset_capture`` the thirteen runs took 93 s with a build beside them, and sign-off's bench was
+  not run on them.
 * The handshake sweep of the main list takes every third tx cycle. Every tx cycle is taken only by
   ``reset_handshake`` in ``make bench-long``.
 * The tile's sign-off configuration has no faults. The delay exercises the top's bridge, which is
   bench code in the tile's configuration.
+* ``reset_capture`` has not been through sign-off's bench, gate-level simulation, coverage or
+  mutants, nor through ``make bench-4state``, and sign-off's faults check was not run on the two
+  new faults or the refreshed ones. Each patched copy was built and run by hand with its fault's
+  command.
+* At 1.0 GHz the ports cannot tell whether the handshake ended on the edge ending cycle L+4 or L+5,
+  so the range in which either value is taken starts at 37 ns, where it would start at 47 ns with
+  the edge known. With the delay on, the range is widened by the late allowance of the handshake
+  and does not follow the draws of each round.
+* The second reset of a two-reset round always follows a first reset that is surely in flight. A
+  ring reset during the retake, and a tx-bound frame sent while the ring waits for it, were not
+  run.
