@@ -46,16 +46,23 @@ from cycle a+3.
 Bridge flush after a ring reset
 -------------------------------
 
-After a ring reset the bridge is busy until the flush is over, at most 8 ``tx_clk`` cycles and 10
-``ring_clk`` cycles after the end of cycle r+1, and at 1.0 GHz from cycle r+6 on. The bench
-leaves ``bridge_busy`` and the outcome of a tx-bound frame open until that bound, and then holds
-them. Two checks meet the bound exactly:
+After a ring reset the bridge is busy until the flush is over. The Interface specification
+(Bridge) bounds the flush at 18 ``ring_clk`` cycles and then 10 ``tx_clk`` cycles after the end of
+cycle r+1. At 1.0 GHz it holds the bridge busy up to cycle r+10 at least and leaves it idle from
+cycle r+14, so a tx-bound frame whose first byte arrives in cycle r+6 or earlier is refused with
+Busy, one from cycle r+10 on is accepted, and one from r+7 to r+9 can have either answer. The
+bench leaves ``bridge_busy`` and the outcome of a tx-bound frame open between these bounds and
+holds them outside. Revision 2.0 ended the flush on the first edge that saw the echo high after
+the release, and its bridge was idle from cycle r+6 at 1.0 GHz. The checks that meet the bounds are:
 
-* At 1.0 GHz ``reset_ring`` reads ``STATUS`` from cycle r+1 after every ring reset, which the node
-  takes in cycle r+7, and ``bridge_busy`` must read 0. In every other round of the transfer sweep
-  a tx-bound write is the first frame after the reset, from cycle r+1, and its status byte,
-  decided in cycle r+5, must be Accepted. With late synchronizer resolution it must be Busy
-  instead when the ring half took the echo's fall one cycle late, and Accepted otherwise.
+* At 1.0 GHz ``reset_ring`` reads ``STATUS`` from cycle r+1 after a ring reset, which the node
+  takes in cycle r+7, and ``bridge_busy`` must read 1. In the rounds without a transfer a second
+  read, which the node takes in cycle r+14, must give ``STATUS`` 9 (``tx_ready`` and
+  ``tx_reset_seen``).
+* In every other round of the transfer sweep a tx-bound write is the first frame after the reset,
+  from cycle r+1, and must be refused with Busy at 1.0 GHz. The same write again from cycle r+10
+  must be accepted. Both hold with the delay on as well, because the bounds are given for either
+  resolution.
 * ``reset_withdraw`` retries each write after a ring reset on Busy, and a frame decided after the
   bound must not be refused.
 
@@ -79,15 +86,16 @@ adaptation off) and one ``ACC`` entry. The sweep returns every one of them to it
 The window's close depends on the edge on which the handshake returned to idle, and the ports show
 that edge only through the bridge's answers. Before the rounds of a phase, the bench finds it for
 each register with a second ``CAPTURE`` from cycle L+g. Its status byte is decided in cycle L+g+4,
-so the smallest g that is accepted puts the idle edge at the end of cycle L+g+3. The smallest g
-is found one probe pair at a time, with the late draws held off: from the gap found for the register
-before at the same phase, doubled until a probe is accepted, then one less, then halved. No frame
-can start before cycle L+2, so the earliest edge that can be told is the one ending cycle L+5. A
-handshake passes four two-flop synchronizers and cannot end before the edge ending cycle L+4,
-so where L+2 is accepted the edge is taken as either of the two. A phase is the position of L
-among the ``ring_clk`` cycles after which the two clocks repeat their edges (1 at 1.0 GHz and
-10 ns, 2 at 4 ns, 10 at 100 ns, 137 at 13.7 ns and 373 at 37.3 ns). ``+phases`` sets how many
-phases each period takes.
+and the first capture holds the bridge busy through its replay window, so the smallest g that is
+accepted puts the close of the window at the end of cycle L+g+3 and the idle edge 4 cycles before
+it. The smallest g is found one probe pair at a time, with the late draws held off: from the gap
+found for the register before at the same phase, doubled until a probe is accepted, then one less,
+then halved. A handshake passes four two-flop synchronizers and cannot end before the edge ending
+cycle L+4, so the window keeps a probe from L+2 refused and the edge is always found exactly. Only
+if such a probe were accepted would the bench take the edge as either L+4 or the one found. A
+phase is the position of L among the ``ring_clk`` cycles after which the two clocks repeat their
+edges (1 at 1.0 GHz and 10 ns, 2 at 4 ns, 10 at 100 ns, 137 at 13.7 ns and 373 at 37.3 ns).
+``+phases`` sets how many phases each period takes.
 
 With the idle edge between t_early and t_late, a fall at time t is judged as follows:
 
@@ -125,9 +133,10 @@ its end, and while the capture is taken again. The value after the last sweep is
 these rounds a tx reset can be queued behind the current one, and is planned when that one is
 released.
 
-The bench's own model leaves ``bridge_busy``, ``capture_done`` and ``CAPTURE_DATA`` open while a
-``CAPTURE`` may be held by a tx reset, until the ring surely sees the sweep's end and a handshake
-has passed, and a later tx reset in that time holds it again.
+The bench's own model leaves ``capture_done`` and ``CAPTURE_DATA`` open while a ``CAPTURE`` may be
+held by a tx reset, until the ring surely sees the sweep's end and the retake's handshake has
+passed, and a later tx reset before the retake's window has closed holds it again. Its prediction of
+``bridge_busy`` around a capture is described under Late synchronizer resolution.
 
 .. list-table::
    :header-rows: 1
@@ -197,13 +206,18 @@ idle. The window counts ``ring_clk`` cycles, so the model moves both bounds of t
 and each spacing above, by 4 cycles. At 1.0 GHz a tx-bound frame behind an accepted capture must be
 accepted after five idle cycles with the delay off and after eight with it on. With four idle cycles
 or fewer it must be refused with Busy at any ``tx_clk`` period, and with five to seven it may be
-refused only after a synchronizer has resolved late. A capture held through a tx reset keeps the
-bridge busy 4 cycles past the bench's bound for its retake. ``ring`` sends a write one to eight idle
-cycles behind a capture of the same register, twice at each spacing. On a copy of the RTL whose
-``bridge_busy`` leaves out the window, ``ring`` fails with the delay off and on. With it off the
-first failing line is ``ring_out_data is 01, expected 02 under mask ff (byte 1 of the burst from
+refused only after a synchronizer has resolved late. A capture that a tx reset may hold leaves
+``bridge_busy`` open from its last byte until 4 cycles past the bench's bound for its retake, and
+a tx-bound frame in that time may have either answer. ``ring`` sends a write one to eight idle
+cycles behind a capture of the same register, twice at each spacing. On a copy of the RTL of
+commit ad1a28c whose ``bridge_busy`` leaves out the window, ``make bench`` fails ``ring`` and
+``reset_capture``. In ``ring`` the first failing line is ``ring_out_data is 01, expected 02 under mask ff (byte 1 of the burst from
 ring cycle 5955)``, a write one idle cycle behind a capture, and the pairs with one to four idle
 cycles fail with ``a write 1 idle cycles behind a CAPTURE was accepted inside its replay window``.
+``reset_capture`` fails because its probes then find the bridge idle 4 cycles early, so the bench
+puts the close of the window 4 cycles before it (``capture of 1f00 (ADAPT_CTRL) at 1.0 ns from ring
+cycle 1646, tx_rst_n falling 54.6 ns after its last byte, after its window closed``). The delay was
+not run on that copy.
 
 Sign-off's design check rejects any ``bind`` in the files of the design's bench, so the file is
 not in ``design.json`` and sign-off never builds it into its bench, gate-level or mutant runs.
@@ -313,9 +327,10 @@ plusargs, so that the RTL meets what the netlists meet in gate-level simulation,
 three random starts and all ones after them. Times are in seconds, from ``make bench`` (delay
 off) and ``make bench-late`` (delay on) with the machine shared by other jobs. Up to
 ``reset_withdraw`` they were taken at a load of about 7 on 15 cores, where the twelve runs took
-61.1 s together with the delay off and 67.0 s with it on. ``reset_capture`` was added later and
-timed at the same load with a bench build beside it. There the thirteen runs took 92.8 s with the
-delay off and 99.7 s with it on, of which ``reset_capture`` took 3.6 and 4.8 s.
+61.1 s together with the delay off and 67.0 s with it on. ``reset_capture`` was timed in runs on
+commit ad1a28c at a load of about 8 on 16 cores, with a bench build beside the run with the delay
+on. There the thirteen runs took 109.4 s with the delay off and 116.6 s with it on, of which
+``reset_capture`` took 4.9 and 9.7 s.
 
 .. list-table::
    :header-rows: 1
@@ -401,18 +416,20 @@ delay off and 99.7 s with it on, of which ``reset_capture`` took 3.6 and 4.8 s.
      - 17.3
    * - ``reset_capture``
      - A ``CAPTURE`` of each kind of tx register in turn at 1.0 GHz, with ``tx_rst_n`` falling every
-       6 ns from its last byte to 110 ns after it (19 rounds, 7 in flight, 8 either way, 4 after
+       6 ns from its last byte to 110 ns after it (19 rounds, 8 in flight, 7 either way, 4 after
        the window), and 3 rounds with a second tx reset 1, 259 and 319 tx cycles after the first
      - zeros
-     - 3.6
-     - 4.8
+     - 4.9
+     - 9.7
 
 Every run starts with a reset held from time zero. Outside the reset runs both resets are held
 from time zero, and ``STATUS`` is read in the first ring cycle after the ring reset.
 
 Runs outside the main list, in ``make bench-long`` (28 runs, the delay off where no seed is given).
-The first 22 took 604 s at a load of about 7. All 28 took 1,140 s at the same load with a bench
-build beside them, of which the five ``reset_capture`` runs took 232 s:
+The first 22 took 604 s at a load of about 7. The times of the ``reset_capture`` rows come from
+runs on commit ad1a28c at a load of about 8 with a bench build beside them, where the five took
+325 s and the three-reset run of ``reset_withdraw`` 11 s. The other 22 runs were not repeated on
+that commit:
 
 .. list-table::
    :header-rows: 1
@@ -450,17 +467,17 @@ build beside them, of which the five ``reset_capture`` runs took 232 s:
      - 5
    * - ``reset_capture``, ``+every_kind``
      - Every register through every fall at 1.0 GHz, 1 ns apart (669 rounds)
-     - 105
+     - 132
    * - ``reset_capture``, ``+tx_periods=4,10,13.7,37.3,100``
-     - Two phases at each period but 10 ns, a fall on every tx edge (205 rounds)
-     - 32
+     - Two phases at each period but 10 ns, a fall on every tx edge (206 rounds)
+     - 48
    * - ``reset_capture``, delay on
      - At 1.0 GHz every 2 ns, with second resets every 8 tx cycles (132 rounds, late seed 2), and at
-       4, 13.7, 37.3 and 100 ns on every tx edge (219 rounds, late seed 3)
-     - 22, 36
+       4, 13.7, 37.3 and 100 ns on every tx edge (217 rounds, late seed 3)
+     - 48, 48
    * - ``reset_capture``, ``+second_stride=4``
      - Second resets every 4 tx cycles at 10 and 37.3 ns (200 rounds)
-     - 37
+     - 49
 
 ``reset_withdraw`` withdraws a write by a ring reset in each ring cycle of its handshake and
 replay window, sends the next write as soon as the ring accepts it, then asserts a tx reset in
@@ -517,13 +534,15 @@ passed in all its 22 runs before the three-reset rounds were added, which fail o
 Capture retake
 ~~~~~~~~~~~~~~
 
-Revision 2.2 (the RTL of fdcd626) passes ``make bench`` (13 of 13), ``make bench-late`` (13 of 13)
-and ``make bench-long`` (28 of 28). With every synchronizer on its first edge the ring took the
-capture again up to a fall inside the window's last cycles at every period, and gave the value
-from before the reset from the next tx edge on. The figures below come from the two
-``reset_capture`` runs of ``make bench-long`` with the delay off, ``+every_kind`` at 1.0 GHz (the
-six registers gave the same figures) and ``+tx_periods=4,10,13.7,37.3,100``. Times are in ns from
-the edge that takes the last byte, and the phase is the run's own.
+The merge of the capture window into this bench was run on commit ad1a28c, whose RTL is revision
+2.2 with the window in ``bridge_busy``. It passes ``make bench`` (13 of 13), ``make bench-late``
+(13 of 13), the five ``reset_capture`` runs of ``make bench-long`` and ``make bench-triple``. The
+other 22 runs of ``make bench-long`` were not run on it. With every synchronizer on its first edge
+the ring took the capture again up to a fall inside the window's last cycles at every period, and
+gave the value from before the reset from the next tx edge on. The figures below come from the two
+``reset_capture`` runs with the delay off, ``+every_kind`` at 1.0 GHz (the six registers gave the
+same figures) and ``+tx_periods=4,10,13.7,37.3,100``. Times are in ns from the edge that takes the
+last byte, and the phase is the run's own.
 
 .. list-table::
    :header-rows: 1
@@ -537,8 +556,8 @@ the edge that takes the last byte, and the phase is the run's own.
      - Before the reset from
    * - 1.0 ns
      - 0 of 1
-     - L+4 or L+5
-     - 37
+     - L+5
+     - 47
      - 90
      - 66.8
      - 67.8
@@ -565,53 +584,60 @@ the edge that takes the last byte, and the phase is the run's own.
      - 140.3
    * - 13.7 ns
      - 104 of 137
-     - L+17
-     - 128.9
-     - 210
-     - 151.0
-     - 164.7
+     - L+18
+     - 138.9
+     - 220
+     - 155.5
+     - 169.2
    * - 13.7 ns
      - 59 of 137
      - L+18
      - 138.9
      - 220
-     - 162.6
-     - 176.3
+     - 153.4
+     - 167.1
    * - 37.3 ns
-     - 222 of 373
+     - 361 of 373
      - L+42
      - 308.1
      - 460
-     - 309.6
-     - 346.9
+     - 310.6
+     - 347.9
    * - 37.3 ns
-     - 255 of 373
+     - 301 of 373
      - L+42
      - 308.1
      - 460
-     - 315.3
-     - 352.6
+     - 313.8
+     - 351.1
    * - 100 ns
-     - 2 of 10
-     - L+106
-     - 760
-     - 1,100
-     - 795.4
-     - 895.4
+     - 5 of 10
+     - L+110
+     - 800
+     - 1,140
+     - 836.4
+     - 936.4
    * - 100 ns
-     - 7 of 10
-     - L+111
-     - 810
-     - 1,150
-     - 845.4
-     - 945.4
+     - 6 of 10
+     - L+109
+     - 790
+     - 1,130
+     - 826.4
+     - 926.4
 
-At 37.3 ns the last fall that gave the value after the sweep is 1.5 and 7.2 ns past the end of the
+At 37.3 ns the last fall that gave the value after the sweep is 2.5 and 5.7 ns past the end of the
 in-flight range. With the delay on, the switch moves with the draws: at 1.0 GHz (late seed 2) the
 value after the sweep came up to a fall at 86.8 ns and the value from before the reset from
 68.8 ns, both inside the wider range of that run.
 
-Revision 2.1 was built in ``build/`` from this bench and a copy of the RTL in which
+The same runs on fdcd626, whose ``bridge_busy`` leaves out the window, passed before the merge with
+the bench of d0472b1. There a probe from L+2 was accepted at 1.0 GHz, so the edge was taken as L+4
+or L+5 and the in-flight range ended at 37 ns. With the window the edge is found as L+5 and the
+range ends at 47 ns. A phase names the position of L in the alignment of the two clocks that the
+run reached when it changed the ``tx_clk`` period, so the rows of the two runs at the other periods
+are not compared.
+
+Revision 2.1 was built in ``build/`` from the bench of d0472b1 and a copy of the RTL in which
 ``bridge_ring.sv`` is that of da62986 with ``eco/bridge_flush.patch`` applied and ``REVISION``
 reads 8'h21, the bench expecting 8'h21 as well. Its ``make bench`` fails ``reset_capture`` alone,
 and every ``reset_capture`` run fails:
@@ -655,7 +681,8 @@ The first of the main run::
   then read 00000099, not the value after the sweep 00000000
 
 Copies of the project with one patch of ``tests/faults/`` each, built from scratch and run with
-the command that sign-off's faults check gives them:
+the command that sign-off's faults check gives them. The table gives the runs on fdcd626 with the
+bench of d0472b1:
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +716,22 @@ the command that sign-off's faults check gives them:
        of 13
      - ``a set in flight at a tx reset 20 tx cycles after its last byte was lost``
 
-The clean worktree passes ``make bench``, ``make bench-late`` and ``make bench-triple``.
+The clean worktree of d0472b1 passed ``make bench``, ``make bench-late`` and ``make bench-triple``.
+
+On commit ad1a28c, with the capture window in the RTL and in the bench, a copy with
+``capture_not_retaken.patch`` fails ``make bench`` in ``reset_capture`` alone, in 9 of 22 rounds
+(the six in-flight rounds from 12.6 ns on and the three two-reset rounds), and the other 12 runs
+pass. Its first failing line::
+
+  capture of 10e6 (PB_START) at 1.0 ns from ring cycle 1375, tx_rst_n falling 12.6 ns after its
+  last byte, in flight: CAPTURE_DATA 00000099 after the sweep, expected 00000000, the register's
+  value then (00000099 before)
+
+``flush_on_old_echo.patch`` no longer applied to revision 2.2's ``bridge_busy``, which carries the
+window, and was regenerated so that only the flush changes. Its copy fails ``make bench-triple``
+in 7 of 168 rounds at 113.7 ns and 15 of 168 at 126.1 ns, first with ``accepted write after a ring
+reset was not applied: period 113.7 ns: lead ring reset released 18 ring cycles before the first
+ring reset from ring cycle 36243``. ``make bench`` was not run on that copy.
 
 The checks of the reads during the sweep were seen failing on two more copies in ``build/``, which
 are not kept as faults. They ran the main run with an earlier build of this bench, whose only
@@ -974,8 +1016,8 @@ Not run
   bridge was idle from cycle r+7, and the tx-bound write from cycle r+2 was refused with Busy.
 * Sign-off's help asks for all runs under 40 s together. Its bench gave no note on the twelve runs
   of that time, and ``make bench``, which runs them one after another, took about 61 s. With
-  ``reset_capture`` the thirteen runs took 93 s with a build beside them, and sign-off's bench was
-  not run on them.
+  ``reset_capture`` the thirteen runs took 109 s on commit ad1a28c, and sign-off's bench was not
+  run on them.
 * The handshake sweep of the main list takes every third tx cycle. Every tx cycle is taken only by
   ``reset_handshake`` in ``make bench-long``.
 * The tile's sign-off configuration has no faults. The delay exercises the top's bridge, which is
@@ -983,11 +1025,10 @@ Not run
 * ``reset_capture`` has not been through sign-off's bench, gate-level simulation, coverage or
   mutants, nor through ``make bench-4state``, and sign-off's faults check was not run on the two
   new faults or the refreshed ones. Each patched copy was built and run by hand with its fault's
-  command.
-* At 1.0 GHz the ports cannot tell whether the handshake ended on the edge ending cycle L+4 or L+5,
-  so the range in which either value is taken starts at 37 ns, where it would start at 47 ns with
-  the edge known. With the delay on, the range is widened by the late allowance of the handshake
-  and does not follow the draws of each round.
+  command. On commit ad1a28c only ``capture_not_retaken.patch`` and ``flush_on_old_echo.patch``
+  were run, and ``flush_ended_in_reset.patch`` and ``replay_window_one_cycle.patch`` were not.
+* With the delay on, the range in which either value is taken is widened by the late allowance of
+  the handshake and does not follow the draws of each round.
 * The second reset of a two-reset round always follows a first reset that is surely in flight. A
   ring reset during the retake, and a tx-bound frame sent while the ring waits for it, were not
   run.
