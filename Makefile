@@ -231,14 +231,29 @@ BRIDGE_FLUSH_BOUND_TASKS := fix_flush_steady_17_10 fix_flush_steady_18_9 fix_flu
 # minutes, and the capture of revision 2.1, which keeps a value read before a tx reset.
 BRIDGE_FAULT_TASKS := owner_slow ghost_slow
 BRIDGE_RETAKE_FAULT_TASKS := capture21_retake_slow1 capture21_retake_slow1_written
+
+# The landing bound on a copy whose bridge_busy leaves out the capture window, so that a WRITE can
+# load over a CAPTURE that a tx reset will call for again. Expected to fail at step 77 in about
+# 8 minutes.
+BRIDGE_WINDOW_FAULT_TASKS := nowindow_landing_slow1
+
+# Bounded searches of rtl/ for the retake and landing properties, at 1 to 2 and 7 to 8 ring_clk
+# cycles a tx_clk cycle, with tx_clk 10 times faster, and at any steady ratio. Each stops at 400
+# steps or after 18 minutes, and proves nothing beyond the depth that it reached.
+BRIDGE_DEEP_CLOCKS := slow1 slow7 fast10 steady
+BRIDGE_DEEP_TASKS := $(addprefix deep_retake_,$(BRIDGE_DEEP_CLOCKS)) $(addprefix deep_landing_,$(BRIDGE_DEEP_CLOCKS))
 BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS) $(BRIDGE_FIX_TASKS) $(BRIDGE_RETAKE_SEARCH_TASKS) \
-  $(BRIDGE_FLUSH_BOUND_TASKS) $(BRIDGE_FAULT_TASKS) $(BRIDGE_RETAKE_FAULT_TASKS)
+  $(BRIDGE_FLUSH_BOUND_TASKS) $(BRIDGE_FAULT_TASKS) $(BRIDGE_RETAKE_FAULT_TASKS) $(BRIDGE_WINDOW_FAULT_TASKS) \
+  $(BRIDGE_DEEP_TASKS)
 
 .PHONY: formal-bridge formal-bridge-rules formal-bridge-fix formal-bridge-retake formal-bridge-retake-search formal-bridge-flush-bounds \
-  formal-bridge-faults formal-bridge-retake-fault $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
+  formal-bridge-faults formal-bridge-retake-fault formal-bridge-window-fault formal-bridge-deep \
+  $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
 formal-bridge: $(addprefix formal-bridge-,$(BRIDGE_TASKS))
 formal-bridge-faults: $(addprefix formal-bridge-,$(BRIDGE_FAULT_TASKS))
 formal-bridge-retake-fault: $(addprefix formal-bridge-,$(BRIDGE_RETAKE_FAULT_TASKS))
+formal-bridge-window-fault: $(addprefix formal-bridge-,$(BRIDGE_WINDOW_FAULT_TASKS))
+formal-bridge-deep: $(addprefix formal-bridge-,$(BRIDGE_DEEP_TASKS))
 formal-bridge-rules: $(addprefix formal-bridge-,$(BRIDGE_RULE_TASKS))
 formal-bridge-fix: $(addprefix formal-bridge-,$(BRIDGE_FIX_TASKS))
 formal-bridge-retake: $(addprefix formal-bridge-,$(BRIDGE_RETAKE_TASKS))
@@ -247,11 +262,12 @@ formal-bridge-flush-bounds: $(addprefix formal-bridge-,$(BRIDGE_FLUSH_BOUND_TASK
 
 # REVERTED COPIES
 # The fault demonstrations read a copy of bridge_ring.sv taken back by a patch of formal/.
-BRIDGE_REVERTS := revision_2_0_flush revision_2_1_capture
+BRIDGE_REVERTS := revision_2_0_flush revision_2_1_capture revision_2_2_no_capture_window
 
 $(addprefix formal-bridge-,$(BRIDGE_FAULT_TASKS) $(filter release_%,$(BRIDGE_FLUSH_BOUND_TASKS))): \
   build/formal/revision_2_0_flush/bridge_ring.sv
 $(addprefix formal-bridge-,$(BRIDGE_RETAKE_FAULT_TASKS)): build/formal/revision_2_1_capture/bridge_ring.sv
+$(addprefix formal-bridge-,$(BRIDGE_WINDOW_FAULT_TASKS)): build/formal/revision_2_2_no_capture_window/bridge_ring.sv
 
 $(foreach revert,$(BRIDGE_REVERTS),build/formal/$(revert)/bridge_ring.sv): build/formal/%/bridge_ring.sv: \
   rtl/bridge_ring.sv formal/%.patch
