@@ -239,7 +239,8 @@ BRIDGE_WINDOW_FAULT_TASKS := nowindow_landing_slow1
 
 # Bounded searches of rtl/ for the retake and landing properties, at 1 to 2 and 7 to 8 ring_clk
 # cycles a tx_clk cycle, with tx_clk 10 times faster, and at any steady ratio. Each stops at 400
-# steps or after 18 minutes, and proves nothing beyond the depth that it reached.
+# steps or after 18 minutes, and proves nothing beyond the depth that it reached. The retake
+# search at any steady ratio fails at step 51, where two tx resets follow each other closely.
 BRIDGE_DEEP_CLOCKS := slow1 slow7 fast10 steady
 BRIDGE_DEEP_TASKS := $(addprefix deep_retake_,$(BRIDGE_DEEP_CLOCKS)) $(addprefix deep_landing_,$(BRIDGE_DEEP_CLOCKS))
 BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS) $(BRIDGE_FIX_TASKS) $(BRIDGE_RETAKE_SEARCH_TASKS) \

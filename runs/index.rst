@@ -757,3 +757,14 @@ SRAMs' typical-only views, so they are estimates.
      - n/a
      - n/a
      - 1839f92
+   * - r68
+     - top
+     - bridge proof on revision 2.2 with the capture window in bridge_busy: the landing property fails at step 77 on a copy without the window and has no counterexample in bounded searches of rtl/ at four clock settings, and the retake property fails on rtl/ at any steady ratio (step 51) between two close tx resets (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 31157fa
