@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 
-.PHONY: bench bench-late bench-long bench-triple bench-4state
+.PHONY: bench bench-late bench-long bench-triple bench-capture bench-4state
 
 # KIT AND RTL
 FLOW_HOME ?= /opt/orfs/flow
@@ -101,6 +101,14 @@ bench-long: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 # revision 2.0's.
 bench-triple: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' '+test=reset_withdraw +seed=1 +triple_reset')
+
+# The CAPTURE swept against tx resets, with and without late resolution. Sign-off's bench takes at most
+# twelve main runs, so CI and the fault that takes the retake out run these.
+BENCH_CAPTURE_RUNS := '+test=reset_capture +seed=1 +fall_stride=6' \
+  '+test=reset_capture +seed=1 +fall_stride=6 +late_sync +late_sync_seed=1'
+
+bench-capture: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' $(BENCH_CAPTURE_RUNS))
 
 # FOUR-STATE RUNS IN POPPY
 $(BENCH_DIR)/files.f: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
