@@ -70,8 +70,7 @@
    "+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+5 +power_tx_first",
    "+test=reset_ring +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_both +seed=1 +verilator+rand+reset+1 +power_tx_first +power_ring_lead=0",
-   "+test=reset_withdraw +seed=1 +tx_periods=100,10 +ring_stride=5 +tx_stride=4",
-   "+test=reset_capture +seed=1 +fall_stride=6"
+   "+test=reset_withdraw +seed=1 +tx_periods=100,10 +ring_stride=5 +tx_stride=4"
   ],
   "timescale": "1ns/1ps"
  },

@@ -221,7 +221,7 @@ not run on that copy.
 
 Sign-off's design check rejects any ``bind`` in the files of the design's bench, so the file is
 not in ``design.json`` and sign-off never builds it into its bench, gate-level or mutant runs.
-``make`` builds one binary with it for four lists of runs:
+``make`` builds one binary with it for five lists of runs:
 
 .. list-table::
    :header-rows: 1
@@ -230,11 +230,16 @@ not in ``design.json`` and sign-off never builds it into its bench, gate-level o
      - Runs
      - Delay
    * - ``make bench``
-     - The thirteen main runs of ``design.json``
+     - The twelve main runs of ``design.json``
      - off
    * - ``make bench-late``
-     - The thirteen main runs with ``+late_sync +late_sync_seed=1`` (``LATE_SYNC_SEED``)
+     - The twelve main runs with ``+late_sync +late_sync_seed=1`` (``LATE_SYNC_SEED``)
      - on
+   * - ``make bench-capture``
+     - ``reset_capture`` with ``+fall_stride=6``, with the delay off and then on. Sign-off's
+       design check allows at most twelve main runs, so this run stands outside
+       ``design.json``. CI runs it, and sign-off's fault ``capture_not_retaken`` runs it
+     - off, then on
    * - ``make bench-long``
      - The full sweeps, and the reset runs with more seeds, ``tx_clk`` periods and power-up
        orders
@@ -329,8 +334,9 @@ off) and ``make bench-late`` (delay on) with the machine shared by other jobs. U
 ``reset_withdraw`` they were taken at a load of about 7 on 15 cores, where the twelve runs took
 61.1 s together with the delay off and 67.0 s with it on. ``reset_capture`` was timed in runs on
 commit ad1a28c at a load of about 8 on 16 cores, with a bench build beside the run with the delay
-on. There the thirteen runs took 109.4 s with the delay off and 116.6 s with it on, of which
-``reset_capture`` took 4.9 and 9.7 s.
+on. There the thirteen runs, ``reset_capture`` then among the main runs, took 109.4 s with the
+delay off and 116.6 s with it on, of which ``reset_capture`` took 4.9 and 9.7 s. It has since
+moved to ``make bench-capture``.
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +698,7 @@ bench of d0472b1:
      - Patched
      - First failing line
    * - ``capture_not_retaken.patch``: completions land whatever ``tx_ready`` shows, and no retake
-     - ``make bench``
+     - ``make bench``, while ``reset_capture`` was a main run (``make bench-capture`` since)
      - ``reset_capture`` fails, 8 of 22 rounds, the other 12 runs pass
      - As revision 2.1's main run above
    * - ``flush_on_old_echo.patch``: revision 2.0's flush with the retake kept

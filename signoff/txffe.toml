@@ -28,11 +28,11 @@ patch = "tests/faults/replay_window_one_cycle.patch"
 command = "make bench-late"
 says = "FAIL"
 
-# The capture retake of revision 2.2 taken out, which the main run of reset_capture finds with every
-# synchronizer on its first edge.
+# The capture retake of revision 2.2 taken out, which the first run of make bench-capture finds with
+# every synchronizer on its first edge.
 [[fault]]
 patch = "tests/faults/capture_not_retaken.patch"
-command = "make bench"
+command = "make bench-capture"
 says = "FAIL"
 
 # The flush of revision 2.0 with the retake kept, which the three-reset rounds of design review H6
