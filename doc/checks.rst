@@ -249,10 +249,9 @@ are written to ``view_agreement.CORNER.csv``.
 Results
 -------
 
-Figures of the released layouts, from the project checks of run r52, the ``make signoff`` of
-a clean checkout of commit 954fb82 that made release 1.1. Each check ran on that run's
-sign-off netlist and parasitics and on its hand-off. The layout is byte-equal to that of
-release 1.0, and every figure below equals that of run r46.
+Figures of release 2.2, from the project checks of run r69, the ``make signoff`` of a clean
+checkout of commit e67157f. Each check ran on that run's sign-off netlist and parasitics and on
+its hand-off. The tile's layout is release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -261,42 +260,44 @@ release 1.0, and every figure below equals that of run r46.
      - Tile
      - Top
    * - Flat timing, func, SS
-     - setup +120.2 ps, hold +31.3 ps
-     - setup +40.8 ps, hold +25.2 ps
+     - setup +125.2 ps, hold +34.1 ps
+     - setup +47.8 ps, hold +20.9 ps
    * - Flat timing, func, FF
-     - setup +450.9 ps, hold +13.0 ps
-     - setup +250.1 ps, hold +3.4 ps
+     - setup +449.7 ps, hold +11.5 ps
+     - setup +254.1 ps, hold +2.0 ps
    * - Flat timing, shift, SS and FF
-     - setup +5,405.6 and +5,550.9 ps, hold +31.3 and +13.0 ps
-     - setup +234.2 and +633.8 ps, hold +25.2 and +3.4 ps
+     - setup +5,413.5 and +5,549.7 ps, hold +34.1 and +11.5 ps
+     - setup +291.7 and +655.9 ps, hold +20.9 and +2.0 ps
    * - Insertion, SS and FF
-     - 148.5 and 85.6 ps (tile alone)
-     - 565.3 and 395.9 ps
+     - 147.5 and 84.8 ps (tile alone)
+     - 567.1 and 399.6 ps
    * - Skew, SS and FF
-     - 12.3 and 10.5 ps (tile alone)
-     - 45.8 and 33.1 ps
+     - 12.4 and 9.9 ps (tile alone)
+     - 45.0 and 34.3 ps
    * - DAC arrival spread, SS and FF
-     - 10.5 and 6.1 ps
-     - 10.2 and 5.9 ps at most in each tile
+     - 10.4 and 6.1 ps
+     - 9.9 and 5.7 ps at most in each tile
    * - Slice window
      - 0.72 um, 256 of 256 pairs found, pins in order
      - not a top check
    * - Utilization
-     - 58.21%
-     - 52.04%
+     - 58.61%
+     - 52.10%
    * - Channels
      -
      - 8.376 um
-   * - SLVT, hold-repair buffers
-     - 0.22%, 1.50%
-     - 0.19%, 3.76%
+   * - SLVT, hold cells
+     - 0.22%, 1.47% (301 hold-repair buffers, no delay cell)
+     - 0.29%, 5.24% (1,392 hold-repair buffers in 120.7 um2, the 2,048 ``dac_code`` delay
+       cells at 59.7 um2 beyond their port buffers and 5 other delay cells in 0.3 um2, of
+       3,448.0 um2)
    * - Clock-path slew
      - no limit set, pass
      - no limit set, pass
    * - Scan chains
      - 4 chains of 413 flops, 1,652 in all
-     - 36 chains, each flushed whole: 32 tile chains of 413 and the top's own of 1,171,
-       1,172, 1,172 and 205 flops
+     - 36 chains, each flushed whole: 32 tile chains of 413 and the top's own of 1,172,
+       1,172, 1,173 and 210 flops
    * - Four-state start-up
      - not a tile check
      - pass, codes known from 268 cycles after the tx reset
@@ -315,15 +316,6 @@ release 1.0, and every figure below equals that of run r46.
      - 967,551 instances with 1,935,102 supply pins, all on ``VDD`` or ``VSS``, and 25,334
        logical instances that agree
 
-The last two rows came after release 1.1. They ran on the hand-off built again from the same
-layout, with its logical netlists, and the hand-off constraints met run r52's sign-off figures
-within 0.01 ps again.
-
-Run r52's hold shares count the hold-repair buffers alone, as the check did then. On the
-layout built from commit fdcd626, the check as it now stands gives the tile 1.47% (301
-hold-repair buffers in 26.7 of 1,823.7 um2 and no delay cell) and the top 5.34% (1,446
-hold-repair buffers in 124.3 um2, the 2,048 ``dac_code`` delay cells at 59.7 um2 beyond
-their port buffers and 9 other delay cells in 0.6 um2, of 3,453.8 um2).
 
 The tile's insertion and skew are its own share. The limits hold for the flat design from
 the top's ``tx_clk`` pin at the southwest corner. The insertion is counted with the port's

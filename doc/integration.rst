@@ -171,13 +171,16 @@ the tile's own insertion, so that every flop of the block lands in one window.
    :header-rows: 1
 
    * - Corner
-     - Insertion, ``tx_clk`` pin to the flops, least, most and mean (ps)
+     - Insertion, ``tx_clk`` pin to every flop of both levels, least and most (ps)
+     - Skew (ps)
    * - SS
-     - 519.6, 565.3, 534.8 (run r46)
-   * - TT
-     - 419.4, 454.6, 431.4 (the same layout, run r45)
+     - 522.1, 567.1
+     - 45.0
    * - FF
-     - 362.8, 395.9, 375.4 (run r46)
+     - 365.2, 399.6
+     - 34.3
+
+The figures are flat timing of run r69 (``make check-clock-tree-top``). TT is not checked.
 
 The specification's limits are 595 ps of insertion at SS and 100 ps of skew across the tiles
 and the top.
@@ -379,8 +382,8 @@ Scan
 
 ``scan_en`` high selects shift for all 36 chains, and both clocks run at 100 MHz in shift.
 The tiles' chains pass straight through the top to ``scan_in`` and ``scan_out`` 0 to 31. The
-four flops of the two reset synchronizers are the only flops left off the chains (Interface
-specification, Scan).
+flops left off the chains are the four of the two reset synchronizers at the top and the
+spare flops, 24 in each tile and 56 at the top (Interface specification, Scan).
 
 .. list-table::
    :header-rows: 1
@@ -389,26 +392,32 @@ specification, Scan).
      - ``scan_in``, ``scan_out`` bits
      - Clock
      - Flops a chain
-     - Run
+     - At ``scan_out``
    * - tile k, four chains
      - 4k to 4k+3
      - ``tx_clk``
      - 413
-     - r46
+     - inverted
    * - top
-     - 32, 33, 34
+     - 32, 33
      - ``tx_clk``
-     - 1,171, 1,172, 1,172
-     - r46
+     - 1,172
+     - as shifted in
+   * - top
+     - 34
+     - ``tx_clk``
+     - 1,173
+     - inverted
    * - top
      - 35
      - ``ring_clk``
-     - 205
-     - r46
+     - 210
+     - as shifted in
 
-The scan flops have only an inverted output, and each flop's scan input takes the inverted
-output of the flop before it. Every stage of a chain therefore inverts, so a chain of odd
-length (413, 1,171 and 205 flops) returns its input inverted at ``scan_out``.
+The lengths are those of run r69's scan check (``make check-scan-top``), which flushes every
+chain of the hand-off netlists. The scan flops have only an inverted output, and each flop's
+scan input takes the inverted output of the flop before it. Every stage of a chain therefore
+inverts, so a chain of odd length returns its input inverted at ``scan_out``.
 
 In shift the tester has 4000 ps at each end of a chain, 40% of the 10 ns period, counted like
 the other port budgets. While ``scan_en`` is low the scan ports only stay timed, with 100 ps.
@@ -725,13 +734,15 @@ each tile as one instance of ``txffe_tile``, whose contents are in the tile's ow
      - Fill and taps removed
      - Instances, logical netlist
    * - ``txffe_tile``
-     - 60,820
-     - 46,918 fill and 475 taps
-     - 13,427
+     - 60,482
+     - 46,486 fill and 475 taps
+     - 13,521
    * - ``txffe``
-     - 967,551
-     - 937,568 fill and 4,649 taps
-     - 25,334
+     - 966,640
+     - 936,328 fill and 4,649 taps
+     - 25,663
+
+The counts are those of run r69's hand-off.
 
 The layout has no decap cells. Compared once, instance by instance, the logical netlists hold
 the same instances, masters and connections as the layout flow's own final netlists without
