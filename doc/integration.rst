@@ -449,12 +449,12 @@ Liberty power, and each tile at its signed-off power.
      - Static drop, VSS
    * - ``txffe_tile``
      - 1.0%
-     - 0.60% (run r52)
-     - 0.59% (run r52)
+     - 0.59% (run r69)
+     - 0.58% (run r69)
    * - ``txffe``
      - 1.5%
-     - 1.25% (run r52)
-     - 1.28% (run r52)
+     - 1.25% (run r69)
+     - 1.07% (run r69)
 
 Power of the whole block at the testbench's sustained workload (run r52):
 
@@ -575,7 +575,7 @@ needs no clock wire. The pins joined the clock net before the tree was built, an
 builder balanced them with the other flops. At the top the flops of ``ring_0`` are on
 ``ring_clk``, those of the engine, write-back and bridge clusters hang on lane 3's leaf with
 the engine's registers, and those of each feeder cluster on its lane's leaf. Their clock
-arrival at SS on the routed layouts of run r57, as the layout flow reports it, lies inside
+arrival at SS on the routed layouts of run r69, as the layout flow reports it, lies inside
 the window of the other flops:
 
 .. list-table::
@@ -588,10 +588,10 @@ the window of the other flops:
      - 138.2 to 142.6
      - 135.2 to 147.5
    * - ``txffe``, ``tx_clk``
-     - 528.3 to 556.4
-     - 526.9 to 558.4, the tiles' flops left out
+     - 530.3 to 562.8
+     - 528.3 to 567.1, the tiles' flops left out
 
-The flops of ``ring_0`` arrive at 89.4 to 90.3 ps on the ``ring_clk`` tree.
+The flops of ``ring_0`` arrive at 94.3 to 94.9 ps on the ``ring_clk`` tree.
 
 The spare flops' D pins are tied low and their outputs are open, and they are not on the scan
 chains. A fix that uses a spare flop therefore adds a flop that scan does not reach.
