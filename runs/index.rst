@@ -768,3 +768,14 @@ SRAMs' typical-only views, so they are estimates.
      - n/a
      - n/a
      - 31157fa
+   * - r69
+     - both
+     - clean-checkout make signoff at e67157f with --release: SIGNOFF PASS of txffe_tile and txffe on revision 2.2's new top layout beside release 2.0's tile, with the hand-off, power per corner and project checks (release 2.2)
+     - +43.9 (top)
+     - 0
+     - +5.3 (FF, top)
+     - 0
+     - 0
+     - 3,448.0 (top), 1,823.7 (tile)
+     - 52.10%, 58.61%
+     - e67157f
