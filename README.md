@@ -108,7 +108,7 @@ Closed:
 - Specification, bit-exact reference model, design review table (R1 to R11, S1 to S6, F1 to
   F14, G1 to G9 for revision 2.0, H1 to H9 from late synchronizer resolution and the bridge
   proof, H10 and H11 for revision 2.2), full-size RTL of both levels at 32 entries, and a
-  self-checking testbench (`doc/testbench.rst`) of thirteen main runs and a power run, with
+  self-checking testbench (`doc/testbench.rst`) of twelve main runs, a power run and `make bench-capture`, with
   mutants caught and full line and branch coverage.
 - Revision 2.2's bridge: the flush that ends only on an echo seen low since the release (H6,
   H7), the `CAPTURE` taken again after a tx reset (H10) and the busy bridge through a
@@ -120,8 +120,8 @@ Closed:
   `bridge_busy`.
 - The top laid out anew from revision 2.2's netlist with the floorplan, clock and closure of
   release 2.0, beside release 2.0's tile, with the outline, pin shapes, pin positions and pin
-  order of release 1.2 (`check-pins-tile`, `-top`) and every locked limit and project check
-  passing (run r69).
+  order of release 1.2 (`check-pins-tile`, `-top`) and every locked limit passing at sign-off
+  (run r69).
 - The hold-cell share counts the DAC port delay cells beyond their port buffer and every
   other delay cell (`check-cell-mix-top`), and stays under 8% at both levels.
 - Spare cells in both levels (`flow/lib/spares.tcl`): six clusters of 21 cells in the tile
