@@ -456,7 +456,7 @@ Liberty power, and each tile at its signed-off power.
      - 1.25% (run r69)
      - 1.07% (run r69)
 
-Power of the whole block at the testbench's sustained workload (run r52):
+Power of the whole block at the testbench's sustained workload (run r69):
 
 .. list-table::
    :header-rows: 1
@@ -466,20 +466,20 @@ Power of the whole block at the testbench's sustained workload (run r52):
      - Top, sign-off's figure
      - Top, the project's figure
    * - SS
-     - 4.55 mW
-     - 116.5 mW
-     - 107.1 mW
+     - 4.59 mW
+     - 117.1 mW
+     - 107.5 mW
    * - TT
-     - 5.73 mW
-     - 118.9 mW
-     - 118.9 mW
+     - 5.79 mW
+     - 119.4 mW
+     - 119.4 mW
    * - FF
-     - 7.46 mW
-     - 122.3 mW
-     - 136.1 mW
+     - 7.53 mW
+     - 122.9 mW
+     - 136.8 mW
 
 Sign-off's figure is the top's own power item at the corner of its configuration. It counts
-each tile at the 5.73 mW of the tile's own TT run, because it takes a hardened block's power
+each tile at the 5.79 mW of the tile's own TT run, because it takes a hardened block's power
 from that block's run. The project's figure (``make power-corners``) takes that item and puts
 each of the eight tiles at its own power at the same corner instead, which is what the chip
 should budget. Both count each SRAM at its typical-only view and the allowance above, so

@@ -87,7 +87,7 @@ that involve the SRAMs rest on their typical-only views and are estimates.
 | Top utilization, with 302 spare cells, channels | 52%, 10 um | 52.10%, 8.376 um | project check, r69 (e67157f) |
 | SLVT share, hold-cell area | 35%, 8% | tile 0.22%, 1.47%; top 0.29%, 5.24% | project check, r69 (e67157f) |
 | Pins against release 1.2 | equal | outline and 375 and 2,674 pins equal | project check, r69 (e67157f) |
-| Power at the sustained workload |  | tile 5.79 mW, top 119.4 mW at TT (sign-off) | sign-off power, r69 (e67157f) |
+| Power at the sustained workload |  | tile 4.59, 5.79, 7.53 mW; top 107.5, 119.4, 136.8 mW (project) and 117.1, 119.4, 122.9 mW (sign-off) at SS, TT, FF | sign-off power and power-corners, r69 (e67157f) |
 | Cells | about 232,000 planned | 108,048 at both levels (synthesis); 13,521 a tile and 25,645 at the top placed | sign-off and layout, r69 (e67157f) |
 
 The hold-cell share counts the hold-repair buffers, every delay cell elsewhere, and each
@@ -199,8 +199,8 @@ Open:
 - The hand-off constraints come as one file per mode and corner, not one per mode, because
   the register nearest the mean clock arrival, to which every port budget refers, is a
   different one at each corner, as sign-off picks it.
-- Run r69's power per corner and its own project checks had not ended when this README's
-  figures were written; the project's power at SS and FF for revision 2.2 is not given.
+- Run r69's own project checks had not ended when this README's figures were written; its
+  power per corner had (0 failed).
 - `eco/` holds revision 2.1's metal-only ECO, which applies to release 2.0's top and runs at
   commit 4c55672 only: on main its `make eco-source` stops, since `rtl/` already holds the
   patch.
