@@ -15,8 +15,8 @@ power per corner and the 22 project checks.
   pin agreement of txffe: 0 failed
 
 The power per corner passed (``power corners: 0 failed``; top 107.5, 119.4 and 136.8 mW at SS,
-TT and FF as the project counts it). The project checks of the run were still running when
-this record was written. The project checks were run beside it in the working build, whose layout is
+TT and FF as the project counts it). The run's project-check step was stopped before it
+ended, when its checkout was removed, so r69 has no project-check verdict of its own. The project checks were run beside it in the working build, whose layout is
 byte-equal, against run r69's sign-off folders (``make project-checks
 CHECK_SIGNOFF_DIR=...``): 21 of 22 passed, and ``check-handoff-top`` failed only because
 r69's top report was not yet written::

@@ -199,8 +199,9 @@ Open:
 - The hand-off constraints come as one file per mode and corner, not one per mode, because
   the register nearest the mean clock arrival, to which every port budget refers, is a
   different one at each corner, as sign-off picks it.
-- Run r69's own project checks had not ended when this README's figures were written; its
-  power per corner had (0 failed).
+- Run r69's own project-check step did not complete: it was stopped before its end, after the
+  power per corner had passed. The project checks stand on the run beside it in the working
+  build (21 of 22; the top's hand-off check lacked r69's top report at the time).
 - `eco/` holds revision 2.1's metal-only ECO, which applies to release 2.0's top and runs at
   commit 4c55672 only: on main its `make eco-source` stops, since `rtl/` already holds the
   patch.
