@@ -28,8 +28,8 @@ replay window, so that no other access loads over a capture that a tx reset can 
 `REVISION` reads `8'h22`. A `make signoff` of a clean checkout of e67157f with the release bars
 gave SIGNOFF PASS for `txffe_tile` and `txffe` and built the hand-off of both levels, whose
 pins agree with the final DEFs (run r69). The project checks ran on run r69's sign-off reports
-in a working build of the same, byte-equal layout before r69's own power and project-check
-steps had ended: 21 of 22 passed, and the top's hand-off check found r69's top report not yet
+in a working build of the same, byte-equal layout, since r69's own project-check step was
+stopped before its end: 21 of 22 passed, and the top's hand-off check found r69's top report not yet
 written (run r69 record).
 
 **Release 2.1 is commit 4c55672 (tag v2.1).** It is release 2.0's layout with a metal-only
