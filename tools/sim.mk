@@ -24,13 +24,16 @@ BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.jso
 LATE_SYNC_SEED := 1
 BENCH_LATE_RUNS = $(BENCH_RUNS) | sed 's/$$/ +late_sync +late_sync_seed=$(LATE_SYNC_SEED)/'
 
+# The three close ring resets of design review H6, in bench-long and alone in bench-triple.
+BENCH_TRIPLE_RUN := '+test=reset_withdraw +seed=1 +triple_reset'
+
 # Runs too long for the sign-off bench's time limit, each in quotes: the full sweeps, then more
 # late seeds, tx_clk periods and power-up orders.
 BENCH_LONG_RUNS := '+test=busy_saturate +seed=1' '+test=reset_handshake +seed=1' '+test=reset_withdraw +seed=1' \
   '+test=reset_handshake +seed=1 +late_sync +late_sync_seed=2' \
   '+test=reset_withdraw +seed=1 +all_periods +ring_stride=2 +tx_stride=2 +late_sync +late_sync_seed=3' \
   '+test=reset_withdraw +seed=1 +tx_period_ns=1 +tx_stride=5 +single_only +late_sync +late_sync_seed=4' \
-  '+test=reset_withdraw +seed=1 +triple_reset' \
+  $(BENCH_TRIPLE_RUN) \
   '+test=reset_tx +seed=2 +verilator+rand+reset+2 +verilator+seed+13 +tx_period_ns=10 +late_sync +late_sync_seed=7' \
   '+test=reset_tx +seed=3 +verilator+rand+reset+1 +tx_period_ns=100 +late_sync +late_sync_seed=9' \
   '+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+5 +late_sync +late_sync_seed=2' \
@@ -97,10 +100,9 @@ bench-late: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 bench-long: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' $(BENCH_LONG_RUNS))
 
-# The three close ring resets of design review H6 alone, for the fault that takes the flush back to
-# revision 2.0's.
+# For the fault that takes the flush back to revision 2.0's.
 bench-triple: $(BENCH_DIR)/obj/V$(BENCH_TOP)
-	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' '+test=reset_withdraw +seed=1 +triple_reset')
+	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' $(BENCH_TRIPLE_RUN))
 
 # The CAPTURE swept against tx resets, with and without late resolution. Sign-off's bench takes at most
 # twelve main runs, so CI and the fault that takes the retake out run these.
