@@ -93,17 +93,25 @@ module bridge_ring (
   logic request_q;
   logic handshake_idle;
   logic load;
+  logic load_now;
+  logic load_deferred;
   logic complete;
+
+  logic       window_q;
+  logic [2:0] window_count_q;
 
   logic retake_q;
   logic retake;
   logic take_again;
-  logic capture_window;
+
+  logic        deferred_q;
+  logic        deferred_write_q;
+  logic [15:0] deferred_address_q;
+  logic [31:0] deferred_data_q;
 
   assign handshake_idle = ~request_q & ~acknowledge_sync;
-  assign load = start & handshake_idle;
   assign complete = request_q & acknowledge_sync;
-  assign bridge_busy = pending_q | request_q | acknowledge_sync | retake_q | capture_window | flush_q
+  assign bridge_busy = pending_q | request_q | acknowledge_sync | retake_q | deferred_q | flush_q
                      | flushed_sync | ~echo_low_q;
 
   always_ff @(posedge ring_clk) begin
@@ -128,19 +136,50 @@ module bridge_ring (
 
   assign request = request_q;
 
-  // HELD ACCESS
+  // DEFERRED ACCESS
+  // A frame can end while a CAPTURE that the ring must take again is still held. Loading it then
+  // would put its fields under the retake, so it waits here until the capture's window has closed
+  // and is issued after the retake. Without a tx reset in the window it loads at once.
+  assign load_now = start & handshake_idle & ~retake_q & ~take_again;
+  assign load_deferred = deferred_q & ~window_q;
+  assign load = load_now | load_deferred;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      request_write <= 1'b0;
-    end else if (load) begin
-      request_write <= start_write;
+      deferred_q <= 1'b0;
+    end else if (start && !load_now) begin
+      deferred_q <= 1'b1;
+    end else if (load_deferred) begin
+      deferred_q <= 1'b0;
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (load) begin
+    if (start && !load_now) begin
+      deferred_write_q <= start_write;
+      deferred_address_q <= start_address;
+      deferred_data_q <= start_data;
+    end
+  end
+
+  // HELD ACCESS
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      request_write <= 1'b0;
+    end else if (load_now) begin
+      request_write <= start_write;
+    end else if (load_deferred) begin
+      request_write <= deferred_write_q;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (load_now) begin
       request_address <= start_address;
       request_data <= start_data;
+    end else if (load_deferred) begin
+      request_address <= deferred_address_q;
+      request_data <= deferred_data_q;
     end
   end
 
@@ -149,9 +188,6 @@ module bridge_ring (
   // low. A tx reset before the idle cycle shows in tx_ready_sync within 3 cycles, so the window is
   // still open when the tx half looks at it at the end of the sweep.
   localparam logic [2:0] WINDOW_CYCLES = 3'd4;
-
-  logic       window_q;
-  logic [2:0] window_count_q;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -172,10 +208,6 @@ module bridge_ring (
   end
 
   assign replay_window = window_q;
-
-  // A CAPTURE holds the bridge busy until its window has closed. Its retake reissues the held
-  // fields, so no other access may be loaded while a tx reset can still call for it.
-  assign capture_window = window_q & ~request_write;
 
   // CAPTURE AFTER A TX RESET
   // The tx half replays an access in flight at a tx reset, but a replay returns nothing to the
@@ -210,14 +242,20 @@ module bridge_ring (
     end
   end
 
+  // A CAPTURE waiting behind the retake clears capture_done when its frame ends, and the retake's
+  // landing leaves it clear, so that capture_done always marks the last accepted capture.
+  logic capture_deferred;
+
+  assign capture_deferred = deferred_q & ~deferred_write_q;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       capture_done <= 1'b0;
-    end else if (take_again) begin
+    end else if (take_again || (start && !start_write)) begin
       capture_done <= 1'b0;
-    end else if (landed) begin
+    end else if (landed && !capture_deferred) begin
       capture_done <= 1'b1;
-    end else if (clear_capture_done || (load && !start_write)) begin
+    end else if (clear_capture_done) begin
       capture_done <= 1'b0;
     end
   end

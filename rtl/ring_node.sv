@@ -37,7 +37,7 @@ module ring_node (
   localparam logic [7:0] REG_BUSY_COUNT = 8'h03;
   localparam logic [7:0] REG_REVISION = 8'h04;
   localparam logic [31:0] ID_VALUE = 32'h5458_4645;
-  localparam logic [7:0] REVISION_VALUE = 8'h22;   // major 2, minor 2
+  localparam logic [7:0] REVISION_VALUE = 8'h23;   // major 2, minor 3
 
   // DELAY LINE
   // No reset here, so that ring_in_valid is followed through a ring reset and a frame cut by the
