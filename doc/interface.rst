@@ -502,8 +502,8 @@ Ring registers
      - read, any write clears
    * - ``0x0004``
      - ``REVISION``
-     - 7:0, major and minor revision in the high and low nibble: ``8'h22`` for revision
-       2.2, ``8'h21`` for revision 2.1, ``8'h20`` for revision 2.0
+     - 7:0, major and minor revision in the high and low nibble: ``8'h23`` for revision
+       2.3, ``8'h22`` for revision 2.2, ``8'h21`` for revision 2.1, ``8'h20`` for revision 2.0
      - constant
      - read
 
@@ -619,8 +619,8 @@ access and passes it with a four-phase request and acknowledge.
 * Otherwise the frame is refused: the answer has Busy set, ``BUSY_COUNT`` counts it, and
   nothing is done.
 * ``STATUS.bridge_busy`` is high from acceptance until the handshake has returned to idle,
-  for a ``CAPTURE`` until its replay window has closed 4 ``ring_clk`` cycles later (see the
-  tx reset below), and after a ring reset until its flush is over.
+  while an access waits behind a ``CAPTURE``'s retake (see the tx reset below), and after a
+  ring reset until its flush is over.
 * A ``CAPTURE`` clears ``capture_done`` when it is accepted. When the value has been written
   to ``CAPTURE_DATA``, ``capture_done`` is set.
 * A ``WRITE`` has taken effect, in its register and in every word driven from then on, by
@@ -643,11 +643,10 @@ either resolution of every synchronizer:
      - 11 ``tx_clk`` plus 5 ``ring_clk`` cycles
 
 With ``tx_clk`` at 1.0 GHz a handshake therefore takes at most 10 ``ring_clk`` cycles, so a
-tx-bound frame that follows a ``WRITE`` after at least four idle cycles always finds the
-bridge idle. With one to three idle cycles it is accepted or refused with Busy, depending on
-how the synchronizers resolve, and it is accepted when every synchronizer resolves on the
-first edge. A frame that follows a ``CAPTURE`` needs four idle cycles more. A slower
-``tx_clk`` can make a following tx-bound frame find the bridge busy.
+tx-bound frame that follows another after at least four idle cycles always finds the bridge
+idle. With one to three idle cycles it is accepted or refused with Busy, depending on how the
+synchronizers resolve, and it is accepted when every synchronizer resolves on the first edge.
+A slower ``tx_clk`` can make a following tx-bound frame find the bridge busy.
 
 Every tx-bound access is idempotent. An access in flight when either domain is reset is
 applied whole or not at all, and it may be applied twice:
@@ -686,10 +685,27 @@ by the ring half. When the ring sees ``tx_ready`` low while the capture's replay
 open, it clears ``capture_done``. Once it sees ``tx_ready`` high again, it issues the capture
 once more, after the replay. ``CAPTURE_DATA`` takes the value read then, and
 ``capture_done`` is set when it lands, at most 16 ``tx_clk`` plus 11 ``ring_clk`` cycles
-after the end of the sweep. ``STATUS.bridge_busy`` stays high until then and through the
-capture's new replay window. Because no other access is accepted while a capture's window is
-open, a capture in flight at a tx reset therefore ends with the value that its register holds
-after the sweep, for lane and engine registers and accumulators alike.
+after the end of the sweep. ``STATUS.bridge_busy`` stays high until the retake's handshake
+has returned to idle.
+
+A tx-bound frame that follows a ``CAPTURE`` can be accepted while the capture's replay window
+is still open. Its last byte arrives no earlier than the window's last cycle, because the
+frame is decided with the handshake idle and ends three cycles later.
+
+* If the ring has not seen ``tx_ready`` low by the cycle in which that byte arrives, the
+  access is issued at once and the capture's window closes on the same edge. A tx reset that
+  the ring sees later falls in the last 3 ``tx_clk`` and 4 ``ring_clk`` cycles of the
+  capture's window or after it, and the new access is the one in flight.
+* Otherwise the access waits in the bridge, with ``STATUS.bridge_busy`` high, until the
+  capture's window has closed after the retake, 4 ``ring_clk`` cycles after the retake's
+  handshake has returned to idle. It is then issued, so it is applied after the retake, and
+  its handshake returns to idle at most 33 ``tx_clk`` plus 26 ``ring_clk`` cycles after the
+  end of the sweep. A ``CAPTURE`` that waits clears ``capture_done`` when its last byte
+  arrives, and ``capture_done`` stays 0 until that capture has landed.
+
+A capture in flight at a tx reset therefore ends with the value that its register holds after
+the sweep, for lane and engine registers and accumulators alike, and an access accepted inside
+its window is applied whole, after it.
 
 A ring reset also starts a flush. With the ``ring_clk`` cycles a and r of a ring reset as
 defined under Ring reset and frames in flight, the flush register is set in every cycle in
@@ -714,13 +730,15 @@ cycle r + 10 on is accepted, and one from r + 7 to r + 9 can have either answer.
 slower ``tx_clk`` a tx-bound frame soon after a ring reset can be refused with Busy for up to
 the flush bound above.
 
-Earlier revisions differ in two points. Revisions 2.0 and 2.1 complete a ``CAPTURE`` in
+Earlier revisions differ in three points. Revisions 2.0 and 2.1 complete a ``CAPTURE`` in
 flight at a tx reset with the value read before the reset when the ring has completed its
-handshake before it sees ``tx_ready`` low. Revision 2.0 ends the flush on the first edge that
-sees the echo high after the release, at most 8 ``tx_clk`` cycles and 10 ``ring_clk`` cycles
-after the end of cycle r + 1, and at 1.0 GHz its bridge is idle from cycle r + 6. With
-``tx_clk`` at 7 or more ``ring_clk`` cycles a period that can end a flush on an old echo
-(design review H6 and H7).
+handshake before it sees ``tx_ready`` low. Revision 2.2 holds ``STATUS.bridge_busy`` high
+until a ``CAPTURE``'s replay window has closed, so a tx-bound frame that follows a capture
+is refused with Busy for four idle cycles more than one that follows a ``WRITE``. Revision
+2.0 ends the flush on the first edge that sees the echo high after the release, at most 8
+``tx_clk`` cycles and 10 ``ring_clk`` cycles after the end of cycle r + 1, and at 1.0 GHz
+its bridge is idle from cycle r + 6. With ``tx_clk`` at 7 or more ``ring_clk`` cycles a
+period that can end a flush on an old echo (design review H6 and H7).
 
 Ring reset and frames in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -766,8 +784,9 @@ Where requests meet
      - ``PAT_WRITE`` and playback
      - ``PAT_WRITE`` ignored while playback is on
    * - Bridge
-     - A tx-bound frame while ``STATUS.bridge_busy`` is high: an access's handshake, a
-       ``CAPTURE``'s replay window, before ready, or the flush after a ring reset
+     - A tx-bound frame while ``STATUS.bridge_busy`` is high: an access's handshake, an
+       access waiting behind a ``CAPTURE``'s retake, before ready, or the flush after a ring
+       reset
      - Refused with Busy and counted
    * - Tx registers
      - An access withdrawn by a ring reset, then a tx reset
