@@ -660,20 +660,21 @@ reset, and the rule that the ring reset must start before the tx reset ends at p
 Release 1.2 itself, whose top carries a functional ECO of release 1.1's layout, is built and
 handed off from its own commit, 8b6c614.
 
-Revision 2.2
+Revision 2.3
 ~~~~~~~~~~~~
 
-Revision 2.2 is a new layout of the top from revised RTL, beside release 2.0's tile, which is
+Revision 2.3 is a new layout of the top from revised RTL, beside release 2.0's tile, which is
 unchanged. ``make signoff`` and ``make handoff`` build and hand off both levels. Every mask of
 the top changes, and its outline, every pin shape, position and layer, and the DAC pin order
 are those of release 1.2, as ``make check-pins-top`` holds the abstract to. At the ports it
 differs from revision 2.1 only in what the Interface specification gives for it:
 
-* ``REVISION`` reads ``8'h22``.
+* ``REVISION`` reads ``8'h23``.
 * A ``CAPTURE`` in flight at a tx reset is taken again after the sweep and returns the value
-  read then, and ``STATUS.bridge_busy`` stays high through a ``CAPTURE``'s replay window, so a
-  tx-bound frame that follows a ``CAPTURE`` needs four idle cycles more (Interface
-  specification, Bridge).
+  read then. A tx-bound frame that follows a ``CAPTURE`` is accepted as one that follows a
+  ``WRITE``. If its last byte arrives after the ring has seen ``tx_ready`` low in the
+  capture's replay window, its access waits in the bridge, with ``STATUS.bridge_busy`` high,
+  and is issued after the retake (Interface specification, Bridge).
 * The flush after a ring reset is revision 2.1's, now in the RTL.
 
 The spare cells stand where the new placement put them, in ``doc/spare_cells.csv``. Revision
