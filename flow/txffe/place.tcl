@@ -81,6 +81,30 @@ check_placement -verbose
 flow::check_macros $level::placement_grid {R0 MY}
 set spare_reach [flow::write_spare_table [flow::stage_file place spares.tsv]]
 
+# SCAN ENABLE TREE KEPT
+# Both modes hold scan_en constant, so the timer gives the tree's nets no slew, and a later
+# setup repair merged two of its branches unseen: in the first layout of revision 2.3 one BUFx2
+# drove 41 enable pins, 0.35 ns at SS in sign-off against 0.32 ns (run r71). The tree is kept
+# as repaired here.
+set frontier [list [[$block findBTerm $level::scan_enable] getNet]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SE" && ![flow::is_register $inst]
+          && [llength [flow::signal_iterms $inst INPUT]] == 1} {
+        $inst setDoNotTouch 1
+        foreach output [flow::signal_iterms $inst OUTPUT] {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
 # TIMING
 estimate_parasitics -placement
 flow::check_constrained
