@@ -11,6 +11,19 @@ set ::clock_tree_built 1
 flow::read_constraints $level::sdc
 flow::set_wire_values
 
+# RAIL-END BLOCKAGES
+# They kept logic off the far rail ends beside the SRAMs through placement and repair, and
+# fillers must still close those rows, so the hard blockages go before the fill.
+set hard_blockages {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend hard_blockages $blockage
+  }
+}
+foreach blockage $hard_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
 # FILL, RAIL CUTS AND CHECKS
 set checks [flow::fill_and_check]
 

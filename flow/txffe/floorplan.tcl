@@ -371,6 +371,88 @@ flow::interleave_straps $level::rail_layer M7 [expr {[dict get $level::strap_m7 
   $channel_y [expr {double([[$block getDieArea] yMax]) / $dbu}] $sram_keepouts
 flow::connect_supplies
 
+# RAIL ENDS AT THE SRAMS
+# A band row ends at an SRAM's halo, and where the nearest strap of a net stands far from
+# that end, its rail is fed from one side only. The first layout of revision 2.3 put a leaf
+# clock buffer and busy flops at such an end, 5.5 um past the last VDD strap, and dropped
+# 1.56% of VDD against 1.5% (run r71). Cells are kept out of every row end that lies
+# farther than rail_reach from the nearest strap of either net.
+set strap_columns {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M7"} {
+        lappend strap_columns [list $net_name [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}] \
+                                 [expr {double([$sbox yMin]) / $dbu}] [expr {double([$sbox yMax]) / $dbu}]]
+      }
+    }
+  }
+}
+set rail_end_blockages 0
+foreach keepout $sram_keepouts {
+  lassign $keepout x1 y1 x2 y2
+  set middle [expr {($y1 + $y2) / 2}]
+  set left_start $x1
+  set right_end $x2
+  foreach net_name {VDD VSS} {
+    set left {}
+    set right {}
+    foreach column $strap_columns {
+      lassign $column name x bottom top
+      if {$name ne $net_name || $bottom > $middle || $top < $middle} {
+        continue
+      }
+      if {$x < $x1} { lappend left $x }
+      if {$x > $x2} { lappend right $x }
+    }
+    if {[llength $left]} {
+      set left_start [expr {min($left_start, [tcl::mathfunc::max {*}$left] + $level::rail_reach)}]
+    }
+    if {[llength $right]} {
+      set right_end [expr {max($right_end, [tcl::mathfunc::min {*}$right] - $level::rail_reach)}]
+    }
+  }
+  # Row by row, around the end caps and taps that stand there already.
+  foreach {from to} [list $left_start $x1 $x2 $right_end] {
+    if {$to <= $from} {
+      continue
+    }
+    set from [expr {round($from * $dbu)}]
+    set to [expr {round($to * $dbu)}]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] < round($y1 * $dbu) || [$box yMax] > round($y2 * $dbu)
+          || [$box xMax] <= $from || [$box xMin] >= $to} {
+        continue
+      }
+      set spans [list [list $from $to]]
+      foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin]
+            || [$cell xMax] <= $from || [$cell xMin] >= $to} {
+          continue
+        }
+        set cut {}
+        foreach span $spans {
+          lassign $span s1 s2
+          if {[$cell xMax] <= $s1 || [$cell xMin] >= $s2} {
+            lappend cut $span
+            continue
+          }
+          if {[$cell xMin] > $s1} { lappend cut [list $s1 [$cell xMin]] }
+          if {[$cell xMax] < $s2} { lappend cut [list [$cell xMax] $s2] }
+        }
+        set spans $cut
+      }
+      foreach span $spans {
+        odb::dbBlockage_create $block [lindex $span 0] [$box yMin] [lindex $span 1] [$box yMax]
+        incr rail_end_blockages
+      }
+    }
+  }
+}
+puts "rail ends: $rail_end_blockages blockages beside the SRAM halos"
+
 # SCAN SWAP
 flow::swap_scan_flops $level::scan_enable $level::scan_exempt
 flow::connect_supplies

@@ -111,6 +111,7 @@ namespace eval level {
   variable sram_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.0}
   variable sram_strap_m7 {width 0.544 spacing 0.448 pitch 5.4 offset 0.5}
   variable supply_pin_layer M9
+  variable rail_reach 3.2           ;# longest rail run from its strap to a cell beside an SRAM
 
   # SCAN
   # The tiles' own chains pass straight through to scan_in and scan_out 0 to 31. The top's
