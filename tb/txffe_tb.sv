@@ -371,7 +371,6 @@ module txffe_tb;
   int capture_land_from;
   int capture_land_by;
   int accept_idle_after;                 // no refusal for being busy after this ring cycle
-  int window_refuse_until;               // refusal for a capture's replay window up to this ring cycle
 
   // A status bit moves to its value between the two cycles and is unsure meanwhile.
   typedef struct packed {
@@ -390,7 +389,11 @@ module txffe_tb;
   int planned_rise_by;
   int last_access_end;                   // last byte of the last tx-bound frame that may be in flight
   bit last_access_capture;               // that frame is a CAPTURE, which the ring takes again after a tx reset
+  int follow_capture_end;                // last byte of a CAPTURE whose window that frame ended in, or -NEVER
+  bit hold_capture;                      // a tx reset holds a CAPTURE, which a later one may hold again
+  bit hold_behind;                       // and an access waits behind its retake
   int hold_until;                        // a held CAPTURE may keep the bridge busy up to this ring cycle
+  int hold_busy_until;                   // a held access of either kind, which a later tx reset holds again
   int planned_rise_from;                 // the first ring cycle that may see tx_ready rise after the last tx reset
   bit ready_initial;
   bit busy_initial;
@@ -1200,24 +1203,34 @@ module txffe_tb;
     planned_rise_by = rise_by;
     // A CAPTURE is taken again while its replay window is open, and again at a reset during that retake.
     window = last_access_capture ? REPLAY_WINDOW + 1 : 0;
-    if (last_access_end + hs_max + window >= assert_ring || (last_access_capture && assert_ring <= hold_until))
+    if (last_access_end + hs_max + window >= assert_ring || (hold_capture && assert_ring <= hold_until)
+        || assert_ring <= hold_busy_until)
       hold_access(last_access_end);
     tx_low_from = fall + 1;
   endfunction
 
   // An access in flight at a tx reset waits for the end of the sweep. A CAPTURE lands only once it has
-  // been taken again after the sweep, with the value that its register holds then, and the retake's
-  // own replay window holds the bridge after that.
+  // been taken again after the sweep, with the value that its register holds then. An access whose
+  // frame ended in the window of a held CAPTURE may wait behind the retake and its window, and is
+  // issued after them, which holds the bridge for a second handshake.
   function automatic void hold_access(int frame_end);
     int busy_until;
-    busy_until = planned_rise_by + hs_max + (last_access_capture ? REPLAY_WINDOW : 0);
-    busy_segments.push_back('{start_cycle: frame_end, end_cycle: busy_until, value: 1'b0, force_unsure: 1'b1});
-    refusal_windows.push_back('{start_cycle: frame_end, end_cycle: busy_until, value: 1'b0, force_unsure: 1'b1});
-    if (last_access_capture) begin
-      done_segments.push_back('{start_cycle: frame_end, end_cycle: planned_rise_by + hs_max, value: 1'b1, force_unsure: 1'b1});
+    int held_from;
+    bit behind_retake;
+    behind_retake = hold_behind || (follow_capture_end > -NEVER && follow_capture_end + hs_max + REPLAY_WINDOW + 1
+                                    >= planned_assert_ring && planned_assert_ring <= frame_end);
+    busy_until = planned_rise_by + hs_max + (behind_retake ? REPLAY_WINDOW + 1 + hs_max : 0);
+    held_from = behind_retake ? follow_capture_end : frame_end;
+    hold_busy_until = busy_until;
+    busy_segments.push_back('{start_cycle: held_from, end_cycle: busy_until, value: 1'b0, force_unsure: 1'b1});
+    refusal_windows.push_back('{start_cycle: held_from, end_cycle: busy_until, value: 1'b0, force_unsure: 1'b1});
+    if (last_access_capture || behind_retake) begin
+      done_segments.push_back('{start_cycle: held_from, end_cycle: busy_until, value: 1'b1, force_unsure: 1'b1});
       capture_new_known = 1'b0;
-      capture_land_by = planned_rise_by + hs_max;
-      hold_until = busy_until + 1;
+      capture_land_by = busy_until;
+      hold_capture = 1'b1;
+      hold_behind = behind_retake;
+      hold_until = busy_until + REPLAY_WINDOW + 1;
     end
   endfunction
 
@@ -1560,7 +1573,6 @@ module txffe_tb;
     busy = segment_value(busy_segments, busy_initial, d0, d1);
     if (busy == SURE_HIGH) return REFUSE;
     if (segment_value(refusal_windows, 1'b0, d0, d1) != SURE_LOW) return EITHER;
-    if (d0 <= window_refuse_until) return REFUSE;
     if (ready == SURE_HIGH && d0 > accept_idle_after) return ACCEPT;
     return EITHER;
   endfunction
@@ -1569,29 +1581,27 @@ module txffe_tb;
     if (busy_count < 16'(COUNT_MAX)) busy_count++;
   endfunction
 
-  // An accepted tx-bound frame holds the bridge, and a CAPTURE holds it for the ring cycles of its
-  // replay window after the handshake as well, which move both bounds of the handshake's end. A frame
-  // behind a surely accepted capture needs that many idle cycles more than the one that the handshake
-  // needs with every synchronizer on its first edge, so one with fewer is refused at any tx_clk.
+  // An accepted tx-bound frame holds the bridge for its handshake, a CAPTURE no longer than a WRITE.
   // Bounds count from d0, the third cycle of the frame.
   function automatic void occupy_bridge(int start, int frame_end, bit sure, bit capture);
-    int window;
-    window = capture ? REPLAY_WINDOW : 0;
     if (hs_min > 0 && sure) begin
       busy_segments.push_back('{start_cycle: start + 2, end_cycle: frame_end + 1, value: 1'b1, force_unsure: 1'b0});
-      busy_segments.push_back('{start_cycle: frame_end + hs_min + window + 1, end_cycle: frame_end + hs_max + window,
-                                value: 1'b0, force_unsure: 1'b0});
+      busy_segments.push_back('{start_cycle: frame_end + hs_min + 1, end_cycle: frame_end + hs_max, value: 1'b0,
+                                force_unsure: 1'b0});
     end else begin
-      busy_segments.push_back('{start_cycle: start + 2, end_cycle: frame_end + hs_max + window, value: 1'b0,
-                                force_unsure: 1'b1});
+      busy_segments.push_back('{start_cycle: start + 2, end_cycle: frame_end + hs_max, value: 1'b0, force_unsure: 1'b1});
     end
+    if (last_access_capture && frame_end <= last_access_end + hs_max + REPLAY_WINDOW + 1) follow_capture_end = last_access_end;
+    else follow_capture_end = -NEVER;
     last_access_end = frame_end;
     last_access_capture = capture;
+    hold_capture = 1'b0;
+    hold_behind = 1'b0;
+    hold_busy_until = -NEVER;
     if (frame_end + hs_max + (capture ? REPLAY_WINDOW + 1 : 0) >= planned_assert_ring && start <= planned_rise_by)
       hold_access(frame_end);
-    if (tx_period > 1.0) accept_idle_after = frame_end + hs_max + window;
-    else if (accept_idle_after < frame_end + late_spacing() + window) accept_idle_after = frame_end + late_spacing() + window;
-    if (sure && capture) window_refuse_until = frame_end + 3 + window;
+    if (tx_period > 1.0) accept_idle_after = frame_end + hs_max;
+    else if (accept_idle_after < frame_end + late_spacing()) accept_idle_after = frame_end + late_spacing();
   endfunction
 
   // At 1.0 GHz a tx-bound frame after four idle cycles finds the bridge idle, and one after fewer does
@@ -3600,11 +3610,13 @@ module txffe_tb;
     ring_write(ADDR_BUSY_COUNT, 32'd0);
   endtask
 
-  // Writes one to eight idle cycles behind a CAPTURE of the same register. Up to four meet its replay
-  // window and must be refused. From five on an accepted write must be applied, and a refusal needs a
-  // synchronizer resolved late and fewer than eight idle cycles.
+  // Writes one to four idle cycles behind a CAPTURE of the same register, which are decided as behind a
+  // write. Each may be refused only once a synchronizer has resolved late and with fewer than four idle
+  // cycles, an accepted one must be applied, and the capture keeps the value from before it.
   task automatic capture_pairs();
     byte_queue_t answer;
+    bit [31:0] value;
+    bit [31:0] first;
     bit [31:0] second;
     bit [15:0] address;
     bit [7:0] status;
@@ -3614,15 +3626,15 @@ module txffe_tb;
     int late_before;
     int late_at_decision;
     int refused;
-    int sure_idle;
     refused = 0;
-    sure_idle = 4 + REPLAY_WINDOW;
     /*verilator unroll_disable*/
-    for (int i = 0; i < 2 * sure_idle; i++) begin
-      idle = 1 + i % sure_idle;
+    for (int i = 0; i < 8; i++) begin
+      idle = 1 + i % 4;
       lane = random_below(STREAM_TEST, LANES);
       address = lane_address(lane, REG_TAP_PRE2);
+      first = {25'd0, staged_taps[lane].pre2};
       second = random_word32();
+      if (second[6:0] == first[6:0]) second[6:0] = ~first[6:0];
       wait_ring_idle();
       wait_ring(hs_max);
       ring_post(CMD_CAPTURE, address, random_word32());
@@ -3635,16 +3647,17 @@ module txffe_tb;
       resolve_acceptance(status);
       if (status == STATUS_ACCEPTED) staged_taps[lane].pre2 = second[6:0];
       else refused++;
-      if (status == STATUS_ACCEPTED && idle <= REPLAY_WINDOW)
-        mismatch($sformatf("a write %0d idle cycles behind a CAPTURE was accepted inside its replay window", idle));
-      if (status != STATUS_ACCEPTED && idle > REPLAY_WINDOW && (late_at_decision == late_before || idle >= sure_idle))
+      if (status != STATUS_ACCEPTED && (late_at_decision == late_before || idle >= 4))
         mismatch($sformatf("a write %0d idle cycles behind a CAPTURE got status %02h, %0s", idle, status,
-                           (idle >= sure_idle) ? "though its replay window has surely closed"
-                                               : "though no synchronizer resolved late"));
+                           (idle >= 4) ? "though the handshake has surely ended" : "though no synchronizer resolved late"));
+      wait_ring(hs_max);
+      ring_read(ADDR_CAPTURE_DATA, value);
+      if (value !== first)
+        mismatch($sformatf("a CAPTURE of %04h with a write %0d idle cycles behind it gave %08h, expected %08h from before the write",
+                           address, idle, value, first));
       capture_check(address, {25'd0, staged_taps[lane].pre2});
     end
-    $display("capture pairs: %0d of %0d writes one to %0d idle cycles behind a CAPTURE refused", refused, 2 * sure_idle,
-             sure_idle);
+    $display("capture pairs: %0d of 8 writes one to four idle cycles behind a CAPTURE refused", refused);
     ring_write(ADDR_BUSY_COUNT, 32'd0);
   endtask
 
@@ -5129,8 +5142,8 @@ module txffe_tb;
 
   // The edge on which the handshake of a capture returns to idle, with every synchronizer on its first
   // edge: the first probe gap that is accepted, found by doubling from the gap of the last kind
-  // calibrated at this phase, then trying the gap below and halving. The probe is refused through the
-  // first capture's replay window as well, so the window is taken off the gap found.
+  // calibrated at this phase, then trying the gap below and halving. Where the first probe from L+2 is
+  // accepted, as at 1.0 GHz, the edge is only known to lie between L+4 and the one found.
   int phase_gap [int];
 
   task automatic calibrate_handshake(int kind, int lane, int phase);
@@ -5176,7 +5189,7 @@ module txffe_tb;
     poll_status(1, 1'b0, "the bridge idle after the probes", value);
     late_paused = 1'b0;
     phase_gap[phase] = accepted_gap;
-    idle_high[key] = accepted_gap + 3 - REPLAY_WINDOW;
+    idle_high[key] = accepted_gap + 3;
     idle_low[key] = (refused_gap >= 2) ? idle_high[key] : IDLE_EARLIEST;
     $display("capture: period %0.1f ns, %0s, phase %0d of %0d: the handshake is idle from the edge ending cycle L+%0d%0s",
              tx_period, kind_name(kind), phase, phase_cycles, idle_high[key],
@@ -5753,7 +5766,6 @@ module txffe_tb;
     capture_land_from = 0;
     capture_land_by = 0;
     accept_idle_after = -1;
-    window_refuse_until = -NEVER;
     ready_segments.delete();
     busy_segments.delete();
     done_segments.delete();
@@ -5764,7 +5776,11 @@ module txffe_tb;
     planned_rise_by = -NEVER;
     last_access_end = -NEVER;
     last_access_capture = 1'b0;
+    follow_capture_end = -NEVER;
+    hold_capture = 1'b0;
+    hold_behind = 1'b0;
     hold_until = -NEVER;
+    hold_busy_until = -NEVER;
     planned_rise_from = -NEVER;
     tx_reset_queue.delete();
     ready_initial = 1'b0;

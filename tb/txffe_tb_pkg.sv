@@ -43,7 +43,7 @@ package txffe_tb_pkg;
   localparam bit [15:0] ADDR_BUSY_COUNT = 16'h0003;
   localparam bit [15:0] ADDR_REVISION = 16'h0004;
   localparam bit [31:0] ID_VALUE = 32'h5458_4645;
-  localparam bit [31:0] REVISION_VALUE = 32'h0000_0022;
+  localparam bit [31:0] REVISION_VALUE = 32'h0000_0023;
 
   // TX REGISTERS
   localparam bit [15:0] ADDR_LANE_BASE = 16'h1000;
