@@ -5201,10 +5201,12 @@ module txffe_tb;
   bit [31:0] round_data [$];
   int round_sample [$];
 
-  // STATUS and CAPTURE_DATA in turn behind the capture, one pair queued ahead, until STATUS shows tx_ready
-  // 1 and the bridge idle after the last sweep. The pair behind that one must agree with it.
-  task automatic poll_capture(input int capture_id, input int first_assert, output bit [7:0] capture_status,
-                              output int first_low, output bit [3:0] final_status, output bit [31:0] final_data);
+  // STATUS and CAPTURE_DATA in turn behind the capture and the frame that follows it, if any, one pair
+  // queued ahead, until STATUS shows tx_ready 1 and the bridge idle after the last sweep. The pair behind
+  // that one must agree with it.
+  task automatic poll_capture(input int capture_id, input int later_id, input int first_assert,
+                              output bit [7:0] capture_status, output bit [7:0] later_status, output int first_low,
+                              output bit [3:0] final_status, output bit [31:0] final_data);
     byte_queue_t answer;
     bit [31:0] status;
     bit [31:0] data;
@@ -5224,6 +5226,13 @@ module txffe_tb;
     wait_answer(start, answer);
     capture_status = answer_status(answer);
     resolve_acceptance(capture_status);
+    later_status = 8'h00;
+    if (later_id >= 0) begin
+      wait_burst(later_id, start);
+      wait_answer(start, answer);
+      later_status = answer_status(answer);
+      resolve_acceptance(later_status);
+    end
     stop = 1'b0;
     while (!stop) begin
       next_status_id = post_burst(request(7'd0, CMD_READ, ADDR_STATUS, 32'd0), 1, 0, -1);
@@ -5301,6 +5310,7 @@ module txffe_tb;
     bit [31:0] final_data;
     bit [3:0] final_status;
     bit [7:0] capture_status;
+    bit [7:0] later_status;
     bit [15:0] address;
     bit known;
     bit fresh_outcome;
@@ -5360,7 +5370,7 @@ module txffe_tb;
                      (second_after > 0) ? $sformatf(" and again %0d tx cycles after the end of that reset", second_after) : "");
 
     capture_id = post_burst(request(7'd0, CMD_CAPTURE, address, 32'd0), 1, CAPTURE_FLAGS, start);
-    poll_capture(capture_id, first_assert, capture_status, first_low, final_status, final_data);
+    poll_capture(capture_id, -1, first_assert, capture_status, later_status, first_low, final_status, final_data);
     if (capture_status != STATUS_ACCEPTED)
       mismatch($sformatf("%0s: the capture got status %02h with the bridge idle", head, capture_status));
     if (first_low < 0) bench_fault($sformatf("%0s: no STATUS read saw tx_ready 0", head));
@@ -5544,6 +5554,602 @@ module txffe_tb;
     $display("capture: %0d rounds, %0d in flight, %0d in the window's last cycles, %0d after it; %0d gave the value after the sweep, %0d the value before the reset; %0d failures",
              capture_rounds, zone_rounds[ZONE_IN_FLIGHT], zone_rounds[ZONE_EITHER], zone_rounds[ZONE_CLOSED],
              fresh_outcomes, stale_outcomes, capture_failures);
+  endtask
+
+  // TEST: ACCESS BEHIND A CAPTURE
+  // A CAPTURE and, one to four idle cycles after its handshake can have ended, a WRITE to the register
+  // that it reads or a CAPTURE of another register. Without a reset the later frame is decided as one
+  // behind a write. With a tx reset the capture is taken again if the ring sees tx_ready low in its
+  // window, and a later access whose last byte comes after that waits for the retake and is applied
+  // after it. A tx reset seen after that byte finds the later access in flight and the capture complete.
+  localparam int LATER_WRITE = 0;
+  localparam int LATER_CAPTURE = 1;
+
+  int follow_rounds;
+  int follow_failures;
+  int follow_refused;
+  int follow_outcomes [4];               // capture after the sweep, before it, later access in flight, complete
+  bit trace_follow;
+
+  function automatic string later_name(int later);
+    return (later == LATER_WRITE) ? "WRITE" : "CAPTURE";
+  endfunction
+
+  // The later CAPTURE reads a tap of another lane, whose reset value differs from that of the first register.
+  function automatic bit [15:0] later_capture_address(int kind, int lane);
+    if (kind == KIND_TAP_MAIN) return lane_address((lane + 3) % LANES, REG_TAP_PRE2);
+    return lane_address((lane + 3) % LANES, REG_TAP_MAIN);
+  endfunction
+
+  // ADAPT_CTRL can only be written with its value from before the reset, and a write to BC_DROP_COUNT
+  // clears it as the sweep does. An accumulator is written with correction 0, which the sweep leaves in
+  // the tile, so a write applied after the sweep does not change the codes.
+  function automatic bit [31:0] later_write_value(int kind, bit [31:0] stale);
+    bit [31:0] value;
+    case (kind)
+      KIND_TAP_PRE2: value = 32'(random_range(STREAM_TEST, 1, 127));
+      KIND_TAP_MAIN: value = 32'(random_range(STREAM_TEST, 33, 127));
+      KIND_PB_START: value = 32'(random_range(STREAM_TEST, 1, 255));
+      KIND_ADAPT_CTRL: return 32'd1;
+      KIND_DROP_COUNT: return random_word32();
+      default: value = 32'(random_range(STREAM_TEST, 1, 131071));
+    endcase
+    if (value == stale) value = (kind == KIND_PB_START) ? (value % 255) + 1 : (value == 127) ? 33 : value + 1;
+    return value;
+  endfunction
+
+  function automatic bit [31:0] written_value(int kind, bit [31:0] data);
+    return (kind == KIND_DROP_COUNT) ? 32'd0 : data;
+  endfunction
+
+  // The model takes the register's captured value once the round has shown it.
+  function automatic void settle_register(int kind, int lane, int entry, bit [31:0] value, bit [31:0] data);
+    case (kind)
+      KIND_TAP_PRE2: staged_taps[lane].pre2 = value[6:0];
+      KIND_TAP_MAIN: staged_taps[lane].main = value[6:0];
+      KIND_PB_START: pb_start[lane] = value[7:0];
+      KIND_ADAPT_CTRL: begin
+        adapt_register = value[0];
+        adapt_before = value[0];
+        adapt_after = value[0];
+      end
+      KIND_DROP_COUNT: drop_count = int'(value);
+      default: begin
+        if (lane_change[lane].active && lane_change[lane].optional) resolve_optional(lane, value == data);
+        accumulator[lane][entry] = int'(value);
+        acc_unknown[lane][entry] = 1'b0;
+      end
+    endcase
+  endfunction
+
+  // the first register with a value apart from its reset value, and the later register or write data
+  task automatic prepare_follow(input int kind, input int lane, input int later, output int entry,
+                                output bit [15:0] address, output bit [31:0] stale, output bit [15:0] later_address,
+                                output bit [31:0] later_stale, output bit [31:0] data);
+    bit [31:0] value;
+    bit known;
+    if (adapt_register && kind != KIND_ADAPT_CTRL) begin
+      ring_post(CMD_WRITE, ADDR_ADAPT_CTRL, 32'd0);
+      wait_settled();
+    end
+    entry = random_below(STREAM_TEST, ENTRIES);
+    address = kind_address(kind, lane, entry);
+    load_capture_value(kind, lane, entry, stale);
+    while (stale == 32'd32 && later == LATER_CAPTURE && kind != KIND_TAP_MAIN) load_capture_value(kind, lane, entry, stale);
+    later_address = address;
+    later_stale = 32'd0;
+    data = 32'd0;
+    if (later == LATER_CAPTURE) begin
+      later_address = later_capture_address(kind, lane);
+      do begin
+        value = (kind == KIND_TAP_MAIN) ? 32'(random_range(STREAM_TEST, 1, 127)) : 32'(random_range(STREAM_TEST, 33, 127));
+      end while (value == stale || value == 32'd32);
+      ring_post(CMD_WRITE, later_address, value);
+      wait_settled();
+      later_stale = tx_register_value(later_address, known);
+    end else begin
+      data = later_write_value(kind, stale);
+    end
+  endtask
+
+  // A CAPTURE whose value the bench reads back once the bridge is idle again.
+  task automatic follow_capture_value(input bit [15:0] address, output bit [31:0] value);
+    byte_queue_t answer;
+    bit [31:0] status;
+    int start;
+    wait_ring_idle();
+    poll_status(1, 1'b0, "the bridge idle before a check capture", status);
+    ring_burst(request(7'd0, CMD_CAPTURE, address, 32'd0), 1, FLAG_NO_MODEL | FLAG_ANY_STATUS, start);
+    wait_answer(start, answer);
+    resolve_acceptance(answer_status(answer));
+    if (answer_status(answer) != STATUS_ACCEPTED)
+      mismatch($sformatf("check capture of %04h with the bridge idle got status %02h", address, answer_status(answer)));
+    poll_status(2, 1'b1, "capture_done after a check capture", status);
+    ring_read(ADDR_CAPTURE_DATA, value);
+  endtask
+
+  // The later frame starts idle cycles after the capture's last byte, so it is decided in cycle L+idle+5
+  // and ends in cycle L+idle+8. Its spacing counts from the handshake's latest idle edge found.
+  function automatic int follow_idle(int key, int step);
+    int idle;
+    idle = idle_high[key] - 5 + step;
+    return (idle < 1) ? 1 : idle;
+  endfunction
+
+  // Without a reset: the later frame must be accepted when no synchronizer has resolved late, and then
+  // applied, with BUSY_COUNT unchanged and the capture's value from before it.
+  task automatic follow_pair(input int kind, input int lane, input int later, input int step);
+    byte_queue_t answer;
+    bit [31:0] stale;
+    bit [31:0] later_stale;
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    bit [31:0] expected;
+    bit [15:0] address;
+    bit [15:0] later_address;
+    bit [7:0] later_status;
+    bit accepted;
+    int entry;
+    int key;
+    int idle;
+    int start;
+    int capture_id;
+    int later_id;
+    int later_start;
+    int late_before;
+    int late_at_decision;
+    string head;
+    prepare_follow(kind, lane, later, entry, address, stale, later_address, later_stale, data);
+    key = kind * 65536 + phase_list[0];
+    idle = follow_idle(key, step);
+    head = $sformatf("%0s of %04h %0d idle cycles behind a capture of %04h (%0s) at %0.1f ns", later_name(later),
+                     later_address, idle, address, kind_name(kind), tx_period);
+    if (tx_period > 1.0) poll_status(1, 1'b0, "the bridge idle before the pair", value);
+    wait_ring(REPLAY_WINDOW + 2);
+    wait_ring_idle();
+    ring_read(ADDR_BUSY_COUNT, count_before);
+
+    start = phase_start(phase_list[0]);
+    capture_id = post_burst(request(7'd0, CMD_CAPTURE, address, 32'd0), 1, CAPTURE_FLAGS, start);
+    later_id = post_burst(request(7'd0, (later == LATER_WRITE) ? CMD_WRITE : CMD_CAPTURE, later_address, data), 1,
+                          CAPTURE_FLAGS, start + 8 + idle);
+    late_before = late_bridge_changes();
+    wait_burst(later_id, later_start);
+    if (later == LATER_WRITE && kind == KIND_ACC) open_set(lane, entry, data, later_start);
+    while (rcyc < later_start + 4) @(negedge ring_clk);
+    late_at_decision = late_bridge_changes();
+    wait_burst(capture_id, start);
+    wait_answer(start, answer);
+    resolve_acceptance(answer_status(answer));
+    if (answer_status(answer) != STATUS_ACCEPTED)
+      mismatch($sformatf("%0s: the capture got status %02h with the bridge idle", head, answer_status(answer)));
+    wait_answer(later_start, answer);
+    later_status = answer_status(answer);
+    resolve_acceptance(later_status);
+    accepted = later_status == STATUS_ACCEPTED;
+    if (!accepted) follow_refused++;
+    if (!accepted && idle + 4 >= idle_high[key] && (late_at_decision == late_before || (tx_period <= 1.0 && idle >= 4)))
+      mismatch($sformatf("%0s: got status %02h, %0s", head, later_status,
+                         (idle >= 4) ? "though the handshake has surely ended" : "though no synchronizer resolved late"));
+
+    // the later access has landed and the capture it followed has kept its value
+    wait_ring(hs_max + REPLAY_WINDOW + 2);
+    poll_status(1, 1'b0, "the bridge idle after the pair", value);
+    if (!value[2]) mismatch($sformatf("%0s: capture_done 0 with the bridge idle", head));
+    ring_read(ADDR_CAPTURE_DATA, value);
+    expected = (later == LATER_CAPTURE && accepted) ? later_stale : stale;
+    if (value !== expected)
+      mismatch($sformatf("%0s (status %02h): CAPTURE_DATA %08h, expected %08h", head, later_status, value, expected));
+    ring_read(ADDR_BUSY_COUNT, count_after);
+    if (accepted && count_after !== count_before)
+      mismatch($sformatf("%0s: BUSY_COUNT went from %0d to %0d though the frame was accepted", head, count_before, count_after));
+    if (later == LATER_WRITE) begin
+      follow_capture_value(address, value);
+      expected = accepted ? written_value(kind, data) : stale;
+      if (value !== expected)
+        mismatch($sformatf("%0s (status %02h): the register reads %08h, expected %08h", head, later_status, value, expected));
+      settle_register(kind, lane, entry, value, data);
+    end
+    follow_rounds++;
+  endtask
+
+  // The time of the ring edge that ends cycle L+offset.
+  function automatic real edge_after(real last_byte_time, int offset);
+    return last_byte_time + RING_PERIOD * real'(offset);
+  endfunction
+
+  // One round with a tx reset falling fall_index tx edges after the first one at or after the edge that
+  // takes the capture's last byte, a second tx reset second_after tx cycles after the first one ends
+  // when above 0, and a ring reset ring_after ring cycles after the earliest rise of tx_ready when 0 or
+  // above. The ring reset withdraws whatever the bridge holds, so that round checks only what holds for
+  // a withdrawn access.
+  task automatic follow_reset_round(input int kind, input int lane, input int phase, input int later, input int step,
+                                    input int fall_index, input int second_after, input int ring_after);
+    byte_queue_t answer;
+    bit [31:0] stale;
+    bit [31:0] fresh;
+    bit [31:0] later_stale;
+    bit [31:0] later_fresh;
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [31:0] final_data;
+    bit [31:0] marked_fresh;
+    bit [31:0] marked_stale;
+    bit [3:0] final_status;
+    bit [7:0] capture_status;
+    bit [7:0] later_status;
+    bit [15:0] address;
+    bit [15:0] later_address;
+    bit known;
+    bit accepted;
+    bit failed;
+    bit capture_held;
+    bit capture_complete;
+    bit later_held;
+    bit later_complete;
+    bit surely_idle;
+    bit marked_in_flight;
+    bit marked_complete;
+    int entry;
+    int key;
+    int idle;
+    int start;
+    int capture_id;
+    int later_id;
+    int later_start;
+    int tx_edge;
+    int edges;
+    int at;
+    int length;
+    int first_assert;
+    int first_low;
+    int bound_rings;
+    real last_byte_time;
+    real edge_time;
+    real fall_time;
+    real second_time;
+    real seen_by;
+    real sweep_end_time;
+    real capture_close_low;
+    real capture_close_high;
+    real fall_ns;
+    string head;
+    string expected_text;
+    prepare_follow(kind, lane, later, entry, address, stale, later_address, later_stale, data);
+    key = kind * 65536 + phase;
+    idle = follow_idle(key, step);
+    if (tx_period > 1.0) poll_status(1, 1'b0, "the bridge idle before the capture", value);
+    wait_ring(REPLAY_WINDOW + 2);
+    wait_ring_idle();
+
+    // The resets are planned before the frames are queued, so that the reads behind them are modelled with them.
+    start = phase_start(phase);
+    last_byte_time = $realtime + RING_PERIOD * (0.5 + real'(start + 7 - rcyc));
+    @(negedge tx_clk);
+    tx_edge = cyc;
+    edge_time = $realtime;
+    edges = int'($ceil((last_byte_time - edge_time) / tx_period - 1.0e-6));
+    if (edges < 1) bench_fault("the tx reset of a follow round is planned too late");
+    at = tx_edge + edges + fall_index;
+    fall_time = edge_time + real'(edges + fall_index) * tx_period;
+    fall_ns = fall_time - last_byte_time;
+    length = random_range(STREAM_TEST, 8, 10);
+    set_tx_reset(at, length);
+    first_assert = planned_assert_ring;
+    second_time = fall_time + real'(length + second_after) * tx_period;
+    if (second_after > 0) tx_reset_queue.push_back('{at: at + length + second_after, length: 8});
+    head = $sformatf("%0s of %04h %0d idle cycles behind a capture of %04h (%0s) at %0.1f ns from ring cycle %0d, tx_rst_n falling %0.1f ns after the capture's last byte%0s%0s",
+                     later_name(later), later_address, idle, address, kind_name(kind), tx_period, start, fall_ns,
+                     (second_after > 0) ? $sformatf(" and again %0d tx cycles after the end of that reset", second_after) : "",
+                     (ring_after >= 0) ? $sformatf(", ring reset from %0d ring cycles after tx_ready can rise", ring_after) : "");
+
+    capture_id = post_burst(request(7'd0, CMD_CAPTURE, address, 32'd0), 1, CAPTURE_FLAGS, start);
+    later_id = post_burst(request(7'd0, (later == LATER_WRITE) ? CMD_WRITE : CMD_CAPTURE, later_address, data), 1,
+                          CAPTURE_FLAGS, start + 8 + idle);
+    wait_burst(later_id, later_start);
+    if (later == LATER_WRITE && kind == KIND_ACC) open_set(lane, entry, data, later_start);
+
+    // A ring reset withdraws both accesses: capture_done reads 0, and the later WRITE is applied whole or
+    // not at all. The ring reset is planned once both frames have been answered and hold the bridge in the
+    // model, so that it clears their Busy count and ends their hold.
+    if (ring_after >= 0) begin
+      wait_burst(capture_id, start);
+      wait_answer(start, answer);
+      capture_status = answer_status(answer);
+      resolve_acceptance(capture_status);
+      wait_answer(later_start, answer);
+      later_status = answer_status(answer);
+      resolve_acceptance(later_status);
+      set_ring_reset(planned_rise_from + ring_after, 8);
+      wait_tx_reset_done();
+      wait_ring_reset_done();
+      wait_tx_ready();
+      poll_status(1, 1'b0, "the bridge idle after a ring reset in the retake", value);
+      failed = 1'b0;
+      if (value[2]) begin
+        failed = 1'b1;
+        mismatch($sformatf("%0s: capture_done 1 after the ring reset", head));
+      end
+      fresh = tx_register_value(address, known);
+      if (later == LATER_WRITE) begin
+        follow_capture_value(address, value);
+        if (value !== fresh && value !== written_value(kind, data)) begin
+          failed = 1'b1;
+          mismatch($sformatf("%0s: the register reads %08h, neither %08h after the sweep nor the write %08h", head, value,
+                             fresh, written_value(kind, data)));
+        end
+        settle_register(kind, lane, entry, value, data);
+      end
+      if (trace_follow) $display("follow: %0s: status %02h, register %08h", head, later_status, value);
+      follow_rounds++;
+      if (failed) follow_failures++;
+      return;
+    end
+
+    poll_capture(capture_id, later_id, first_assert, capture_status, later_status, first_low, final_status, final_data);
+    if (capture_status != STATUS_ACCEPTED)
+      mismatch($sformatf("%0s: the capture got status %02h with the bridge idle", head, capture_status));
+    if (first_low < 0) bench_fault($sformatf("%0s: no STATUS read saw tx_ready 0", head));
+    accepted = later_status == STATUS_ACCEPTED;
+    if (!accepted) follow_refused++;
+    fresh = tx_register_value(address, known);
+    if (!known || fresh == stale) bench_fault($sformatf("%0s: the value after the sweep is not known apart", head));
+    later_fresh = tx_register_value(later_address, known);
+
+    // The ring sees tx_ready low by seen_by. The later frame is decided in cycle L+idle+5, from the ring
+    // edge that ends cycle L+idle+4, and takes the capture's window over on the edge that ends cycle
+    // L+idle+8 unless the ring has seen tx_ready low by then.
+    seen_by = fall_time + 3.0 * tx_period + 4.0 * RING_PERIOD;
+    failed = 1'b0;
+    if (seen_by < edge_after(last_byte_time, idle + 4) && accepted) begin
+      failed = 1'b1;
+      mismatch($sformatf("%0s: the later frame was accepted after the ring had surely seen tx_ready low", head));
+    end
+    surely_idle = late_on() ? tx_period <= 1.0 && idle >= 4 : idle + 4 >= idle_high[key];
+    if (!accepted && fall_time >= edge_after(last_byte_time, idle + 4) && surely_idle) begin
+      failed = 1'b1;
+      mismatch($sformatf("%0s: the later frame got status %02h though the ring saw tx_ready high and the bridge idle",
+                         head, later_status));
+    end
+    capture_close_low = edge_after(last_byte_time, idle_low[key] + REPLAY_WINDOW);
+    capture_close_high = edge_after(last_byte_time, idle_high[key] + REPLAY_WINDOW) + late_handshake_ns();
+    if (accepted && capture_close_low > edge_after(last_byte_time, idle + 8)) capture_close_low = edge_after(last_byte_time, idle + 8);
+    if (accepted && capture_close_high > edge_after(last_byte_time, idle + 8)) capture_close_high = edge_after(last_byte_time, idle + 8);
+    capture_held = seen_by < capture_close_low;
+    capture_complete = fall_time >= capture_close_high;
+
+    // The later access is in flight until its own window closes, no sooner than 8 ring cycles after its
+    // last byte and no later than the specification's handshake bound and 4 ring cycles. A second reset
+    // finds it in flight surely only before anything issued after the first sweep can have closed its window.
+    bound_rings = int'($ceil((late_on() ? 13.0 * tx_period + 7.0 * RING_PERIOD : 11.0 * tx_period + 5.0 * RING_PERIOD)
+                             / RING_PERIOD));
+    later_held = seen_by < edge_after(last_byte_time, idle + 8 + IDLE_EARLIEST + REPLAY_WINDOW);
+    later_complete = fall_time >= edge_after(last_byte_time, idle + 8 + bound_rings + REPLAY_WINDOW);
+    sweep_end_time = fall_time + real'(length + SWEEP_END + 1) * tx_period;
+    if (second_after > 0 && second_time + 3.0 * tx_period + 4.0 * RING_PERIOD >= sweep_end_time + 8.0 * RING_PERIOD)
+      later_held = 1'b0;
+
+    // CAPTURE_DATA and capture_done end with the later capture if it was accepted, and with the first one otherwise.
+    if (later == LATER_CAPTURE && accepted) begin
+      marked_fresh = later_fresh;
+      marked_stale = later_stale;
+      marked_in_flight = later_held;
+      marked_complete = later_complete;
+    end else begin
+      marked_fresh = fresh;
+      marked_stale = stale;
+      marked_in_flight = capture_held;
+      marked_complete = capture_complete;
+    end
+    if (final_data == marked_fresh) follow_outcomes[0]++;
+    else if (final_data == marked_stale) follow_outcomes[1]++;
+    if (!final_status[2]) begin
+      failed = 1'b1;
+      mismatch($sformatf("%0s: capture_done 0 with the bridge idle after the sweep", head));
+    end
+    expected_text = marked_in_flight ? $sformatf("%08h after the sweep", marked_fresh)
+                  : marked_complete ? $sformatf("%08h from before the reset", marked_stale)
+                  : $sformatf("%08h after the sweep or %08h before", marked_fresh, marked_stale);
+    if ((marked_in_flight && final_data != marked_fresh) || (marked_complete && final_data != marked_stale)
+        || (final_data != marked_fresh && final_data != marked_stale)) begin
+      failed = 1'b1;
+      mismatch($sformatf("%0s (status %02h): CAPTURE_DATA %08h after the sweep, expected %0s", head, later_status,
+                         final_data, expected_text));
+    end
+    if (capture_reads_fail(first_low, final_data == marked_fresh || marked_in_flight, marked_fresh, marked_stale, head))
+      failed = 1'b1;
+
+    // the later WRITE, applied whole and after the capture, or refused and not applied at all
+    if (later == LATER_WRITE) begin
+      follow_capture_value(address, value);
+      if (accepted && fresh != written_value(kind, data)) follow_outcomes[(value == fresh) ? 3 : 2]++;
+      expected_text = !accepted ? $sformatf("%08h after the sweep, as the write was refused", fresh)
+                    : later_held ? $sformatf("the write %08h", written_value(kind, data))
+                    : later_complete ? $sformatf("%08h after the sweep", fresh)
+                    : $sformatf("the write %08h or %08h after the sweep", written_value(kind, data), fresh);
+      if ((!accepted && value !== fresh) || (accepted && later_held && value !== written_value(kind, data))
+          || (accepted && later_complete && value !== fresh)
+          || (value !== fresh && value !== written_value(kind, data))) begin
+        failed = 1'b1;
+        mismatch($sformatf("%0s (status %02h): the register reads %08h, expected %0s", head, later_status, value,
+                           expected_text));
+      end
+      settle_register(kind, lane, entry, value, data);
+    end
+    ring_read(ADDR_BUSY_COUNT, value);
+    follow_rounds++;
+    if (failed) follow_failures++;
+    if (trace_follow)
+      $display("follow: %0s: status %02h, CAPTURE_DATA %08h, capture %0s, later access %0s", head, later_status,
+               final_data, capture_held ? "held" : capture_complete ? "complete" : "either",
+               later_held ? "in flight" : later_complete ? "complete" : "either");
+  endtask
+
+  // Falls from the capture's last byte to past the close of the later access's window, at each phase.
+  task automatic follow_sweep(input int stride, input int phase_count, input int steps [$], inout int kind,
+                              inout int lane);
+    int failures_before;
+    int rounds_before;
+    int refused_before;
+    int key;
+    int phase;
+    int idle;
+    int bound_rings;
+    bit taken;
+    real last_ns;
+    measure_phase_cycles();
+    idle_low.delete();
+    idle_high.delete();
+    phase_gap.delete();
+    phase_list.delete();
+    if (phase_cycles == 1 || phase_count <= 0) phase_list.push_back(0);
+    /*verilator unroll_disable*/
+    while (phase_list.size() < phase_count && phase_list.size() < phase_cycles) begin
+      phase = random_below(STREAM_TEST, phase_cycles);
+      taken = 1'b0;
+      /*verilator unroll_disable*/
+      foreach (phase_list[p]) if (phase_list[p] == phase) taken = 1'b1;
+      if (!taken) phase_list.push_back(phase);
+    end
+    bound_rings = int'($ceil((late_on() ? 13.0 * tx_period + 7.0 * RING_PERIOD : 11.0 * tx_period + 5.0 * RING_PERIOD)
+                             / RING_PERIOD));
+    /*verilator unroll_disable*/
+    foreach (phase_list[p]) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < CAPTURE_KINDS; k++) calibrate_handshake(k, lane, phase_list[p]);
+      /*verilator unroll_disable*/
+      for (int later = LATER_WRITE; later <= LATER_CAPTURE; later++) begin
+        /*verilator unroll_disable*/
+        foreach (steps[s]) begin
+          failures_before = follow_failures;
+          rounds_before = follow_rounds;
+          refused_before = follow_refused;
+          last_ns = 0.0;
+          /*verilator unroll_disable*/
+          for (int k = 0; k < CAPTURE_KINDS; k++) begin
+            key = k * 65536 + phase_list[p];
+            idle = follow_idle(key, steps[s]);
+            if (RING_PERIOD * real'(idle + 8 + bound_rings + REPLAY_WINDOW) > last_ns)
+              last_ns = RING_PERIOD * real'(idle + 8 + bound_rings + REPLAY_WINDOW);
+          end
+          last_ns = last_ns + ((tx_period > 10.0) ? 2.0 * tx_period : 20.0);
+          /*verilator unroll_disable*/
+          for (int fall = 0; real'(fall) * tx_period <= last_ns; fall += stride) begin
+            follow_reset_round(kind, lane, phase_list[p], later, steps[s], fall, 0, -1);
+            next_capture_kind(kind, lane);
+          end
+          $display("follow: period %0.1f ns, phase %0d of %0d, %0s at step %0d, %0d rounds (tx_rst_n falling from the capture's last byte to %0.1f ns after it, every %0d tx cycles), %0d refused, %0d failures",
+                   tx_period, phase_list[p], phase_cycles, later_name(later), steps[s], follow_rounds - rounds_before,
+                   last_ns, stride, follow_refused - refused_before, follow_failures - failures_before);
+        end
+      end
+    end
+  endtask
+
+  // A few rounds whose tx reset falls as the later frame is decided, so that the ring can see tx_ready
+  // low before its last byte: with a second tx reset during the sweep, at its end and while the capture
+  // is taken again, and with a ring reset during the retake.
+  task automatic follow_extra_rounds(inout int kind, inout int lane);
+    int key;
+    int fall;
+    int failures_before;
+    int rounds_before;
+    int offsets [$];
+    offsets = {1, SWEEP_END, SWEEP_END + int'($ceil(60.0 / tx_period))};
+    failures_before = follow_failures;
+    rounds_before = follow_rounds;
+    /*verilator unroll_disable*/
+    for (int later = LATER_WRITE; later <= LATER_CAPTURE; later++) begin
+      /*verilator unroll_disable*/
+      foreach (offsets[i]) begin
+        calibrate_handshake(kind, lane, phase_list[0]);
+        key = kind * 65536 + phase_list[0];
+        fall = int'($ceil(RING_PERIOD * real'(follow_idle(key, 1) + 4) / tx_period));
+        follow_reset_round(kind, lane, phase_list[0], later, 1, fall, offsets[i], -1);
+        next_capture_kind(kind, lane);
+      end
+      /*verilator unroll_disable*/
+      for (int ring_after = 2; ring_after <= 10; ring_after += 4) begin
+        calibrate_handshake(kind, lane, phase_list[0]);
+        key = kind * 65536 + phase_list[0];
+        fall = int'($ceil(RING_PERIOD * real'(follow_idle(key, 1) + 4) / tx_period));
+        follow_reset_round(kind, lane, phase_list[0], later, 1, fall, 0, ring_after);
+        next_capture_kind(kind, lane);
+      end
+    end
+    $display("follow: period %0.1f ns, %0d rounds with a second tx reset or a ring reset, %0d failures", tx_period,
+             follow_rounds - rounds_before, follow_failures - failures_before);
+  endtask
+
+  task automatic test_capture_follow();
+    real periods [$];
+    real step_values [$];
+    int steps [$];
+    string period_list;
+    string step_list;
+    int fall_stride;
+    int phase_count;
+    int kind;
+    int lane;
+    int pairs_before;
+    int refused_before;
+    if ($value$plusargs("tx_periods=%s", period_list)) periods = period_values(period_list);
+    else periods = {tx_period};
+    if ($value$plusargs("follow_steps=%s", step_list)) step_values = period_values(step_list);
+    else step_values = {1.0, 2.0, 3.0, 4.0};
+    /*verilator unroll_disable*/
+    foreach (step_values[i]) steps.push_back(int'(step_values[i]));
+    if (!$value$plusargs("fall_stride=%d", fall_stride)) fall_stride = 1;
+    if (!$value$plusargs("phases=%d", phase_count)) phase_count = 1;
+    trace_follow = $test$plusargs("trace_follow");
+    follow_rounds = 0;
+    follow_failures = 0;
+    follow_refused = 0;
+    follow_outcomes = '{0, 0, 0, 0};
+    set_tx_period(periods[0]);
+    start_up(8, 8);
+
+    kind = KIND_TAP_PRE2;
+    lane = 7;
+    /*verilator unroll_disable*/
+    foreach (periods[p]) begin
+      wait_settled();
+      set_tx_period(periods[p]);
+      wait_tx(4);
+      measure_phase_cycles();
+      idle_low.delete();
+      idle_high.delete();
+      phase_gap.delete();
+      phase_list.delete();
+      phase_list.push_back(0);
+
+      // every kind behind a capture of every kind at every spacing, without a reset
+      pairs_before = follow_rounds;
+      refused_before = follow_refused;
+      /*verilator unroll_disable*/
+      for (int later = LATER_WRITE; later <= LATER_CAPTURE; later++) begin
+        /*verilator unroll_disable*/
+        for (int step = 1; step <= 4; step++) begin
+          /*verilator unroll_disable*/
+          for (int k = 0; k < CAPTURE_KINDS; k++) begin
+            calibrate_handshake(kind, lane, phase_list[0]);
+            follow_pair(kind, lane, later, step);
+            next_capture_kind(kind, lane);
+          end
+        end
+      end
+      $display("follow: period %0.1f ns, %0d pairs without a reset, %0d later frames refused", tx_period,
+               follow_rounds - pairs_before, follow_refused - refused_before);
+      if (!$test$plusargs("pairs_only")) begin
+        follow_sweep(fall_stride, phase_count, steps, kind, lane);
+        follow_extra_rounds(kind, lane);
+      end
+    end
+    $display("follow: %0d rounds, %0d later frames refused; capture_done marked the value after the sweep %0d times and the value before it %0d times; an accepted later WRITE was applied %0d times and gone after the sweep %0d times; %0d failures",
+             follow_rounds, follow_refused, follow_outcomes[0], follow_outcomes[1], follow_outcomes[2], follow_outcomes[3],
+             follow_failures);
   endtask
 
   // TEST: POWER INTENT
@@ -6002,6 +6608,14 @@ module txffe_tb;
 
   initial begin
     wait (settings_ready);
+    if (test_name == "capture_follow") begin
+      test_capture_follow();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
     if (test_name == "power") begin
       test_power();
       test_done = 1'b1;
@@ -6039,7 +6653,8 @@ module txffe_tb;
     // Counting BUSY_COUNT to its limit takes 65,535 frames of nine ring cycles, about 6 ms.
     if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) begin
       if (test_name == "busy_saturate") watchdog_ns = 12_000_000;
-      else if (test_name == "reset_withdraw" || test_name == "reset_capture") watchdog_ns = 1_500_000_000;
+      else if (test_name == "reset_withdraw" || test_name == "reset_capture" || test_name == "capture_follow")
+        watchdog_ns = 1_500_000_000;
       else watchdog_ns = (tx_period > 1.0) ? 4_000_000 : 400_000;
       if (power_case) watchdog_ns += 4_000_000;
     end
@@ -6066,6 +6681,7 @@ module txffe_tb;
         test_name != "reset_handshake" &&
         test_name != "reset_withdraw" &&
         test_name != "reset_capture" &&
+        test_name != "capture_follow" &&
         test_name != "power") begin
       mismatch($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
