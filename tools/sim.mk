@@ -54,7 +54,11 @@ BENCH_LONG_RUNS := '+test=busy_saturate +seed=1' '+test=reset_handshake +seed=1'
   '+test=reset_capture +seed=3 +tx_periods=4,10,13.7,37.3,100 +phases=2' \
   '+test=reset_capture +seed=4 +fall_stride=2 +second_stride=8 +late_sync +late_sync_seed=2' \
   '+test=reset_capture +seed=5 +tx_periods=4,13.7,37.3,100 +phases=2 +late_sync +late_sync_seed=3' \
-  '+test=reset_capture +seed=6 +tx_periods=10,37.3 +phases=1 +fall_stride=3 +second_stride=4'
+  '+test=reset_capture +seed=6 +tx_periods=10,37.3 +phases=1 +fall_stride=3 +second_stride=4' \
+  '+test=capture_follow +seed=2' \
+  '+test=capture_follow +seed=3 +tx_periods=4,13.7,37.3,100 +phases=2 +follow_steps=1,4' \
+  '+test=capture_follow +seed=4 +follow_steps=1,4 +late_sync +late_sync_seed=2' \
+  '+test=capture_follow +seed=5 +tx_periods=4,13.7,37.3,100 +follow_steps=1,4 +late_sync +late_sync_seed=3'
 
 # BUILD IN VERILATOR, AS SIGN-OFF DOES
 # Unique initial values let a run choose its start state with +verilator+rand+reset, as the
@@ -104,10 +108,13 @@ bench-long: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 bench-triple: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' $(BENCH_TRIPLE_RUN))
 
-# The CAPTURE swept against tx resets, with and without late resolution. Sign-off's bench takes at most
-# twelve main runs, so CI and the fault that takes the retake out run these.
+# The CAPTURE swept against tx resets, and the access that follows a CAPTURE, with and without late
+# resolution. Sign-off's bench takes at most twelve main runs, so CI and the faults of the capture retake
+# run these.
 BENCH_CAPTURE_RUNS := '+test=reset_capture +seed=1 +fall_stride=6' \
-  '+test=reset_capture +seed=1 +fall_stride=6 +late_sync +late_sync_seed=1'
+  '+test=reset_capture +seed=1 +fall_stride=6 +late_sync +late_sync_seed=1' \
+  '+test=capture_follow +seed=1 +fall_stride=5 +follow_steps=1,4' \
+  '+test=capture_follow +seed=1 +fall_stride=5 +follow_steps=1,4 +late_sync +late_sync_seed=1'
 
 bench-capture: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' $(BENCH_CAPTURE_RUNS))
