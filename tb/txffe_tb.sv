@@ -5669,11 +5669,22 @@ module txffe_tb;
   endtask
 
   // The later frame starts idle cycles after the capture's last byte, so it is decided in cycle L+idle+5
-  // and ends in cycle L+idle+8. Its spacing counts from the handshake's latest idle edge found.
+  // and ends in cycle L+idle+8. At 1.0 GHz the step is the number of idle cycles, which the
+  // specification's spacing rule covers. A slower tx_clk has no such rule, so the spacing counts from
+  // the handshake's latest idle edge found.
   function automatic int follow_idle(int key, int step);
     int idle;
+    if (tx_period <= 1.0) return step;
     idle = idle_high[key] - 5 + step;
     return (idle < 1) ? 1 : idle;
+  endfunction
+
+  // The bridge is surely idle when the later frame is decided: at 1.0 GHz after one idle cycle with
+  // every synchronizer on its first edge and after four with any resolution, and at a slower tx_clk
+  // after the idle edge found, with every synchronizer on its first edge.
+  function automatic bit follow_surely_idle(int key, int idle, bit late_seen);
+    if (tx_period <= 1.0) return !late_seen || idle >= 4;
+    return !late_seen && idle + 4 >= idle_high[key];
   endfunction
 
   // Without a reset: the later frame must be accepted when no synchronizer has resolved late, and then
@@ -5730,7 +5741,7 @@ module txffe_tb;
     resolve_acceptance(later_status);
     accepted = later_status == STATUS_ACCEPTED;
     if (!accepted) follow_refused++;
-    if (!accepted && idle + 4 >= idle_high[key] && (late_at_decision == late_before || (tx_period <= 1.0 && idle >= 4)))
+    if (!accepted && follow_surely_idle(key, idle, late_at_decision != late_before))
       mismatch($sformatf("%0s: got status %02h, %0s", head, later_status,
                          (idle >= 4) ? "though the handshake has surely ended" : "though no synchronizer resolved late"));
 
@@ -5907,7 +5918,7 @@ module txffe_tb;
       failed = 1'b1;
       mismatch($sformatf("%0s: the later frame was accepted after the ring had surely seen tx_ready low", head));
     end
-    surely_idle = late_on() ? tx_period <= 1.0 && idle >= 4 : idle + 4 >= idle_high[key];
+    surely_idle = follow_surely_idle(key, idle, late_on());
     if (!accepted && fall_time >= edge_after(last_byte_time, idle + 4) && surely_idle) begin
       failed = 1'b1;
       mismatch($sformatf("%0s: the later frame got status %02h though the ring saw tx_ready high and the bridge idle",
