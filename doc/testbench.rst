@@ -86,13 +86,13 @@ adaptation off) and one ``ACC`` entry. The sweep returns every one of them to it
 The window's close depends on the edge on which the handshake returned to idle, and the ports show
 that edge only through the bridge's answers. Before the rounds of a phase, the bench finds it for
 each register with a second ``CAPTURE`` from cycle L+g. Its status byte is decided in cycle L+g+4,
-and the first capture holds the bridge busy through its replay window, so the smallest g that is
-accepted puts the close of the window at the end of cycle L+g+3 and the idle edge 4 cycles before
-it. The smallest g is found one probe pair at a time, with the late draws held off: from the gap
-found for the register before at the same phase, doubled until a probe is accepted, then one less,
-then halved. A handshake passes four two-flop synchronizers and cannot end before the edge ending
-cycle L+4, so the window keeps a probe from L+2 refused and the edge is always found exactly. Only
-if such a probe were accepted would the bench take the edge as either L+4 or the one found. A
+so the smallest g that is accepted puts the idle edge at the end of cycle L+g+3. The smallest g is
+found one probe pair at a time, with the late draws held off: from the gap found for the register
+before at the same phase, doubled until a probe is accepted, then one less, then halved. A handshake
+passes four two-flop synchronizers and cannot end before the edge ending cycle L+4. Where the first
+probe, from L+2, is accepted, the bench only knows that the edge lies between L+4 and L+5, and the
+range in which either value is taken covers both. Since revision 2.3 this is the case at 1.0 GHz,
+where revision 2.2 refused that probe for the capture's window and gave the edge exactly. A
 phase is the position of L among the ``ring_clk`` cycles after which the two clocks repeat their
 edges (1 at 1.0 GHz and 10 ns, 2 at 4 ns, 10 at 100 ns, 137 at 13.7 ns and 373 at 37.3 ns).
 ``+phases`` sets how many phases each period takes.
@@ -135,8 +135,11 @@ released.
 
 The bench's own model leaves ``capture_done`` and ``CAPTURE_DATA`` open while a ``CAPTURE`` may be
 held by a tx reset, until the ring surely sees the sweep's end and the retake's handshake has
-passed, and a later tx reset before the retake's window has closed holds it again. Its prediction of
-``bridge_busy`` around a capture is described under Late synchronizer resolution.
+passed, and a later tx reset before the retake's window has closed holds it again. A frame that ends
+inside the window of a capture that a tx reset may hold can wait behind the retake, so the model then
+leaves ``bridge_busy``, ``capture_done`` and ``CAPTURE_DATA`` open for the retake, its window and one
+more handshake. Outside such a hold, a tx-bound frame behind a ``CAPTURE`` is predicted exactly as one
+behind a ``WRITE``.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +162,97 @@ passed, and a later tx reset before the retake's window has closed holds it agai
    * - ``+trace_capture``
      - A line for each round
 
+Access behind a capture
+-----------------------
+
+Since revision 2.3 a tx-bound frame that follows a ``CAPTURE`` is decided as one that follows a
+``WRITE``. If the ring has seen ``tx_ready`` low in the capture's window by the cycle in which the
+later frame's last byte arrives, the later access waits in the bridge with ``bridge_busy`` high until
+the retake's window has closed, and is then issued. ``capture_follow`` checks both cases.
+
+Each round pairs a ``CAPTURE`` of one register, the kinds of ``reset_capture`` taking turns, with a
+later frame: a ``WRITE`` to the same register, or a ``CAPTURE`` of a tap of another lane whose reset
+value differs from that of the first register. The capture's last byte arrives in cycle L, and the
+later frame starts i idle cycles after it, so it is decided in cycle L+i+5 and its last byte arrives
+in cycle L+i+8. At 1.0 GHz i is the step, 1 to 4, to which the specification's spacing rule
+applies. A slower ``tx_clk`` has no such rule, so there i is the latest idle edge that the handshake
+probes found less 5 plus the step, at least 1, and the frame is decided that many cycles after the
+edge.
+
+Without a reset, every register is paired with both later frames at each step. The later frame must
+be accepted. With the delay on it may be refused only after a synchronizer has resolved late before
+its status byte, and at 1.0 GHz only with fewer than four idle cycles. A bridge that still holds the
+capture's window, as revision 2.2 did, fails here at 1.0 GHz. ``BUSY_COUNT`` must not change,
+``CAPTURE_DATA`` must hold the value from before the later write, or the later capture's value, and
+a capture of the register must show the write.
+
+With a tx reset, the fall is stepped by ``+fall_stride`` tx cycles from the capture's last byte to
+past the latest close of the later access's window. The ring sees ``tx_ready`` low at most 3
+``tx_clk`` and 4 ``ring_clk`` cycles after the fall, and never before it. The rounds are judged as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Required
+     - Either outcome
+   * - Later frame
+     - Busy if the ring surely sees ``tx_ready`` low by cycle L+i+5. Accepted if the fall comes
+       after the edge ending cycle L+i+4 and the bridge is surely idle there
+     - Otherwise
+   * - ``CAPTURE_DATA`` of the first capture
+     - The value after the sweep if the ring surely sees ``tx_ready`` low before the window closes,
+       at the earliest 4 cycles after the earliest idle edge, or at the edge ending cycle L+i+8 once
+       the later frame is accepted. The value from before the reset if the fall comes after the
+       latest close
+     - In between
+   * - The register of a later ``WRITE``
+     - The write if it was accepted and the ring surely sees ``tx_ready`` low before cycle L+i+16,
+       the earliest close of the later window. The value after the sweep if it was refused, or if the
+       fall comes after the latest close (the handshake bound of 11 ``tx_clk`` and 5 ``ring_clk``
+       cycles, 13 and 7 with the delay, and 4 ``ring_clk`` cycles)
+     - In between, and never another value
+   * - ``CAPTURE_DATA`` after an accepted later ``CAPTURE``
+     - As for the first capture, with the later access's window
+     - In between
+
+``capture_done`` must be 1 once the bridge is idle after the last sweep, and it marks the later
+capture when that was accepted. The reads during the sweep are held as in ``reset_capture`` against
+the capture that ``capture_done`` marks at the end. The written value differs from both values of
+the capture, so a capture that took the later write shows, except for ``ADAPT_CTRL``, which can only
+be written with its value from before the reset, and ``BC_DROP_COUNT``, which any write clears as the
+sweep does. An accumulator is written with correction 0, which the sweep also leaves in the tile, so
+the codes do not show a write that is applied after the sweep.
+
+Twelve more rounds at each period, six for each later frame, put the fall on the edge ending cycle
+L+i+4, where the ring most often sees ``tx_ready`` low between the decision and the last byte. Three
+add a second tx reset 1 tx cycle after the first ends, at the sweep's end and 60 ns later. Then the
+later write must hold only where the second reset surely comes before anything issued after the
+first sweep can have closed its window, 8 ``ring_clk`` cycles after the sweep's end. The other three
+assert a ring reset 2, 6 and 10 ring cycles after ``tx_ready`` can first rise, during the retake.
+After it ``capture_done`` must read 0, and the register of a later write must hold the write or the
+value after the sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``+fall_stride=N``
+     - Falls every N tx cycles, 1 unless given
+   * - ``+follow_steps=S1,S2``
+     - The steps swept with a tx reset, 1 to 4 unless given
+   * - ``+tx_periods=P1,P2``
+     - The ``tx_clk`` periods in ns, the run's own period unless given
+   * - ``+phases=N``
+     - Phases swept at each period, 1 unless given. The pairs without a reset and the twelve further
+       rounds take the first
+   * - ``+pairs_only``
+     - Only the pairs without a reset
+   * - ``+trace_follow``
+     - A line for each round with a reset
+
 Late synchronizer resolution
 ----------------------------
 
@@ -169,9 +263,9 @@ when the change comes close to an edge, and the simulator always takes it on the
 takes its input on every rising edge but draws, on each change, whether to keep the old value for
 exactly one more edge. A reset synchronizer draws only on the release, and its assertion stays
 asynchronous. While the bench sets ``late_paused``, which only the handshake probes of
-``reset_capture`` do, the six signal synchronizers take every change on its first edge and draw
-nothing. Each of the eight synchronizers draws from a stream of its own, seeded from the late seed
-and its instance name, so a run repeats exactly.
+``reset_capture`` and ``capture_follow`` do, the six signal synchronizers take every change on its
+first edge and draw nothing. Each of the eight synchronizers draws from a stream of its own, seeded
+from the late seed and its instance name, so a run repeats exactly.
 
 .. list-table::
    :header-rows: 1
@@ -201,23 +295,11 @@ specification for either resolution:
   synchronizer has resolved late. Captures, withdrawn writes, every register after a sweep and
   every Busy that the specification makes certain are held as with the delay off.
 
-A ``CAPTURE`` holds ``bridge_busy`` high for its replay window, 4 ring cycles after its handshake is
-idle. The window counts ``ring_clk`` cycles, so the model moves both bounds of the handshake's end,
-and each spacing above, by 4 cycles. At 1.0 GHz a tx-bound frame behind an accepted capture must be
-accepted after five idle cycles with the delay off and after eight with it on. With four idle cycles
-or fewer it must be refused with Busy at any ``tx_clk`` period, and with five to seven it may be
-refused only after a synchronizer has resolved late. A capture that a tx reset may hold leaves
-``bridge_busy`` open from its last byte until 4 cycles past the bench's bound for its retake, and
-a tx-bound frame in that time may have either answer. ``ring`` sends a write one to eight idle
-cycles behind a capture of the same register, twice at each spacing. On a copy of the RTL of
-commit ad1a28c whose ``bridge_busy`` leaves out the window, ``make bench`` fails ``ring`` and
-``reset_capture``. In ``ring`` the first failing line is ``ring_out_data is 01, expected 02 under mask ff (byte 1 of the burst from
-ring cycle 5955)``, a write one idle cycle behind a capture, and the pairs with one to four idle
-cycles fail with ``a write 1 idle cycles behind a CAPTURE was accepted inside its replay window``.
-``reset_capture`` fails because its probes then find the bridge idle 4 cycles early, so the bench
-puts the close of the window 4 cycles before it (``capture of 1f00 (ADAPT_CTRL) at 1.0 ns from ring
-cycle 1646, tx_rst_n falling 54.6 ns after its last byte, after its window closed``). The delay was
-not run on that copy.
+Since revision 2.3 a ``CAPTURE`` holds ``bridge_busy`` no longer than a ``WRITE``, so the spacings
+above hold behind a capture as well. ``ring`` sends a write one to four idle cycles behind a capture
+of the same register, twice at each spacing. Each must be accepted with the delay off, may be refused
+with it on only after a synchronizer has resolved late and with fewer than four idle cycles, and
+must be applied, while ``CAPTURE_DATA`` keeps the value from before the write.
 
 Sign-off's design check rejects any ``bind`` in the files of the design's bench, so the file is
 not in ``design.json`` and sign-off never builds it into its bench, gate-level or mutant runs.
@@ -236,9 +318,10 @@ not in ``design.json`` and sign-off never builds it into its bench, gate-level o
      - The twelve main runs with ``+late_sync +late_sync_seed=1`` (``LATE_SYNC_SEED``)
      - on
    * - ``make bench-capture``
-     - ``reset_capture`` with ``+fall_stride=6``, with the delay off and then on. Sign-off's
-       design check allows at most twelve main runs, so this run stands outside
-       ``design.json``. CI runs it, and sign-off's fault ``capture_not_retaken`` runs it
+     - ``reset_capture`` with ``+fall_stride=6``, then ``capture_follow`` with
+       ``+fall_stride=5 +follow_steps=1,4``, each with the delay off and then on. Sign-off's
+       design check allows at most twelve main runs, so these runs stand outside
+       ``design.json``. CI runs them, and sign-off's fault ``capture_not_retaken`` runs them
      - off, then on
    * - ``make bench-long``
      - The full sweeps, and the reset runs with more seeds, ``tx_clk`` periods and power-up
@@ -373,7 +456,7 @@ moved to ``make bench-capture``.
      - 3.0
    * - ``ring``
      - Every command, error, runt, long frame, hop count and frame spacing, and ``REVISION``
-       read and written. Writes one to eight idle cycles behind a ``CAPTURE``. With the delay,
+       read and written. Writes one to four idle cycles behind a ``CAPTURE``. With the delay,
        writes one to three idle cycles behind another
      - zeros
      - 5.2
@@ -422,8 +505,9 @@ moved to ``make bench-capture``.
      - 17.3
    * - ``reset_capture``
      - A ``CAPTURE`` of each kind of tx register in turn at 1.0 GHz, with ``tx_rst_n`` falling every
-       6 ns from its last byte to 110 ns after it (19 rounds, 8 in flight, 7 either way, 4 after
-       the window), and 3 rounds with a second tx reset 1, 259 and 319 tx cycles after the first
+       6 ns from its last byte to 110 ns after it (19 rounds, 7 in flight, 8 either way, 4 after
+       the window, where revision 2.2 gave 8 and 7), and 3 rounds with a second tx reset 1, 259 and
+       319 tx cycles after the first
      - zeros
      - 4.9
      - 9.7
@@ -431,7 +515,7 @@ moved to ``make bench-capture``.
 Every run starts with a reset held from time zero. Outside the reset runs both resets are held
 from time zero, and ``STATUS`` is read in the first ring cycle after the ring reset.
 
-Runs outside the main list, in ``make bench-long`` (28 runs, the delay off where no seed is given).
+Runs outside the main list, in ``make bench-long`` (32 runs, the delay off where no seed is given).
 The first 22 took 604 s at a load of about 7. The times of the ``reset_capture`` rows come from
 runs on commit ad1a28c at a load of about 8 with a bench build beside them, where the five took
 325 s and the three-reset run of ``reset_withdraw`` 11 s. The other 22 runs were not repeated on
@@ -484,6 +568,16 @@ that commit:
    * - ``reset_capture``, ``+second_stride=4``
      - Second resets every 4 tx cycles at 10 and 37.3 ns (200 rounds)
      - 49
+   * - ``capture_follow``
+     - Falls every 1 ns at 1.0 GHz, every step (1,948 rounds)
+     - 461
+   * - ``capture_follow``, ``+tx_periods=4,13.7,37.3,100``
+     - Two phases at each period, steps 1 and 4, a fall on every tx edge (1,580 rounds)
+     - 219
+   * - ``capture_follow``, delay on
+     - At 1.0 GHz every 1 ns, steps 1 and 4 (1,084 rounds, late seed 2), and at 4, 13.7, 37.3
+       and 100 ns on every tx edge (976 rounds, late seed 3)
+     - 255, 147
 
 ``reset_withdraw`` withdraws a write by a ring reset in each ring cycle of its handshake and
 replay window, sends the next write as soon as the ring accepts it, then asserts a tx reset in
@@ -536,6 +630,82 @@ and on, and each reset run also passes from zeros and from a random start
 (``+verilator+rand+reset+2 +verilator+seed+11``), with the delay off and on. ``make bench-long``
 passed in all its 22 runs before the three-reset rounds were added, which fail on revision 2.0
 (design review H6). Sign-off's ``design`` and ``bench`` items pass at both levels.
+
+Revision 2.3
+~~~~~~~~~~~~
+
+The bench of revision 2.3 was run on the RTL of commit 9ceac5a, with the machine shared by other jobs
+at a load of about 7 to 13 on 15 cores. ``make bench`` and ``make bench-late`` ran side by side, and
+``make bench-capture`` and ``make bench-triple`` alone. ``make bench-long`` ran on an earlier build,
+with one bench build beside it most of the time, whose ``capture_follow`` took the spacing at 1.0 GHz
+from the handshake probes as well. The probes find the idle edge at L+5 on this RTL, so that build
+chose the same spacings and checks, and its ``make bench-capture`` gave the same rounds and outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Result
+     - Time (s)
+   * - ``make bench``
+     - 12
+     - 12 pass
+     - 102.5
+   * - ``make bench-late``
+     - 12
+     - 12 pass
+     - 112.4
+   * - ``make bench-capture``
+     - 4
+     - 4 pass
+     - 120.0 (``capture_follow`` 49.5 and 60.5)
+   * - ``make bench-triple``
+     - 1
+     - 1 pass
+     - 8.1
+   * - ``make bench-long``
+     - 32
+     - 32 pass
+     - 2,372
+
+In ``ring`` no write behind a capture was refused with the delay off, and 2 of 8 were refused with
+late seed 1. In the full sweep at 1.0 GHz (``capture_follow +seed=2``, 1,948 rounds) the later frame
+was refused in 416 rounds, ``capture_done`` marked the value after the sweep in 962 and the value from
+before the reset in 932, and an accepted later write was applied in 402 rounds and cleared by the
+sweep in 213.
+
+Copies of the project with one patch of ``tests/faults/`` each were built in ``build/`` and run with
+``make bench-capture``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Runs failed
+     - First failing line
+   * - ``later_frame_refused.patch``, the ring half of revision 2.2 (commit e67157f)
+     - All four. ``capture_follow`` with the delay off and on has every one of its 48 later frames
+       without a reset refused. ``reset_capture`` fails too, because its probes find the bridge idle
+       only at the window's close and so take the in-flight range 4 cycles too far
+     - ``WRITE of 10e0 1 idle cycles behind a capture of 10e0 (TAP_PRE2) at 1.0 ns: got status 02,
+       though no synchronizer resolved late``, and in ``reset_capture`` ``capture of 1020 (TAP_PRE2)
+       at 1.0 ns from ring cycle 2631, tx_rst_n falling 72.6 ns after its last byte, in flight:
+       CAPTURE_DATA 00000041 after the sweep, expected 00000000, the register's value then (00000041
+       before)``
+   * - ``later_access_under_retake.patch``, a frame loaded over the held capture
+     - ``capture_follow`` with the delay off (9 of 252 rounds) and on (5 of 268). ``reset_capture``
+       passes, because no frame follows its captures
+     - ``WRITE of 1086 1 idle cycles behind a capture of 1086 (PB_START) at 1.0 ns from ring cycle
+       10929, tx_rst_n falling 40.6 ns after the capture's last byte: capture_done 0 with the bridge
+       idle after the sweep``, after the bench's model of ``STATUS`` (``ring_out_data is 09,
+       expected 0d``). With the delay on, the same at 30.6 ns for ``TAP_PRE2``
+
+On the second copy the retake issues the later write's fields, so the capture never lands. Only a
+later ``WRITE`` at one idle cycle shows it, and a later ``CAPTURE`` ends with its own value after the
+sweep as required, because its retake takes the place of the first capture's.
+
+The Capture retake and Late resolution sections below record runs of revision 2.2's bench.
 
 Capture retake
 ~~~~~~~~~~~~~~
@@ -1035,6 +1205,6 @@ Not run
   were run, and ``flush_ended_in_reset.patch`` and ``replay_window_one_cycle.patch`` were not.
 * With the delay on, the range in which either value is taken is widened by the late allowance of
   the handshake and does not follow the draws of each round.
-* The second reset of a two-reset round always follows a first reset that is surely in flight. A
-  ring reset during the retake, and a tx-bound frame sent while the ring waits for it, were not
-  run.
+* The second reset of a ``reset_capture`` round always follows a first reset that is surely in
+  flight. ``capture_follow`` runs a ring reset during the retake and a tx-bound frame that waits
+  behind it, in six rounds at each period.
