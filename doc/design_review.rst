@@ -398,11 +398,14 @@ for either resolution. H8 and H9 came from the proof of revision 2.1's fix (run 
        (``capture_done`` 0, ``CAPTURE_DATA`` stale), or lands stale when the other access is a
        ``WRITE`` loaded before the ring saw the reset.
      - serious
-     - ``STATUS.bridge_busy`` also covers a ``CAPTURE``'s replay window, so no other access is
-       accepted while a tx reset can still call for the retake. A frame that follows a
-       ``CAPTURE`` needs four idle cycles more.
-     - Bench ``test=ring`` (capture pairs at one to eight idle cycles), which fails on a copy
-       without the window in ``bridge_busy``; property 9 of the bridge proof fails on that copy.
+     - An access whose frame ends after the ring has seen ``tx_ready`` low in a held
+       ``CAPTURE``'s replay window waits in registers of its own until that window has closed
+       after the retake, and is then issued, so it follows the capture. Without a tx reset in
+       the window it is issued at once, as after a ``WRITE``.
+     - Bench ``test=capture_follow`` (``make bench-capture``), which fails on a copy that loads
+       the later access at once (sign-off fault ``later_access_under_retake``) and on a copy
+       that holds ``bridge_busy`` through the window (fault ``later_frame_refused``);
+       property 10 of the bridge proof.
    * - G8
      - Non-scan spare flops off the chains broke the specification's scan rule and the chain
        check, which allowed only the reset synchronizers off the chains.

@@ -700,8 +700,9 @@ frame is decided with the handshake idle and ends three cycles later.
   capture's window has closed after the retake, 4 ``ring_clk`` cycles after the retake's
   handshake has returned to idle. It is then issued, so it is applied after the retake, and
   its handshake returns to idle at most 33 ``tx_clk`` plus 26 ``ring_clk`` cycles after the
-  end of the sweep. A ``CAPTURE`` that waits clears ``capture_done`` when its last byte
-  arrives, and ``capture_done`` stays 0 until that capture has landed.
+  end of the last sweep. A ``CAPTURE`` that waits clears ``capture_done`` when its last byte
+  arrives, and ``capture_done`` stays 0 until that capture has landed. A ring reset withdraws
+  a waiting access, which is then never applied.
 
 A capture in flight at a tx reset therefore ends with the value that its register holds after
 the sweep, for lane and engine registers and accumulators alike, and an access accepted inside
@@ -737,8 +738,8 @@ until a ``CAPTURE``'s replay window has closed, so a tx-bound frame that follows
 is refused with Busy for four idle cycles more than one that follows a ``WRITE``. Revision
 2.0 ends the flush on the first edge that sees the echo high after the release, at most 8
 ``tx_clk`` cycles and 10 ``ring_clk`` cycles after the end of cycle r + 1, and at 1.0 GHz
-its bridge is idle from cycle r + 6. With ``tx_clk`` at 7 or more ``ring_clk`` cycles a
-period that can end a flush on an old echo (design review H6 and H7).
+its bridge is idle from cycle r + 6. With a ``tx_clk`` period of 7 or more ``ring_clk``
+cycles that flush can end on an old echo (design review H6 and H7).
 
 Ring reset and frames in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,3 +41,16 @@ says = "FAIL"
 patch = "tests/faults/flush_on_old_echo.patch"
 command = "make bench-triple"
 says = "FAIL"
+
+# Revision 2.2's bridge, which refuses a frame one to four idle cycles behind a CAPTURE, and
+# revision 2.3's without the wait, which loads a later access over a capture that the ring must
+# take again. The short capture_follow runs find both.
+[[fault]]
+patch = "tests/faults/later_frame_refused.patch"
+command = "make bench-capture"
+says = "FAIL"
+
+[[fault]]
+patch = "tests/faults/later_access_under_retake.patch"
+command = "make bench-capture"
+says = "FAIL"
