@@ -43,9 +43,14 @@ set dac_buffer_area [expr {$dac_ports * [flow::master_area [$db findMaster $leve
 set cell_area [expr {[dict get $counts cell_area] + [dict get $counts scan_growth]}]
 set routed_area [expr {$cell_area * $level::routed_growth + $dac_buffer_area + [dict get $counts macro_area]}]
 set target_height [expr {$routed_area / ($level::utilization / 100.0) / $core_width}]
-# The utilization target is met to the nearest row, and the stack is never cut short.
-set core_height [expr {max(round($target_height / $flow::row_height), ceil($stack_height / $flow::row_height))
-                       * $flow::row_height}]
+# The outline is release 1.2's, which the chip's floorplan holds, so the core keeps its rows.
+# The utilization target's row count is only reported beside them.
+set target_rows [expr {max(round($target_height / $flow::row_height), ceil($stack_height / $flow::row_height))}]
+if {$level::core_rows < ceil($stack_height / $flow::row_height)} {
+  flow::fail "$level::core_rows rows cut the stack of [expr {ceil($stack_height / $flow::row_height)}] rows short"
+}
+set core_height [expr {$level::core_rows * $flow::row_height}]
+puts "core: $level::core_rows rows, $target_rows at the utilization target"
 puts [format "core: %d cells %.1f um2, %d macros %.1f um2, %d DAC buffers %.1f um2, %.1f um2 routed estimate" \
         [dict get $counts cells] [dict get $counts cell_area] [dict get $counts macros] \
         [dict get $counts macro_area] $dac_ports $dac_buffer_area $routed_area]

@@ -47,6 +47,7 @@ namespace eval level {
   # The tiles' south side faces the DAC strip, whose buffers stand up to their pins.
   variable tile_halo {2.16 0.0 2.16 2.16}   ;# west south east north
   variable core_margin {1.08 1.08 2.16 2.16}   ;# bottom top left right
+  variable core_rows 345            ;# release 1.2's outline, 759.888 x 95.310 um
 
   # DAC PORT BUFFERS
   # Every dac_code port is driven by a buffer of its own, in a strip of rows between the tiles
