@@ -232,10 +232,9 @@ BRIDGE_FLUSH_BOUND_TASKS := fix_flush_steady_17_10 fix_flush_steady_18_9 fix_flu
 BRIDGE_FAULT_TASKS := owner_slow ghost_slow
 BRIDGE_RETAKE_FAULT_TASKS := capture21_retake_slow1 capture21_retake_slow1_written
 
-# The landing bound on a copy whose bridge_busy leaves out the capture window, so that a WRITE can
-# load over a CAPTURE that a tx reset will call for again. Expected to fail at step 77 in about
-# 8 minutes.
-BRIDGE_WINDOW_FAULT_TASKS := nowindow_landing_slow1
+# The landing bound on a copy of revision 2.3 that loads an access accepted in a CAPTURE's window
+# at once, over the capture that a tx reset will call for again. Expected to fail.
+BRIDGE_WINDOW_FAULT_TASKS := nowait_landing_slow1
 
 # Bounded searches of rtl/ for the retake and landing properties, at 1 to 2 and 7 to 8 ring_clk
 # cycles a tx_clk cycle, with tx_clk 10 times faster, and at any steady ratio. Each stops at 400
@@ -263,12 +262,12 @@ formal-bridge-flush-bounds: $(addprefix formal-bridge-,$(BRIDGE_FLUSH_BOUND_TASK
 
 # REVERTED COPIES
 # The fault demonstrations read a copy of bridge_ring.sv taken back by a patch of formal/.
-BRIDGE_REVERTS := revision_2_0_flush revision_2_1_capture revision_2_2_no_capture_window
+BRIDGE_REVERTS := revision_2_0_flush revision_2_1_capture revision_2_3_no_wait
 
 $(addprefix formal-bridge-,$(BRIDGE_FAULT_TASKS) $(filter release_%,$(BRIDGE_FLUSH_BOUND_TASKS))): \
   build/formal/revision_2_0_flush/bridge_ring.sv
 $(addprefix formal-bridge-,$(BRIDGE_RETAKE_FAULT_TASKS)): build/formal/revision_2_1_capture/bridge_ring.sv
-$(addprefix formal-bridge-,$(BRIDGE_WINDOW_FAULT_TASKS)): build/formal/revision_2_2_no_capture_window/bridge_ring.sv
+$(addprefix formal-bridge-,$(BRIDGE_WINDOW_FAULT_TASKS)): build/formal/revision_2_3_no_wait/bridge_ring.sv
 
 $(foreach revert,$(BRIDGE_REVERTS),build/formal/$(revert)/bridge_ring.sv): build/formal/%/bridge_ring.sv: \
   rtl/bridge_ring.sv formal/%.patch
