@@ -209,13 +209,15 @@ BRIDGE_TASKS := $(addsuffix $(if $(filter free,$(BRIDGE_CLOCKS)),,_steady),$(BRI
 # changes, up to an hour each.
 BRIDGE_RULE_TASKS := rules_steady rules_slow5 rules_slow7 rules_slow9 rules_slow11 rules_slow13 rules_free
 
-# Every property of the RTL, the flush length, and the capture taken again after a tx reset with
-# the bound on its landing, at fixed ratios of either clock to the other and at any steady ratio,
-# up to 40 minutes each. Run at most three at once (make -j3).
-BRIDGE_FIX_CHECKS := retake applied owner withdrawn capture replay ghost flush landing
+# Every property of the RTL, the flush length, the capture taken again after a tx reset with the
+# bound on its landing, and the order of an access held behind that retake, at fixed ratios of
+# either clock to the other and at any steady ratio, up to 40 minutes each. Run at most three at
+# once (make -j3).
+BRIDGE_FIX_CHECKS := retake applied owner withdrawn capture replay ghost flush landing order
 BRIDGE_FIX_CLOCKS := slow1 slow5 slow7 slow9 slow11 slow13 steady fast9 fast10
 BRIDGE_FIX_TASKS := $(foreach check,$(BRIDGE_FIX_CHECKS),$(addprefix fix_$(check)_,$(BRIDGE_FIX_CLOCKS)))
 BRIDGE_RETAKE_TASKS := $(addprefix fix_retake_,$(BRIDGE_FIX_CLOCKS)) $(addprefix fix_landing_,$(BRIDGE_FIX_CLOCKS))
+BRIDGE_ORDER_TASKS := $(addprefix fix_order_,$(BRIDGE_FIX_CLOCKS))
 
 # A bounded search of the retake property to 48 steps with 1 to 2 ring_clk cycles a tx_clk cycle,
 # five past revision 2.1's counterexample. PDR was slow to find that one, and the search proves
@@ -232,21 +234,24 @@ BRIDGE_FLUSH_BOUND_TASKS := fix_flush_steady_17_10 fix_flush_steady_18_9 fix_flu
 BRIDGE_FAULT_TASKS := owner_slow ghost_slow
 BRIDGE_RETAKE_FAULT_TASKS := capture21_retake_slow1 capture21_retake_slow1_written
 
-# The landing bound on a copy of revision 2.3 that loads an access accepted in a CAPTURE's window
-# at once, over the capture that a tx reset will call for again. Expected to fail.
-BRIDGE_WINDOW_FAULT_TASKS := nowait_landing_slow1
+# The order and landing properties on a copy of revision 2.3 that loads an access accepted in a
+# CAPTURE's window at once, over the capture that a tx reset will call for again. Both are
+# expected to fail.
+BRIDGE_WINDOW_FAULT_TASKS := nowait_order_slow1 nowait_landing_slow1
 
-# Bounded searches of rtl/ for the retake and landing properties, at 1 to 2 and 7 to 8 ring_clk
-# cycles a tx_clk cycle, with tx_clk 10 times faster, and at any steady ratio. Each stops at 400
-# steps or after 18 minutes, and proves nothing beyond the depth that it reached. The retake
-# search at any steady ratio fails at step 51, where two tx resets follow each other closely.
+# Bounded searches of rtl/ for the retake, landing and order properties, at 1 to 2 and 7 to 8
+# ring_clk cycles a tx_clk cycle, with tx_clk 10 times faster, and at any steady ratio. Each stops
+# at 400 steps or after 18 minutes, and proves nothing beyond the depth that it reached. The
+# retake search at any steady ratio fails at step 51, where two tx resets follow each other closely.
 BRIDGE_DEEP_CLOCKS := slow1 slow7 fast10 steady
-BRIDGE_DEEP_TASKS := $(addprefix deep_retake_,$(BRIDGE_DEEP_CLOCKS)) $(addprefix deep_landing_,$(BRIDGE_DEEP_CLOCKS))
+BRIDGE_DEEP_TASKS := $(addprefix deep_retake_,$(BRIDGE_DEEP_CLOCKS)) $(addprefix deep_landing_,$(BRIDGE_DEEP_CLOCKS)) \
+  $(addprefix deep_order_,$(BRIDGE_DEEP_CLOCKS))
 BRIDGE_ALL_TASKS := $(BRIDGE_TASKS) $(BRIDGE_RULE_TASKS) $(BRIDGE_FIX_TASKS) $(BRIDGE_RETAKE_SEARCH_TASKS) \
   $(BRIDGE_FLUSH_BOUND_TASKS) $(BRIDGE_FAULT_TASKS) $(BRIDGE_RETAKE_FAULT_TASKS) $(BRIDGE_WINDOW_FAULT_TASKS) \
   $(BRIDGE_DEEP_TASKS)
 
-.PHONY: formal-bridge formal-bridge-rules formal-bridge-fix formal-bridge-retake formal-bridge-retake-search formal-bridge-flush-bounds \
+.PHONY: formal-bridge formal-bridge-rules formal-bridge-fix formal-bridge-retake formal-bridge-order formal-bridge-retake-search \
+  formal-bridge-flush-bounds \
   formal-bridge-faults formal-bridge-retake-fault formal-bridge-window-fault formal-bridge-deep \
   $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS))
 formal-bridge: $(addprefix formal-bridge-,$(BRIDGE_TASKS))
@@ -257,6 +262,7 @@ formal-bridge-deep: $(addprefix formal-bridge-,$(BRIDGE_DEEP_TASKS))
 formal-bridge-rules: $(addprefix formal-bridge-,$(BRIDGE_RULE_TASKS))
 formal-bridge-fix: $(addprefix formal-bridge-,$(BRIDGE_FIX_TASKS))
 formal-bridge-retake: $(addprefix formal-bridge-,$(BRIDGE_RETAKE_TASKS))
+formal-bridge-order: $(addprefix formal-bridge-,$(BRIDGE_ORDER_TASKS))
 formal-bridge-retake-search: $(addprefix formal-bridge-,$(BRIDGE_RETAKE_SEARCH_TASKS))
 formal-bridge-flush-bounds: $(addprefix formal-bridge-,$(BRIDGE_FLUSH_BOUND_TASKS))
 

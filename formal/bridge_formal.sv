@@ -916,6 +916,9 @@ module bridge_formal #(
   logic       retake_value_ok;
   logic       retake_checked;
   logic       retake_late;
+  logic       follow_started_q = 1'b0;  // the next access has reached its last byte
+  logic       follow_write_q = 1'b0;
+  logic       follow_capture;           // and it is a capture, which owns capture_done from then on
 
   // For a trace whose stale value differs from the one read after the sweep.
   always_comb begin
@@ -1001,7 +1004,134 @@ module bridge_formal #(
                                                                  && !retake_value_ok));
       end
       if ((CHECK == 0 || CHECK == 9) && retake_late) begin
-        retake_landed_in_time: assert (retake_landed_q || (capture_done && retake_value_ok));
+        retake_landed_in_time: assert (retake_landed_q || (capture_done && retake_value_ok) || follow_capture);
+      end
+    end
+  end
+
+  // (10) ACCESS HELD BEHIND A RETAKE
+  // The follower is the access that starts next after the watched one. It is checked when it was
+  // accepted inside the watched CAPTURE's window and the ring saw tx_ready low in that window by
+  // the edge of its last byte, so that it must wait for the retake. The watched capture must be
+  // accepted with both domains settled, so that the ring's low tx_ready belongs to a reset after
+  // it. The order holds through any number of tx resets. The count of issues, capture_done and
+  // the bound follow the first tx reset only, and a second one ends them, since it can replay the
+  // follower.
+  localparam int ORDER_RING = 26;
+  localparam int ORDER_TX = 33;
+
+  logic [TAG_BITS-1:0] follow_tag;
+  logic                follow_accept;
+  logic                follow_start;
+  logic                follow_issue;
+  logic                follow_complete;
+  logic                follow_read;
+  logic                watch_read;
+  logic                watch_window_low;
+
+  assign follow_tag = watch_q + TAG_BITS'(1);
+  assign follow_accept = ring_clk && accept && start_tag == follow_tag;
+  assign follow_start = ring_clk && start && start_tag == follow_tag;
+  assign follow_issue = tx_clk && ((u_bridge_tx.issue_request && request_data == 32'(follow_tag))
+                                   || (u_bridge_tx.issue_replay && cfg_wdata == 32'(follow_tag)));
+  assign follow_complete = ring_clk && u_bridge_ring.complete && request_data == 32'(follow_tag);
+  assign follow_read = tx_clk && lane_hit_q && !lane_write_q && lane_wdata_q == 32'(follow_tag) && tx_reset_seen_q;
+  assign watch_read = tx_clk && lane_hit_q && !lane_write_q && is_watched_lane && tx_reset_seen_q;
+  assign watch_window_low = ring_clk && loaded_q && !window_closed_q && !tx_ready_sync;
+
+  logic       watch_settled_q = 1'b0;      // watched capture accepted with both domains settled
+  logic       order_low_q = 1'b0;          // the ring saw tx_ready low in its window
+  logic [1:0] order_resets_q = '0;         // tx resets since its acceptance
+  logic       order_cleared_q = 1'b0;
+  logic       order_swept_q = 1'b0;        // the first of them has ended its sweep
+  logic       retake_issued_q = 1'b0;      // watched issued from the ring after that sweep
+  logic [7:0] watch_value_q;               // its last read after that sweep
+  logic       watch_value_seen_q = 1'b0;
+  logic       follow_inside_q = 1'b0;      // follower accepted inside the window
+  logic       order_q = 1'b0;              // follower must wait for the retake
+  logic [1:0] follow_issues_q = '0;
+  logic       follow_completed_q = 1'b0;
+  logic [7:0] follow_value_q;
+  logic       follow_value_seen_q = 1'b0;
+  logic [4:0] order_ring_q = '0;           // bound after that sweep
+  logic [5:0] order_tx_q = '0;
+  logic       order_single;
+  logic       order_late;
+
+  assign follow_capture = follow_started_q && !follow_write_q;
+  assign order_single = order_q && order_resets_q == 2'd1 && !ring_reset_q;
+  assign order_late = order_ring_q == 5'(ORDER_RING) && order_tx_q == 6'(ORDER_TX);
+
+  always_ff @(posedge step_clk) begin
+    if (watch_accept && !started_q) begin
+      watch_settled_q <= settled_q && tx_rst_n && ring_rst_n && !frame_write;
+      order_resets_q <= '0;
+    end else if ((pending_q || started_q) && tx_fall && order_resets_q != 2'd2) begin
+      order_resets_q <= order_resets_q + 2'd1;
+    end
+    if (watch_window_low && watch_settled_q && watch_capture_q && !ring_reset_q) begin
+      order_low_q <= 1'b1;
+    end
+    if (order_resets_q != 2'd0 && !tx_reset_n) begin
+      order_cleared_q <= 1'b1;
+    end
+    if (order_cleared_q && tx_reset_n && tx_ready) begin
+      order_swept_q <= 1'b1;
+    end
+    if (order_swept_q && tx_clk && u_bridge_tx.issue_request && is_watched_request) begin
+      retake_issued_q <= 1'b1;
+    end
+    if (order_swept_q && watch_read) begin
+      watch_value_q <= lane_register_q;
+      watch_value_seen_q <= 1'b1;
+    end
+
+    if (follow_accept && !follow_started_q) begin
+      follow_inside_q <= started_q && loaded_q && !window_closed_q && watch_settled_q && watch_capture_q;
+    end
+    if (follow_start && !follow_started_q) begin
+      follow_started_q <= 1'b1;
+      follow_write_q <= write_q;
+      order_q <= follow_inside_q && !ring_reset_q && (order_low_q || watch_window_low);
+    end
+    if (follow_started_q && follow_issue && follow_issues_q != 2'd3) begin
+      follow_issues_q <= follow_issues_q + 2'd1;
+    end
+    if (follow_started_q && follow_complete) begin
+      follow_completed_q <= 1'b1;
+    end
+    if (follow_started_q && follow_read) begin
+      follow_value_q <= lane_register_q;
+      follow_value_seen_q <= 1'b1;
+    end
+
+    if (order_swept_q) begin
+      if (ring_clk && order_ring_q != 5'(ORDER_RING)) begin
+        order_ring_q <= order_ring_q + 5'd1;
+      end
+      if (tx_clk && order_ring_q == 5'(ORDER_RING) && order_tx_q != 6'(ORDER_TX)) begin
+        order_tx_q <= order_tx_q + 6'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (CHECK == 0 || CHECK == 10) begin
+      if (order_q && !ring_reset_q && follow_issue) begin
+        held_after_retake: assert (retake_issued_q);
+      end
+      if (order_single) begin
+        held_issued_once: assert (follow_issues_q <= 2'd1);
+        if (capture_done && !follow_write_q) begin
+          held_capture_done: assert (follow_completed_q && follow_value_seen_q && capture_data == 32'(follow_value_q));
+        end
+        if (capture_done && follow_write_q) begin
+          retake_done_under_write: assert (watch_value_seen_q && capture_data == 32'(watch_value_q));
+        end
+        if (order_late) begin
+          held_done_in_time: assert (follow_completed_q && follow_issues_q == 2'd1
+                                     && (follow_write_q || capture_done));
+        end
       end
     end
   end
@@ -1016,6 +1146,8 @@ module bridge_formal #(
       cover (replay_armed_q && replay_due_q && replay_hit_q);
       cover (watch_complete && tx_reset_q && !ring_reset_q && hits_q == 2'd2);
       cover (retake_armed_q && retake_due_q && retake_low_q && retake_landed_q);
+      cover (order_single && follow_completed_q && follow_write_q);
+      cover (order_single && follow_completed_q && !follow_write_q && capture_done);
     end
   end
 
