@@ -212,7 +212,7 @@ BRIDGE_RULE_TASKS := rules_steady rules_slow5 rules_slow7 rules_slow9 rules_slow
 # Every property of the RTL, the flush length, the capture taken again after a tx reset with the
 # bound on its landing, and the order of an access held behind that retake, at fixed ratios of
 # either clock to the other and at any steady ratio, up to 40 minutes each. Run at most three at
-# once (make -j3).
+# once (make -j3). BRIDGE_TIME_LIMIT=SECONDS on the command line lowers every bridge task's limit.
 BRIDGE_FIX_CHECKS := retake applied owner withdrawn capture replay ghost flush landing order
 BRIDGE_FIX_CLOCKS := slow1 slow5 slow7 slow9 slow11 slow13 steady fast9 fast10
 BRIDGE_FIX_TASKS := $(foreach check,$(BRIDGE_FIX_CHECKS),$(addprefix fix_$(check)_,$(BRIDGE_FIX_CLOCKS)))
