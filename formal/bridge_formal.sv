@@ -830,15 +830,16 @@ module bridge_formal #(
   // (7) FLUSH LENGTH
   // Counted like the ring reset spacing. The flush's part of bridge_busy is what remains with the
   // access and handshake terms masked, so that the same check reads revision 2.0's flush too.
-  // The term of a capture taken again is masked only here, because the copy with revision 2.1's
-  // capture has no such register.
+  // The terms of a capture taken again and of an access waiting behind it are masked only here,
+  // because the copy with revision 2.1's capture has neither register.
   logic [4:0] flush_ring_q = '0;
   logic [4:0] flush_tx_q = '0;
   logic       flush_busy;
 
   if (CHECK == 7) begin : g_flush_busy
     assign flush_busy = bridge_busy & ~u_bridge_ring.pending_q & ~u_bridge_ring.request_q
-                        & ~u_bridge_ring.acknowledge_sync & ~u_bridge_ring.retake_q;
+                        & ~u_bridge_ring.acknowledge_sync & ~u_bridge_ring.retake_q
+                        & ~u_bridge_ring.deferred_q;
   end else begin : g_no_flush_busy
     assign flush_busy = 1'b0;
   end
