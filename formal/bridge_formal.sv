@@ -1056,9 +1056,13 @@ module bridge_formal #(
   logic       follow_value_seen_q = 1'b0;
   logic [4:0] order_ring_q = '0;           // bound after that sweep
   logic [5:0] order_tx_q = '0;
+  logic       order_swept;
   logic       order_single;
   logic       order_late;
 
+  // The tx half can issue on the edge that first sees tx_ready high after the sweep, one step
+  // before order_swept_q shows it.
+  assign order_swept = order_swept_q || (order_cleared_q && tx_reset_n && tx_ready);
   assign follow_capture = follow_started_q && !follow_write_q;
   assign order_single = order_q && order_resets_q == 2'd1 && !ring_reset_q;
   assign order_late = order_ring_q == 5'(ORDER_RING) && order_tx_q == 6'(ORDER_TX);
@@ -1079,10 +1083,10 @@ module bridge_formal #(
     if (order_cleared_q && tx_reset_n && tx_ready) begin
       order_swept_q <= 1'b1;
     end
-    if (order_swept_q && tx_clk && u_bridge_tx.issue_request && is_watched_request) begin
+    if (order_swept && tx_clk && u_bridge_tx.issue_request && is_watched_request) begin
       retake_issued_q <= 1'b1;
     end
-    if (order_swept_q && watch_read) begin
+    if (order_swept && watch_read) begin
       watch_value_q <= lane_register_q;
       watch_value_seen_q <= 1'b1;
     end
