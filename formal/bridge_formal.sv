@@ -1067,28 +1067,47 @@ module bridge_formal #(
   assign order_single = order_q && order_resets_q == 2'd1 && !ring_reset_q;
   assign order_late = order_ring_q == 5'(ORDER_RING) && order_tx_q == 6'(ORDER_TX);
 
+  // A frame cut before its last byte leaves its tag to the next one, so everything counted from
+  // the watched acceptance starts again when the tag is accepted again.
   always_ff @(posedge step_clk) begin
     if (watch_accept && !started_q) begin
       watch_settled_q <= settled_q && tx_rst_n && ring_rst_n && !frame_write;
       order_resets_q <= '0;
-    end else if ((pending_q || started_q) && tx_fall && order_resets_q != 2'd2) begin
-      order_resets_q <= order_resets_q + 2'd1;
-    end
-    if (watch_window_low && watch_settled_q && watch_capture_q && !ring_reset_q) begin
-      order_low_q <= 1'b1;
-    end
-    if (order_resets_q != 2'd0 && !tx_reset_n) begin
-      order_cleared_q <= 1'b1;
-    end
-    if (order_cleared_q && tx_reset_n && tx_ready) begin
-      order_swept_q <= 1'b1;
-    end
-    if (order_swept && tx_clk && u_bridge_tx.issue_request && is_watched_request) begin
-      retake_issued_q <= 1'b1;
-    end
-    if (order_swept && watch_read) begin
-      watch_value_q <= lane_register_q;
-      watch_value_seen_q <= 1'b1;
+      order_low_q <= 1'b0;
+      order_cleared_q <= 1'b0;
+      order_swept_q <= 1'b0;
+      retake_issued_q <= 1'b0;
+      watch_value_seen_q <= 1'b0;
+      order_ring_q <= '0;
+      order_tx_q <= '0;
+    end else begin
+      if ((pending_q || started_q) && tx_fall && order_resets_q != 2'd2) begin
+        order_resets_q <= order_resets_q + 2'd1;
+      end
+      if (watch_window_low && watch_settled_q && watch_capture_q && !ring_reset_q) begin
+        order_low_q <= 1'b1;
+      end
+      if (order_resets_q != 2'd0 && !tx_reset_n) begin
+        order_cleared_q <= 1'b1;
+      end
+      if (order_cleared_q && tx_reset_n && tx_ready) begin
+        order_swept_q <= 1'b1;
+      end
+      if (order_swept && tx_clk && u_bridge_tx.issue_request && is_watched_request) begin
+        retake_issued_q <= 1'b1;
+      end
+      if (order_swept && watch_read) begin
+        watch_value_q <= lane_register_q;
+        watch_value_seen_q <= 1'b1;
+      end
+      if (order_swept_q) begin
+        if (ring_clk && order_ring_q != 5'(ORDER_RING)) begin
+          order_ring_q <= order_ring_q + 5'd1;
+        end
+        if (tx_clk && order_ring_q == 5'(ORDER_RING) && order_tx_q != 6'(ORDER_TX)) begin
+          order_tx_q <= order_tx_q + 6'd1;
+        end
+      end
     end
 
     if (follow_accept && !follow_started_q) begin
@@ -1108,15 +1127,6 @@ module bridge_formal #(
     if (follow_started_q && follow_read) begin
       follow_value_q <= lane_register_q;
       follow_value_seen_q <= 1'b1;
-    end
-
-    if (order_swept_q) begin
-      if (ring_clk && order_ring_q != 5'(ORDER_RING)) begin
-        order_ring_q <= order_ring_q + 5'd1;
-      end
-      if (tx_clk && order_ring_q == 5'(ORDER_RING) && order_tx_q != 6'(ORDER_TX)) begin
-        order_tx_q <= order_tx_q + 6'd1;
-      end
     end
   end
 
