@@ -621,8 +621,8 @@ access and passes it with a four-phase request and acknowledge.
 * ``STATUS.bridge_busy`` is high from acceptance until the handshake has returned to idle,
   while an access waits behind a ``CAPTURE``'s retake (see the tx reset below), and after a
   ring reset until its flush is over.
-* A ``CAPTURE`` clears ``capture_done`` when it is accepted. When the value has been written
-  to ``CAPTURE_DATA``, ``capture_done`` is set.
+* A ``CAPTURE`` clears ``capture_done`` when its frame's last byte arrives. When the value has
+  been written to ``CAPTURE_DATA``, ``capture_done`` is set.
 * A ``WRITE`` has taken effect, in its register and in every word driven from then on, by
   the time its handshake has returned to idle.
 
@@ -692,17 +692,19 @@ A tx-bound frame that follows a ``CAPTURE`` can be accepted while the capture's 
 is still open. Its last byte arrives no earlier than the window's last cycle, because the
 frame is decided with the handshake idle and ends three cycles later.
 
-* If the ring has not seen ``tx_ready`` low by the cycle in which that byte arrives, the
-  access is issued at once and the capture's window closes on the same edge. A tx reset that
-  the ring sees later falls in the last 3 ``tx_clk`` and 4 ``ring_clk`` cycles of the
-  capture's window or after it, and the new access is the one in flight.
-* Otherwise the access waits in the bridge, with ``STATUS.bridge_busy`` high, until the
-  capture's window has closed after the retake, 4 ``ring_clk`` cycles after the retake's
-  handshake has returned to idle. It is then issued, so it is applied after the retake, and
-  its handshake returns to idle at most 33 ``tx_clk`` plus 26 ``ring_clk`` cycles after the
-  end of the last sweep. A ``CAPTURE`` that waits clears ``capture_done`` when its last byte
-  arrives, and ``capture_done`` stays 0 until that capture has landed. A ring reset withdraws
-  a waiting access, which is then never applied.
+* The access waits in the bridge, with ``STATUS.bridge_busy`` high, if in the cycle in which
+  that byte arrives a retake of the capture is noted or under way, or the ring sees
+  ``tx_ready`` low while the capture's window is open. It is issued once the capture's window
+  has closed after the retake, 4 ``ring_clk`` cycles after the retake's handshake has returned
+  to idle, so it is applied after the retake, and its handshake returns to idle at most 33
+  ``tx_clk`` plus 26 ``ring_clk`` cycles after the end of the last sweep. A ``CAPTURE`` that
+  waits clears ``capture_done`` when its last byte arrives, and ``capture_done`` stays 0 until
+  that capture has landed. A ring reset withdraws a waiting access, which is then never
+  applied.
+* Otherwise the access is issued at once. The capture's window has closed by then, at the
+  latest on the edge on which that byte arrives, so a tx reset that the ring sees later falls
+  in the last 3 ``tx_clk`` and 4 ``ring_clk`` cycles of the capture's window or after it, and
+  the new access is the one in flight.
 
 A capture in flight at a tx reset therefore ends with the value that its register holds after
 the sweep, for lane and engine registers and accumulators alike, and an access accepted inside
