@@ -779,3 +779,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,448.0 (top), 1,823.7 (tile)
      - 52.10%, 58.61%
      - e67157f
+   * - r70
+     - top
+     - bridge proof on revision 2.3: property 10 (an access held behind a capture's retake) fails at step 61 on a copy that loads the later access at once and is undecided on rtl/ with PDR capped at 12 minutes, no search reaching a held access; properties 8 and 9 undecided at 6 minutes, property 8 failing at any steady ratio (step 51) as in r68 (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d3e60cf
