@@ -736,12 +736,11 @@ the flush bound above.
 Earlier revisions differ in three points. Revisions 2.0 and 2.1 complete a ``CAPTURE`` in
 flight at a tx reset with the value read before the reset when the ring has completed its
 handshake before it sees ``tx_ready`` low. Revision 2.2 holds ``STATUS.bridge_busy`` high
-until a ``CAPTURE``'s replay window has closed, so a tx-bound frame that follows a capture
-is refused with Busy for four idle cycles more than one that follows a ``WRITE``. Revision
-2.0 ends the flush on the first edge that sees the echo high after the release, at most 8
-``tx_clk`` cycles and 10 ``ring_clk`` cycles after the end of cycle r + 1, and at 1.0 GHz
-its bridge is idle from cycle r + 6. With a ``tx_clk`` period of 7 or more ``ring_clk``
-cycles that flush can end on an old echo (design review H6 and H7).
+until a ``CAPTURE``'s replay window has closed, and refuses a tx-bound frame with Busy until
+then. Revision 2.0 ends the flush on the first edge that sees the echo high after the
+release, at most 8 ``tx_clk`` cycles and 10 ``ring_clk`` cycles after the end of cycle
+r + 1, and at 1.0 GHz its bridge is idle from cycle r + 6. With a ``tx_clk`` period of 7 or more
+``ring_clk`` cycles that flush can end on an old echo (design review H6 and H7).
 
 Ring reset and frames in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
