@@ -131,7 +131,11 @@ count from west to east, one a chain. A chain runs south down the west half of i
 back north up the east half, in bands of eight rows, so that both of its ends are near the
 north pins. The last flop drives ``scan_out`` through a buffer of its own.
 
-The scan enable is buffered at its port, and repair builds the tree below that buffer.
+The scan enable is buffered at its port, and repair builds the tree below that buffer. Both
+modes hold ``scan_en`` constant, so the timer gives the tree no slew and later repairs could
+merge its branches unseen, as the clock stage's did in the first layout of revision 2.3 (one
+``BUFx2`` on 41 enable pins, 0.35 ns at SS against 0.32 ns, run r71). Placement therefore
+marks the tree's buffers and nets dont-touch once it is built.
 
 Spare cells
 ~~~~~~~~~~~
@@ -175,7 +179,9 @@ The height comes from the counted area at 52%:
   accumulator SRAMs of 280.9 um2.
 * At 52% these 36,632 um2 need a core 93.24 um tall. The height is taken to the nearest
   row, 345 rows (93.15 um), because a 346th row put the die over its 72,500 um2 goal
-  (run r42).
+  (run r42). The chip's floorplan holds that outline, so the flow fixes the core at 345 rows
+  (``core_rows``) and only reports the row count of the utilization target, which revision
+  2.3's netlist moved to 346.
 
 The stack from the south edge is the DAC strip (four rows, 1.08 um), one empty row, the tiles
 (38.61 um), the tiles' north halo (2.16 um, no rows, where the trunk runs), a channel of 17
@@ -363,7 +369,13 @@ one strap of each net every 10.8 um those ends were fed from one side through th
 1.76% on VDD and 1.78% on VSS (run r37). From the channel up, a second strap of each net
 therefore runs halfway between the core's straps, with the grid builder's own via stacks,
 and stops at the SRAM halos (``flow::interleave_straps``). The drop fell to 1.25% and 1.28%
-(run r44). Over the tiles and the DAC strip the straps stay 10.8 um apart: the whole grid at
+(run r44). Where a halo stops a strap, a rail can still run up to 5.5 um past the last strap
+of its net to the halo. The first layout of revision 2.3 put a leaf clock buffer and busy
+flops on such an end and dropped 1.56% of VDD (run r71), so the floorplan blocks placement on
+every row end beside an SRAM halo that lies more than 3.2 um (``rail_reach``) from the nearest
+strap of either net, row by row around the end caps and taps. The final stage removes these
+blockages before the fill. The drop fell to 1.25%. Over the tiles and the DAC strip the
+straps stay 10.8 um apart: the whole grid at
 5.4 um had moved the tree's wires and broken the DAC outputs' hold at FF (run r33). The
 platform gives M8 and M9 no resistance, so the flow sets the extraction rules' 8.4e-3 and
 8.9e-3.
