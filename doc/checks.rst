@@ -249,9 +249,11 @@ are written to ``view_agreement.CORNER.csv``.
 Results
 -------
 
-Figures of release 2.2, from the project checks of run r69, the ``make signoff`` of a clean
-checkout of commit e67157f. Each check ran on that run's sign-off netlist and parasitics and on
-its hand-off. The tile's layout is release 2.0's.
+Figures of release 2.3, from the project checks of run r71, the ``make signoff`` of a clean
+checkout of commit b2fdb23. Each check ran on that run's sign-off netlist and parasitics and on
+its hand-off. The tile's layout is release 2.0's. The top's flat hold at FF misses by 0.2 ps
+on two ``lane_data`` input paths of lane 0's feeder, in both modes, where the flat run refers
+the port budgets to a register inside a tile.
 
 .. list-table::
    :header-rows: 1
@@ -261,19 +263,19 @@ its hand-off. The tile's layout is release 2.0's.
      - Top
    * - Flat timing, func, SS
      - setup +125.2 ps, hold +34.1 ps
-     - setup +47.8 ps, hold +20.9 ps
+     - setup +36.4 ps, hold +19.2 ps
    * - Flat timing, func, FF
      - setup +449.7 ps, hold +11.5 ps
-     - setup +254.1 ps, hold +2.0 ps
+     - setup +243.9 ps, hold -0.2 ps (fails)
    * - Flat timing, shift, SS and FF
      - setup +5,413.5 and +5,549.7 ps, hold +34.1 and +11.5 ps
-     - setup +291.7 and +655.9 ps, hold +20.9 and +2.0 ps
+     - setup +282.7 and +652.5 ps, hold +19.2 and -0.2 ps (fails)
    * - Insertion, SS and FF
      - 147.5 and 84.8 ps (tile alone)
-     - 567.1 and 399.6 ps
+     - 556.4 and 392.3 ps
    * - Skew, SS and FF
      - 12.4 and 9.9 ps (tile alone)
-     - 45.0 and 34.3 ps
+     - 41.9 and 36.3 ps
    * - DAC arrival spread, SS and FF
      - 10.4 and 6.1 ps
      - 9.9 and 5.7 ps at most in each tile
@@ -288,16 +290,16 @@ its hand-off. The tile's layout is release 2.0's.
      - 8.376 um
    * - SLVT, hold cells
      - 0.22%, 1.47% (301 hold-repair buffers, no delay cell)
-     - 0.29%, 5.24% (1,392 hold-repair buffers in 120.7 um2, the 2,048 ``dac_code`` delay
-       cells at 59.7 um2 beyond their port buffers and 5 other delay cells in 0.3 um2, of
-       3,448.0 um2)
+     - 0.68%, 5.42% (1,468 hold-repair buffers in 126.0 um2, the 2,048 ``dac_code`` delay
+       cells at 59.7 um2 beyond their port buffers and 16 other delay cells in 1.1 um2, of
+       3,449.9 um2)
    * - Clock-path slew
      - no limit set, pass
      - no limit set, pass
    * - Scan chains
      - 4 chains of 413 flops, 1,652 in all
      - 36 chains, each flushed whole: 32 tile chains of 413 and the top's own of 1,172,
-       1,172, 1,173 and 210 flops
+       1,172, 1,173 and 260 flops
    * - Four-state start-up
      - not a tile check
      - pass, codes known from 268 cycles after the tx reset
@@ -306,14 +308,14 @@ its hand-off. The tile's layout is release 2.0's.
      - equal within 0.01 ps, both modes, SS, TT and FF
    * - Timing views against flat timing
      - at least 0.99 ps more pessimistic at every port, SS and FF
-     - at least 0.63 ps more pessimistic at every port, SS and FF
+     - at least 0.84 ps more pessimistic at every port, SS and FF
    * - Hand-off link warnings
      - none, both modes, SS, TT and FF
      - none, both modes, SS, TT and FF
    * - Hand-off netlists
-     - 60,820 instances with 121,640 supply pins, all on ``VDD`` or ``VSS``, and 13,427
+     - 60,482 instances with 120,964 supply pins, all on ``VDD`` or ``VSS``, and 13,521
        logical instances that agree
-     - 967,551 instances with 1,935,102 supply pins, all on ``VDD`` or ``VSS``, and 25,334
+     - 967,166 instances with 1,934,332 supply pins, all on ``VDD`` or ``VSS``, and 26,078
        logical instances that agree
 
 

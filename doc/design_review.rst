@@ -405,7 +405,8 @@ for either resolution. H8 and H9 came from the proof of revision 2.1's fix (run 
      - Bench ``test=capture_follow`` (``make bench-capture``), which fails on a copy that loads
        the later access at once (sign-off fault ``later_access_under_retake``) and on a copy
        that holds ``bridge_busy`` through the window (fault ``later_frame_refused``);
-       property 10 of the bridge proof.
+       property 10 of the bridge proof fails on the first copy (step 61, run r70) and is
+       undecided on revision 2.3.
    * - G8
      - Non-scan spare flops off the chains broke the specification's scan rule and the chain
        check, which allowed only the reset synchronizers off the chains.

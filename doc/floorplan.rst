@@ -387,7 +387,7 @@ The tiles' chains pass straight through to ``scan_in`` and ``scan_out`` 0 to 31.
 flops are swapped as in the tile, except the four flops of the two reset synchronizers and the
 spare flops, which stay plain and off the chains. The flops of each clock are cut into that
 clock's chains by location: three on ``tx_clk`` of 1,172 or 1,173 flops, and one on
-``ring_clk`` of 210 (run r69). Each
+``ring_clk`` of 260 (run r71). Each
 tx_clk chain takes one third of the width, under its own ports. No chain ends on the first
 stage of a synchronizer.
 

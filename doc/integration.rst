@@ -174,13 +174,13 @@ the tile's own insertion, so that every flop of the block lands in one window.
      - Insertion, ``tx_clk`` pin to every flop of both levels, least and most (ps)
      - Skew (ps)
    * - SS
-     - 522.1, 567.1
-     - 45.0
+     - 514.5, 556.4
+     - 41.9
    * - FF
-     - 365.2, 399.6
-     - 34.3
+     - 356.0, 392.3
+     - 36.3
 
-The figures are flat timing of run r69 (``make check-clock-tree-top``). TT is not checked.
+The figures are flat timing of run r71 (``make check-clock-tree-top``). TT is not checked.
 
 The specification's limits are 595 ps of insertion at SS and 100 ps of skew across the tiles
 and the top.
@@ -411,10 +411,10 @@ spare flops, 24 in each tile and 56 at the top (Interface specification, Scan).
    * - top
      - 35
      - ``ring_clk``
-     - 210
+     - 260
      - as shifted in
 
-The lengths are those of run r69's scan check (``make check-scan-top``), which flushes every
+The lengths are those of run r71's scan check (``make check-scan-top``), which flushes every
 chain of the hand-off netlists. The scan flops have only an inverted output, and each flop's
 scan input takes the inverted output of the flop before it. Every stage of a chain therefore
 inverts, so a chain of odd length returns its input inverted at ``scan_out``.
@@ -422,7 +422,7 @@ inverts, so a chain of odd length returns its input inverted at ``scan_out``.
 In shift the tester has 4000 ps at each end of a chain, 40% of the 10 ns period, counted like
 the other port budgets. While ``scan_en`` is low the scan ports only stay timed, with 100 ps.
 ``scan_en`` itself is not timed, because each mode holds it constant, and at the top it drives
-a tree of about 430 buffers across the whole block. The tester must let it settle before the
+a tree of about 440 buffers across the whole block. The tester must let it settle before the
 next clock edge.
 
 Power
@@ -449,14 +449,14 @@ Liberty power, and each tile at its signed-off power.
      - Static drop, VSS
    * - ``txffe_tile``
      - 1.0%
-     - 0.59% (run r69)
-     - 0.58% (run r69)
+     - 0.59% (run r71)
+     - 0.58% (run r71)
    * - ``txffe``
      - 1.5%
-     - 1.25% (run r69)
-     - 1.07% (run r69)
+     - 1.23% (run r71)
+     - 1.07% (run r71)
 
-Power of the whole block at the testbench's sustained workload (run r69):
+Power of the whole block at the testbench's sustained workload (run r71):
 
 .. list-table::
    :header-rows: 1
@@ -467,16 +467,16 @@ Power of the whole block at the testbench's sustained workload (run r69):
      - Top, the project's figure
    * - SS
      - 4.59 mW
-     - 117.1 mW
+     - 117.0 mW
      - 107.5 mW
    * - TT
      - 5.79 mW
-     - 119.4 mW
-     - 119.4 mW
+     - 119.3 mW
+     - 119.3 mW
    * - FF
      - 7.53 mW
-     - 122.9 mW
-     - 136.8 mW
+     - 122.7 mW
+     - 136.6 mW
 
 Sign-off's figure is the top's own power item at the corner of its configuration. It counts
 each tile at the 5.79 mW of the tile's own TT run, because it takes a hardened block's power
@@ -575,7 +575,7 @@ needs no clock wire. The pins joined the clock net before the tree was built, an
 builder balanced them with the other flops. At the top the flops of ``ring_0`` are on
 ``ring_clk``, those of the engine, write-back and bridge clusters hang on lane 3's leaf with
 the engine's registers, and those of each feeder cluster on its lane's leaf. Their clock
-arrival at SS on the routed layouts of run r69, as the layout flow reports it, lies inside
+arrival at SS on the routed layouts of run r71, as the layout flow reports it, lies inside
 the window of the other flops:
 
 .. list-table::
@@ -588,10 +588,10 @@ the window of the other flops:
      - 138.2 to 142.6
      - 135.2 to 147.5
    * - ``txffe``, ``tx_clk``
-     - 530.3 to 562.8
-     - 528.3 to 567.1, the tiles' flops left out
+     - 520.6 to 551.0
+     - 516.0 to 556.4, the tiles' flops left out
 
-The flops of ``ring_0`` arrive at 94.3 to 94.9 ps on the ``ring_clk`` tree.
+The flops of ``ring_0`` arrive at 102.0 to 102.2 ps on the ``ring_clk`` tree.
 
 The spare flops' D pins are tied low and their outputs are open, and they are not on the scan
 chains. A fix that uses a spare flop therefore adds a flop that scan does not reach.
@@ -739,11 +739,11 @@ each tile as one instance of ``txffe_tile``, whose contents are in the tile's ow
      - 46,486 fill and 475 taps
      - 13,521
    * - ``txffe``
-     - 966,640
-     - 936,328 fill and 4,649 taps
-     - 25,663
+     - 967,166
+     - 936,439 fill and 4,649 taps
+     - 26,078
 
-The counts are those of run r69's hand-off.
+The counts are those of run r71's hand-off.
 
 The layout has no decap cells. Compared once, instance by instance, the logical netlists hold
 the same instances, masters and connections as the layout flow's own final netlists without

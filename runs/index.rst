@@ -790,3 +790,14 @@ SRAMs' typical-only views, so they are estimates.
      - n/a
      - n/a
      - d3e60cf
+   * - r71
+     - both
+     - clean-checkout make signoff at b2fdb23 with --release: SIGNOFF PASS of txffe_tile and txffe on revision 2.3's new top layout beside release 2.0's tile, with the hand-off and power per corner; the project's flat hold at FF misses by 0.2 ps on two lane_data inputs (release 2.3)
+     - +31.4 (top)
+     - 0
+     - +3.6 (FF, top)
+     - 0
+     - 0
+     - 3,449.9 (top), 1,823.7 (tile)
+     - 52.10%, 58.61%
+     - b2fdb23

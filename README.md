@@ -17,20 +17,21 @@ with the feeders, the engine and the SRAMs in the band above them. `tx_clk` ente
 southwest corner. Both levels carry spare cells for metal-only fixes, and the ring's
 `REVISION` register reads a value that a metal-only change can alter.
 
-**Release 2.2 is commit e67157f (tag v2.2).** It is a new layout of the top from revised RTL
+**Release 2.3 is commit b2fdb23 (tag v2.3).** It is a new layout of the top from revised RTL
 beside release 2.0's tile, with the outline, pin shapes, pin positions and pin order of
-release 1.2. The RTL changes the register ring's bridge in three points: revision 2.1's flush
-fix (design review H6 and H7) is in `rtl/` and no longer a metal ECO; a `CAPTURE` in flight at
-a tx reset is taken again by the ring half after the sweep, so `CAPTURE_DATA` holds the value
-that its register holds then (H10); and `STATUS.bridge_busy` stays high through a `CAPTURE`'s
-replay window, so that no other access loads over a capture that a tx reset can still call for
-(H11). A tx-bound frame that follows a `CAPTURE` therefore needs four idle cycles more.
-`REVISION` reads `8'h22`. A `make signoff` of a clean checkout of e67157f with the release bars
-gave SIGNOFF PASS for `txffe_tile` and `txffe` and built the hand-off of both levels, whose
-pins agree with the final DEFs (run r69). The project checks ran on run r69's sign-off reports
-in a working build of the same, byte-equal layout, since r69's own project-check step was
-stopped before its end: 21 of 22 passed, and the top's hand-off check found r69's top report not yet
-written (run r69 record).
+release 1.2. Its register ring's bridge carries revision 2.1's flush fix (design review H6
+and H7) and takes a `CAPTURE` in flight at a tx reset again after the sweep, so
+`CAPTURE_DATA` holds the value that its register holds then (H10). A tx-bound frame that
+follows a `CAPTURE` is accepted as one that follows a `WRITE`, and an access whose frame ends
+while such a capture must still be taken again waits in the bridge and is issued after the
+retake (H11). `REVISION` reads `8'h23`. A `make signoff` of a clean checkout of b2fdb23 with the
+release bars gave SIGNOFF PASS for `txffe_tile` and `txffe`, built the hand-off of both
+levels, whose pins agree with the final DEFs, and passed the power per corner (run r71). Of
+its project checks, 21 of 22 passed; the top's flat hold at FF misses by 0.2 ps on two `lane_data`
+input paths (below).
+
+**Release 2.2 is commit e67157f (tag v2.2).** It is the same bridge with `STATUS.bridge_busy`
+held high through every `CAPTURE`'s replay window, and `REVISION` `8'h22` (run r69).
 
 **Release 2.1 is commit 4c55672 (tag v2.1).** It is release 2.0's layout with a metal-only
 ECO of the top that fixes H6 and H7 and sets `REVISION` to `8'h21` (doc/eco.rst). Its scripts,
@@ -45,6 +46,7 @@ integration notes for H6 and H7 at a `tx_clk` of about 13 MHz and below.
 
 | Release | Commit | What it ships |
 | --- | --- | --- |
+| 2.3 | b2fdb23 | the tile of 2.0 and a new layout of the top from revision 2.3's RTL, `REVISION` `8'h23` (run r71) |
 | 2.2 | e67157f | the tile of 2.0 and a new layout of the top from revision 2.2's RTL, `REVISION` `8'h22` (run r69) |
 | 2.1 | 4c55672 | the tile of 2.0 and the top after a metal-only ECO of the bridge flush, `REVISION` `8'h21` (run r66) |
 | 2.0 | 9626f3f | both levels rebuilt from the revised RTL with spare cells and the `REVISION` register (run r59) |
@@ -54,41 +56,48 @@ integration notes for H6 and H7 at a `tx_clk` of about 13 MHz and below.
 
 Each release is built from its own commit: `git checkout COMMIT && make signoff` rebuilds it
 from a clean checkout, release 1.2 with its functional ECO stage and release 2.1 with its
-metal-only ECO. Main's `make signoff` builds, signs off and hands off revision 2.2's two
+metal-only ECO. Main's `make signoff` builds, signs off and hands off revision 2.3's two
 levels. Tags do not travel with every copy of the repository, so the commits above are the
 reference.
 
 ## Targets and results
 
-Each figure names its run and commit. Run r69 is the clean-checkout release sign-off of
-commit e67157f with the project checks in it. The tile's layout is release 2.0's, rebuilt
+Each figure names its run and commit. Run r71 is the clean-checkout release sign-off of
+commit b2fdb23 with the project checks in it. The tile's layout is release 2.0's, rebuilt
 byte-equal, so its layout figures are those of run r59 as well. Runs are recorded in
-`runs/index.rst`, and the record of run r69 compares revision 2.2 with release 2.0 figure
-by figure. Sign-off is the installed `signoff` command, and only SIGNOFF PASS counts. Figures
-that involve the SRAMs rest on their typical-only views and are estimates.
+`runs/index.rst`, and the record of run r71 gives the four layouts of the top that led to
+the released one. Sign-off is the installed `signoff` command, and only SIGNOFF PASS counts.
+Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput | 32 symbols per lane per cycle | 32 | bench workload in sign-off, r69 (e67157f) |
-| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload in sign-off, r69 (e67157f) |
-| Tile die area | at most 3,400 um2 | 3,362.8 um2 | sign-off goals, r69 (e67157f) |
-| Tile setup and hold slack, routed | at least 0 | +125.2 ps at SS, +11.5 ps at FF | sign-off slack, r69 (e67157f) |
-| Tile DRC, LVS, routing, static IR drop | clean, 1.0% | clean, 0.59% | sign-off, r69 (e67157f) |
-| Tile utilization, with 126 spare cells | 58% | 58.61% | project check, r69 (e67157f) |
-| Tile DAC arrival spread | 40 ps | 10.4 ps at SS, 6.1 ps at FF | project check, r69 (e67157f) |
-| Top die area | at most 72,500 um2 | 72,425 um2 | sign-off goals, r69 (e67157f) |
-| Top setup and hold slack, routed | at least 0 | +43.9 ps at SS, +5.3 ps at FF | sign-off slack, r69 (e67157f) |
-| Flat setup and hold across both levels | at least 0 | +47.8 ps at SS, +2.0 ps at FF | project check, r69 (e67157f) |
-| Top static IR drop | 1.5% | 1.25% | sign-off ir, r69 (e67157f) |
-| Top DRC, LVS, routing | no class beyond a stock block's | clean | sign-off, r69 (e67157f) |
-| Clock insertion, pin to any flop, flat | 595 ps | 567.1 ps at SS, 399.6 ps at FF | project check, r69 (e67157f) |
-| Clock skew across tiles and top, flat | 100 ps | 45.0 ps at SS, 34.3 ps at FF | project check, r69 (e67157f) |
-| DAC arrival spread per tile, top pins | 40 ps | 9.9 ps at SS, 5.7 ps at FF | project check, r69 (e67157f) |
-| Top utilization, with 302 spare cells, channels | 52%, 10 um | 52.10%, 8.376 um | project check, r69 (e67157f) |
-| SLVT share, hold-cell area | 35%, 8% | tile 0.22%, 1.47%; top 0.29%, 5.24% | project check, r69 (e67157f) |
-| Pins against release 1.2 | equal | outline and 375 and 2,674 pins equal | project check, r69 (e67157f) |
-| Power at the sustained workload |  | tile 4.59, 5.79, 7.53 mW; top 107.5, 119.4, 136.8 mW (project) and 117.1, 119.4, 122.9 mW (sign-off) at SS, TT, FF | sign-off power and power-corners, r69 (e67157f) |
-| Cells | about 232,000 planned | 108,048 at both levels (synthesis); 13,521 a tile and 25,645 at the top placed | sign-off and layout, r69 (e67157f) |
+| Throughput | 32 symbols per lane per cycle | 32 | bench workload in sign-off, r71 (b2fdb23) |
+| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload in sign-off, r71 (b2fdb23) |
+| Tile die area | at most 3,400 um2 | 3,362.8 um2 | sign-off goals, r71 (b2fdb23) |
+| Tile setup and hold slack, routed | at least 0 | +125.2 ps at SS, +11.5 ps at FF | sign-off slack, r71 (b2fdb23) |
+| Tile DRC, LVS, routing, static IR drop | clean, 1.0% | clean, 0.59% | sign-off, r71 (b2fdb23) |
+| Tile utilization, with 126 spare cells | 58% | 58.61% | project check, r71 (b2fdb23) |
+| Tile DAC arrival spread | 40 ps | 10.4 ps at SS, 6.1 ps at FF | project check, r71 (b2fdb23) |
+| Top die area | at most 72,500 um2 | 72,425 um2 | sign-off goals, r71 (b2fdb23) |
+| Top setup and hold slack, routed | at least 0 | +31.4 ps at SS, +3.6 ps at FF | sign-off slack, r71 (b2fdb23) |
+| Flat setup and hold across both levels | at least 0 | +36.4 ps at SS; hold **-0.2 ps at FF, missed** (+19.2 ps at SS) | project check, r71 (b2fdb23) |
+| Top static IR drop | 1.5% | 1.23% | sign-off ir, r71 (b2fdb23) |
+| Top DRC, LVS, routing | no class beyond a stock block's | clean | sign-off, r71 (b2fdb23) |
+| Clock insertion, pin to any flop, flat | 595 ps | 556.4 ps at SS, 392.3 ps at FF | project check, r71 (b2fdb23) |
+| Clock skew across tiles and top, flat | 100 ps | 41.9 ps at SS, 36.3 ps at FF | project check, r71 (b2fdb23) |
+| DAC arrival spread per tile, top pins | 40 ps | 9.9 ps at SS, 5.7 ps at FF | project check, r71 (b2fdb23) |
+| Top utilization, with 302 spare cells, channels | 52%, 10 um | 52.10%, 8.376 um | project check, r71 (b2fdb23) |
+| SLVT share, hold-cell area | 35%, 8% | tile 0.22%, 1.47%; top 0.68%, 5.42% | project check, r71 (b2fdb23) |
+| Pins against release 1.2 | equal | outline and 375 and 2,674 pins equal | project check, r71 (b2fdb23) |
+| Power at the sustained workload |  | tile 4.59, 5.79, 7.53 mW; top 107.5, 119.3, 136.6 mW (project) and 117.0, 119.3, 122.7 mW (sign-off) at SS, TT, FF | sign-off power and power-corners, r71 (b2fdb23) |
+| Cells | about 232,000 planned | 108,153 at both levels (synthesis); 13,521 a tile and 26,060 at the top placed | sign-off and layout, r71 (b2fdb23) |
+
+The flat hold miss is two `lane_data` input paths of lane 0's feeder at FF (`lane_data[53]`
+to `lane_word_q[53]`, -0.2 ps, total -0.4 ps, in both modes). Flat timing refers each port
+budget to the register nearest the mean arrival of both levels' flops, one inside a tile,
+where sign-off at the top, which passes with +3.6 ps, refers it to a register of the top's
+own; the layout's port hold margin does not cover that difference here. It is not fixed in
+release 2.3.
 
 The hold-cell share counts the hold-repair buffers, every delay cell elsewhere, and each
 `dac_code` port's delay cell at its area beyond the port buffer that every port needs
@@ -99,7 +108,7 @@ and is what the chip should budget. Both count each SRAM at its typical view plu
 specification's 3 mW or 2 mW, and both include the spare cells. The hand-off's timing views,
 constraints, netlists and abstracts are checked against the layout and sign-off by
 `make check-handoff-tile`, `-top`, `check-views-tile`, `-top` and `check-pins-tile`, `-top`,
-which hold each abstract to release 1.2's pins (run r69).
+which hold each abstract to release 1.2's pins (run r71).
 
 ## What is closed and what is open
 
@@ -107,21 +116,26 @@ Closed:
 
 - Specification, bit-exact reference model, design review table (R1 to R11, S1 to S6, F1 to
   F14, G1 to G9 for revision 2.0, H1 to H9 from late synchronizer resolution and the bridge
-  proof, H10 and H11 for revision 2.2), full-size RTL of both levels at 32 entries, and a
-  self-checking testbench (`doc/testbench.rst`) of twelve main runs, a power run and `make bench-capture`, with
-  mutants caught and full line and branch coverage.
-- Revision 2.2's bridge: the flush that ends only on an echo seen low since the release (H6,
-  H7), the `CAPTURE` taken again after a tx reset (H10) and the busy bridge through a
-  `CAPTURE`'s replay window (H11), with `REVISION` `8'h22` from the ring node's tie cells.
-  The bench's `reset_capture` run sweeps a tx reset across a capture's handshake and window at
-  1 ns and slower `tx_clk` periods, with a second reset during the sweep and with late
-  resolution; it fails on revision 2.1 (sign-off's fault `capture_not_retaken` plants that
-  bug), and the `ring` run's capture pairs fail on a copy without the window in
-  `bridge_busy`.
-- The top laid out anew from revision 2.2's netlist with the floorplan, clock and closure of
-  release 2.0, beside release 2.0's tile, with the outline, pin shapes, pin positions and pin
-  order of release 1.2 (`check-pins-tile`, `-top`) and every locked limit passing at sign-off
-  (run r69).
+  proof, H10 and H11 for the capture retake), full-size RTL of both levels at 32 entries, and
+  a self-checking testbench (`doc/testbench.rst`) of twelve main runs, a power run and
+  `make bench-capture`, with mutants caught and full line and branch coverage.
+- Revision 2.3's bridge: the flush that ends only on an echo seen low since the release (H6,
+  H7), the `CAPTURE` taken again after a tx reset (H10), and an access that ends while a
+  capture must still be taken again held in registers of its own until the capture's window
+  has closed (H11), with `REVISION` `8'h23` from the ring node's tie cells. A frame that
+  follows a `CAPTURE` is accepted as after a `WRITE`. The bench's `capture_follow` run sends
+  a `WRITE` or `CAPTURE` one to four idle cycles behind a capture at 1.0 GHz, which must be
+  accepted, and sweeps a tx reset across the capture and the later frame, with a second tx
+  reset during the sweep and a ring reset during the retake; `reset_capture` sweeps a tx
+  reset across a lone capture. Sign-off's faults item plants six bridge faults, among them
+  revision 2.2's busy window (`later_frame_refused`) and revision 2.3 without the wait
+  (`later_access_under_retake`), which `make bench-capture` finds.
+- The top laid out anew from revision 2.3's netlist with the floorplan, clock and closure of
+  release 2.0, beside release 2.0's tile, with the outline (now held at 345 rows), pin
+  shapes, pin positions and pin order of release 1.2 (`check-pins-tile`, `-top`) and every
+  locked limit passing at sign-off (run r71). The scan-enable tree is kept as built at
+  placement, and no logic stands on a band rail end farther than 3.2 um from its strap
+  beside an SRAM.
 - The hold-cell share counts the DAC port delay cells beyond their port buffer and every
   other delay cell (`check-cell-mix-top`), and stays under 8% at both levels.
 - Spare cells in both levels (`flow/lib/spares.tcl`): six clusters of 21 cells in the tile
@@ -147,46 +161,59 @@ Closed:
   bridge slips that only a late synchronizer exposes.
 - Power-up with the tx reset first, from all ones and random starts, with and without the
   delay, at 1.0 GHz and at slower `tx_clk` periods (main runs and `make bench-long`).
-- The bridge proof with every synchronizer free to resolve late (`make formal-bridge-fix` on
-  `rtl/`, runs r64 and r67): the owner property and the flush length proved at every fixed
-  ratio from 1 to 13 and with `tx_clk` 9 and 10 times faster, the flush bounds one cycle short
-  failing, and the faults H6 and H7 reproduced on a copy taken back to revision 2.0's flush.
-  The retake property fails on revision 2.1's bridge and the landing property on a copy
-  without the capture window.
+- The bridge proof's fault demonstrations (`make formal-bridge-faults`,
+  `formal-bridge-retake-fault`, `formal-bridge-window-fault`): H6 and H7 on a copy taken back
+  to revision 2.0's flush, the retake property failing on revision 2.1's bridge, and the
+  order of a held access (property 10) failing at step 61 on a copy without the wait (run
+  r70). The owner property and the flush length were proved on revision 2.1's fix at every
+  fixed ratio from 1 to 13 (runs r64 and r67), and the owner property again at ratio 1 on
+  revision 2.3 (run r70).
 
 Open:
 
-- The bridge proof on revision 2.2 (runs r67 and r68) is not closed. The retake property is
-  undecided at every fixed clock setting after 40 minutes, and fails at any steady ratio (step
-  51) where two close tx resets let the ring land a capture before it has seen the later
-  reset; the specification allows that landing, since `capture_done` is cleared once the ring
-  sees `tx_ready` low, and the harness arms its check on a `tx_ready` low left from the earlier
-  reset, which is reasoned, not proved. The landing property has no counterexample in bounded
-  searches (56 to 269 steps) and no proof. Properties 1, 3, 5 and 6 were not rerun on revision
-  2.2, property 4 is proved with `tx_clk` 10 times faster only, and the steady tasks of
-  `make formal-bridge` and the rules tasks were not run. Both stand in the pending list, as
-  do clocks that stop or change frequency and `tx_clk` below about 7 MHz.
-- `reset_capture` is not among sign-off's main runs, which the design check caps at twelve:
-  CI runs it (`make bench-capture`) and sign-off's faults item plants the missing retake under
-  it, but sign-off's bench, gate-level and mutant runs do not carry it. The release run's
-  faults item planted the two late-resolution faults only, since the capture faults joined
-  `signoff/txffe.toml` after commit e67157f.
+- Flat hold across both levels misses at FF by 0.2 ps (`check-flat-timing-top`, run r71):
+  `lane_data[53]` and one more input of lane 0's feeder, total -0.4 ps, in both modes.
+  Sign-off's top hold with the tile's views passes (+3.6 ps). The flat run refers port
+  budgets to a register nearest the mean arrival of both levels, inside a tile, and the
+  layout's port hold margin is set against the top's own reference. No fix was tried: a
+  larger input hold margin or the flat reference in the layout's ECO stage would need a new
+  layout and sign-off.
+- The bridge proof on revision 2.3 (run r70, PDR capped at 6 to 12 minutes) proves nothing
+  about the retake. The retake, landing and order properties (8, 9, 10) are undecided at
+  every fixed clock setting, and the retake property fails at any steady ratio (step 51)
+  where two close tx resets let the ring land a capture before it has seen the later reset;
+  the specification allows that landing, since `capture_done` is cleared once the ring sees
+  `tx_ready` low, and the harness arms its check on a `tx_ready` low left from the earlier
+  reset, which is reasoned, not proved. No search reached an access loaded from the held
+  registers, so the wait and its bound (33 `tx_clk` plus 26 `ring_clk` cycles after the last
+  sweep) have neither proof nor witness in the proof; the bench exercises the wait. Properties
+  1, 3, 5 and 6 are undecided on revision 2.3 after 6 minutes (the owner property at ratio 1
+  aside), and the steady and rules tasks of `make formal-bridge` were not run. All stand in
+  the pending list, as do clocks that stop or change frequency and `tx_clk` below about 7 MHz.
+- `reset_capture` and `capture_follow` are not among sign-off's main runs, which the design
+  check caps at twelve: CI runs them (`make bench-capture`) and sign-off's faults item plants
+  three bridge faults under them, but sign-off's bench, gate-level and mutant runs do not
+  carry them. The short `capture_follow` runs step the tx reset by 5 ns; the 1 ns sweep and
+  slower `tx_clk` periods are in `make bench-long`.
+- `capture_follow` finds the missing wait only with a later `WRITE` one idle cycle behind the
+  capture (9 of 252 rounds without the delay); a later `CAPTURE` ends with the right value
+  either way, and `ADAPT_CTRL` and `BC_DROP_COUNT` cannot show a write's order at the ports.
 - Design review H9: with `tx_clk` faster than `ring_clk`, a write in flight at a tx reset whose
   sweep ends as a ring reset starts can be applied twice (run r64), against the
   specification's "at most once" for a withdrawn access. Every access is idempotent, so the
   registers should end as after one, which is reasoned, not proved.
 - The bench's `reset_capture` accepts either value from 37 ns after the last byte at 1.0 GHz
-  (the ports cannot tell whether the handshake ended one edge earlier), widens that range by
-  the handshake's whole late allowance under `+late_sync`, and covers neither a ring reset
-  during a retake nor a tx-bound frame sent while the ring waits for one.
-- The handshake lengths that the interface specification now gives for any `tx_clk` and
-  after a sweep (Bridge) are counted from the RTL; no bench check or proof holds them, except
-  the 1.0 GHz bound of 10 `ring_clk` cycles, which the bench checks.
+  (the ports cannot tell whether the handshake ended one edge earlier) and widens that range
+  by the handshake's whole late allowance under `+late_sync`.
+- The handshake lengths that the interface specification gives for any `tx_clk`, after a
+  sweep and for an access that waits behind a retake (Bridge) are counted from the RTL; no
+  bench check or proof holds them, except the 1.0 GHz bound of 10 `ring_clk` cycles, which
+  the bench checks.
 - H7 is not reproduced in the bench.
 - A probe of the bench outside its lists, `test=reset_ring +seed=4 +tx_period_ns=61.7
   +late_sync +late_sync_seed=13`, stopped on the bench's own error "lane 5 plays pattern
   address 0, which was never written" on revisions 2.0 and 2.1. It was not investigated and
-  not tried on revision 2.2.
+  not tried on revisions 2.2 or 2.3.
 - The late synchronizer resolution is not in the design description's main runs, because
   sign-off's design check takes no `bind` in the bench's files. Sign-off reaches it only
   through its faults item, and its gate-level and mutant runs, which simulate flattened
@@ -194,14 +221,11 @@ Open:
 - Mutant 9 survives: the tx half's replay-note clear term (`!acknowledge_q` stuck at 1). It is
   equivalent in the bench with the delay too (run r61, cycle trace). The mutant items pass.
 - The spare flops are off the scan chains.
-- The bench's main runs take about 60 to 100 s on the RTL on a shared machine, over the 40 s
+- The bench's main runs take about 60 to 110 s on the RTL on a shared machine, over the 40 s
   that sign-off names as the point where gate-level runs and mutants slow down.
 - The hand-off constraints come as one file per mode and corner, not one per mode, because
   the register nearest the mean clock arrival, to which every port budget refers, is a
   different one at each corner, as sign-off picks it.
-- Run r69's own project-check step did not complete: it was stopped before its end, after the
-  power per corner had passed. The project checks stand on the run beside it in the working
-  build (21 of 22; the top's hand-off check lacked r69's top report at the time).
 - `eco/` holds revision 2.1's metal-only ECO, which applies to release 2.0's top and runs at
   commit 4c55672 only: on main its `make eco-source` stops, since `rtl/` already holds the
   patch.
@@ -239,10 +263,11 @@ command, which is the project's sign-off.
   `make bench-long`
 - The bridge proof, outside CI: `make formal-bridge`; under the usage rules:
   `make formal-bridge-rules`; every property by clock ratio: `make formal-bridge-fix`, of which
-  the capture taken again after a tx reset: `make formal-bridge-retake`; the flush bounds one
-  cycle short: `make formal-bridge-flush-bounds`; the faults on copies taken back to revision
-  2.0's flush and to revision 2.1's capture: `make formal-bridge-faults` and
-  `make formal-bridge-retake-fault`
+  the capture taken again after a tx reset: `make formal-bridge-retake`; the access held
+  behind a retake: `make formal-bridge-order`; the flush bounds one cycle short:
+  `make formal-bridge-flush-bounds`; the faults on copies taken back to revision 2.0's flush,
+  to revision 2.1's capture and to revision 2.3 without the wait: `make formal-bridge-faults`,
+  `make formal-bridge-retake-fault` and `make formal-bridge-window-fault`
 - The power by hierarchy and class from a sign-off build: `make power-breakdown`
 
 `build/` holds every product and is never committed.
