@@ -5086,6 +5086,27 @@ module txffe_tb;
       bench_fault($sformatf("tx_clk of %0d ps repeats its phase only every %0d ring cycles", period_ps, phase_cycles));
   endtask
 
+  // A sweep starts from the phase period, with no idle edge of an earlier sweep, at phase_count
+  // distinct phases drawn at random, or at phase 0 alone.
+  task automatic start_phases(input int phase_count);
+    int phase;
+    bit taken;
+    measure_phase_cycles();
+    idle_low.delete();
+    idle_high.delete();
+    phase_gap.delete();
+    phase_list.delete();
+    if (phase_cycles == 1 || phase_count <= 0) phase_list.push_back(0);
+    /*verilator unroll_disable*/
+    while (phase_list.size() < phase_count && phase_list.size() < phase_cycles) begin
+      phase = random_below(STREAM_TEST, phase_cycles);
+      taken = 1'b0;
+      /*verilator unroll_disable*/
+      foreach (phase_list[p]) if (phase_list[p] == phase) taken = 1'b1;
+      if (!taken) phase_list.push_back(phase);
+    end
+  endtask
+
   // Gives the register a value other than the one that the sweep leaves, and returns it.
   task automatic load_capture_value(input int kind, input int lane, input int entry, output bit [31:0] value);
     bit known;
@@ -5430,24 +5451,9 @@ module txffe_tb;
     int zones_before [3];
     int key;
     int kinds;
-    int phase;
-    bit taken;
     real fall_ns;
     real last_ns;
-    measure_phase_cycles();
-    idle_low.delete();
-    idle_high.delete();
-    phase_gap.delete();
-    phase_list.delete();
-    if (phase_cycles == 1 || phase_count <= 0) phase_list.push_back(0);
-    /*verilator unroll_disable*/
-    while (phase_list.size() < phase_count && phase_list.size() < phase_cycles) begin
-      phase = random_below(STREAM_TEST, phase_cycles);
-      taken = 1'b0;
-      /*verilator unroll_disable*/
-      foreach (phase_list[p]) if (phase_list[p] == phase) taken = 1'b1;
-      if (!taken) phase_list.push_back(phase);
-    end
+    start_phases(phase_count);
     /*verilator unroll_disable*/
     foreach (phase_list[p]) begin
       last_ns = 0.0;
@@ -6005,25 +6011,10 @@ module txffe_tb;
     int rounds_before;
     int refused_before;
     int key;
-    int phase;
     int idle;
     int bound_rings;
-    bit taken;
     real last_ns;
-    measure_phase_cycles();
-    idle_low.delete();
-    idle_high.delete();
-    phase_gap.delete();
-    phase_list.delete();
-    if (phase_cycles == 1 || phase_count <= 0) phase_list.push_back(0);
-    /*verilator unroll_disable*/
-    while (phase_list.size() < phase_count && phase_list.size() < phase_cycles) begin
-      phase = random_below(STREAM_TEST, phase_cycles);
-      taken = 1'b0;
-      /*verilator unroll_disable*/
-      foreach (phase_list[p]) if (phase_list[p] == phase) taken = 1'b1;
-      if (!taken) phase_list.push_back(phase);
-    end
+    start_phases(phase_count);
     bound_rings = int'($ceil((late_on() ? 13.0 * tx_period + 7.0 * RING_PERIOD : 11.0 * tx_period + 5.0 * RING_PERIOD)
                              / RING_PERIOD));
     /*verilator unroll_disable*/
@@ -6129,12 +6120,7 @@ module txffe_tb;
       wait_settled();
       set_tx_period(periods[p]);
       wait_tx(4);
-      measure_phase_cycles();
-      idle_low.delete();
-      idle_high.delete();
-      phase_gap.delete();
-      phase_list.delete();
-      phase_list.push_back(0);
+      start_phases(0);
 
       // every kind behind a capture of every kind at every spacing, without a reset
       pairs_before = follow_rounds;
