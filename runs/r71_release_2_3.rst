@@ -35,8 +35,10 @@ this run.
 Both items ``record`` compared the run's figures with ``runs/signoff.csv``, which the working
 runs below wrote. The final DEF and GDS of both levels are byte-equal to those of the working
 build, and the tile's are byte-equal to release 2.0's. Commit b2fdb23 is tagged ``v2.3``. The
-commits after it change the documents, the README and the run records; the RTL, the bench,
-the constraints and the layout scripts are those of b2fdb23.
+commits after it change the documents, the README, the run records, the pending list and, in
+337bdbf, the bench's sweep set-up, folded into one task with unchanged sweeps (make bench and
+make bench-capture pass with the same sweep summaries); the RTL, the constraints and the
+layout scripts are those of b2fdb23.
 
 Revision 2.3
 ------------

@@ -177,7 +177,7 @@ Open:
   budgets to a register nearest the mean arrival of both levels, inside a tile, and the
   layout's port hold margin is set against the top's own reference. No fix was tried: a
   larger input hold margin or the flat reference in the layout's ECO stage would need a new
-  layout and sign-off.
+  layout and sign-off. It stands in the pending list.
 - The bridge proof on revision 2.3 (run r70, PDR capped at 6 to 12 minutes) proves nothing
   about the retake. The retake, landing and order properties (8, 9, 10) are undecided at
   every fixed clock setting, and the retake property fails at any steady ratio (step 51)
