@@ -28,6 +28,8 @@ SYNTHESIS_SETTINGS = $(SYNTHESIS_VERSION) $(SYNTHESIS_EFFORT) $(SYNTHESIS_THREAD
 # PLACE AND ROUTE
 # $(call place_and_route,SCRIPT,LOG)
 place_and_route = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
+# A timing session that a layout stage starts, with the script's path appended.
+timing_session = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
 
 # SIMULATION
 # $(call simulate,ARGUMENTS)
