@@ -22,7 +22,7 @@ TILE_LATE_SCRIPTS := $(addprefix flow/txffe_tile/,clock.tcl route.tcl eco.tcl fi
 LATE_LIBS := $(addprefix flow/lib/,clock.tcl route.tcl extract.tcl)
 FLOW_COMMON := $(filter-out $(LATE_LIBS),$(sort $(wildcard flow/lib/*.tcl))) $(wildcard tools/layout_hooks.tcl)
 TILE_SCRIPTS := $(filter-out $(TILE_LATE_SCRIPTS),$(sort $(wildcard flow/txffe_tile/*.tcl)))
-TOP_LATE_SCRIPTS := $(addprefix flow/txffe/,corners.tcl clock.tcl route.tcl eco.tcl final.tcl)
+TOP_LATE_SCRIPTS := $(addprefix flow/txffe/,corners.tcl clock.tcl route.tcl eco.tcl final.tcl flat_reference.tcl)
 TOP_SCRIPTS := $(filter-out $(TOP_LATE_SCRIPTS) flow/txffe/views.tcl,$(sort $(wildcard flow/txffe/*.tcl)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
@@ -40,6 +40,7 @@ define run_stage
 	  rm -f $(PNR_DIR)/$(1)/$(2).sum; \
 	  echo "$(1) $(2): running, log in $(PNR_DIR)/$(1)/$(2).log"; \
 	  FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_OUT=$(PNR_DIR)/$(1) FLOW_NETLIST=$(5) FLOW_SDC=$(6) \
+	    FLOW_TIMING_SESSION='$(timing_session)' \
 	    $(call place_and_route,flow/$(1)/$(or $(8),$(2)).tcl,$(PNR_DIR)/$(1)/$(2).log) > $(PNR_DIR)/$(1)/$(2).out 2>&1 \
 	    || { tail -40 $(PNR_DIR)/$(1)/$(2).out; exit 1; }; \
 	  grep '^figure ' $(PNR_DIR)/$(1)/$(2).log || true; \
@@ -183,8 +184,9 @@ cts-top: place-top views-final-tile
 route-top: cts-top
 	$(call run_stage,txffe,route,clock,$(TOP_LATE_INPUTS),$(TOP_NETLIST),$(TOP_SDC))
 
+# The ECO stage also times the routed top flat with the tile's final netlist and parasitics.
 eco-top: route-top
-	$(call run_stage,txffe,eco,route,$(TOP_LATE_INPUTS),$(TOP_NETLIST),$(TOP_SDC))
+	$(call run_stage,txffe,eco,route,$(TOP_LATE_INPUTS) $(TILE_DIR)/final.v $(TILE_DIR)/final.spef,$(TOP_NETLIST),$(TOP_SDC))
 
 final-top: eco-top $(CELL_CUTS)
 	$(call run_stage,txffe,final,eco,$(TOP_LATE_INPUTS) $(CELL_CUTS),$(TOP_NETLIST),$(TOP_SDC))

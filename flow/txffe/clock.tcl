@@ -343,13 +343,7 @@ unset_dont_use $level::delay_cells
 # The tx_clk inputs get a hold margin of their own: sign-off's extraction put the band's
 # input registers about 30 ps later against the mean arrival than the flow's did, and the
 # lane-data inputs missed hold at FF by 34 ps (run r26).
-set ring_scan_in [lindex $level::scan_chains [lsearch -exact $level::scan_chain_clocks ring_clk] 0]
-set tx_inputs {}
-foreach port [get_ports {lane_data* bc_* scan_in*}] {
-  if {[get_full_name $port] ne $ring_scan_in} {
-    lappend tx_inputs $port
-  }
-}
+lassign [level::reference_ports tx_clk] tx_inputs
 set tx_outside [at_mean_arrival tx_clk]
 set_input_delay {*}$tx_outside -min [expr {-$level::input_hold_margin}] $tx_inputs
 repair_timing -hold -hold_margin $level::hold_margin \

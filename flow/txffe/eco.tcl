@@ -24,6 +24,26 @@ set setup_aim 0
 set lag [flow::port_reference_lag {tx_clk ring_clk}]
 puts [format "port reference: up to %.2f ps after a corner's mean clock arrival" $lag]
 set hold_aim [expr {$lag + $level::port_hold_margin}]
+# The project's flat timing of both levels refers the port budgets to the register nearest the
+# mean arrival over the tiles' flops too, which the tiles' views hide here. Sessions of their
+# own time the routed top flat with the tile, a corner each. Where the flat reference leads
+# this layout's, the repair counts each port's hold from the flat one: an input's minimum delay
+# comes down by the time that the flat reference's early arrival comes before this layout's,
+# and an output's goes up by the time that its late arrival comes after. The stage's figures
+# count so; the final stage reads the constraints as they are.
+set flat_leads [level::flat_reference_leads {tx_clk ring_clk} $spef]
+dict for {clock lead} $flat_leads {
+  lassign $lead input_lead output_lead
+  puts [format "flat port reference of %s: inputs %.2f ps, outputs %.2f ps more hold" $clock $input_lead $output_lead]
+  lassign [level::reference_ports $clock] inputs outputs
+  set outside [at_mean_arrival $clock]
+  if {$input_lead > 0} {
+    set_input_delay {*}$outside -min [expr {-$input_lead}] $inputs
+  }
+  if {$output_lead > 0} {
+    set_output_delay {*}$outside -min $output_lead $outputs
+  }
+}
 
 # REPAIR ROUNDS
 flow::eco_rounds $corners $corners $spef $level::signal_layers $setup_aim $hold_aim {

@@ -13,6 +13,8 @@ namespace eval level {
   variable tile txffe_tile
   variable tile_views [from_env FLOW_TILE_VIEWS build/pnr/txffe_tile]
   variable final_views [from_env FLOW_TILE_FINAL_VIEWS build/pnr/txffe_tile/views]
+  variable tile_final_netlist [from_env FLOW_TILE_FINAL_NETLIST build/pnr/txffe_tile/final.v]
+  variable tile_final_spef [from_env FLOW_TILE_FINAL_SPEF build/pnr/txffe_tile/final.spef]
   variable macro_lefs {fakeram_256x64 fakeregfile_128x64}
 
   # The kit's register file abstract starts its M4 rails 24 nm from its column of pins, closer
@@ -183,9 +185,9 @@ namespace eval level {
   variable setup_margin 20
   variable hold_margin 0.5
   variable input_hold_margin 35     ;# ps, tx_clk inputs, at the tree stage's hold repair
-  # The flat check counts port budgets from the mean arrival over every flop, the tiles' own
-  # included, which stood 3.6 ps before the band's mean at FF (run r44). The ECO keeps that
-  # much more hold, on top of its reference's lag behind sign-off's.
+  # The ECO keeps this much more hold at every end than its hold margin, on top of its port
+  # reference's lag behind sign-off's. The ports also count from the flat reference of both
+  # levels where that leads (eco.tcl).
   variable port_hold_margin 4.0
   variable hold_options {hold_missed_only 1}
 
