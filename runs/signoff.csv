@@ -4,19 +4,19 @@ txffe,bench_lane_symbols_per_cycle,32
 txffe,bench_latency_cycles,7
 txffe,bench_workload_from_ns,6781
 txffe,bench_workload_to_ns,9781
-txffe,cell_area_um2,3449.88
+txffe,cell_area_um2,3455.18
 txffe,core_area_um2,70381.2
 txffe,die_area_um2,72424.9
 txffe,excepted_endpoints,364
 txffe,exceptions,18
-txffe,hold_slack_ns,0.003621
+txffe,hold_slack_ns,0.00474
 txffe,max_delays_ns,1
 txffe,period_ns,1
 txffe,power_mw,119.309
-txffe,setup_slack_ns,0.031393
+txffe,setup_slack_ns,0.031394
 txffe,synth_cells,14207
 txffe,timed_endpoints,22460
-txffe,wire_length_um,250084
+txffe,wire_length_um,250152
 txffe_eco,bench_cycles,12656
 txffe_eco,bench_lane_symbols_per_cycle,32
 txffe_eco,bench_latency_cycles,7
