@@ -249,11 +249,9 @@ are written to ``view_agreement.CORNER.csv``.
 Results
 -------
 
-Figures of release 2.3, from the project checks of run r71, the ``make signoff`` of a clean
-checkout of commit b2fdb23. Each check ran on that run's sign-off netlist and parasitics and on
-its hand-off. The tile's layout is release 2.0's. The top's flat hold at FF misses by 0.2 ps
-on two ``lane_data`` input paths of lane 0's feeder, in both modes, where the flat run refers
-the port budgets to a register inside a tile.
+Figures of release 2.3.1, from the project checks of run r72, the ``make signoff`` of a clean
+checkout of commit 179dd51. Each check ran on that run's sign-off netlist and parasitics and on
+its hand-off. The tile's layout is release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -263,13 +261,13 @@ the port budgets to a register inside a tile.
      - Top
    * - Flat timing, func, SS
      - setup +125.2 ps, hold +34.1 ps
-     - setup +36.4 ps, hold +19.2 ps
+     - setup +36.4 ps, hold +19.4 ps
    * - Flat timing, func, FF
      - setup +449.7 ps, hold +11.5 ps
-     - setup +243.9 ps, hold -0.2 ps (fails)
+     - setup +243.9 ps, hold +4.8 ps
    * - Flat timing, shift, SS and FF
      - setup +5,413.5 and +5,549.7 ps, hold +34.1 and +11.5 ps
-     - setup +282.7 and +652.5 ps, hold +19.2 and -0.2 ps (fails)
+     - setup +282.7 and +652.5 ps, hold +19.4 and +4.8 ps
    * - Insertion, SS and FF
      - 147.5 and 84.8 ps (tile alone)
      - 556.4 and 392.3 ps
@@ -284,15 +282,15 @@ the port budgets to a register inside a tile.
      - not a top check
    * - Utilization
      - 58.61%
-     - 52.10%
+     - 52.11%
    * - Channels
      -
      - 8.376 um
    * - SLVT, hold cells
      - 0.22%, 1.47% (301 hold-repair buffers, no delay cell)
-     - 0.68%, 5.42% (1,468 hold-repair buffers in 126.0 um2, the 2,048 ``dac_code`` delay
-       cells at 59.7 um2 beyond their port buffers and 16 other delay cells in 1.1 um2, of
-       3,449.9 um2)
+     - 0.68%, 5.56% (1,554 hold-repair buffers in 131.3 um2, the 2,048 ``dac_code`` delay
+       cells at 59.7 um2 beyond their port buffers and 15 other delay cells in 1.0 um2, of
+       3,455.2 um2)
    * - Clock-path slew
      - no limit set, pass
      - no limit set, pass
@@ -308,14 +306,14 @@ the port budgets to a register inside a tile.
      - equal within 0.01 ps, both modes, SS, TT and FF
    * - Timing views against flat timing
      - at least 0.99 ps more pessimistic at every port, SS and FF
-     - at least 0.84 ps more pessimistic at every port, SS and FF
+     - at least 0.83 ps more pessimistic at every port, SS and FF
    * - Hand-off link warnings
      - none, both modes, SS, TT and FF
      - none, both modes, SS, TT and FF
    * - Hand-off netlists
      - 60,482 instances with 120,964 supply pins, all on ``VDD`` or ``VSS``, and 13,521
        logical instances that agree
-     - 967,166 instances with 1,934,332 supply pins, all on ``VDD`` or ``VSS``, and 26,078
+     - 967,072 instances with 1,934,144 supply pins, all on ``VDD`` or ``VSS``, and 26,164
        logical instances that agree
 
 
@@ -327,7 +325,9 @@ layout reads 454.6 ps (run r45).
 Flat timing of the tile alone repeats the tile's sign-off timing, and agrees with it to
 within 0.5 ps. The top's flat check counts port budgets from the mean over every flop, the
 tiles' own included, so its reference register stands a few ps before sign-off's, which
-counts the band's registers alone (runs r40 to r45).
+counts the band's registers alone: 5.2 ps at FF on release 2.3.1's layout, a register of lane
+3's tile. The top's ECO stage finds that register by flat timing of its own and repairs the
+ports' hold from it (constraint notes, Before and after the clock tree).
 
 How each check was seen to fail
 -------------------------------

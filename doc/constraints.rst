@@ -311,11 +311,21 @@ keep 0.
 
 The reference register is not always the one that sign-off takes. With three corners in
 one session, the flow's timer takes one register for every corner, while sign-off takes
-the register nearest the mean at each corner on its own extraction. The project's flat check
-counts the mean over every flop, the tiles' own included. The flow therefore reads the
-constraints again after its own extraction, and its ECO repairs hold to the lag of its
-reference behind sign-off's (about 2 ps) plus 4 ps for the flat check's earlier reference
-(runs r40 to r45).
+the register nearest the mean at each corner on its own extraction. The flow therefore reads
+the constraints again after its own extraction, and its ECO repairs hold to the lag of its
+reference behind sign-off's plus 4 ps at every end.
+
+The project's flat check counts the mean over every flop, the tiles' own included, and the
+tiles' views hide those flops from the top's flow. The ECO stage therefore times the routed
+top flat with the tile's final netlist and parasitics, in a session a corner
+(``flow/txffe/flat_reference.tcl``), and finds the register that the flat check will refer
+each clock's ports to. Where that register's early arrival comes before the flow's own
+reference, the ECO lowers the clock's minimum input delays by the difference for its
+repair; where its late arrival comes after, it raises the minimum output delays. On the
+layout of run r72 the flat ``tx_clk`` reference, a register inside a tile, leads by 7.0,
+7.2 and 5.2 ps at SS, TT and FF, so the ``tx_clk`` inputs are repaired 7.2 ps further; the
+``ring_clk`` references differ by 0.02 ps at most. As with the -35 ps above, the committed
+constraints are unchanged.
 
 Sign-off configuration
 ----------------------

@@ -180,7 +180,7 @@ the tile's own insertion, so that every flop of the block lands in one window.
      - 356.0, 392.3
      - 36.3
 
-The figures are flat timing of run r71 (``make check-clock-tree-top``). TT is not checked.
+The figures are flat timing of run r72 (``make check-clock-tree-top``). TT is not checked.
 
 The specification's limits are 595 ps of insertion at SS and 100 ps of skew across the tiles
 and the top.
@@ -414,7 +414,7 @@ spare flops, 24 in each tile and 56 at the top (Interface specification, Scan).
      - 260
      - as shifted in
 
-The lengths are those of run r71's scan check (``make check-scan-top``), which flushes every
+The lengths are those of run r72's scan check (``make check-scan-top``), which flushes every
 chain of the hand-off netlists. The scan flops have only an inverted output, and each flop's
 scan input takes the inverted output of the flop before it. Every stage of a chain therefore
 inverts, so a chain of odd length returns its input inverted at ``scan_out``.
@@ -449,14 +449,14 @@ Liberty power, and each tile at its signed-off power.
      - Static drop, VSS
    * - ``txffe_tile``
      - 1.0%
-     - 0.59% (run r71)
-     - 0.58% (run r71)
+     - 0.59% (run r72)
+     - 0.58% (run r72)
    * - ``txffe``
      - 1.5%
-     - 1.23% (run r71)
-     - 1.07% (run r71)
+     - 1.23% (run r72)
+     - 1.07% (run r72)
 
-Power of the whole block at the testbench's sustained workload (run r71):
+Power of the whole block at the testbench's sustained workload (run r72):
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +476,7 @@ Power of the whole block at the testbench's sustained workload (run r71):
    * - FF
      - 7.53 mW
      - 122.7 mW
-     - 136.6 mW
+     - 136.7 mW
 
 Sign-off's figure is the top's own power item at the corner of its configuration. It counts
 each tile at the 5.79 mW of the tile's own TT run, because it takes a hardened block's power
@@ -575,7 +575,7 @@ needs no clock wire. The pins joined the clock net before the tree was built, an
 builder balanced them with the other flops. At the top the flops of ``ring_0`` are on
 ``ring_clk``, those of the engine, write-back and bridge clusters hang on lane 3's leaf with
 the engine's registers, and those of each feeder cluster on its lane's leaf. Their clock
-arrival at SS on the routed layouts of run r71, as the layout flow reports it, lies inside
+arrival at SS on the routed layouts of run r72, as the layout flow reports it, lies inside
 the window of the other flops:
 
 .. list-table::
@@ -680,6 +680,13 @@ differs from revision 2.1 only in what the Interface specification gives for it:
 The spare cells stand where the new placement put them, in ``doc/spare_cells.csv``. Revision
 2.1's metal change and its spare table (ECO notes) apply to release 2.0's top alone.
 
+Release 2.3.1 is revision 2.3 with the same ports, ``REVISION`` ``8'h23`` and the same
+placement, clock tree and routing up to the top's last hold repair, which now counts the
+ports' hold from the register that flat timing of both levels refers them to. Its top has
+86 more hold buffers and new wiring on the nets around them, so every file of the top's
+hand-off changes; the tile's does not. Its outline, pins, DAC pin order and spare cells are
+release 2.3's.
+
 .. list-table::
    :header-rows: 1
 
@@ -739,11 +746,11 @@ each tile as one instance of ``txffe_tile``, whose contents are in the tile's ow
      - 46,486 fill and 475 taps
      - 13,521
    * - ``txffe``
-     - 967,166
-     - 936,439 fill and 4,649 taps
-     - 26,078
+     - 967,072
+     - 936,259 fill and 4,649 taps
+     - 26,164
 
-The counts are those of run r71's hand-off.
+The counts are those of run r72's hand-off.
 
 The layout has no decap cells. Compared once, instance by instance, the logical netlists hold
 the same instances, masters and connections as the layout flow's own final netlists without

@@ -801,3 +801,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,449.9 (top), 1,823.7 (tile)
      - 52.10%, 58.61%
      - b2fdb23
+   * - r72
+     - both
+     - clean-checkout make signoff at 179dd51 with --release: SIGNOFF PASS of txffe_tile and txffe, release 2.3's top through routing with its last hold repair counting the ports' hold from the flat reference of both levels (28 nets routed again), with the hand-off, power per corner and all 22 project checks passing, flat hold +4.8 ps at FF (release 2.3.1)
+     - +31.4 (top)
+     - 0
+     - +4.7 (FF, top)
+     - 0
+     - 0
+     - 3,455.2 (top), 1,823.7 (tile)
+     - 52.11%, 58.61%
+     - 179dd51

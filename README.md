@@ -17,6 +17,15 @@ with the feeders, the engine and the SRAMs in the band above them. `tx_clk` ente
 southwest corner. Both levels carry spare cells for metal-only fixes, and the ring's
 `REVISION` register reads a value that a metal-only change can alter.
 
+**Release 2.3.1 is commit 179dd51 (tag v2.3.1).** It is release 2.3's RTL and tile, and
+release 2.3's top layout through routing, byte-equal, with the top's last hold repair
+counting every port's hold from the register that flat timing of both levels refers the
+port budgets to, where that one leads the top's own (ECO stage; 86 more hold buffers).
+`REVISION` reads `8'h23`. A `make signoff` of a clean checkout of 179dd51 with the release
+bars gave SIGNOFF PASS for `txffe_tile` and `txffe`, built the hand-off of both levels,
+whose pins agree with the final DEFs, passed the power per corner and passed all 22 project
+checks (run r72).
+
 **Release 2.3 is commit b2fdb23 (tag v2.3).** It is a new layout of the top from revised RTL
 beside release 2.0's tile, with the outline, pin shapes, pin positions and pin order of
 release 1.2. Its register ring's bridge carries revision 2.1's flush fix (design review H6
@@ -24,11 +33,8 @@ and H7) and takes a `CAPTURE` in flight at a tx reset again after the sweep, so
 `CAPTURE_DATA` holds the value that its register holds then (H10). A tx-bound frame that
 follows a `CAPTURE` is accepted as one that follows a `WRITE`, and an access whose frame ends
 while such a capture must still be taken again waits in the bridge and is issued after the
-retake (H11). `REVISION` reads `8'h23`. A `make signoff` of a clean checkout of b2fdb23 with the
-release bars gave SIGNOFF PASS for `txffe_tile` and `txffe`, built the hand-off of both
-levels, whose pins agree with the final DEFs, and passed the power per corner (run r71). Of
-its project checks, 21 of 22 passed; the top's flat hold at FF misses by 0.2 ps on two `lane_data`
-input paths (below).
+retake (H11). `REVISION` reads `8'h23` (run r71). Its top misses the project's flat hold at
+FF by 0.2 ps on two `lane_data` inputs, which release 2.3.1 mends.
 
 **Release 2.2 is commit e67157f (tag v2.2).** It is the same bridge with `STATUS.bridge_busy`
 held high through every `CAPTURE`'s replay window, and `REVISION` `8'h22` (run r69).
@@ -46,6 +52,7 @@ integration notes for H6 and H7 at a `tx_clk` of about 13 MHz and below.
 
 | Release | Commit | What it ships |
 | --- | --- | --- |
+| 2.3.1 | 179dd51 | release 2.3 with the top's port hold repaired against flat timing of both levels, `REVISION` `8'h23` (run r72) |
 | 2.3 | b2fdb23 | the tile of 2.0 and a new layout of the top from revision 2.3's RTL, `REVISION` `8'h23` (run r71) |
 | 2.2 | e67157f | the tile of 2.0 and a new layout of the top from revision 2.2's RTL, `REVISION` `8'h22` (run r69) |
 | 2.1 | 4c55672 | the tile of 2.0 and the top after a metal-only ECO of the bridge flush, `REVISION` `8'h21` (run r66) |
@@ -56,48 +63,42 @@ integration notes for H6 and H7 at a `tx_clk` of about 13 MHz and below.
 
 Each release is built from its own commit: `git checkout COMMIT && make signoff` rebuilds it
 from a clean checkout, release 1.2 with its functional ECO stage and release 2.1 with its
-metal-only ECO. Main's `make signoff` builds, signs off and hands off revision 2.3's two
+metal-only ECO. Main's `make signoff` builds, signs off and hands off release 2.3.1's two
 levels. Tags do not travel with every copy of the repository, so the commits above are the
 reference.
 
 ## Targets and results
 
-Each figure names its run and commit. Run r71 is the clean-checkout release sign-off of
-commit b2fdb23 with the project checks in it. The tile's layout is release 2.0's, rebuilt
+Each figure names its run and commit. Run r72 is the clean-checkout release sign-off of
+commit 179dd51 with the project checks in it. The tile's layout is release 2.0's, rebuilt
 byte-equal, so its layout figures are those of run r59 as well. Runs are recorded in
-`runs/index.rst`, and the record of run r71 gives the four layouts of the top that led to
-the released one. Sign-off is the installed `signoff` command, and only SIGNOFF PASS counts.
-Figures that involve the SRAMs rest on their typical-only views and are estimates.
+`runs/index.rst`; the record of run r71 gives the four layouts of the top that led to
+release 2.3's, and that of run r72 the change of its last hold repair. Sign-off is the
+installed `signoff` command, and only SIGNOFF PASS counts. Figures that involve the SRAMs
+rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Throughput | 32 symbols per lane per cycle | 32 | bench workload in sign-off, r71 (b2fdb23) |
-| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload in sign-off, r71 (b2fdb23) |
-| Tile die area | at most 3,400 um2 | 3,362.8 um2 | sign-off goals, r71 (b2fdb23) |
-| Tile setup and hold slack, routed | at least 0 | +125.2 ps at SS, +11.5 ps at FF | sign-off slack, r71 (b2fdb23) |
-| Tile DRC, LVS, routing, static IR drop | clean, 1.0% | clean, 0.59% | sign-off, r71 (b2fdb23) |
-| Tile utilization, with 126 spare cells | 58% | 58.61% | project check, r71 (b2fdb23) |
-| Tile DAC arrival spread | 40 ps | 10.4 ps at SS, 6.1 ps at FF | project check, r71 (b2fdb23) |
-| Top die area | at most 72,500 um2 | 72,425 um2 | sign-off goals, r71 (b2fdb23) |
-| Top setup and hold slack, routed | at least 0 | +31.4 ps at SS, +3.6 ps at FF | sign-off slack, r71 (b2fdb23) |
-| Flat setup and hold across both levels | at least 0 | +36.4 ps at SS; hold **-0.2 ps at FF, missed** (+19.2 ps at SS) | project check, r71 (b2fdb23) |
-| Top static IR drop | 1.5% | 1.23% | sign-off ir, r71 (b2fdb23) |
-| Top DRC, LVS, routing | no class beyond a stock block's | clean | sign-off, r71 (b2fdb23) |
-| Clock insertion, pin to any flop, flat | 595 ps | 556.4 ps at SS, 392.3 ps at FF | project check, r71 (b2fdb23) |
-| Clock skew across tiles and top, flat | 100 ps | 41.9 ps at SS, 36.3 ps at FF | project check, r71 (b2fdb23) |
-| DAC arrival spread per tile, top pins | 40 ps | 9.9 ps at SS, 5.7 ps at FF | project check, r71 (b2fdb23) |
-| Top utilization, with 302 spare cells, channels | 52%, 10 um | 52.10%, 8.376 um | project check, r71 (b2fdb23) |
-| SLVT share, hold-cell area | 35%, 8% | tile 0.22%, 1.47%; top 0.68%, 5.42% | project check, r71 (b2fdb23) |
-| Pins against release 1.2 | equal | outline and 375 and 2,674 pins equal | project check, r71 (b2fdb23) |
-| Power at the sustained workload |  | tile 4.59, 5.79, 7.53 mW; top 107.5, 119.3, 136.6 mW (project) and 117.0, 119.3, 122.7 mW (sign-off) at SS, TT, FF | sign-off power and power-corners, r71 (b2fdb23) |
-| Cells | about 232,000 planned | 108,153 at both levels (synthesis); 13,521 a tile and 26,060 at the top placed | sign-off and layout, r71 (b2fdb23) |
-
-The flat hold miss is two `lane_data` input paths of lane 0's feeder at FF (`lane_data[53]`
-to `lane_word_q[53]`, -0.2 ps, total -0.4 ps, in both modes). Flat timing refers each port
-budget to the register nearest the mean arrival of both levels' flops, one inside a tile,
-where sign-off at the top, which passes with +3.6 ps, refers it to a register of the top's
-own; the layout's port hold margin does not cover that difference here. It is not fixed in
-release 2.3.
+| Throughput | 32 symbols per lane per cycle | 32 | bench workload in sign-off, r72 (179dd51) |
+| Latency, lane pins to DAC pins | at most 8 cycles | 7 | bench workload in sign-off, r72 (179dd51) |
+| Tile die area | at most 3,400 um2 | 3,362.8 um2 | sign-off goals, r72 (179dd51) |
+| Tile setup and hold slack, routed | at least 0 | +125.2 ps at SS, +11.5 ps at FF | sign-off slack, r72 (179dd51) |
+| Tile DRC, LVS, routing, static IR drop | clean, 1.0% | clean, 0.59% | sign-off, r72 (179dd51) |
+| Tile utilization, with 126 spare cells | 58% | 58.61% | project check, r72 (179dd51) |
+| Tile DAC arrival spread | 40 ps | 10.4 ps at SS, 6.1 ps at FF | project check, r72 (179dd51) |
+| Top die area | at most 72,500 um2 | 72,425 um2 | sign-off goals, r72 (179dd51) |
+| Top setup and hold slack, routed | at least 0 | +31.4 ps at SS, +4.7 ps at FF | sign-off slack, r72 (179dd51) |
+| Flat setup and hold across both levels | at least 0 | +36.4 ps at SS; hold +4.8 ps at FF (+19.4 ps at SS), both modes | project check, r72 (179dd51) |
+| Top static IR drop | 1.5% | 1.23% | sign-off ir, r72 (179dd51) |
+| Top DRC, LVS, routing | no class beyond a stock block's | clean | sign-off, r72 (179dd51) |
+| Clock insertion, pin to any flop, flat | 595 ps | 556.4 ps at SS, 392.3 ps at FF | project check, r72 (179dd51) |
+| Clock skew across tiles and top, flat | 100 ps | 41.9 ps at SS, 36.3 ps at FF | project check, r72 (179dd51) |
+| DAC arrival spread per tile, top pins | 40 ps | 9.9 ps at SS, 5.7 ps at FF | project check, r72 (179dd51) |
+| Top utilization, with 302 spare cells, channels | 52%, 10 um | 52.11%, 8.376 um | project check, r72 (179dd51) |
+| SLVT share, hold-cell area | 35%, 8% | tile 0.22%, 1.47%; top 0.68%, 5.56% | project check, r72 (179dd51) |
+| Pins against release 1.2 | equal | outline and 375 and 2,674 pins equal | project check, r72 (179dd51) |
+| Power at the sustained workload |  | tile 4.59, 5.79, 7.53 mW; top 107.5, 119.3, 136.7 mW (project) and 117.0, 119.3, 122.7 mW (sign-off) at SS, TT, FF | sign-off power and power-corners, r72 (179dd51) |
+| Cells | about 232,000 planned | 108,153 at both levels (synthesis); 13,521 a tile and 26,146 at the top placed | sign-off and layout, r72 (179dd51) |
 
 The hold-cell share counts the hold-repair buffers, every delay cell elsewhere, and each
 `dac_code` port's delay cell at its area beyond the port buffer that every port needs
@@ -108,7 +109,7 @@ and is what the chip should budget. Both count each SRAM at its typical view plu
 specification's 3 mW or 2 mW, and both include the spare cells. The hand-off's timing views,
 constraints, netlists and abstracts are checked against the layout and sign-off by
 `make check-handoff-tile`, `-top`, `check-views-tile`, `-top` and `check-pins-tile`, `-top`,
-which hold each abstract to release 1.2's pins (run r71).
+which hold each abstract to release 1.2's pins (run r72).
 
 ## What is closed and what is open
 
@@ -133,9 +134,14 @@ Closed:
 - The top laid out anew from revision 2.3's netlist with the floorplan, clock and closure of
   release 2.0, beside release 2.0's tile, with the outline (now held at 345 rows), pin
   shapes, pin positions and pin order of release 1.2 (`check-pins-tile`, `-top`) and every
-  locked limit passing at sign-off (run r71). The scan-enable tree is kept as built at
+  locked limit passing at sign-off (runs r71 and r72). The scan-enable tree is kept as built at
   placement, and no logic stands on a band rail end farther than 3.2 um from its strap
   beside an SRAM.
+- Flat timing across both levels meets setup and hold at SS and FF in both modes
+  (`check-flat-timing-top`, run r72): the top's last hold repair finds, by flat timing of its
+  own, the register that the flat check refers the port budgets to (at FF one inside a
+  tile), and repairs the ports' hold from it where it leads the top's own reference
+  (constraint notes, Before and after the clock tree).
 - The hold-cell share counts the DAC port delay cells beyond their port buffer and every
   other delay cell (`check-cell-mix-top`), and stays under 8% at both levels.
 - Spare cells in both levels (`flow/lib/spares.tcl`): six clusters of 21 cells in the tile
@@ -171,13 +177,6 @@ Closed:
 
 Open:
 
-- Flat hold across both levels misses at FF by 0.2 ps (`check-flat-timing-top`, run r71):
-  `lane_data[53]` and one more input of lane 0's feeder, total -0.4 ps, in both modes.
-  Sign-off's top hold with the tile's views passes (+3.6 ps). The flat run refers port
-  budgets to a register nearest the mean arrival of both levels, inside a tile, and the
-  layout's port hold margin is set against the top's own reference. No fix was tried: a
-  larger input hold margin or the flat reference in the layout's ECO stage would need a new
-  layout and sign-off. It stands in the pending list.
 - The bridge proof on revision 2.3 (run r70, PDR capped at 6 to 12 minutes) proves nothing
   about the retake. The retake, landing and order properties (8, 9, 10) are undecided at
   every fixed clock setting, and the retake property fails at any steady ratio (step 51)
