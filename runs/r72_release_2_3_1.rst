@@ -111,6 +111,14 @@ stays that of run r71's working runs, since the top's power counts each tile at 
 run, which the working build did not hold. The CI rehearsal on a clean clone of 179dd51 with an
 empty home passed 15 of 15 steps in 31 minutes.
 
+The flat session stops on a bad input. Run by hand on the working build's ECO inputs, it
+exited 1 with ``FLAT REFERENCE FAIL: the layout's reference g_lane[4].u_feeder.no_such_q/CLK
+of tx_clk is no register clock pin here`` for a reference that names no register, and with
+``FLAT REFERENCE FAIL: build/pnr/txffe/missing.spef is missing`` for a missing parasitics
+file. The first ECO run of the working build, started before the make fragment passed the
+session command, stopped with ``FLOW FAIL txffe eco: FLOW_TIMING_SESSION names no timing
+session command``.
+
 Release 2.3.1 against release 2.3
 ---------------------------------
 
