@@ -26,10 +26,10 @@ SYNTHESIS_SETTINGS = $(SYNTHESIS_VERSION) $(SYNTHESIS_EFFORT) $(SYNTHESIS_THREAD
   $(DONT_USE_CELLS) $(DELAY_CELLS) $(SLVT_CELLS) $(ASYNC_FLOP_CELLS) $(ASYNC_FLOP_SCOPE) $(KIT_LEFS) $(KIT_WIRE_RC)
 
 # PLACE AND ROUTE
-# $(call place_and_route,SCRIPT,LOG)
-place_and_route = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
 # A timing session that a layout stage starts, with the script's path appended.
 timing_session = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
+# $(call place_and_route,SCRIPT,LOG)
+place_and_route = $(timing_session) -log $(2) $(1)
 
 # SIMULATION
 # $(call simulate,ARGUMENTS)
