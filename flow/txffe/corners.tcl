@@ -29,33 +29,34 @@ proc level::read_corners {} {
 # session a corner (flat_reference.tcl). Hold at an input counts from its reference's early
 # arrival and at an output from its late arrival, so the project's flat timing reads port hold
 # worse by the amount that the flat reference is earlier (inputs) or later (outputs) than this
-# layout's. Returns, for each clock, the largest such lead over the corners at its inputs and
-# at its outputs in ps, never below 0, and keeps the flat sessions' tables beside the stage.
-proc level::flat_reference_leads {clocks spef} {
+# layout's. Takes each clock's port reference as at_mean_arrival gives it here, and returns,
+# for each clock, the largest such lead over the corners at its inputs and at its outputs in
+# ps, never below 0. The flat sessions' tables stay beside the stage.
+proc level::flat_reference_leads {outside spef} {
   variable sdc
   variable tile_final_netlist
   variable tile_final_spef
+  if {![info exists ::env(FLOW_TIMING_SESSION)] || $::env(FLOW_TIMING_SESSION) eq ""} {
+    flow::fail "FLOW_TIMING_SESSION names no timing session command"
+  }
   set netlist [flow::stage_file $flow::stage flat.v]
   write_verilog $netlist
   set references {}
   set leads {}
-  foreach clock $clocks {
-    lappend references $clock [get_full_name [lindex [at_mean_arrival $clock] end]]
+  dict for {clock words} $outside {
+    lappend references $clock [get_full_name [lindex $words end]]
     dict set leads $clock {0.0 0.0}
   }
-  if {![info exists ::env(FLOW_TIMING_SESSION)] || $::env(FLOW_TIMING_SESSION) eq ""} {
-    flow::fail "FLOW_TIMING_SESSION names no timing session command"
-  }
+  set ::env(FLAT_NETLISTS) [list $tile_final_netlist $netlist]
+  set ::env(FLAT_TILE_SPEF) $tile_final_spef
+  set ::env(FLAT_TOP_SPEF) $spef
+  set ::env(FLAT_SDC) $sdc
+  set ::env(FLAT_REFERENCES) $references
   foreach {name corner} {slow SS typical TT fast FF} {
     set table [flow::stage_file $flow::stage flat_reference.$name.tsv]
     set log [flow::stage_file $flow::stage flat_reference.$name.log]
     file delete $table
     set ::env(FLAT_CORNER) $corner
-    set ::env(FLAT_NETLISTS) [list $tile_final_netlist $netlist]
-    set ::env(FLAT_TILE_SPEF) $tile_final_spef
-    set ::env(FLAT_TOP_SPEF) $spef
-    set ::env(FLAT_SDC) $sdc
-    set ::env(FLAT_REFERENCES) $references
     set ::env(FLAT_OUT) $table
     if {[catch {exec {*}$::env(FLOW_TIMING_SESSION) [file join $flow::level_dir flat_reference.tcl] \
                   > $log 2>@1}] || ![file exists $table]} {
@@ -64,8 +65,8 @@ proc level::flat_reference_leads {clocks spef} {
     set handle [open $table]
     set rows [lrange [split [string trim [read $handle]] \n] 1 end]
     close $handle
-    if {[llength $rows] != [llength $clocks]} {
-      flow::fail "the flat table $table has [llength $rows] rows for [llength $clocks] clocks"
+    if {[llength $rows] != [dict size $outside]} {
+      flow::fail "the flat table $table has [llength $rows] rows for [dict size $outside] clocks"
     }
     foreach row $rows {
       lassign [split $row \t] clock - flat_pin flat_early flat_late layout_pin layout_early layout_late
@@ -87,23 +88,23 @@ proc level::reference_ports {clock} {
   lassign [lindex $scan_chains [lsearch -exact $scan_chain_clocks ring_clk]] ring_scan_in ring_scan_out
   switch -- $clock {
     tx_clk {
-      set inputs {}
-      foreach port [get_ports {lane_data* bc_* scan_in*}] {
-        if {[get_full_name $port] ne $ring_scan_in} {
-          lappend inputs $port
-        }
-      }
-      set outputs {}
-      foreach port [get_ports {dac_code* scan_out*}] {
-        if {[get_full_name $port] ne $ring_scan_out} {
-          lappend outputs $port
-        }
-      }
-      return [list $inputs $outputs]
+      return [list [ports_except {lane_data* bc_* scan_in*} $ring_scan_in] \
+                [ports_except {dac_code* scan_out*} $ring_scan_out]]
     }
     ring_clk {
       return [list [get_ports [list ring_in_* $ring_scan_in]] [get_ports [list ring_out_* $ring_scan_out]]]
     }
   }
   flow::fail "no port list for clock $clock"
+}
+
+# The ports that match the patterns, in the timer's order, less the one named.
+proc level::ports_except {patterns name} {
+  set found {}
+  foreach port [get_ports $patterns] {
+    if {[get_full_name $port] ne $name} {
+      lappend found $port
+    }
+  }
+  return $found
 }

@@ -31,17 +31,20 @@ set hold_aim [expr {$lag + $level::port_hold_margin}]
 # comes down by the time that the flat reference's early arrival comes before this layout's,
 # and an output's goes up by the time that its late arrival comes after. The stage's figures
 # count so; the final stage reads the constraints as they are.
-set flat_leads [level::flat_reference_leads {tx_clk ring_clk} $spef]
+set outside {}
+foreach clock {tx_clk ring_clk} {
+  dict set outside $clock [at_mean_arrival $clock]
+}
+set flat_leads [level::flat_reference_leads $outside $spef]
 dict for {clock lead} $flat_leads {
   lassign $lead input_lead output_lead
   puts [format "flat port reference of %s: inputs %.2f ps, outputs %.2f ps more hold" $clock $input_lead $output_lead]
   lassign [level::reference_ports $clock] inputs outputs
-  set outside [at_mean_arrival $clock]
   if {$input_lead > 0} {
-    set_input_delay {*}$outside -min [expr {-$input_lead}] $inputs
+    set_input_delay {*}[dict get $outside $clock] -min [expr {-$input_lead}] $inputs
   }
   if {$output_lead > 0} {
-    set_output_delay {*}$outside -min $output_lead $outputs
+    set_output_delay {*}[dict get $outside $clock] -min $output_lead $outputs
   }
 }
 
