@@ -37,7 +37,10 @@ The tile's final DEF and GDS are byte-equal to release 2.3's and release 2.0's. 
 floorplan, placement, clock tree and routing DEFs are byte-equal to those of b2fdb23's flow,
 run on the same machine for this comparison; only the ECO stage and what follows differ. The
 final DEF and GDS of both levels are byte-equal to those of the working build from which the
-record was written. Commit 179dd51 is tagged ``v2.3.1``.
+record was written. Commit 179dd51 is tagged ``v2.3.1``. Commits b3ae240 and 6e2c728 after it change only how the
+tools file and the ECO stage's code are written (one command line for the layout tool, one
+query of each port reference, one port filter); a ``make layout`` after them gave final DEF
+and GDS byte-equal to the released ones at both levels.
 
 The miss of release 2.3
 -----------------------
