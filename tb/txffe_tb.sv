@@ -3281,6 +3281,103 @@ module txffe_tb;
     ring_capture(ADDR_BC_DROP_COUNT, value);
   endtask
 
+  // TEST: TABLE BOUND
+  // Updates and ring accesses at the last entry of the table and past it. At 4 and 16 entries the
+  // entry field also names entries that the table lacks: an update to one is dropped and counted,
+  // and an access reads zero, ignores a write and leaves the update of its cycle alone. The first
+  // such entry, CORR_ENTRIES, has the low bits of entry 0, so entry 0 of each lane starts one step
+  // below a correction boundary, where an update applied to it would move the lane's codes. At 32
+  // entries every entry field names an entry, and only the last entry is sent.
+  function automatic bit [15:0] past_table_update(int lane, int entry);
+    return update_word(lane, entry, 1'b0, 127);
+  endfunction
+
+  task automatic test_entry_bound();
+    int past [$];
+    int first [LANES];
+    int copy;
+    int sent_past;
+    int drops_before;
+    int applied;
+    int dropped;
+    int lane_x;
+    int lane_y;
+    string sent;
+    bit [31:0] value;
+    start_up(random_range(STREAM_TEST, 8, 24), random_range(STREAM_TEST, 8, 12));
+
+    // with the main tap at 34 a correction step of one between -1 and 0 moves every code it touches
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) set_taps(lane, make_taps(0, 0, 34, 0));
+    ring_post(CMD_WRITE, ADDR_ADAPT_CTRL, 32'd1);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      first[lane] = -1 - random_below(STREAM_TEST, 100);
+      set_accumulator(lane, 0, first[lane]);
+      set_accumulator(lane, ENTRIES - 1, near_boundary());
+    end
+    wait_settled();
+
+    // the first entry past the table, one more, and entry 31
+    past = {};
+    if (ENTRIES < ENTRY_SLOTS) begin
+      past.push_back(ENTRIES);
+      past.push_back(random_range(STREAM_TEST, ENTRIES, ENTRY_SLOTS - 1));
+      past.push_back(ENTRY_SLOTS - 1);
+    end
+
+    // in every lane, updates past the table around and between updates to the last entry
+    ring_capture(ADDR_BC_DROP_COUNT, value);
+    drops_before = int'(value);
+    sent_past = 0;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      copy = accumulator[lane][ENTRIES - 1];
+      if (past.size() > 0) bc_script.push_back({1'b1, past_table_update(lane, past[0])});
+      bc_script.push_back({1'b1, crossing_update(lane, ENTRIES - 1, copy)});
+      /*verilator unroll_disable*/
+      foreach (past[i]) bc_script.push_back({1'b1, past_table_update(lane, past[i])});
+      bc_script.push_back({1'b1, crossing_update(lane, ENTRIES - 1, copy)});
+      if (past.size() > 0) bc_script.push_back({1'b1, past_table_update(lane, past[0])});
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) bc_script.push_back(17'd0);
+      sent_past += (past.size() > 0) ? past.size() + 2 : 0;
+    end
+    run_script();
+    capture_check(ADDR_BC_DROP_COUNT, 32'(drops_before + sent_past));
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      capture_check(acc_address(lane, 0), 32'(first[lane]));
+      ring_capture(acc_address(lane, ENTRIES - 1), value);
+      if (past.size() > 0) capture_check(acc_address(lane, past[0]), 32'd0);
+    end
+
+    // a write past the table changes no accumulator
+    if (past.size() > 0) begin
+      lane_x = random_below(STREAM_TEST, LANES);
+      ring_write(acc_address(lane_x, past[0]), 32'(visible_accumulator()));
+      capture_check(acc_address(lane_x, past[0]), 32'd0);
+      capture_check(acc_address(lane_x, 0), 32'(first[lane_x]));
+    end
+
+    // an access past the table leaves the update of its cycle alone, and one to the last entry drops it
+    lane_x = random_below(STREAM_TEST, LANES);
+    lane_y = random_below(STREAM_TEST, LANES);
+    if (past.size() > 0) begin
+      uniform_window(lane_x, 0, CMD_WRITE, acc_address(lane_y, past[0]), random_word32(), applied, dropped);
+      if (dropped != 0) mismatch($sformatf("a set of entry %0d dropped %0d updates, expected 0", past[0], dropped));
+      uniform_window(lane_x, 0, CMD_CAPTURE, acc_address(lane_y, past[0]), 32'd0, applied, dropped);
+      if (dropped != 0) mismatch($sformatf("a capture of entry %0d dropped %0d updates, expected 0", past[0], dropped));
+    end
+    uniform_window(lane_x, 0, CMD_WRITE, acc_address(lane_y, ENTRIES - 1), 32'(near_boundary()), applied, dropped);
+    if (dropped != 1) mismatch($sformatf("a set of entry %0d dropped %0d updates, expected 1", ENTRIES - 1, dropped));
+    wait_settled();
+    sent = "none";
+    /*verilator unroll_disable*/
+    foreach (past[i]) sent = (i == 0) ? $sformatf("%0d", past[i]) : $sformatf("%s, %0d", sent, past[i]);
+    $display("entry_bound: %0d entries, %0d updates past the table to entries %s", ENTRIES, sent_past, sent);
+  endtask
+
   // TEST: RING
   function automatic byte_queue_t random_bytes(int length);
     byte_queue_t bytes;
@@ -6525,6 +6622,14 @@ module txffe_tb;
 
   initial begin
     wait (settings_ready);
+    if (test_name == "entry_bound") begin
+      test_entry_bound();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
     if (test_name == "ring") begin
       test_ring();
       test_done = 1'b1;
@@ -6668,6 +6773,7 @@ module txffe_tb;
         test_name != "vectors" &&
         test_name != "feeder" &&
         test_name != "adapt" &&
+        test_name != "entry_bound" &&
         test_name != "ring" &&
         test_name != "ring_slow" &&
         test_name != "reset_tx" &&
