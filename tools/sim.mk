@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 
-.PHONY: bench bench-late bench-long bench-triple bench-capture bench-4state
+.PHONY: bench bench-late bench-long bench-triple bench-capture bench-sizes bench-size-built bench-4state
 
 # KIT AND RTL
 FLOW_HOME ?= /opt/orfs/flow
@@ -68,12 +68,43 @@ $(BENCH_DIR)/kit.vlt: $(KIT_CELL_MODELS)
 	{ echo '`verilator_config'; for model in $(KIT_CELL_MODELS); do \
 	  printf 'lint_off -file "%s"\nlint_off -rule SPECIFYIGN -file "%s"\n' $$model $$model; done; } > $@
 
-$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_DIR)/kit.vlt $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+# $(call verilate,BUILD FOLDER,RTL FILES,BENCH FILES)
+define verilate
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module $(BENCH_TOP) \
 	  --x-initial unique --x-assign unique \
-	  -Mdir $(BENCH_DIR)/obj -j $(BENCH_THREADS) $(BENCH_DIR)/kit.vlt $(addprefix -v ,$(KIT_CELL_MODELS)) \
-	  $(addprefix -v ,$(MODEL_FILES)) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
-	  || { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+	  -Mdir $(1)/obj -j $(BENCH_THREADS) $(BENCH_DIR)/kit.vlt $(addprefix -v ,$(KIT_CELL_MODELS)) \
+	  $(addprefix -v ,$(MODEL_FILES)) $(2) $(3) > $(1)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_DIR)/kit.vlt $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	$(call verilate,$(BENCH_DIR),$(RTL_FILES),$(BENCH_FILES))
+
+# OTHER TABLE SIZES
+# The design is built at 32 entries, where every value of the 5-bit entry field names an entry.
+# The package allows 4 and 16 entries too, where the field also names entries past the table. The
+# bench at those sizes builds from copies of the RTL package and the bench package with the size
+# changed, and entry_bound runs at each size and at the built one.
+BENCH_SIZES := 4 16
+BENCH_SIZE_RUNS := '+test=entry_bound +seed=1' '+test=entry_bound +seed=2'
+BENCH_SIZE_DIR = build/bench-corr$(1)
+BENCH_PACKAGE := tb/txffe_tb_pkg.sv
+.SECONDARY: $(foreach size,$(BENCH_SIZES),$(call BENCH_SIZE_DIR,$(size))/txffe_pkg.sv $(call BENCH_SIZE_DIR,$(size))/txffe_tb_pkg.sv)
+
+$(call BENCH_SIZE_DIR,%)/txffe_pkg.sv: $(RTL_PACKAGE)
+	@mkdir -p $(@D)
+	sed 's/\(parameter int CORR_ENTRIES = \)[0-9]*;/\1$*;/' $< > $@
+	grep -q 'parameter int CORR_ENTRIES = $*;' $@ || { rm -f $@; exit 1; }
+
+$(call BENCH_SIZE_DIR,%)/txffe_tb_pkg.sv: $(BENCH_PACKAGE)
+	@mkdir -p $(@D)
+	sed 's/\(localparam int ENTRIES = \)[0-9]*;/\1$*;/' $< > $@
+	grep -q 'localparam int ENTRIES = $*;' $@ || { rm -f $@; exit 1; }
+
+$(call BENCH_SIZE_DIR,%)/obj/V$(BENCH_TOP): $(BENCH_DIR)/kit.vlt $(call BENCH_SIZE_DIR,%)/txffe_pkg.sv \
+  $(call BENCH_SIZE_DIR,%)/txffe_tb_pkg.sv $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	$(call verilate,$(call BENCH_SIZE_DIR,$*),$(call BENCH_SIZE_DIR,$*)/txffe_pkg.sv $(filter-out $(RTL_PACKAGE),$(RTL_FILES)),\
+	  $(call BENCH_SIZE_DIR,$*)/txffe_tb_pkg.sv $(filter-out $(BENCH_PACKAGE),$(BENCH_FILES)))
 
 # RUNS
 # A run passes when its last line of its own is BENCH PASS and nothing failed on the way.
@@ -118,6 +149,18 @@ BENCH_CAPTURE_RUNS := '+test=reset_capture +seed=1 +fall_stride=6' \
 
 bench-capture: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' $(BENCH_CAPTURE_RUNS))
+
+# Each size's runs, then the built size's. Every size runs, so one failure does not hide another.
+bench-sizes:
+	@failed=0; for size in $(BENCH_SIZES) built; do \
+	  $(MAKE) --no-print-directory bench-size-$$size || failed=$$((failed + 1)); done; \
+	echo "bench-sizes: $$failed of $(words $(BENCH_SIZES) built) sizes failed"; test $$failed -eq 0
+
+bench-size-built: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+	$(call bench_runs,entry_bound,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' $(BENCH_SIZE_RUNS))
+
+bench-size-%: $(call BENCH_SIZE_DIR,%)/obj/V$(BENCH_TOP)
+	$(call bench_runs,corr$*,$(call BENCH_SIZE_DIR,$*)/obj/V$(BENCH_TOP),printf '%s\n' $(BENCH_SIZE_RUNS))
 
 # FOUR-STATE RUNS IN POPPY
 $(BENCH_DIR)/files.f: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
