@@ -288,8 +288,9 @@ $(addprefix formal-bridge-,$(BRIDGE_ALL_TASKS)): formal-bridge-%:
 # Every step runs, so one failure does not hide the others, and the closing line counts them.
 # bench-late runs the main runs with late synchronizer resolution, which sign-off's bench cannot
 # carry because it takes no bind in the bench's files, and bench-capture the CAPTURE swept against
-# tx resets, beyond sign-off's twelve main runs.
-CI_STEPS := model-tests lint signoff-function-top signoff-function-tile bench-late bench-capture synth-tile synth-top equivalence-tile equivalence-top \
+# tx resets, beyond sign-off's twelve main runs, and bench-sizes the bound of the table at 4, 16 and
+# 32 entries.
+CI_STEPS := model-tests lint signoff-function-top signoff-function-tile bench-late bench-capture bench-sizes synth-tile synth-top equivalence-tile equivalence-top \
   $(CI_TARGETS) equivalence-placed-tile signoff-early-tile signoff-early-top
 
 ci:

@@ -54,3 +54,10 @@ says = "FAIL"
 patch = "tests/faults/later_access_under_retake.patch"
 command = "make bench-capture"
 says = "FAIL"
+
+# The engine taking an update to entry CORR_ENTRIES as inside the table. At the built 32 entries
+# no entry field reaches that compare, so the bench's entry_bound run at 4 entries finds it.
+[[fault]]
+patch = "tests/faults/update_past_table_accepted.patch"
+command = "make bench-size-4"
+says = "FAIL"
