@@ -69,12 +69,15 @@ $(BENCH_DIR)/kit.vlt: $(KIT_CELL_MODELS)
 	  printf 'lint_off -file "%s"\nlint_off -rule SPECIFYIGN -file "%s"\n' $$model $$model; done; } > $@
 
 # $(call verilate,BUILD FOLDER,RTL FILES,BENCH FILES)
+# Verilator leaves the binary's date alone when the C++ it writes is unchanged, so the binary is
+# touched after a build to stand newer than its sources.
 define verilate
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module $(BENCH_TOP) \
 	  --x-initial unique --x-assign unique \
 	  -Mdir $(1)/obj -j $(BENCH_THREADS) $(BENCH_DIR)/kit.vlt $(addprefix -v ,$(KIT_CELL_MODELS)) \
 	  $(addprefix -v ,$(MODEL_FILES)) $(2) $(3) > $(1)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+	touch $(1)/obj/V$(BENCH_TOP)
 endef
 
 $(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_DIR)/kit.vlt $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
@@ -89,7 +92,9 @@ BENCH_SIZES := 4 16
 BENCH_SIZE_RUNS := '+test=entry_bound +seed=1' '+test=entry_bound +seed=2'
 BENCH_SIZE_DIR = build/bench-corr$(1)
 BENCH_PACKAGE := tb/txffe_tb_pkg.sv
-.SECONDARY: $(foreach size,$(BENCH_SIZES),$(call BENCH_SIZE_DIR,$(size))/txffe_pkg.sv $(call BENCH_SIZE_DIR,$(size))/txffe_tb_pkg.sv)
+BENCH_SIZE_FILES = $(call BENCH_SIZE_DIR,$(1))/txffe_pkg.sv $(call BENCH_SIZE_DIR,$(1))/txffe_tb_pkg.sv \
+  $(call BENCH_SIZE_DIR,$(1))/obj/V$(BENCH_TOP)
+.SECONDARY: $(foreach size,$(BENCH_SIZES),$(call BENCH_SIZE_FILES,$(size)))
 
 $(call BENCH_SIZE_DIR,%)/txffe_pkg.sv: $(RTL_PACKAGE)
 	@mkdir -p $(@D)
@@ -150,8 +155,11 @@ BENCH_CAPTURE_RUNS := '+test=reset_capture +seed=1 +fall_stride=6' \
 bench-capture: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	$(call bench_runs,verilator,$(BENCH_DIR)/obj/V$(BENCH_TOP),printf '%s\n' $(BENCH_CAPTURE_RUNS))
 
-# Each size's runs, then the built size's. Every size runs, so one failure does not hide another.
+# Each size's runs, then the built size's. The builds run side by side first; every size then runs,
+# so one failure does not hide another, and a size whose build failed fails in its own step.
 bench-sizes:
+	$(MAKE) --no-print-directory -k -j$(words $(BENCH_SIZES) built) $(BENCH_DIR)/obj/V$(BENCH_TOP) \
+	  $(foreach size,$(BENCH_SIZES),$(call BENCH_SIZE_DIR,$(size))/obj/V$(BENCH_TOP)) || echo 'bench-sizes: a build failed'
 	@failed=0; for size in $(BENCH_SIZES) built; do \
 	  $(MAKE) --no-print-directory bench-size-$$size || failed=$$((failed + 1)); done; \
 	echo "bench-sizes: $$failed of $(words $(BENCH_SIZES) built) sizes failed"; test $$failed -eq 0
