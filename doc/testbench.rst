@@ -622,6 +622,85 @@ edge::
 Revision 2.1 passes every round. With the delay on (late seeds 1 to 3) at 73.7, 86.3 and 97.1 ns
 no round failed on release 2.0, because the sweep's lead gaps follow the slow-clock trace.
 
+Other table sizes
+-----------------
+
+The design is built at 32 entries, where every value of the 5-bit entry field of a
+back-channel word and of an accumulator address names an entry. The package also allows 4 and
+16 entries, where the field names entries past the table too. The interface specification
+(Accumulators, Ring access to accumulators and Tx registers) drops and counts an update to
+such an entry, and has an access to it read zero, ignore a write and leave the update of its
+cycle alone. At 32 entries no input reaches these rules, so no output of the built design can
+show a change that raises the bound of the engine's compare of the entry with the table size,
+for instance one that takes an update to entry ``CORR_ENTRIES`` as inside the table. Such a
+change shows only in a build at 4 or 16 entries.
+
+``make bench-sizes`` builds the bench at 4 and 16 entries from copies of the RTL package and
+the bench package with the size changed (``build/bench-corr4/``, ``build/bench-corr16/``), and
+runs ``entry_bound`` with seeds 1 and 2 at each size and at the built size. CI runs it. The
+run:
+
+* Sets the main tap of every lane to 34 and the others to 0, so that a correction moving
+  between -1 and 0 moves every code that uses it. Entry 0 of every lane starts 1 to 100 below
+  zero, so its correction is -1 and one step of 127 would make it 0. Entry ``CORR_ENTRIES``
+  has the low entry bits of entry 0.
+* Sends, in every lane, updates of +127 to entry ``CORR_ENTRIES``, to a random entry past the
+  table and to entry 31, around and between two updates to the last entry that move its
+  correction, back to back. That is 40 updates past the table at 4 and 16 entries.
+* Reads back by capture: ``BC_DROP_COUNT`` risen by exactly those 40, entry 0 of every lane
+  unchanged, the last entry as the model gives it, and entry ``CORR_ENTRIES`` as zero.
+* Writes entry ``CORR_ENTRIES`` of one lane, which must still read zero, with entry 0
+  unchanged.
+* Sends an update to entry 0 in every cycle while the ring sets and then captures entry
+  ``CORR_ENTRIES``, which must drop none of them, and while it sets the last entry, which must
+  drop one.
+
+Throughout, every code at ``dac_code`` and every byte at ``ring_out_data`` is checked against
+the model, as in every run. At 32 entries only the parts on the last entry run.
+
+Seen failing (run r73): with the engine taking an update to entry ``CORR_ENTRIES`` (``<=`` for
+``<`` in its acceptance, the fault ``update_past_table_accepted``), ``entry_bound`` fails at 4
+and at 16 entries with both seeds. The first 30 mismatches, the most that a run prints, are
+codes of lane 0 at ``dac_code`` (expected 66, observed 67). With the ring side's compare changed
+the same way (a probe, not a fault entry), it fails at 4 entries with both seeds on
+``ring_out_data``: a capture of entry 4 of lane 0 answers ``ffffffff``, entry 0's value, where
+zero is expected.
+``make bench-sizes`` on the first copy fails at 4 and 16 entries and passes at 32, where the
+changed compare gives the same value for every input. Sign-off's faults item plants the first of
+these and runs ``make bench-size-4``.
+
+The twelve main runs were also run once at 4 and at 16 entries, on commit 295020a's RTL and
+bench, built from the same package copies by hand (run r73). ``workload``, ``fir``,
+``feeder``, ``ring``, ``ring_slow``, ``reset_ring`` and ``reset_withdraw`` pass at both sizes,
+and ``adapt`` at 16. These fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sizes
+     - First message
+   * - ``vectors``
+     - 4, 16
+     - ``tests/cases/fir_vectors.txt: unparsed token '0'``; the vector files are generated at 32
+       entries
+   * - ``adapt``
+     - 4
+     - ``capture of 2047 gave 00000000, expected 007ffffa``; the run sets and checks entries 7
+       and 12 as entries of the table
+   * - ``reset_tx``
+     - 4, 16
+     - at 4, ``no update from r+26 to r+111 was applied after the sweep``; at 16, ``the
+       accumulators probed across the end of the sweep fit no first applied update``, then
+       ``BC_DROP_COUNT is 167 after the tx reset, expected 204``
+   * - ``reset_sweep``, ``reset_both``
+     - 4, 16
+     - ``STATUS`` read first after the power-up tx reset gives ``tx_ready`` 1, expected 0
+
+These runs are not in any list. Their causes were not investigated beyond the messages above, so
+whether any of them is a fault of the RTL at 4 or 16 entries, rather than a bench that assumes
+32, is not known.
+
 Results
 -------
 

@@ -812,3 +812,14 @@ SRAMs' typical-only views, so they are estimates.
      - 3,455.2 (top), 1,823.7 (tile)
      - 52.11%, 58.61%
      - 179dd51
+   * - r73
+     - top
+     - bench only: entry_bound at 4, 16 and 32 entries (make bench-sizes) passes, and fails at 4 and 16 on an engine that takes an update to entry CORR_ENTRIES; sign-off's faults item 7 of 7 with that fault added; the twelve main runs at 4 and 16 entries fail in vectors, adapt (4), reset_tx, reset_sweep and reset_both (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3ae445a

@@ -118,8 +118,17 @@ Closed:
 - Specification, bit-exact reference model, design review table (R1 to R11, S1 to S6, F1 to
   F14, G1 to G9 for revision 2.0, H1 to H9 from late synchronizer resolution and the bridge
   proof, H10 and H11 for the capture retake), full-size RTL of both levels at 32 entries, and
-  a self-checking testbench (`doc/testbench.rst`) of twelve main runs, a power run and
-  `make bench-capture`, with mutants caught and full line and branch coverage.
+  a self-checking testbench (`doc/testbench.rst`) of twelve main runs, a power run,
+  `make bench-capture` and `make bench-sizes`, with mutants caught and full line and branch
+  coverage.
+- The bound of the correction table. At the built 32 entries every value of the 5-bit entry
+  field names an entry, so no output of the built design can show a change that raises the
+  bound of the engine's compare of an entry with the table size, such as `<=` for `<`.
+  `make bench-sizes` (CI) builds the bench at 4 and 16 entries as well, from copies of both
+  packages, and runs `entry_bound`: updates and ring accesses at the last entry and past the
+  table, checked at `dac_code`, in `BC_DROP_COUNT` and in the accumulators. It fails at 4 and 16 entries when the engine takes an update to
+  entry `CORR_ENTRIES`, and sign-off's faults item plants that fault
+  (`update_past_table_accepted`) under `make bench-size-4` (run r73).
 - Revision 2.3's bridge: the flush that ends only on an echo seen low since the release (H6,
   H7), the `CAPTURE` taken again after a tx reset (H10), and an access that ends while a
   capture must still be taken again held in registers of its own until the capture's window
@@ -217,6 +226,11 @@ Open:
   sign-off's design check takes no `bind` in the bench's files. Sign-off reaches it only
   through its faults item, and its gate-level and mutant runs, which simulate flattened
   netlists, never carry it.
+- At 4 and 16 entries only `entry_bound` runs in CI. Of the twelve main runs, `vectors`,
+  `reset_tx`, `reset_sweep` and `reset_both` fail at both sizes and `adapt` at 4 (run r73,
+  testbench notes, Other table sizes). Their causes were not investigated beyond the first
+  messages, so whether the RTL meets the specification at those sizes beyond the table's bound
+  is not known. The design is built and signed off at 32 entries only.
 - Mutant 9 survives: the tx half's replay-note clear term (`!acknowledge_q` stuck at 1). It is
   equivalent in the bench with the delay too (run r61, cycle trace). The mutant items pass.
 - The spare flops are off the scan chains.
@@ -260,6 +274,9 @@ command, which is the project's sign-off.
 - The accumulator proof, outside CI: `make formal`
 - The main runs with late synchronizer resolution: `make bench-late`; longer sweeps:
   `make bench-long`
+- The bound of the correction table at 4, 16 and the built 32 entries (in CI):
+  `make bench-sizes`; one size: `make bench-size-4`, `make bench-size-16`,
+  `make bench-size-built`
 - The bridge proof, outside CI: `make formal-bridge`; under the usage rules:
   `make formal-bridge-rules`; every property by clock ratio: `make formal-bridge-fix`, of which
   the capture taken again after a tx reset: `make formal-bridge-retake`; the access held
