@@ -3147,6 +3147,15 @@ module txffe_tb;
     return (entry < ENTRIES) ? 1 : 0;
   endfunction
 
+  // Start-up, then the main tap of every lane at 34 and the others at 0, so that a correction
+  // step of one between -1 and 0 moves every code it touches, and adaptation switched on.
+  task automatic start_adaptation();
+    start_up(random_range(STREAM_TEST, 8, 24), random_range(STREAM_TEST, 8, 12));
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) set_taps(lane, make_taps(0, 0, 34, 0));
+    ring_post(CMD_WRITE, ADDR_ADAPT_CTRL, 32'd1);
+  endtask
+
   task automatic test_adapt();
     string groups [$];
     string group;
@@ -3159,12 +3168,7 @@ module txffe_tb;
     int applied;
     int dropped;
     bit [31:0] value;
-    start_up(random_range(STREAM_TEST, 8, 24), random_range(STREAM_TEST, 8, 12));
-
-    // with the main tap at 34 a correction step of one between -1 and 0 moves every code it touches
-    /*verilator unroll_disable*/
-    for (int lane = 0; lane < LANES; lane++) set_taps(lane, make_taps(0, 0, 34, 0));
-    ring_post(CMD_WRITE, ADDR_ADAPT_CTRL, 32'd1);
+    start_adaptation();
     wait_settled();
 
     // back-to-back updates at distances 1 and 2
@@ -3304,12 +3308,7 @@ module txffe_tb;
     int lane_y;
     string sent;
     bit [31:0] value;
-    start_up(random_range(STREAM_TEST, 8, 24), random_range(STREAM_TEST, 8, 12));
-
-    // with the main tap at 34 a correction step of one between -1 and 0 moves every code it touches
-    /*verilator unroll_disable*/
-    for (int lane = 0; lane < LANES; lane++) set_taps(lane, make_taps(0, 0, 34, 0));
-    ring_post(CMD_WRITE, ADDR_ADAPT_CTRL, 32'd1);
+    start_adaptation();
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++) begin
       first[lane] = -1 - random_below(STREAM_TEST, 100);
