@@ -10,6 +10,13 @@ RTL_PACKAGE ?= rtl/txffe_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 MODEL_FILES ?= $(sort $(wildcard models/*.sv))
 
+# $(call sized_package,ENTRIES,FILE): a copy of the RTL package with CORR_ENTRIES set to ENTRIES,
+# removed again when the change did not take.
+define sized_package
+	sed 's/\(parameter int CORR_ENTRIES = \)[0-9]*;/\1$(1);/' $(RTL_PACKAGE) > $(2)
+	grep -q 'parameter int CORR_ENTRIES = $(1);' $(2) || { rm -f $(2); exit 1; }
+endef
+
 # TESTBENCH
 # The runs are the bench's plusargs in design.json, each with the tx_clk period appended last.
 BENCH_TOP := txffe_tb
@@ -98,8 +105,7 @@ BENCH_SIZE_FILES = $(call BENCH_SIZE_DIR,$(1))/txffe_pkg.sv $(call BENCH_SIZE_DI
 
 $(call BENCH_SIZE_DIR,%)/txffe_pkg.sv: $(RTL_PACKAGE)
 	@mkdir -p $(@D)
-	sed 's/\(parameter int CORR_ENTRIES = \)[0-9]*;/\1$*;/' $< > $@
-	grep -q 'parameter int CORR_ENTRIES = $*;' $@ || { rm -f $@; exit 1; }
+	$(call sized_package,$*,$@)
 
 $(call BENCH_SIZE_DIR,%)/txffe_tb_pkg.sv: $(BENCH_PACKAGE)
 	@mkdir -p $(@D)
