@@ -114,8 +114,7 @@ TRIAL_DIR := build/synth/txffe_tile-corr$(CORR_ENTRIES)
 synth-tile-trial:
 	@test -n '$(CORR_ENTRIES)' || { echo 'synth-tile-trial: give CORR_ENTRIES=4, 16 or 32' >&2; exit 1; }
 	rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)
-	sed 's/\(parameter int CORR_ENTRIES = \)[0-9]*;/\1$(CORR_ENTRIES);/' $(RTL_PACKAGE) > $(TRIAL_DIR)/txffe_pkg.sv
-	grep -q 'parameter int CORR_ENTRIES = $(CORR_ENTRIES);' $(TRIAL_DIR)/txffe_pkg.sv
+	$(call sized_package,$(CORR_ENTRIES),$(TRIAL_DIR)/txffe_pkg.sv)
 	$(call synthesize,txffe_tile,$(TRIAL_DIR),$(SDC.txffe_tile),$(TRIAL_DIR)/txffe_pkg.sv $(filter-out $(RTL_PACKAGE),$(RTL.txffe_tile)),) \
 	  || { tail -n 20 $(TRIAL_DIR)/synth.log; exit 1; }
 	$(call synthesis_summary,$(TRIAL_DIR))
