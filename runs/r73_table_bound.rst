@@ -85,7 +85,8 @@ hand from package copies made with the same sed commands. Pass at both sizes: ``
 Fail: ``vectors`` at both (the vector files are generated at 32 entries and the bench does not
 parse them at another size), ``adapt`` at 4 (it sets and checks entries 7 and 12 as table
 entries), ``reset_tx``, ``reset_sweep`` and ``reset_both`` at both. The first messages are in
-the testbench notes (Other table sizes). Their causes were not investigated.
+the testbench notes (Other table sizes) and in the rows ``bench-corr4`` and ``bench-corr16`` of
+``signoff/pending``. Their causes were not investigated.
 
 Sign-off's faults item
 ----------------------
@@ -114,3 +115,14 @@ minutes, with the machine otherwise quiet; its ``bench-sizes`` step built the th
 by side and passed all six runs (0 of 3 sizes failed). A rehearsal of 3ae445a, beside the faults
 run above, passed 16 of 16 in 53 minutes. The commits after 15b29f5 change documents and run
 records only.
+
+After the record
+----------------
+
+Commits 06da60f, f18055d and 88b3553 change how the bench and the make files are written: one
+start task serves ``adapt`` and ``entry_bound``, and one macro makes the sized copy of the RTL
+package for the bench builds and for the tile's size trial. After them every log of ``make
+bench`` (12 of 12) and ``make bench-sizes`` (0 of 3 sizes failed) equals the one before, apart
+from Verilator's time lines, ``make signoff-function-top`` passed lock, design, bench, coverage
+and mutants, and ``make -n synth-tile-trial CORR_ENTRIES=4`` expands as before but for the removal
+of a copy whose size did not take.

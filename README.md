@@ -228,7 +228,8 @@ Open:
   netlists, never carry it.
 - At 4 and 16 entries only `entry_bound` runs in CI. Of the twelve main runs, `vectors`,
   `reset_tx`, `reset_sweep` and `reset_both` fail at both sizes and `adapt` at 4 (run r73,
-  testbench notes, Other table sizes). Their causes were not investigated beyond the first
+  testbench notes, Other table sizes; rows `bench-corr4` and `bench-corr16` of the pending
+  list). Their causes were not investigated beyond the first
   messages, so whether the RTL meets the specification at those sizes beyond the table's bound
   is not known. The design is built and signed off at 32 entries only.
 - Mutant 9 survives: the tx half's replay-note clear term (`!acknowledge_q` stuck at 1). It is
